@@ -1,0 +1,486 @@
+guimbard-drc specification
+==========================
+
+guimbard-drc is the design-rule check engine of one TDI camera in the substrate
+AOI image processor. It takes one binarized camera line of 16,384 pixels every
+1,024 cycles of a 1.0 GHz clock, computes each pixel's distance to the opposite
+polarity, finds the ridges of copper and space, checks their widths against a
+rule set chosen by column band, and streams one 48-bit record per beat and
+violation class to the result DMA. The block is hardened flat on ASAP7 as one
+level, ``guimbard_drc``, with eight 256x256 single-port SRAM macros.
+
+This document is the function, the microarchitecture and the physical plan.
+The ports, the ring fields, the record and the outcome of every collision are
+in the interface description (doc/interface.rst), and the Python reference
+model in ``model/`` follows both exactly.
+
+Terms and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - D
+     - 15
+     - saturation of every distance (the RTL parameter ``D``; 11 to 15 are legal)
+   * - line
+     - 16,384 pixels
+     - one camera row, sent as 1,024 beats of 16 pixels
+   * - beat
+     - 16 pixels
+     - bit i of beat c is column 16c + i; 1 is copper, 0 is space
+   * - swath
+     - 16 lines or more
+     - the lines between two beats that carry TUSER
+   * - band
+     - 1,024 columns
+     - column x is in band x div 1024 (16 bands, 64 beats each)
+   * - S
+     - 3
+     - skew in beats between a word's history and its run state
+   * - K
+     - 4
+     - cycles between the line read and the state read of one word
+
+Normal operation
+----------------
+
+You send a swath as consecutive lines. The 1,024 beats of a line must come on
+consecutive cycles: beat 0 carries TLAST low, beat 1,023 carries TLAST high.
+Beat 0 of the first line of a swath carries TUSER. Gaps of any length are
+allowed between lines. The engine has no TREADY on its input and never stalls.
+
+While input row y of a swath arrives, the engine evaluates the distances of
+center row r = y - 15 and the ridges of row R = y - 16. The records of row R
+therefore leave during input line R + 16. Because the engine learns that a
+swath has ended only from the next TUSER, the first 16 lines of a swath finish
+the last 16 rows of the swath before it (the drain). To finish the last swath
+of a scan, you send one more swath of 16 lines of any content. After a core
+reset or a framing error there is no previous swath, and the first 16 lines of
+the next swath report nothing.
+
+Rows and columns outside
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For row r of a swath of N lines, a row y is inside when 0 <= y < N. During the
+drain, the rows of the new swath are outside the old one. A column x is inside
+when 0 <= x < 16384. An outside pixel is never of the opposite polarity of
+anything and is never a window neighbor.
+
+Vertical distance
+~~~~~~~~~~~~~~~~~
+
+For pixel p(r, x) of polarity q:
+
+- down(r, x) is the least j in 1 to D for which row r + j is inside and
+  p(r + j, x) differs from q, or D if there is none.
+- up(r, x) is D in row 0. In a later row it is 1 if p(r - 1, x) differs from q,
+  else min(up(r - 1, x) + 1, D).
+- v(r, x) = min(up(r, x), down(r, x)), from 1 to D.
+
+up is the run state. It is kept per pixel from one row to the next in the
+state banks.
+
+City-block and chessboard distance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For pixel (r, x) of polarity q and each inside column x' = x + dx with
+\|dx\| <= D - 1, let u(x') be 0 if p(r, x') differs from q, else v(r, x').
+Then
+
+- city(r, x) = min(D, min over dx of \|dx\| + u(x + dx))
+- chess(r, x) = min(D, min over dx of max(\|dx\|, u(x + dx)))
+- width w(r, x) = city(r, x) + chess(r, x), from 0 to 2D, bit-exact against
+  the model.
+
+The RTL evaluates both as thermometer codes. city < k holds when some inside
+neighbor with \|dx\| < k has u < k - \|dx\|, and chess < k when some inside
+neighbor with \|dx\| < k has u < k. city is the number of k in 1 to D for which
+city < k is false, and the same holds for chess.
+
+Ridge and rule check
+~~~~~~~~~~~~~~~~~~~~
+
+The ridge unit looks at the 3x3 window of width and polarity around pixel
+(R, x) on rows R - 1 to R + 1. A neighbor n is present when it is inside and
+has the polarity q of the center c. Its window width nw(n) is w(n) when
+present, else 0.
+
+The center is a ridge pixel when, for at least one of the four axes (west and
+east, north and south, north-west and south-east, north-east and south-west)
+with neighbors a and b, w(c) >= nw(a), w(c) >= nw(b), and w(c) is greater than
+at least one of them.
+
+The continuation neighbors are the present neighbors with w(n) >= w(c). k is
+their number, and the crossing count is the number of changes from a
+non-continuation to a continuation neighbor when you go once around the ring
+north, north-east, east, south-east, south, south-west, west, north-west and
+back to north.
+
+A ridge pixel is flagged in these classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - name
+     - condition on a ridge pixel
+   * - 0
+     - copper below minimum width
+     - q = 1 and w < min_width
+   * - 1
+     - copper nick
+     - q = 1 and w + nick_tol < nominal
+   * - 2
+     - space below minimum spacing
+     - q = 0 and w < min_space
+   * - 3
+     - open candidate (skeleton end point)
+     - q = 1, k <= 3 and crossing count <= 1
+   * - 4
+     - short candidate (skeleton junction)
+     - q = 1 and crossing count >= 3
+
+The four limits come from the rule set that the band map gives the beat's band.
+A pixel can be in several classes. A class whose enable is clear is never
+reported.
+
+Records
+~~~~~~~
+
+For each beat of row R and each enabled class with at least one flagged pixel,
+the engine generates one record. The records of a beat are generated in class
+order. Each generated record takes the next 16-bit sequence number, whether it
+is queued or dropped, so the DMA sees a gap where records were lost. Each is
+counted in the counter of its class.
+
+The records of the beat sampled at clock edge n are written into the queue at
+edge n + 11. The queue holds 16 records, the one on ``m_rec_tdata`` included.
+At each edge, with m records offered and o records held before the edge, the
+first min(m, 16 - o) records are queued and the rest are dropped whole and
+counted as overflow. A pop at the same edge does not make room for them.
+
+Rule sets
+~~~~~~~~~
+
+The ring carries four rule sets (min_width, nominal, nick_tol and min_space,
+5 bits each), five class enables and a band map of 2 bits per band. Together
+they are the rule fields. The reset set R0 is all zero, so it enables no class.
+
+The core fetches the rule fields at every swath start through its own
+handshake (see Clock domains). The fetched fields apply from the first beat of
+the swath's ridge row 0. A swath whose fetch has not finished by then keeps
+the set in force. A fetch applies only to the swath that started it. When a
+swath starts while an earlier fetch is still running, it starts none of its
+own and keeps the set in force.
+
+Status
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - width
+     - counts
+   * - class count 0 to 4
+     - 32
+     - generated records of the class, queued or dropped
+   * - overflow count
+     - 32
+     - dropped records
+   * - framing error count
+     - 32
+     - framing errors
+
+Counters wrap. A core reset clears them.
+
+Framing errors
+~~~~~~~~~~~~~~
+
+A framing error is any of these:
+
+- TVALID low in a cycle after beat b of a line, for b below 1,023
+- TLAST high on a beat other than 1,023, or low on beat 1,023
+- TUSER high on a beat other than 0
+- TUSER high on beat 0 of a line while the current swath has fewer than 16
+  complete lines
+
+Let beat e be the first missing or faulty beat of the broken line. The faulty
+beat is discarded. The records of beats 0 to e - 2 of the broken line's ridge
+row are reported as usual, those of beat e - 1 are cancelled, and so are the
+bank writes still in flight. The error is counted. The aborted swath is never
+drained, and an abort in the first 16 lines of a swath also ends the drain of
+the swath before it. The engine then ignores beats up to the next beat with
+TUSER, which starts a new swath with no previous one.
+
+While the engine waits for TUSER after a reset or an abort, a beat without
+TUSER is ignored and is not an error.
+
+Swath parity and line numbers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every accepted TUSER starts a swath and toggles the swath parity. The first
+swath after a core reset has parity 0. A record carries the parity of the
+swath that its row belongs to, the row's number in that swath (16 bits,
+wrapping) and the index of its beat. During the drain, records carry the old
+swath's parity, line numbers and rule set.
+
+Clock domains
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - what it runs
+   * - ``clk``
+     - 1.000 ns in ``func``, 10 ns in ``shift``
+     - the pipeline, the banks, the record queue, the counters
+   * - ``ring_clk``
+     - 10 ns
+     - the serial chain, the rule shadow and the hold register
+
+The two clocks are asynchronous in ``func``. Two handshakes cross between
+them, each with a four-phase request and acknowledge through two-flop
+synchronizers. The synchronizer flops have no reset, so that a side that
+leaves reset sees the other side's true level, and a side raises a request
+only while it sees the acknowledge low.
+
+Rule fetch
+  At every accepted TUSER the core raises its request. The ring side copies the
+  shadow into the hold register in one ring cycle and raises the acknowledge.
+  The core copies the hold register into its pending set when it sees the
+  acknowledge, and drops the request. The hold register stays unchanged while
+  the request is high.
+
+Counter snapshot
+  ``ring_capture`` clears the fresh bit and, when the snapshot handshake is
+  idle, raises the ring side's request. The core copies all seven counters into
+  its snapshot register in the cycle that it sees the request, and raises the
+  acknowledge. When the ring side sees the acknowledge before any
+  ``ring_shift`` since the capture, it loads the status fields of the chain from
+  the snapshot register and sets the fresh bit. After a ``ring_shift`` the
+  acknowledge still completes the handshake but loads nothing. You wait at
+  least 8 ring cycles between ``ring_capture`` and the first ``ring_shift``.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. All other flops use a synchronous reset or
+none, because ASAP7's scan flops have no asynchronous reset. Every clock gate is
+forced open while its domain's synchronized reset is asserted, so that a reset
+reaches flops behind closed gates. A reset must last at least 4 cycles of its
+clock. In ``scan_mode`` the synchronizers are bypassed from the reset port.
+
+If rst_n is first seen high at edge n of ``clk``, the core leaves reset at edge
+n + 2. The first beat that it can accept is the one sampled at edge n + 2. The
+same holds for ``ring_rst_n`` and the ring controls at the edges of
+``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - leaves alone
+   * - core (``rst_n``)
+     - the pipeline, the record queue, the counters, the sequence number, the
+       swath parity and framing state, the pending set, and the active set
+       (to R0); the engine then waits for TUSER
+     - the ring domain; the next swath fetches the committed set as usual
+   * - ring (``ring_rst_n``)
+     - the chain, the shadow and the hold register; ``ring_sout`` is low
+     - the core's active set, counters and traffic; the next fetch returns R0
+
+Both handshakes survive a reset of either side alone, because a falling
+request never transfers data. A capture while the core is in reset is answered
+only when the core leaves reset, so when you shift after the usual 8 ring
+cycles the fresh bit stays clear.
+
+Microarchitecture
+-----------------
+
+The engine is a fixed-latency pipeline. Each stage carries a valid bit, and
+each stage's data registers load only on that bit through a clock gate whose
+enable is registered one cycle ahead in the unit that uses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - what it does
+   * - ``pix_in``
+     - registers the beat at the west edge, checks framing, counts beats and
+       lines, and makes the stage valids, the abort and the gate enables
+   * - ``line_store``
+     - reads word c of line bank c mod 4, captures it, and writes back rows
+       y - 15 to y two cycles after the read
+   * - ``col_dist``
+     - down distance and the polarity of the center and the row above, per pixel
+   * - ``state_store``
+     - reads the run state and the width history, and writes both back within
+       three cycles
+   * - ``run_state``
+     - up distance from the run state, v = min(up, down), the new run state
+   * - ``row_combine``
+     - city-block and chessboard distance over 2D - 1 columns around each pixel,
+       across three beats, and the width sum
+   * - ``ridge``
+     - the 3x3 window, the ridge test, the rule check by band, end points and
+       junctions
+   * - ``rec_build``
+     - records, the 16-entry queue, the AXI4-Stream master, the counters and the
+       snapshot register
+   * - ``ring_regs``
+     - the ring domain: chain, shadow, hold register and the ring side of both
+       handshakes
+   * - ``rule_fetch``
+     - the core side of the rule fetch: pending and active sets
+
+Memories and their schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank is one ``fakeram7_256x256`` behind the wrapper ``sram_256x256``,
+which has its own clock gate enabled only in the cycles that the bank is read
+or written. Both groups interleave on the two low bits of the beat index: word
+c lives in bank c mod 4 at address c div 4. A bank is read again four beats
+later, so every word is written back within three cycles of its read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - banks
+     - word c holds
+   * - line
+     - LB0 to LB3
+     - rows y - 16 to y - 1 of beat c, 16 pixels each (row y - 16 in bits 15:0)
+   * - state
+     - SB0 to SB3
+     - per pixel 16 bits: the history of beat c (width and polarity of the two
+       previous rows, 12 bits) and the run state of beat c + S (4 bits)
+
+The width of beat c needs v of beat c + 1, whose run state is read one beat
+later. The run state is therefore skewed by S = 3 beats, and the run states of
+beats 0 to 2 of every line are held in edge registers (192 flops). The state
+group reads word c four cycles after the line group.
+
+For the beat sampled at edge t:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - t + 1
+     - line bank read of word c
+   * - t + 2
+     - line word captured
+   * - t + 3
+     - line write-back of word c; down distance of beat c registered
+   * - t + 5
+     - state bank read of word c
+   * - t + 6
+     - state word captured; combine of beat c registered
+   * - t + 7
+     - width sum of beat c and new run state of beat c + 3 in the write register
+   * - t + 8
+     - state write-back of word c
+   * - t + 9
+     - ridge flags of beat c registered
+   * - t + 10
+     - class masks and record fields registered
+   * - t + 11
+     - records written into the queue
+
+In every cycle the line group reads bank c mod 4 and writes bank (c - 2) mod 4,
+and the state group reads bank c mod 4 and writes bank (c + 1) mod 4. No bank
+access crosses a line boundary, so for whole lines gaps of any length are safe.
+A broken line is handled by the abort, which cancels the writes still in
+flight. The wrapper holds an assertion that a bank never sees a read and a
+write in one cycle.
+
+After reset the banks hold arbitrary data. Row y - 16 is never used for row 0,
+and the history is never used for rows before the swath, so no unwritten word
+reaches an output. The simulation model of ``fakeram7_256x256`` is the
+project's own: a write replaces the word, a read returns the stored word, and
+the output is undefined after a cycle with a write.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every data register group loads through a clock gate (``clock_gate``, an
+``ICGx*`` cell with SE on ``scan_en``) whose enable is its stage valid. The
+SRAM clocks are gated by their own accesses. With clocks running and no beats,
+only the trunk above the gates, the valid and framing registers and leakage
+remain.
+
+Scan
+~~~~
+
+Full scan in eight chains whose lengths are within 10% of each other is added
+after synthesis. A chain enters the ring domain at most once, through a lockup
+latch, and ends on no synchronizer's first stage. ``scan_out`` is tied low in
+the RTL until the chains are stitched.
+
+Physical plan
+-------------
+
+The outline is a rectangle, width 1.6 times height, at 48% utilization (cells,
+taps and macros over the core), with no keep-out regions. Macro halos are the
+only blockages.
+
+The eight banks sit in four columns of two, flush with the north and south
+edges, in data-flow order from the west: the two line columns, the two state
+columns, then the east region. Within each group the two columns face each
+other across a vertical channel. The west column is mirrored (FN north, S
+south) so that its pins face east, and the east column is N north and FS
+south. Facing macros then have each data pin at the same height, and the read
+data of all four macros of a group lie toward the horizontal gap between the
+rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west end of the gap
+     - pixel pins and ``pix_in``
+   * - line channel
+     - line capture and write registers, ``col_dist``
+   * - state channel
+     - state capture and write registers, ``run_state``, ``row_combine``
+   * - east region
+     - ``ridge``, ``rec_build``, the record pins and output stage on the east
+       edge, ``ring_regs`` under the ring pins on the north edge
+
+Pins: pixels west, records east, ring north, clocks, resets and scan south.
+Signals use M1 to M7 and may cross the macros on M5 to M7. Supply straps run on
+M8 and M9 over lower straps that cross the macros' M4 supply pins. The grid is
+sized for about 4.8 mW a macro (its Liberty power plus the specified 2.0 mW).
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - stage
+     - about 760 ps of logic and wire between RVT scan flops at SS, after 30 ps
+       of uncertainty, flop delay, setup and 5% derate
+   * - SRAM read
+     - 218 ps typical, 240 ps with 10% derate
+   * - pixel input
+     - 400 ps outside, registered at the pin
+   * - record output and TREADY
+     - 550 ps outside, registered at the pin, TREADY into load enables only
+   * - ring ports
+     - 4.5 ns of 10 ns
