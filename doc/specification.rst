@@ -349,7 +349,9 @@ Memories and their schedule
 Each bank is one ``fakeram7_256x256`` behind the wrapper ``sram_256x256``,
 which has its own clock gate enabled only in the cycles that the bank is read
 or written. Both groups interleave on the two low bits of the beat index: word
-c lives in bank c mod 4 at address c div 4. A bank is read again four beats
+c lives in bank c mod 4 at address c div 4. This is the multi-bank row memory
+of the PCLF spatiotemporal filter for dynamic vision sensors (section III.A,
+Memory Organization), applied to beats. A bank is read again four beats
 later, so every word is written back within three cycles of its read.
 
 .. list-table::

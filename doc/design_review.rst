@@ -1,0 +1,100 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. Each
+finding below was shown with a failing case and the plan was changed. The last
+column names the bench run (``+test=NAME``, see the verification page) or the
+flow run that covers it, and says where that is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A swath of 2,000 lines, then the next swath. Rows 1,984 to 1,999 need
+       lines that never come, so the last 16 rows of every swath are never
+       checked.
+     - high
+     - The first 16 lines of a swath finish the previous one, with the new rows
+       outside it and the old parity, line numbers and rule set. The last swath
+       of a scan is finished by a flush swath of 16 lines.
+     - ``drain``: two swaths back to back, a gap, a flush swath; the last 16
+       rows of each swath are compared with the model.
+   * - DR-2
+     - Beat 499, TVALID low for one cycle, beat 500. The combine of beat 499
+       takes the wrong right neighbors and word 499 pairs the run state of
+       beat 502 with another beat's down distance.
+     - medium
+     - The 1,024 beats of a line come on consecutive cycles. A gap inside a
+       line is a framing error and aborts the swath.
+     - ``framing_gap``: gap after beat 499, missing TLAST, early TUSER; the
+       error count and the next swath are checked.
+   * - DR-3
+     - TLAST on beat 1,021 and the next swath's beat 0 on the next cycle put a
+       read and a write-back on LB0 in one cycle.
+     - medium
+     - A framing error cancels the broken line's bank writes and ridge outputs
+       still in flight.
+     - ``framing_short``: TLAST on beats 1,021 and 1,022, each followed at once
+       by TUSER; the assertion in ``sram_256x256`` fails on a read and a write
+       in one bank in one cycle.
+   * - DR-4
+     - The ring commits rule set R, the core copies it, then a core reset alone
+       clears the copy, and every later swath runs with the reset set.
+     - medium
+     - The core fetches the ring's shadow through its own handshake at every
+       TUSER. R0 enables no class. A swath whose fetch is late keeps the set in
+       force.
+     - ``core_reset``: commit R, core reset in mid-traffic, TUSER in the first
+       cycle after the reset; the records follow R.
+   * - DR-5
+     - ``ring_capture`` at ring edge T and ``ring_shift`` from T + 1. The core
+       freezes the counters about 3 ns later and the acknowledge comes back
+       after T + 20 ns, so the chain loads either stale or overwritten bits.
+     - medium
+     - The chain loads the status fields on the synchronized acknowledge and
+       sets a fresh bit. The source waits 8 ring cycles before shifting. A
+       capture during a core reset leaves the fresh bit clear.
+     - ``ring``: a capture in mid-traffic checked against the model's bounds,
+       and a capture during a core reset.
+   * - DR-6
+     - TREADY low through a gap with a full queue and the gates of
+       ``rec_build`` closed. A 10-cycle core reset clears only flops that get a
+       clock edge, and old records leave after it.
+     - medium
+     - Every clock gate is forced open while its domain's synchronized reset is
+       asserted. A reset lasts at least 4 cycles.
+     - ``reset_gap``: full queue, TREADY low, a 10-cycle reset; no old record
+       leaves and every counter reads zero.
+   * - DR-7
+     - SDFHx1 at SS has 93 ps clock to QN and about 34 ps setup. With 30 ps
+       uncertainty, 5% derate and tree skew, about 765 ps are left, not 850.
+     - medium
+     - The stage budget is about 760 ps of logic and wire between RVT scan
+       flops.
+     - Placed timing at SS with scan flops, clock gates, derates and
+       uncertainty, within 5% of the period (runs/).
+   * - DR-8
+     - A count of the plan gives about 30,000 cells and 4,300 to 5,700 um2,
+       so the core is about 298 x 186 um and the gap between the macro rows
+       is 18 um, not 32.
+     - medium
+     - The outline follows trial synthesis and the placed cell area. The logic
+       sits in the vertical channels and the east region. Nothing is padded.
+     - Trial synthesis count and placement at the computed outline with its
+       congestion map (runs/).
+   * - DR-9
+     - The fakeram7_256x256 Liberty gives 1.345 pJ a clock edge and 129 uW of
+       leakage, 2.8 mW a macro at 1 GHz. With the specified 2.0 mW the grid
+       carries 4.8 mW a macro, not 2.0.
+     - medium
+     - The grid is sized for about 4.8 mW a macro, and each SRAM clock is
+       gated by its access.
+     - The sign-off static IR check on the first routed layout. Open: the block
+       has not been routed yet.
