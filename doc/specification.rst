@@ -68,7 +68,7 @@ Rows and columns outside
 For row r of a swath of N lines, a row y is inside when 0 <= y < N. During the
 drain, the rows of the new swath are outside the old one. A column x is inside
 when 0 <= x < 16384. An outside pixel is never of the opposite polarity of
-anything and is never a window neighbor.
+anything, and in the ridge window it repeats the center.
 
 Vertical distance
 ~~~~~~~~~~~~~~~~~
@@ -93,8 +93,8 @@ Then
 
 - city(r, x) = min(D, min over dx of \|dx\| + u(x + dx))
 - chess(r, x) = min(D, min over dx of max(\|dx\|, u(x + dx)))
-- width w(r, x) = city(r, x) + chess(r, x), from 0 to 2D, bit-exact against
-  the model.
+- width w(r, x) = city(r, x) + chess(r, x), from 2 to 2D, bit-exact against
+  the model. It is carried in 5 bits.
 
 The RTL evaluates both as thermometer codes. city < k holds when some inside
 neighbor with \|dx\| < k has u < k - \|dx\|, and chess < k when some inside
@@ -105,17 +105,20 @@ Ridge and rule check
 ~~~~~~~~~~~~~~~~~~~~
 
 The ridge unit looks at the 3x3 window of width and polarity around pixel
-(R, x) on rows R - 1 to R + 1. A neighbor n is present when it is inside and
-has the polarity q of the center c. Its window width nw(n) is w(n) when
-present, else 0.
+(R, x) on rows R - 1 to R + 1. An inside neighbor n is present when it has the
+polarity q of the center c, and its window width nw(n) is then w(n). An inside
+neighbor of the other polarity is not present and has nw(n) = 0. An outside
+neighbor counts as present with the center's width, nw(n) = w(c). The window
+thus repeats the center across the edges of the swath and the line, so that
+these edges make no ridge, end point or junction by themselves.
 
 The center is a ridge pixel when, for at least one of the four axes (west and
 east, north and south, north-west and south-east, north-east and south-west)
 with neighbors a and b, w(c) >= nw(a), w(c) >= nw(b), and w(c) is greater than
 at least one of them.
 
-The continuation neighbors are the present neighbors with w(n) >= w(c). k is
-their number, and the crossing count is the number of changes from a
+The continuation neighbors are the present neighbors with nw(n) >= w(c),
+outside neighbors included. k is their number, and the crossing count is the number of changes from a
 non-continuation to a continuation neighbor when you go once around the ring
 north, north-east, east, south-east, south, south-west, west, north-west and
 back to north.

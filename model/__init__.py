@@ -1,0 +1,1 @@
+"""guimbard-drc reference model"""

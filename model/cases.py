@@ -1,0 +1,455 @@
+"""Test case generator"""
+
+import argparse
+import sys
+import time
+from pathlib import Path
+
+import numpy as np
+
+from . import params
+from .engine import core_time, ring_time, run
+from .images import blobs, pack, substrate
+from .rules import RuleFields, RuleSet
+from .stimulus import Core, Ring
+
+BEATS = params.BEATS_PER_LINE
+FETCH_CLEARANCE = 5000
+CASE_LIMIT = 50000
+
+# rule fields of the cases
+WORKLOAD_FIELDS = RuleFields(
+    sets=(RuleSet(4, 8, 3, 4), RuleSet(5, 9, 3, 5), RuleSet(3, 7, 2, 3), RuleSet(4, 10, 4, 6)),
+    enables=0b11111,
+    band_map=(0, 1, 2, 3, 0, 2, 1, 3, 0, 1, 2, 3, 2, 0, 3, 1),
+)
+BANDS_FIRST = RuleFields(
+    sets=(RuleSet(5, 8, 2, 4), RuleSet(7, 12, 3, 6), RuleSet(3, 6, 1, 8), RuleSet(9, 14, 4, 3)),
+    enables=0b01101,
+    band_map=(0, 1, 2, 3, 3, 2, 1, 0, 1, 1, 0, 0, 2, 3, 2, 3),
+)
+BANDS_SECOND = RuleFields(
+    sets=(RuleSet(6, 10, 1, 5), RuleSet(4, 7, 2, 7), RuleSet(8, 13, 3, 4), RuleSet(3, 9, 4, 9)),
+    enables=0b10110,
+    band_map=(3, 2, 1, 0, 0, 0, 1, 1, 2, 2, 3, 3, 0, 1, 2, 3),
+)
+RING_SECOND = RuleFields(
+    sets=(RuleSet(6, 9, 2, 6), RuleSet(4, 8, 1, 5), RuleSet(5, 11, 3, 4), RuleSet(0, 0, 0, 0)),
+    enables=0b11011,
+    band_map=(0, 1, 2, 0, 1, 2, 0, 1, 2, 0, 1, 2, 0, 1, 2, 0),
+)
+RING_THIRD = RuleFields(
+    sets=RING_SECOND.sets[:3] + (RuleSet(17, 23, 5, 11),),
+    enables=RING_SECOND.enables,
+    band_map=RING_SECOND.band_map,
+)
+
+
+def chain_vector(fields, counters=(0,) * params.COUNTERS, fresh=0):
+    vector = fields.to_bits() | fresh << params.FRESH_BIT
+    for lsb, value in zip(params.COUNTER_LSB, counters):
+        vector |= (value & params.COUNTER_MASK) << lsb
+    return vector
+
+
+class Scenario:
+    def __init__(self, name, fields, seed):
+        self.name = name
+        self.fields = fields
+        self.rng = np.random.default_rng(seed)
+        self.core = Core()
+        self.ring = Ring()
+        self.updates = []
+        self.free_updates = []
+        self.no_overflow = False
+
+        # reset both sides, then load and commit the first rule fields
+        self.core.reset(8)
+        self.ring.reset(8)
+        self.ring.idle(4)
+        self.ring.shift_in(chain_vector(fields))
+        self.commit()
+
+    def commit(self):
+        self.ring.update_now()
+        self.updates.append(self.ring.now - 1)
+
+    def clear_fetch(self):
+        """Idle the core until a TUSER is far enough from the last ring_update."""
+        clear = ring_time(self.updates[-1]) + FETCH_CLEARANCE
+        self.core.idle_until(-(-(clear - 5) // 10))
+
+    def swath(self, words, gaps=None, **last_line):
+        """Send rows as one swath. Keyword arguments change its last line."""
+        for index, row in enumerate(words):
+            options = last_line if index == len(words) - 1 else {}
+            self.core.line(row, tuser=index == 0, **options)
+            if gaps is not None:
+                self.core.idle(int(gaps[index]))
+
+    def status_read(self, vector):
+        """Capture, wait ten ring cycles and read the whole chain back."""
+        self.ring.capture_now()
+        self.ring.idle(9)
+        self.ring.shift_in(vector, read=True)
+
+    def finish(self):
+        settle = self.core.now + params.RECORD_LATENCY + 20
+        self.ring.idle_until_after_core(settle)
+        self.status_read(chain_vector(self.fields))
+        self.ring.idle(2)
+        ring_cycles = self.ring.now
+        cycles = (ring_time(ring_cycles - 1) - 5) // 10 + 20
+        cycles = max(cycles, self.core.now + 20)
+        return ring_cycles, cycles
+
+
+def check_spacing(scenario, core):
+    """Keep every ring_update away from every TUSER beat."""
+    tuser_edges = np.flatnonzero(core.valid & core.tuser)
+    for update in scenario.updates:
+        gaps = np.abs(core_time(tuser_edges) - ring_time(update))
+        if gaps.size and gaps.min() < FETCH_CLEARANCE and update not in scenario.free_updates:
+            raise RuntimeError(f"{scenario.name}: ring_update at ring edge {update} is near a TUSER")
+
+
+def simulate(scenario):
+    ring_cycles, cycles = scenario.finish()
+
+    # run long first to find the last record leaving, then cut the case there
+    trial = scenario.core.stream(cycles + 4000)
+    ring = scenario.ring.stream(ring_cycles)
+    result = run(trial, ring)
+    if result.queue_left:
+        raise RuntimeError(f"{scenario.name}: {result.queue_left} records never leave")
+    cycles = max(cycles, result.last_pop_edge + 16)
+    core = scenario.core.stream(cycles)
+    check_spacing(scenario, core)
+
+    result = run(core, ring)
+    fetch_notes = [text for kind, text in result.notes if kind == "fetch"]
+    other_notes = [text for kind, text in result.notes if kind != "fetch"]
+    if other_notes or (fetch_notes and not scenario.free_updates):
+        raise RuntimeError(f"{scenario.name}: outcome depends on free timing: {result.notes}")
+    if fetch_notes:
+        late = run(core, ring, fetch="late")
+        if late.records != result.records or late.status != result.status:
+            raise RuntimeError(f"{scenario.name}: a free fetch outcome changes the records")
+    if result.queue_left or result.last_pop_edge > cycles - 8:
+        raise RuntimeError(f"{scenario.name}: records are not drained")
+    if scenario.no_overflow and result.dropped:
+        raise RuntimeError(f"{scenario.name}: {len(result.dropped)} records are dropped")
+    return core, ring, result
+
+
+# cases
+
+def workload_image():
+    """25 checked rows with clear edge rows, then 16 rows of flush content."""
+    rng = np.random.default_rng(6)
+    checked = substrate(25, rng, narrow_column=40, margin=2, crossings=6)
+    return np.vstack([pack(checked), pack(substrate(16, rng))])
+
+
+def case_workload():
+    s = Scenario("workload", WORKLOAD_FIELDS, 101)
+    s.no_overflow = True
+    words = workload_image()
+    s.clear_fetch()
+    s.swath(words[:25])
+    s.swath(words[25:41])
+    return s
+
+
+def case_half():
+    s = Scenario("half", WORKLOAD_FIELDS, 102)
+    s.no_overflow = True
+    words = workload_image()
+    s.clear_fetch()
+    s.swath(words[:20], gaps=[BEATS] * 20)
+    return s
+
+
+def case_idle():
+    s = Scenario("idle", WORKLOAD_FIELDS, 103)
+    s.clear_fetch()
+    s.core.idle(20000)
+    return s
+
+
+def case_drain():
+    s = Scenario("drain", WORKLOAD_FIELDS, 104)
+    words = np.vstack([pack(substrate(16, s.rng, narrow_column=1000, margin=2, crossings=6))
+                       for _ in range(3)])
+    s.clear_fetch()
+    s.swath(words[:16])
+    s.swath(words[16:32])
+    s.core.idle(100)
+    s.swath(words[32:48])
+    return s
+
+
+def case_framing_gap():
+    s = Scenario("framing_gap", WORKLOAD_FIELDS, 105)
+    words = pack(substrate(40, s.rng, narrow_column=3000))
+    s.clear_fetch()
+
+    # TUSER on the third line of a draining swath ends the drain
+    s.swath(words[:16])
+    s.swath(words[16:18])
+    s.core.line(words[18], tuser=True)
+
+    # one idle cycle after beat 499 while the next swath drains
+    s.swath(words[19:35])
+    s.swath(words[35:37], gap_after=499)
+
+    # TLAST missing on beat 1023, then a good swath
+    s.swath(words[37:39], tlast_beat=None)
+    s.swath(words[39:40])
+    return s
+
+
+def case_framing_short():
+    s = Scenario("framing_short", WORKLOAD_FIELDS, 106)
+    words = pack(substrate(35, s.rng, narrow_column=5000))
+    s.clear_fetch()
+
+    # TLAST on beat 1021 and on beat 1022, each followed at once by TUSER
+    s.swath(words[:1], tlast_beat=1021, last_beat=1021)
+    s.swath(words[1:18], tlast_beat=1022, last_beat=1022)
+    s.swath(words[18:35])
+    return s
+
+
+def case_core_reset():
+    s = Scenario("core_reset", WORKLOAD_FIELDS, 107)
+    words = pack(substrate(36, s.rng, narrow_column=7000))
+    s.clear_fetch()
+    s.swath(words[:16])
+
+    # reset for six beats of the line that carries row 0
+    reset_start = s.core.now + 600
+    s.core.line(words[16], last_beat=605, tlast_beat=None, rst_low=range(600, 606))
+    s.core.tready_low(reset_start, reset_start + 1)
+
+    # TUSER beats at n and n + 1 are ignored, the one at n + 2 starts the swath
+    for _ in range(2):
+        s.core.cycle(words[17][0], valid=True, tuser=True)
+    s.swath(words[17:36])
+    return s
+
+
+def case_reset_gap():
+    s = Scenario("reset_gap", WORKLOAD_FIELDS, 108)
+    words = pack(substrate(34, s.rng, narrow_column=9000))
+    s.clear_fetch()
+    s.swath(words[:17])
+    ready_low = s.core.now - BEATS + 200
+
+    # read the full queue's counters, then reset the core in the gap
+    s.core.idle(30)
+    s.ring.idle_until_after_core(s.core.now)
+    s.status_read(chain_vector(WORKLOAD_FIELDS))
+    s.core.idle(400)
+    s.core.reset(10)
+    s.core.tready_low(ready_low, s.core.now + 4)
+    s.core.idle(200)
+
+    # the next swath reports nothing for 16 lines, so its counters read zero
+    second_start = s.core.now
+    s.swath(words[17:34])
+    s.ring.idle(2)
+    if ring_time(s.ring.now + 12) > core_time(second_start + 16 * BEATS):
+        raise RuntimeError("reset_gap: the second capture meets the first records")
+    s.status_read(chain_vector(WORKLOAD_FIELDS))
+    return s
+
+
+def case_ring():
+    s = Scenario("ring", WORKLOAD_FIELDS, 109)
+    words = pack(substrate(34, s.rng, narrow_column=11000))
+    s.clear_fetch()
+    first = s.core.now
+
+    # ring reset in the middle of a shift, then a shift at n + 2
+    s.ring.idle_until_after_core(first + 600)
+    second = chain_vector(RING_SECOND)
+    s.ring.shift_in(second >> 192, bits=150)
+    for _ in range(6):
+        s.ring.cycle(sin=1, shift=True, rst_n=False)
+    for _ in range(2):
+        s.ring.cycle(sin=1, shift=True)
+    s.ring.shift_in(second, read=True)
+    s.commit()
+
+    # capture while row 0 leaves, and shift a marked status back in
+    s.swath(words[:17])
+    marked = chain_vector(RING_SECOND, (0x0a5a0001, 0x0a5a0002, 0x0a5a0003, 0x0a5a0004,
+                                        0x0a5a0005, 0x0a5a0006, 0x0a5a0007), fresh=1)
+    s.ring.idle_until_after_core(s.core.now - 600)
+    s.status_read(marked)
+
+    # capture while the core is held in reset past the first shift
+    s.core.idle_until(core_edge_after_ring(s.ring.now) + 30)
+    reset_start = s.core.now
+    s.core.reset(300)
+    s.ring.idle_until_after_core(reset_start + 20)
+    s.status_read(chain_vector(RING_THIRD))
+
+    # Commit during the next swath's fetch. The old and new fields differ only in set 3,
+    # which no band uses, so either outcome gives the same records.
+    s.core.idle_until(core_edge_after_ring(s.ring.now) + 20)
+    tuser = s.core.now
+    s.ring.idle_until_after_core(tuser)
+    s.commit()
+    s.free_updates.append(s.updates[-1])
+    s.swath(words[17:34])
+    s.fields = RING_THIRD
+    return s
+
+
+def case_bands():
+    s = Scenario("bands", BANDS_FIRST, 110)
+    words = pack(substrate(36, s.rng))
+    s.clear_fetch()
+    first = s.core.now
+    s.swath(words[:16])
+
+    # commit the second fields while the first swath runs
+    s.ring.idle_until_after_core(first + 800)
+    s.ring.shift_in(chain_vector(BANDS_SECOND))
+    s.commit()
+    s.swath(words[16:36])
+    s.fields = BANDS_SECOND
+    return s
+
+
+def case_overflow():
+    s = Scenario("overflow", WORKLOAD_FIELDS, 111)
+    image = blobs(38, s.rng, 17000)
+    words = pack(image)
+    s.clear_fetch()
+    first = s.core.now
+    s.swath(words[:22])
+    s.swath(words[22:38])
+
+    # hold TREADY low for long stretches while records flow
+    start = first + 16 * BEATS
+    while start < s.core.now - 1500:
+        length = int(s.rng.integers(600, 2200))
+        s.core.tready_low(start, start + length)
+        start += length + int(s.rng.integers(200, 900))
+    return s
+
+
+def random_fields(rng):
+    sets = tuple(RuleSet(int(rng.integers(0, 13)), int(rng.integers(0, 21)),
+                         int(rng.integers(0, 8)), int(rng.integers(0, 13))) for _ in range(4))
+    return RuleFields(sets, int(rng.integers(1, 32)), tuple(int(v) for v in rng.integers(0, 4, 16)))
+
+
+def case_random():
+    rng = np.random.default_rng(112)
+    fields = random_fields(rng)
+    s = Scenario("random", fields, 113)
+    image = substrate(34, s.rng) | blobs(34, s.rng, 1500)
+    words = pack(image)
+    s.clear_fetch()
+    first = s.core.now
+    gaps = s.rng.integers(0, 256, 34)
+    s.swath(words[:18], gaps=gaps[:18])
+    s.swath(words[18:34], gaps=gaps[18:34])
+
+    # random TREADY in runs
+    edge = first
+    while edge < s.core.now:
+        length = int(s.rng.integers(1, 120))
+        if s.rng.random() < 0.3:
+            s.core.tready_low(edge, edge + length)
+        edge += length
+    return s
+
+
+def core_edge_after_ring(ring_edge):
+    return (ring_time(ring_edge) - 5) // 10 + 1
+
+
+CASES = {
+    "workload": case_workload,
+    "half": case_half,
+    "idle": case_idle,
+    "drain": case_drain,
+    "framing_gap": case_framing_gap,
+    "framing_short": case_framing_short,
+    "core_reset": case_core_reset,
+    "reset_gap": case_reset_gap,
+    "ring": case_ring,
+    "bands": case_bands,
+    "overflow": case_overflow,
+    "random": case_random,
+}
+
+
+# files
+
+def core_words(core):
+    return (core.data.astype(np.uint32) | core.valid.astype(np.uint32) << 16
+            | core.tuser.astype(np.uint32) << 17 | core.tlast.astype(np.uint32) << 18
+            | core.tready.astype(np.uint32) << 19 | core.rst_n.astype(np.uint32) << 20)
+
+
+def ring_words(ring):
+    return (ring.sin.astype(np.uint32) | ring.shift.astype(np.uint32) << 1
+            | ring.capture.astype(np.uint32) << 2 | ring.update.astype(np.uint32) << 3
+            | ring.rst_n.astype(np.uint32) << 4 | ring.read.astype(np.uint32) << 5)
+
+
+def status_lines(status):
+    for read in status:
+        yield read.fresh
+        for low, high in read.bounds:
+            yield low
+            yield high
+        yield read.rules
+
+
+def write_hex(path, values, digits):
+    text = "".join(f"{int(value):0{digits}x}\n" for value in values)
+    path.write_text(text)
+
+
+def write_case(directory, core, ring, result):
+    directory.mkdir(parents=True, exist_ok=True)
+    write_hex(directory / "count.hex",
+              (len(core), len(ring), len(result.records), len(result.status)), 8)
+    write_hex(directory / "core.hex", core_words(core), 6)
+    write_hex(directory / "ring.hex", ring_words(ring), 2)
+    write_hex(directory / "records.hex", result.records, 16)
+    write_hex(directory / "status.hex", status_lines(result.status), 30)
+
+
+def generate(name, out):
+    started = time.time()
+    scenario = CASES[name]()
+    core, ring, result = simulate(scenario)
+    write_case(Path(out) / name, core, ring, result)
+    over = "  over the cycle limit" if len(core) > CASE_LIMIT else ""
+    print(f"{name:14s} {len(core):6d} core cycles {len(ring):5d} ring cycles "
+          f"{len(result.records):6d} records {len(result.dropped):5d} dropped "
+          f"{len(result.framing_edges)} framing errors {len(result.status)} reads "
+          f"({time.time() - started:.1f} s){over}", flush=True)
+    return core, ring, result
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m model.cases")
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--only", choices=sorted(CASES), action="append")
+    arguments = parser.parse_args(argv)
+    for name in arguments.only or CASES:
+        generate(name, arguments.out)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,524 @@
+"""Cycle-level engine"""
+
+from collections import deque
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from . import params
+from .distance import city_chess, vertical_distance
+from .ridge import beat_masks, class_flags, ridge_test
+from .rules import RESET_FIELDS, RuleFields
+
+# Times are in tenths of a nanosecond. Core edge i is at 10i + 5 and ring edge j at
+# 100j + 37, so the two never coincide.
+RULE_MASK = (1 << params.RULE_BITS) - 1
+
+# A rule fetch may copy the shadow at any time up to 500 ns after its TUSER, and a
+# snapshot is taken between ring edges j and j + 6 of its capture. Both are bracketed,
+# so the values below bound the handshakes rather than time them.
+FETCH_WINDOW = 5000
+SNAPSHOT_WINDOW = 6
+SNAPSHOT_LOAD = 9
+SNAPSHOT_QUIET = 12
+SNAPSHOT_BUSY = 12
+
+WAIT, BETWEEN, LINE = range(3)
+
+
+def core_time(edge):
+    return 10 * edge + 5
+
+
+def ring_time(edge):
+    return 100 * edge + 37
+
+
+def last_core_edge_before(time):
+    """Index of the last core edge strictly before a time, -1 if none."""
+    return (time - 5 - 1) // 10
+
+
+class ModelError(Exception):
+    pass
+
+
+@dataclass
+class CoreStream:
+    data: np.ndarray
+    valid: np.ndarray
+    tuser: np.ndarray
+    tlast: np.ndarray
+    tready: np.ndarray
+    rst_n: np.ndarray
+
+    def __len__(self):
+        return len(self.data)
+
+
+@dataclass
+class RingStream:
+    sin: np.ndarray
+    shift: np.ndarray
+    capture: np.ndarray
+    update: np.ndarray
+    rst_n: np.ndarray
+    read: np.ndarray
+
+    def __len__(self):
+        return len(self.sin)
+
+
+@dataclass
+class Swath:
+    number: int
+    parity: int
+    start: int
+    previous: "Swath | None"
+    fetched: RuleFields | None
+    lines: list = field(default_factory=list)
+    complete: int = 0
+    aborted: bool = False
+
+
+@dataclass
+class Report:
+    write_edge: int
+    swath: Swath
+    row: int
+    beat: int
+    fields: RuleFields
+
+
+@dataclass
+class StatusRead:
+    edge: int
+    fresh: int
+    bounds: list
+    rules: int
+
+
+@dataclass
+class Result:
+    records: list
+    dropped: list
+    status: list
+    counters: list
+    notes: list
+    framing_edges: list
+    last_pop_edge: int
+    queue_left: int
+    peak_occupancy: int
+    swaths: list
+
+
+def reset_edges(rst_n):
+    """An edge is in reset while it or one of the two edges before it sees the reset low."""
+    low = ~np.asarray(rst_n, dtype=bool)
+    in_reset = low.copy()
+    in_reset[1:] |= low[:-1]
+    in_reset[2:] |= low[:-2]
+    in_reset[:2] = True
+    return in_reset
+
+
+class Engine:
+    def __init__(self, core, ring, depth=params.DEPTH, fetch="early"):
+        if fetch not in ("early", "late"):
+            raise ValueError(fetch)
+        self.core = core
+        self.ring = ring
+        self.depth = depth
+        self.fetch = fetch
+        self.notes = []
+        self.core_reset = reset_edges(core.rst_n)
+        self.ring_reset = reset_edges(ring.rst_n)
+
+    def note(self, kind, text):
+        self.notes.append((kind, text))
+
+    # ring rule path
+
+    def shadow_timeline(self):
+        ring = self.ring
+        chain = 0
+        shadow = 0
+        times = [-1]
+        values = [0]
+        for edge in range(len(ring)):
+            if self.ring_reset[edge]:
+                chain = 0
+                new_shadow = 0
+            else:
+                new_shadow = chain & RULE_MASK if ring.update[edge] else shadow
+                if ring.shift[edge]:
+                    chain = ((chain << 1) | int(ring.sin[edge])) & params.CHAIN_MASK
+            if new_shadow != shadow:
+                times.append(ring_time(edge))
+                values.append(new_shadow)
+                shadow = new_shadow
+        self.shadow_times = np.array(times)
+        self.shadow_values = values
+
+    def shadow_at(self, time):
+        index = int(np.searchsorted(self.shadow_times, time, side="right")) - 1
+        return self.shadow_values[index]
+
+    def ring_reset_between(self, start, stop):
+        first = max(0, -(-(start - 37) // 100))
+        last = min(len(self.ring) - 1, (stop - 37) // 100)
+        if last < first:
+            return False
+        return bool(self.ring_reset[first:last + 1].any())
+
+    # framing, swaths and reports
+
+    def frame(self):
+        core = self.core
+        self.reports = []
+        self.framing_edges = []
+        self.swaths = []
+        mode = WAIT
+        beat = 0
+        swath = None
+        pending = None
+        parity_count = 0
+        active = RESET_FIELDS
+        fetch_busy_until = -1
+        was_reset = False
+
+        def start_swath(edge, previous):
+            nonlocal parity_count, fetch_busy_until
+            time = core_time(edge)
+            if time < fetch_busy_until:
+                self.note("fetch", f"TUSER at core edge {edge} meets a running rule fetch")
+                fetched = None
+            else:
+                early = self.shadow_at(time)
+                late = self.shadow_at(time + FETCH_WINDOW)
+                if early != late:
+                    self.note("fetch", f"ring_update meets the rule fetch of core edge {edge}")
+                if self.ring_reset_between(time - 100, time + FETCH_WINDOW):
+                    self.note("fetch", f"ring reset meets the rule fetch of core edge {edge}")
+                fetched = RuleFields.from_bits(early if self.fetch == "early" else late)
+                fetch_busy_until = time + FETCH_WINDOW
+            new = Swath(len(self.swaths), parity_count & 1, edge, previous, fetched)
+            parity_count += 1
+            self.swaths.append(new)
+            return new
+
+        def abort(edge):
+            nonlocal mode, swath, pending
+            self.framing_edges.append(edge)
+            pending = None
+            if swath is not None:
+                swath.aborted = True
+            swath = None
+            mode = WAIT
+
+        def accept(edge, word, column):
+            nonlocal pending, active
+            line = swath.complete
+            if column == 0:
+                swath.lines.append(np.zeros(params.BEATS_PER_LINE, dtype=np.uint16))
+            swath.lines[line][column] = word
+            if pending is not None:
+                self.reports.append(pending)
+                pending = None
+
+            owner = None
+            if line >= params.MIN_SWATH_LINES:
+                owner, row = swath, line - params.MIN_SWATH_LINES
+            elif swath.previous is not None:
+                owner = swath.previous
+                row = owner.complete - params.MIN_SWATH_LINES + line
+            if owner is None:
+                return
+            if row == 0 and column == 0 and owner.fetched is not None:
+                active = owner.fetched
+            report = Report(edge + params.RECORD_LATENCY, owner, row, column, active)
+            if column == params.BEATS_PER_LINE - 1:
+                self.reports.append(report)
+            else:
+                pending = report
+
+        for edge in range(len(core)):
+            if self.core_reset[edge]:
+                if not was_reset:
+                    while self.reports and self.reports[-1].write_edge >= edge:
+                        self.reports.pop()
+                    pending = None
+                    swath = None
+                    mode = WAIT
+                    parity_count = 0
+                    active = RESET_FIELDS
+                was_reset = True
+                continue
+            was_reset = False
+
+            if not core.valid[edge]:
+                if mode == LINE:
+                    abort(edge)
+                continue
+
+            word = int(core.data[edge])
+            first = bool(core.tuser[edge])
+            last = bool(core.tlast[edge])
+            if mode == WAIT:
+                if not first:
+                    continue
+                if last:
+                    self.framing_edges.append(edge)
+                    continue
+                swath = start_swath(edge, None)
+                accept(edge, word, 0)
+                mode, beat = LINE, 1
+            elif mode == BETWEEN:
+                if last or (first and swath.complete < params.MIN_SWATH_LINES):
+                    abort(edge)
+                    continue
+                if first:
+                    swath = start_swath(edge, swath)
+                accept(edge, word, 0)
+                mode, beat = LINE, 1
+            else:
+                if first or last != (beat == params.BEATS_PER_LINE - 1):
+                    abort(edge)
+                    continue
+                accept(edge, word, beat)
+                if beat == params.BEATS_PER_LINE - 1:
+                    swath.complete += 1
+                    mode = BETWEEN
+                else:
+                    beat += 1
+
+    # record contents
+
+    def swath_planes(self, swath):
+        words = np.array(swath.lines, dtype=np.uint16)
+        bits = (words[:, :, None] >> np.arange(16, dtype=np.uint16)) & 1
+        image = bits.reshape(len(swath.lines), params.LINE_PIXELS).astype(bool)
+        vertical = vertical_distance(image, self.depth)
+        city, chess = city_chess(image, vertical, self.depth)
+        width = city + chess
+        ridge, count, crossing = ridge_test(image, width)
+        return image, width, ridge, count, crossing
+
+    def row_records(self, planes, row, fields):
+        image, width, ridge, count, crossing = planes
+        min_width, nominal, nick_tol, min_space, set_index = fields.column_limits()
+        flags = class_flags(image[row], width[row], ridge[row], count[row], crossing[row],
+                            min_width, nominal, nick_tol, min_space)
+        return beat_masks(flags), set_index[::params.PIXELS_PER_BEAT]
+
+    def build_writes(self):
+        planes = {}
+        rows = {}
+        self.writes = {}
+        for report in self.reports:
+            swath = report.swath
+            if swath.number not in planes:
+                planes[swath.number] = self.swath_planes(swath)
+            key = (swath.number, report.row, report.fields)
+            if key not in rows:
+                rows[key] = self.row_records(planes[swath.number], report.row, report.fields)
+            masks, set_index = rows[key]
+            records = []
+            for number in range(params.CLASSES):
+                mask = int(masks[number, report.beat])
+                if not (report.fields.enables >> number & 1) or mask == 0:
+                    continue
+                record = (swath.parity << 47 | int(set_index[report.beat]) << 45 | number << 42
+                          | (report.row & params.LINE_MASK) << 26 | report.beat << 16 | mask)
+                records.append((number, record))
+            if records:
+                self.writes[report.write_edge] = records
+
+    # record queue and counters
+
+    def run_queue(self):
+        core = self.core
+        queue = deque()
+        counters = [0] * params.COUNTERS
+        history = np.zeros((len(core), params.COUNTERS), dtype=np.int64)
+        framing = {}
+        for edge in self.framing_edges:
+            framing[edge] = framing.get(edge, 0) + 1
+        sequence = 0
+        self.records = []
+        self.dropped = []
+        self.last_pop_edge = -1
+        self.peak_occupancy = 0
+        for edge in range(len(core)):
+            if self.core_reset[edge]:
+                queue.clear()
+                counters = [0] * params.COUNTERS
+                sequence = 0
+                continue
+
+            held = len(queue)
+            if held and core.tready[edge]:
+                self.records.append(queue.popleft())
+                self.last_pop_edge = edge
+
+            for index, (number, record) in enumerate(self.writes.get(edge, ())):
+                word = sequence << 48 | record
+                sequence = (sequence + 1) & params.SEQ_MASK
+                counters[number] = (counters[number] + 1) & params.COUNTER_MASK
+                if index < params.QUEUE_DEPTH - held:
+                    queue.append(word)
+                else:
+                    counters[params.OVERFLOW] = (counters[params.OVERFLOW] + 1) & params.COUNTER_MASK
+                    self.dropped.append(word)
+
+            if edge in framing:
+                counters[params.FRAMING] = (counters[params.FRAMING] + framing[edge]) & params.COUNTER_MASK
+            self.peak_occupancy = max(self.peak_occupancy, len(queue))
+            history[edge] = counters
+        self.counter_history = history
+        self.queue_left = len(queue)
+
+    def counters_before(self, time):
+        edge = last_core_edge_before(time)
+        if edge < 0:
+            return [0] * params.COUNTERS
+        edge = min(edge, len(self.core) - 1)
+        return [int(value) for value in self.counter_history[edge]]
+
+    def core_reset_during(self, start, stop):
+        first = max(0, -(-(start - 5) // 10))
+        last = min(len(self.core) - 1, (stop - 5) // 10)
+        if last < first:
+            return False
+        return bool(self.core_reset[first:last + 1].any())
+
+    def core_reset_throughout(self, start, stop):
+        first = max(0, -(-(start - 5) // 10))
+        last = min(len(self.core) - 1, (stop - 5) // 10)
+        return bool(self.core_reset[first:last + 1].all())
+
+    def core_leaves_reset_after(self, time):
+        edge = max(0, last_core_edge_before(time) + 1)
+        while edge < len(self.core) and self.core_reset[edge]:
+            edge += 1
+        return core_time(edge)
+
+    # ring chain, snapshots and status reads
+
+    def run_ring(self):
+        ring = self.ring
+        chain = 0
+        unsure = 0
+        bounds = None
+        busy_until = -1
+        load_edge = None
+        load_bounds = None
+        shifted_since_capture = False
+        read_end = -1
+        self.status = []
+        for edge in range(len(ring)):
+            if self.ring_reset[edge]:
+                if ring.read[edge] or edge <= read_end:
+                    raise ModelError(f"status read meets a ring reset at ring edge {edge}")
+                chain = 0
+                unsure = 0
+                bounds = None
+                load_edge = None
+                continue
+
+            if ring.read[edge] and edge > read_end:
+                read_end = edge + params.CHAIN_BITS - 1
+                window = slice(edge, read_end + 1)
+                if read_end >= len(ring) or not ring.read[window].all() or not ring.shift[window].all():
+                    raise ModelError(f"status read at ring edge {edge} is not 342 shifts")
+                if ring.capture[window].any() or ring.update[window].any():
+                    raise ModelError(f"status read at ring edge {edge} meets a capture or update")
+                self.status.append(self.read_chain(edge, chain, unsure, bounds))
+
+            if ring.capture[edge]:
+                if ring.shift[edge]:
+                    raise ModelError(f"capture and shift in one ring cycle at ring edge {edge}")
+                chain &= ~(1 << params.FRESH_BIT)
+                shifted_since_capture = False
+                load_edge = None
+                if edge < busy_until:
+                    if edge > busy_until - SNAPSHOT_BUSY:
+                        self.note("snapshot", f"capture at ring edge {edge} meets the end of a handshake")
+                else:
+                    load_edge, load_bounds, busy_until = self.start_snapshot(edge)
+
+            if ring.shift[edge]:
+                chain = ((chain << 1) | int(ring.sin[edge])) & params.CHAIN_MASK
+                unsure = (unsure << 1) & params.CHAIN_MASK
+                bounds = None
+                if load_edge is not None and not shifted_since_capture and edge <= load_edge:
+                    self.note("snapshot", f"shift at ring edge {edge} races the snapshot load")
+                shifted_since_capture = True
+
+            if load_edge == edge:
+                load_edge = None
+                if not shifted_since_capture:
+                    chain, unsure, bounds = self.load_snapshot(chain, unsure, load_bounds)
+
+    def start_snapshot(self, edge):
+        time = ring_time(edge)
+        window_end = ring_time(edge + SNAPSHOT_WINDOW)
+        quiet_end = ring_time(edge + SNAPSHOT_QUIET)
+        if not self.core_reset_during(time, quiet_end):
+            low = self.counters_before(time)
+            high = self.counters_before(window_end)
+            return edge + SNAPSHOT_LOAD, list(zip(low, high)), edge + SNAPSHOT_BUSY
+
+        first_shift = edge + 1
+        while first_shift < len(self.ring) and not self.ring.shift[first_shift]:
+            first_shift += 1
+        if self.core_reset_throughout(time, ring_time(first_shift) + 100):
+            leave = self.core_leaves_reset_after(time)
+            busy = (leave - 37) // 100 + SNAPSHOT_BUSY
+            return None, None, busy
+        self.note("snapshot", f"capture at ring edge {edge} meets a core reset edge")
+        return None, None, edge + SNAPSHOT_BUSY
+
+    def load_snapshot(self, chain, unsure, load_bounds):
+        for index, (low, high) in enumerate(load_bounds):
+            shift = params.COUNTER_LSB[index]
+            chain &= ~(params.COUNTER_MASK << shift)
+            chain |= low << shift
+            if low != high:
+                unsure |= params.COUNTER_MASK << shift
+        chain |= 1 << params.FRESH_BIT
+        return chain, unsure, list(load_bounds)
+
+    def read_chain(self, edge, chain, unsure, bounds):
+        if bounds is None:
+            if unsure:
+                raise ModelError(f"status read at ring edge {edge} shows a shifted snapshot")
+            bounds = []
+            for shift in params.COUNTER_LSB:
+                value = chain >> shift & params.COUNTER_MASK
+                bounds.append((value, value))
+        return StatusRead(edge, chain >> params.FRESH_BIT & 1, list(bounds), chain & RULE_MASK)
+
+    def run(self):
+        self.shadow_timeline()
+        self.frame()
+        self.build_writes()
+        self.run_queue()
+        self.run_ring()
+        final = [int(value) for value in self.counter_history[-1]] if len(self.core) else []
+        return Result(
+            records=self.records,
+            dropped=self.dropped,
+            status=self.status,
+            counters=final,
+            notes=self.notes,
+            framing_edges=self.framing_edges,
+            last_pop_edge=self.last_pop_edge,
+            queue_left=self.queue_left,
+            peak_occupancy=self.peak_occupancy,
+            swaths=self.swaths,
+        )
+
+
+def run(core, ring, depth=params.DEPTH, fetch="early"):
+    return Engine(core, ring, depth, fetch).run()

@@ -1,0 +1,145 @@
+"""Substrate test images"""
+
+import numpy as np
+
+from . import params
+
+TILE = 512
+
+
+class Canvas:
+    def __init__(self, rows, columns=params.LINE_PIXELS):
+        self.rows = rows
+        self.columns = columns
+        self.image = np.zeros((rows, columns), dtype=bool)
+
+    def rect(self, x, y, width, height, value=True):
+        x0, y0 = max(0, x), max(0, y)
+        x1, y1 = min(self.columns, x + width), min(self.rows, y + height)
+        if x1 > x0 and y1 > y0:
+            self.image[y0:y1, x0:x1] = value
+
+    def vertical(self, x, width, y=0, height=None, value=True):
+        self.rect(x, y, width, self.rows - y if height is None else height, value)
+
+    def horizontal(self, y, thickness, x, length, value=True):
+        self.rect(x, y, length, thickness, value)
+
+    def diagonal(self, x, y, height, width, slope=1, value=True):
+        """A 45 degree trace, width counted along the row."""
+        for step in range(height):
+            self.rect(x + slope * step, y + step, width, 1, value)
+
+    def words(self):
+        return pack(self.image)
+
+
+def pack(image):
+    """Rows of pixels to rows of 1,024 beat words, bit i is column 16c + i."""
+    rows, columns = image.shape
+    bits = image.reshape(rows, columns // 16, 16).astype(np.uint32)
+    return (bits << np.arange(16, dtype=np.uint32)).sum(axis=2).astype(np.uint16)
+
+
+def bus(canvas, x0, rng):
+    """Vertical traces at a fixed pitch, with nicks, breaks, bridges and narrow spaces."""
+    width = int(rng.integers(5, 11))
+    space = int(rng.integers(6, 11))
+    count = int(rng.integers(4, 10))
+    positions = [x0 + 24 + index * (width + space) for index in range(count)]
+    for index, x in enumerate(positions):
+        top = int(rng.integers(0, canvas.rows // 2))
+        bottom = int(rng.integers(canvas.rows // 2 + 2, canvas.rows + 8))
+        canvas.vertical(x, width, top, bottom - top)
+        defect = rng.random()
+        y = int(rng.integers(top + 2, max(top + 3, canvas.rows - 6)))
+        if defect < 0.15:
+            depth = int(rng.integers(1, 4))
+            canvas.rect(x + width - depth, y, depth, int(rng.integers(2, 5)), False)
+        elif defect < 0.22:
+            canvas.rect(x, y, width, int(rng.integers(2, 4)), False)
+        elif defect < 0.30 and index + 1 < count:
+            canvas.rect(x + width, y, space, 3)
+        elif defect < 0.40 and index + 1 < count:
+            canvas.vertical(x + width, space - int(rng.integers(2, 4)), y, int(rng.integers(3, 8)))
+
+
+def traces(canvas, x0, rng):
+    """Horizontal traces at their design width, ending on pads, some with nicks."""
+    y = int(rng.integers(0, 4))
+    while y < canvas.rows - 4:
+        thickness = int(rng.integers(5, 10))
+        start = x0 + int(rng.integers(0, 64))
+        length = int(rng.integers(160, TILE - 40))
+        canvas.horizontal(y, thickness, start, length)
+        if rng.random() < 0.5:
+            canvas.rect(start + length, max(0, y - 3), 16, thickness + 6)
+        if rng.random() < 0.4:
+            canvas.rect(start + int(rng.integers(20, length - 20)), y, int(rng.integers(4, 12)),
+                        int(rng.integers(1, 3)), False)
+        y += thickness + int(rng.integers(6, 12))
+
+
+def diagonals(canvas, x0, rng):
+    """45 degree traces in both directions, crossing a horizontal bar."""
+    width = int(rng.integers(6, 11))
+    for index in range(int(rng.integers(2, 5))):
+        x = x0 + 40 + index * int(rng.integers(50, 90))
+        slope = 1 if rng.random() < 0.5 else -1
+        canvas.diagonal(x, 0, canvas.rows, width, slope)
+    canvas.horizontal(canvas.rows // 2, 6, x0 + 30, 200)
+
+
+def pads(canvas, x0, rng):
+    """Pads joined by short thin necks, and small tees of thin trace."""
+    x = x0 + 16
+    while x < x0 + TILE - 60:
+        width = int(rng.integers(16, 48))
+        height = int(rng.integers(8, min(24, canvas.rows)))
+        y = int(rng.integers(0, max(1, canvas.rows - height)))
+        canvas.rect(x, y, width, height)
+        neck = int(rng.integers(2, 6))
+        canvas.horizontal(y + height // 2, neck, x + width, int(rng.integers(10, 30)))
+        x += width + int(rng.integers(20, 60))
+        if x < x0 + TILE - 60 and rng.random() < 0.5:
+            y = int(rng.integers(0, max(1, canvas.rows - 12)))
+            canvas.horizontal(y + 4, 3, x, 24)
+            canvas.vertical(x + 10, 3, y + 4, 8)
+            x += 40
+
+
+MOTIFS = (bus, traces, diagonals, pads)
+
+
+def substrate(rows, rng, narrow_column=None, margin=0, crossings=0):
+    """Motifs in rows margin to rows - margin, a few traces across every row."""
+    inner = Canvas(rows - 2 * margin)
+    for x0 in range(0, params.LINE_PIXELS, TILE):
+        motif = MOTIFS[int(rng.integers(0, len(MOTIFS)))]
+        if rng.random() < 0.3:
+            continue
+        motif(inner, x0, rng)
+    canvas = Canvas(rows)
+    canvas.image[margin:rows - margin] = inner.image
+
+    # isolated traces reach the swath edges, where every pixel tends to be a ridge
+    for x in rng.choice(params.LINE_PIXELS // TILE, crossings, replace=False):
+        column = int(x) * TILE + TILE - 20
+        canvas.rect(column - 6, 0, 20, rows, False)
+        canvas.vertical(column, int(rng.integers(5, 10)))
+
+    # clear a channel and run a two-pixel line through every row
+    if narrow_column is not None:
+        canvas.rect(narrow_column - 8, 0, 18, rows, False)
+        canvas.vertical(narrow_column, 2)
+    return canvas.image
+
+
+def blobs(rows, rng, count, columns=params.LINE_PIXELS):
+    """Random rectangles and noise, dense enough to flag most beats."""
+    canvas = Canvas(rows, columns)
+    for _ in range(count):
+        width = int(rng.integers(1, 12))
+        height = int(rng.integers(1, 10))
+        canvas.rect(int(rng.integers(0, columns)), int(rng.integers(-4, rows)), width, height)
+    return canvas.image

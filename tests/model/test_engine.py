@@ -1,0 +1,228 @@
+# Engine tests
+
+import numpy as np
+import pytest
+
+from model import params
+from model.engine import CoreStream, Engine, ring_time
+from model.rules import RuleFields, RuleSet
+from model.stimulus import Core, Ring
+
+BLANK = np.zeros(params.BEATS_PER_LINE, dtype=np.uint16)
+
+
+def quiet_ring(cycles=16):
+    ring = Ring()
+    ring.reset(8)
+    ring.idle(cycles - 8)
+    return ring.stream(cycles)
+
+
+def queue_engine(tready, writes):
+    cycles = len(tready)
+    core = CoreStream(
+        data=np.zeros(cycles, dtype=np.uint16),
+        valid=np.zeros(cycles, dtype=bool),
+        tuser=np.zeros(cycles, dtype=bool),
+        tlast=np.zeros(cycles, dtype=bool),
+        tready=np.array(tready, dtype=bool),
+        rst_n=np.ones(cycles, dtype=bool),
+    )
+    engine = Engine(core, quiet_ring())
+    engine.writes = {edge: [(number, number << 42 | edge) for number in classes]
+                     for edge, classes in writes.items()}
+    engine.framing_edges = []
+    engine.run_queue()
+    return engine
+
+
+def sequences(words):
+    return [word >> 48 for word in words]
+
+
+def test_pop_does_not_make_room():
+    engine = queue_engine([0, 0, 0, 1, 1] + [1] * 40, {2: [0] * 16, 3: [1, 2], 4: [0, 1, 2]})
+    assert sequences(engine.records) == list(range(16)) + [18]
+    assert sequences(engine.dropped) == [16, 17, 19, 20]
+    final = engine.counter_history[-1].tolist()
+    assert final == [17, 2, 2, 0, 0, 4, 0]
+
+
+def test_lowest_classes_are_queued():
+    writes = {2: [0] * 14, 3: [0, 1, 2, 3, 4]}
+    engine = queue_engine([0] * 8, writes)
+    queued_classes = [word >> 42 & 7 for word in engine.records]
+    assert queued_classes == []
+    assert [word >> 42 & 7 for word in engine.dropped] == [2, 3, 4]
+    assert engine.queue_left == 16
+
+
+def test_sequence_wraps():
+    writes = {edge: [0] for edge in range(2, 2 + 65540)}
+    engine = queue_engine([1] * 65560, writes)
+    assert sequences(engine.records[65534:65538]) == [65534, 65535, 0, 1]
+
+
+def framed(core, cycles=None, ring=None):
+    engine = Engine(core.stream(cycles or core.now + 40), ring or quiet_ring())
+    engine.shadow_timeline()
+    engine.frame()
+    return engine
+
+
+def start(core):
+    core.reset(8)
+    core.idle(4)
+
+
+def reported(engine, swath=None):
+    rows = {}
+    for report in engine.reports:
+        if swath is None or report.swath.number == swath:
+            rows.setdefault((report.swath.number, report.row), []).append(report.beat)
+    return {key: (beats[0], beats[-1], len(beats)) for key, beats in rows.items()}
+
+
+def send(core, lines, **last_line):
+    for index in range(lines):
+        core.line(BLANK, tuser=index == 0, **(last_line if index == lines - 1 else {}))
+
+
+def test_gap_mid_line_cancels_the_previous_beat():
+    core = Core()
+    start(core)
+    send(core, 18, gap_after=499)
+    gap = core.now - 1025 + 500
+    core.line(BLANK)
+    core.line(BLANK, tuser=True)
+    engine = framed(core)
+    assert engine.framing_edges == [gap]
+    assert reported(engine) == {(0, 0): (0, 1023, 1024), (0, 1): (0, 498, 499)}
+
+
+@pytest.mark.parametrize("tlast_beat, last_reported", [(1021, 1019), (1022, 1020), (5, 3)])
+def test_early_tlast(tlast_beat, last_reported):
+    core = Core()
+    start(core)
+    send(core, 18, tlast_beat=tlast_beat, last_beat=tlast_beat)
+    core.line(BLANK, tuser=True)
+    engine = framed(core)
+    assert len(engine.framing_edges) == 1
+    assert reported(engine)[(0, 1)] == (0, last_reported, last_reported + 1)
+
+
+def test_missing_tlast():
+    core = Core()
+    start(core)
+    send(core, 18, tlast_beat=None)
+    core.line(BLANK, tuser=True)
+    engine = framed(core)
+    assert len(engine.framing_edges) == 1
+    assert reported(engine)[(0, 1)] == (0, 1021, 1022)
+
+
+def test_short_swath_ends_the_drain():
+    core = Core()
+    start(core)
+    send(core, 16)
+    send(core, 3)
+    core.line(BLANK, tuser=True)
+    for _ in range(20):
+        core.line(BLANK)
+    engine = framed(core)
+    assert len(engine.framing_edges) == 1
+    assert reported(engine) == {(0, 0): (0, 1023, 1024), (0, 1): (0, 1023, 1024),
+                                (0, 2): (0, 1023, 1024)}
+    assert [swath.parity for swath in engine.swaths] == [0, 1]
+
+
+def test_drain_rows_follow_the_old_swath():
+    core = Core()
+    start(core)
+    send(core, 20)
+    send(core, 17)
+    engine = framed(core)
+    rows = sorted(key for key in reported(engine))
+    assert rows == [(0, row) for row in range(20)] + [(1, 0)]
+
+
+def test_reset_release_accepts_from_n_plus_2():
+    core = Core()
+    core.reset(8)
+    for _ in range(2):
+        core.cycle(valid=True, tuser=True)
+    core.line(BLANK, tuser=True)
+    engine = framed(core)
+    assert engine.swaths[0].start == 10
+    assert engine.framing_edges == []
+
+
+def test_reset_mid_line_drops_beats_in_flight():
+    core = Core()
+    start(core)
+    send(core, 16)
+    reset_edge = core.now + 600
+    core.line(BLANK, last_beat=605, tlast_beat=None, rst_low=range(600, 606))
+    for _ in range(2):
+        core.cycle(valid=True, tuser=True)
+    core.line(BLANK, tuser=True)
+    engine = framed(core)
+    assert reported(engine) == {(0, 0): (0, 588, 589)}
+    assert all(report.write_edge < reset_edge for report in engine.reports)
+    assert engine.swaths[1].start == reset_edge + 8
+    assert engine.swaths[1].parity == 0
+
+
+def test_beats_while_waiting_are_not_errors():
+    core = Core()
+    start(core)
+    for _ in range(2):
+        core.line(BLANK)
+    send(core, 1)
+    engine = framed(core)
+    assert engine.framing_edges == []
+    assert len(engine.swaths) == 1
+
+
+FIRST = RuleFields((RuleSet(3, 4, 5, 6),) * 4, 0b00101, (1,) * 16)
+SECOND = RuleFields((RuleSet(7, 8, 9, 10),) * 4, 0b11010, (2,) * 16)
+
+
+def chain(fields):
+    return fields.to_bits()
+
+
+def test_rule_fields_apply_from_row_zero():
+    ring = Ring()
+    ring.reset(8)
+    ring.idle(2)
+    ring.shift_in(chain(FIRST))
+    ring.update_now()
+    core = Core()
+    start(core)
+    core.idle_until((ring_time(ring.now) + 5000) // 10)
+    send(core, 16)
+    ring.idle_until_after_core(core.now - 8000)
+    ring.shift_in(chain(SECOND))
+    ring.update_now()
+    send(core, 17)
+    engine = framed(core, ring=ring.stream(ring.now))
+    fields = {(report.swath.number, report.row): report.fields for report in engine.reports}
+    assert all(fields[(0, row)] == FIRST for row in range(16))
+    assert fields[(1, 0)] == SECOND
+    assert engine.notes == []
+
+
+def test_update_near_a_fetch_is_noted():
+    ring = Ring()
+    ring.reset(8)
+    ring.idle(2)
+    ring.shift_in(chain(FIRST))
+    core = Core()
+    start(core)
+    core.idle_until((ring_time(ring.now) - 100) // 10)
+    send(core, 1)
+    ring.update_now()
+    engine = framed(core, ring=ring.stream(ring.now))
+    assert [kind for kind, _ in engine.notes] == ["fetch"]
+    assert engine.swaths[0].fetched == RuleFields.from_bits(0)

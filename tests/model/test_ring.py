@@ -1,0 +1,93 @@
+# Ring chain and status read tests
+
+import pytest
+
+from model import params
+from model.engine import ModelError, run
+from model.rules import RuleFields, RuleSet
+from model.stimulus import Core, Ring
+
+FIELDS = RuleFields((RuleSet(1, 2, 3, 4), RuleSet(5, 6, 7, 8), RuleSet(9, 10, 11, 12),
+                     RuleSet(13, 14, 15, 16)), 0b10101, tuple(range(4)) * 4)
+PATTERN = [0x11110000 + index for index in range(params.COUNTERS)]
+
+
+def vector(fresh=1):
+    bits = FIELDS.to_bits() | fresh << params.FRESH_BIT
+    for lsb, value in zip(params.COUNTER_LSB, PATTERN):
+        bits |= value << lsb
+    return bits
+
+
+def loaded_ring():
+    ring = Ring()
+    ring.reset(8)
+    ring.idle(2)
+    ring.shift_in(vector())
+    return ring
+
+
+def simulate(core, ring, cycles):
+    return run(core.stream(cycles), ring.stream(ring.now))
+
+
+def idle_core(reset_from=None, reset_cycles=0):
+    core = Core()
+    core.reset(8)
+    if reset_from is not None:
+        core.idle_until(reset_from)
+        core.reset(reset_cycles)
+    return core
+
+
+def test_read_returns_the_shifted_chain():
+    ring = loaded_ring()
+    ring.shift_in(0, read=True)
+    result = simulate(idle_core(), ring, 10 * ring.now + 20)
+    (status,) = result.status
+    assert status.fresh == 1
+    assert status.bounds == [(value, value) for value in PATTERN]
+    assert status.rules == FIELDS.to_bits()
+
+
+def test_capture_loads_the_counters():
+    ring = loaded_ring()
+    ring.capture_now()
+    ring.idle(9)
+    ring.shift_in(0, read=True)
+    result = simulate(idle_core(), ring, 10 * ring.now + 20)
+    (status,) = result.status
+    assert status.fresh == 1
+    assert status.bounds == [(0, 0)] * params.COUNTERS
+    assert status.rules == FIELDS.to_bits()
+
+
+def test_capture_in_core_reset_loads_nothing():
+    ring = loaded_ring()
+    capture = ring.now
+    ring.capture_now()
+    ring.idle(9)
+    ring.shift_in(0, read=True)
+    core = idle_core(reset_from=10 * capture - 50, reset_cycles=300)
+    result = simulate(core, ring, 10 * ring.now + 20)
+    (status,) = result.status
+    assert status.fresh == 0
+    assert status.bounds == [(value, value) for value in PATTERN]
+
+
+def test_ring_reset_clears_the_chain():
+    ring = loaded_ring()
+    ring.reset(5)
+    ring.idle(2)
+    ring.shift_in(0, read=True)
+    result = simulate(idle_core(), ring, 10 * ring.now + 20)
+    (status,) = result.status
+    assert (status.fresh, status.rules) == (0, 0)
+    assert status.bounds == [(0, 0)] * params.COUNTERS
+
+
+def test_short_read_is_refused():
+    ring = loaded_ring()
+    ring.shift_in(0, read=True, bits=100)
+    with pytest.raises(ModelError):
+        simulate(idle_core(), ring, 10 * ring.now + 20)
