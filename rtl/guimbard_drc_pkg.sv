@@ -15,7 +15,6 @@ package guimbard_drc_pkg;
   localparam int DIST_BITS = 4;
   localparam int WIDTH_BITS = 5;
   localparam int RUN_SKEW = 3;
-  localparam int STATE_LAG = 4;
   localparam int MIN_SWATH_LINES = 16;
 
   // record classes
