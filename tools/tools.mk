@@ -1,0 +1,101 @@
+# Tool commands of the guimbard-drc flow
+
+SYNTH_VERSION := $(shell gatesyn --version)
+PNR_VERSION := $(shell laypnr --version)
+EQUIV_VERSION := $(shell eqcheck --version)
+
+PNR := laypnr -exit -no_init -no_splash -threads $(THREADS)
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+EQUIV_DIR := $(BUILD_DIR)/eqcheck
+
+# The stages read the functional constraints with scan_en free.
+STAGE_ENV := SDC_FUNC=constraints/func.sdc FREE_SCAN_ENABLE=1
+
+# Liberty of every cell that a netlist of the flow may hold
+EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(foreach group,SIMPLE AO OA,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
+  $(LIB_DIR)/fakeram7_256x256.lib
+comma := ,
+space := $(subst ,, )
+EQUIV_LIB_LIST := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(realpath $(lib))')))
+
+# synthesis
+$(DIGEST_DIR)/synth: design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl FORCE
+	$(call update_digest,$(SYNTH_VERSION))
+
+$(SYNTH_NETLIST): $(DIGEST_DIR)/synth
+	@echo "synth: $(SYNTH_NETLIST)"
+	gatesyn tools/synth.tcl 2>&1 | tee $(LOG_DIR)/1_synth.log
+
+# floorplan
+$(DIGEST_DIR)/floorplan: $(SYNTH_NETLIST) $(SDC_FILES) $(call stage_scripts,floorplan) FORCE
+	$(call update_digest,$(PNR_VERSION))
+
+$(FLOORPLAN_DB) $(BUILD_DIR)/2_floorplan.def &: $(DIGEST_DIR)/floorplan
+	@echo "floorplan: $(FLOORPLAN_DB)"
+	$(STAGE_ENV) $(PNR) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_floorplan.log
+
+# placement
+$(DIGEST_DIR)/place: $(FLOORPLAN_DB) $(SDC_FILES) $(call stage_scripts,place) FORCE
+	$(call update_digest,$(PNR_VERSION))
+
+$(PLACE_DB) $(PLACE_DEF) &: $(DIGEST_DIR)/place
+	@echo "place: $(PLACE_DB)"
+	$(STAGE_ENV) $(PNR) flow/place.tcl 2>&1 | tee $(LOG_DIR)/3_place.log
+
+# equivalence references from the RTL, the second without the scan outputs
+$(DIGEST_DIR)/reference: design.json $(RTL_FILES) FORCE
+	$(call update_digest,$(SYNTH_VERSION))
+
+$(EQUIV_DIR)/ref/rtl.v $(EQUIV_DIR)/ref/rtl_scan.v &: $(DIGEST_DIR)/reference
+	@echo "eqcheck: references from $(words $(RTL_FILES)) RTL files"
+	@mkdir -p $(EQUIV_DIR)/ref
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --ignore-assertions \
+	  --findings $(EQUIV_DIR)/ref/rtl.findings -o $(EQUIV_DIR)/ref/rtl.v $(RTL_FILES)
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --ignore-assertions \
+	  --remove-port scan_out -o $(EQUIV_DIR)/ref/rtl_scan.v $(RTL_FILES)
+
+# placed netlist, and a copy without the scan outputs
+$(DIGEST_DIR)/place_netlist: $(PLACE_DB) tools/eqcheck_netlist.tcl FORCE
+	$(call update_digest,$(PNR_VERSION))
+
+$(BUILD_DIR)/3_place.v $(EQUIV_DIR)/place/netlist.v &: $(DIGEST_DIR)/place_netlist
+	@echo "eqcheck: netlists of $(PLACE_DB)"
+	@mkdir -p $(EQUIV_DIR)/place
+	$(PNR) tools/eqcheck_netlist.tcl 2>&1 | tee $(LOG_DIR)/3_place_netlist.log
+
+# Each job runs in the real build folder, with every input one folder below it,
+# because eqcheck refuses paths through the build link and inputs in its own folder.
+define equivalence_job
+	@mkdir -p $(EQUIV_DIR)/$(1)
+	@sed -e 's|@REFERENCE@|$(patsubst $(BUILD_DIR)/%,%,$(2))|g' \
+	    -e 's|@NETLIST@|$(patsubst $(BUILD_DIR)/%,%,$(3))|g' \
+	    -e 's|@TOP@|$(DESIGN)|g' \
+	    -e "s|@LIBERTY@|$(EQUIV_LIB_LIST)|g" \
+	    -e 's|@CONSTANTS@|$(4)|g' \
+	    -e 's|@HINTS@|synth/stages|g' \
+	    -e 's|@JOB@|eqcheck/$(1)|g' \
+	    -e 's|@THREADS@|$(THREADS)|g' tools/eqcheck.yaml > $(EQUIV_DIR)/$(1)/job.yaml
+	@rm -f $@
+	@echo "eqcheck: $(3) against the RTL"
+	cd $(realpath $(BUILD_DIR)) && eqcheck --config eqcheck/$(1)/job.yaml
+	@echo "$(1)" > $@
+endef
+
+$(DIGEST_DIR)/eqcheck_synth: $(EQUIV_DIR)/ref/rtl.v $(SYNTH_NETLIST) tools/eqcheck.yaml FORCE
+	$(call update_digest,$(EQUIV_VERSION))
+
+$(EQUIV_DIR)/synth/pass: $(DIGEST_DIR)/eqcheck_synth
+	$(call equivalence_job,synth,$(EQUIV_DIR)/ref/rtl.v,$(SYNTH_NETLIST),)
+
+$(DIGEST_DIR)/eqcheck_place: $(EQUIV_DIR)/ref/rtl_scan.v $(EQUIV_DIR)/place/netlist.v tools/eqcheck.yaml FORCE
+	$(call update_digest,$(EQUIV_VERSION))
+
+$(EQUIV_DIR)/place/pass: $(DIGEST_DIR)/eqcheck_place
+	$(call equivalence_job,place,$(EQUIV_DIR)/ref/rtl_scan.v,$(EQUIV_DIR)/place/netlist.v,scan_en: 0)
+
+equivalence_synth: $(EQUIV_DIR)/synth/pass
+
+equivalence: $(EQUIV_DIR)/place/pass
