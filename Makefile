@@ -1,0 +1,78 @@
+# guimbard-drc build
+
+DESIGN := guimbard_drc
+BUILD_DIR := build/$(DESIGN)
+THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_DIR := build/signoff
+export DESIGN BUILD_DIR THREADS PLATFORM_DIR
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+# design sources
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+# stage outputs
+SYNTH_NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
+FLOORPLAN_DB := $(BUILD_DIR)/2_floorplan.odb
+PLACE_DB := $(BUILD_DIR)/3_place.odb
+PLACE_DEF := $(BUILD_DIR)/3_place.def
+DIGEST_DIR := $(BUILD_DIR)/digests
+LOG_DIR := $(BUILD_DIR)/logs
+
+# flow scripts of a stage: the stage, the settings and every flow script that these name, three deep
+stage_scripts = $(sort flow/$(1).tcl $(shell files="flow/settings.tcl flow/$(1).tcl"; \
+  for depth in 1 2 3; do files="$$files $$(grep -ho 'flow/[A-Za-z0-9_]*\.tcl' $$files 2>/dev/null)"; done; \
+  ls -1 $$files 2>/dev/null))
+
+# Rewrite the digest of a stage's inputs only when their content changes. The stage
+# behind it then reruns on new content, not on new dates.
+define update_digest
+	@mkdir -p $(@D) $(LOG_DIR)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "digest: $(@F) changed"; fi
+endef
+
+.PHONY: all ci test bench synth floorplan place check_floorplan early equivalence equivalence_synth clean FORCE
+
+all: place
+
+ci: test bench synth floorplan place check_floorplan early equivalence
+
+include tools/tools.mk
+
+synth: $(SYNTH_NETLIST)
+
+floorplan: $(FLOORPLAN_DB)
+
+place: $(PLACE_DB)
+
+# reference model tests
+test:
+	@echo "test: reference model"
+	python3 -m pytest -q tests/model
+
+# testbench on the RTL, judged by sign-off
+bench:
+	@echo "bench: design description and testbench runs"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/$(DESIGN).bench -j $(THREADS)
+
+# floorplan targets on the placed design
+check_floorplan: $(PLACE_DEF)
+	@echo "check_floorplan: placed design against the floorplan targets"
+	scripts/check_floorplan $(PLACE_DEF)
+
+# constraints and taps on the placed design
+early: $(PLACE_DEF)
+	@echo "early: constraints and taps of $(PLACE_DEF)"
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_DIR)/$(DESIGN).early -j $(THREADS)
+
+clean:
+	rm -rf $(BUILD_DIR) $(SIGNOFF_DIR)/$(DESIGN).bench $(SIGNOFF_DIR)/$(DESIGN).early
+
+FORCE:
