@@ -470,6 +470,22 @@ Signals use M1 to M7 and may cross the macros on M5 to M7. Supply straps run on
 M8 and M9 over lower straps that cross the macros' M4 supply pins. The grid is
 sized for about 4.8 mW a macro (its Liberty power plus the specified 2.0 mW).
 
+Size and outline
+~~~~~~~~~~~~~~~~
+
+Synthesis at D = 15 gives 18,218 cells: 4,680 flops, 59 clock gates, 13,471
+logic cells, buffers and inverters, and the eight macros, with 2,717 um2 of standard
+cells. That is well under the estimate of 50,000 placed cells and under the
+30,000 that a count of this plan first gave. D stays at 15, the top of its
+range, and the planned size is about 20,000 placed cells, taps included.
+Nothing is added to reach a size.
+
+The provisional outline follows from the placed area: the core is 292.032 x
+182.520 um (53,302 um2) inside a die of 294.192 x 184.680 um, and the cells,
+taps and macros fill 48.3% of it. The gap between the macro rows is 14.5 um,
+so the logic lives in the two channels, the gap and the east region, which is
+94.7 um wide. The outline is fixed at RTL freeze from the placed cell area.
+
 Budgets
 ~~~~~~~
 

@@ -1,0 +1,72 @@
+Runs
+====
+
+Each run that decided something has a record beside this page. Runs marked
+"working tree" were made while the files named were being written, before
+the commit given, which holds the result. Timing is setup at the SS corner
+with 5% derates and 30 ps uncertainty, from placement parasitics unless the
+stage says otherwise. Hold before the clock tree is with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow (edges)
+     - DRC
+     - cells
+     - area (um2)
+   * - `R1 <r01_trial_synthesis.rst>`_
+     - working tree, before 3fbf29c
+     - synthesis
+     - \+9 (estimate)
+     -
+     -
+     -
+     -
+     - 21,117
+     - 3,008 cells, 25,023 total
+   * - `R2 <r02_placement_density.rst>`_
+     - working tree, before 46ef3bf
+     - placement, global route
+     - -17.3 to +23.4
+     -
+     -
+     - 14 to 0
+     -
+     - 21,072 (netlist)
+     -
+   * - `R3 <r03_grid_pitch.rst>`_
+     - working tree, before 46ef3bf
+     - placement, drop estimate
+     -
+     -
+     -
+     -
+     -
+     - 21,072 (netlist)
+     -
+   * - `R4 <r04_scan_enable_at_placement.rst>`_
+     - working tree, before 47782e6
+     - placement
+     - -97 to -6.9
+     - -16,000 to -6.9
+     -
+     -
+     -
+     - 18,232 (netlist)
+     -
+   * - `R5 <r05_first_committed_placement.rst>`_
+     - 4ea159d
+     - placement, global route
+     - +69.0 (placement), +67.8 (global route)
+     - 0
+     - -5.1
+     - 4
+     -
+     - 18,218 synthesized, 20,007 placed with taps
+     - 3,389 cells and taps, core 53,302
