@@ -59,8 +59,8 @@ test:
 
 # testbench on the RTL, judged by sign-off
 bench:
-	@echo "bench: design description, testbench runs and mutants"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/$(DESIGN).bench -j $(THREADS)
+	@echo "bench: design description, testbench runs, mutants and coverage"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/$(DESIGN).bench -j $(THREADS)
 
 # floorplan targets on the placed design
 check_floorplan: $(PLACE_DEF)
