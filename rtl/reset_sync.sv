@@ -22,6 +22,20 @@ module reset_sync (
   end
 
   // Bypass the flops in scan mode
-  assign rst = scan_mode ? !rst_n_async : rst_stage2_q;
+  // The bypass is a kit AO22 cell, so that synthesis cannot fold the port reset into a
+  // consensus term that case analysis on scan_mode leaves open in the functional mode.
+  logic rst_async;
+  logic functional_mode;
+
+  assign rst_async = !rst_n_async;
+  assign functional_mode = !scan_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_async),
+    .B1 (functional_mode),
+    .B2 (rst_stage2_q),
+    .Y  (rst)
+  );
 
 endmodule
