@@ -63,14 +63,16 @@ edge whether they are queued or dropped. A pop and a push at the same edge
 follow the queue rule of the specification, so the queue occupancy, the drops
 and the sequence numbers are exact. A reset is in force at every edge that
 sees ``rst_n`` low and at the two edges after it, so the first beat accepted
-is the one at edge n + 2. The ring chain is modelled bit by bit at the ring
-edges, with the same rule for ``ring_rst_n``.
+is the one at edge n + 2. With ``scan_mode`` high at an edge the synchronizer
+is bypassed, and only an edge that sees ``rst_n`` low is in reset. The ring
+chain is modelled bit by bit at the ring edges, with the same rules for
+``ring_rst_n`` and the ``scan_mode`` level in force at each ring edge.
 
 Free timing
 ~~~~~~~~~~~
 
-The specification leaves two moments free, and the model brackets both
-instead of choosing one.
+The specification leaves the timing of both handshakes free, and the model
+brackets each instead of choosing one.
 
 The rule fetch of a swath may copy the shadow at any moment in the 500 ns
 after its TUSER. The engine reads the shadow at both ends of that window. If
@@ -80,14 +82,33 @@ and status are the same either way. For this reason every ``ring_update`` in
 the cases is at least 500 ns away from every TUSER beat, except one in the
 ``ring`` case.
 
-The counter snapshot may be taken at any core edge between ring edge j of
-``ring_capture`` and ring edge j + 6. The low bound of each counter is its
-value at ring edge j and the high bound its value at ring edge j + 6. The
-chain is loaded by ring edge j + 9, and every case waits 10 ring cycles
-before it shifts. A capture while the core is in reset is accepted only when
-the core stays in reset past the first shift, and then it loads nothing.
-Framing errors are counted at the edge where the error is seen, which the
-brackets also cover.
+When the ring is in reset at the ring edges on both sides of the TUSER, the
+ring side can answer only after it leaves reset. The window then starts at
+the first ring edge out of reset, and the fetch returns R0 unless an update
+falls in it. A TUSER that comes before the window of the running fetch starts
+no fetch, and a fetch whose window ends before the first beat of its swath's
+row 0 applies there. A fetch whose window starts after the records of that
+beat are written is dropped. Where a window overlaps either moment, the engine
+records a note. A core reset ends the core's side of a fetch, so the first
+swath after it fetches again.
+
+The snapshot request crosses a two-flop synchronizer, so the core takes the
+snapshot at one of the first four core edges after ring edge j of
+``ring_capture``. That allows one edge for metastability. The low bound of each
+counter is its value before the first of these edges and the high bound its
+value after the third, which a snapshot that is still reloaded a few cycles
+later misses under dense traffic. The acknowledge crosses back in the same
+way, so the chain is loaded at ring edge j + 2, j + 3 or j + 4, and the
+handshake is idle again from ring edge j + 8.
+
+A shift at ring edge j + 1 comes before any acknowledge, so it loads nothing
+and the fresh bit stays clear. A second capture at j + 1 starts nothing and
+leaves the load alone. A shift from j + 2 to j + 4, and a capture from j + 2
+until the handshake is idle, give a note. Every other read in the cases starts
+10 ring cycles after its capture. A capture while the core is in reset is
+accepted only when the core stays in reset past the first shift, and then it
+loads nothing. Framing errors are counted at the edge where the error is seen,
+which the brackets also cover.
 
 Choices where the specification is silent
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,6 +125,15 @@ Choices where the specification is silent
 - A core reset clears the queue at its first edge, and no record leaves at
   that edge. The cases hold ``m_rec_tready`` low at that edge, because the
   output flops still show the old record just before it.
+- In ``scan_mode`` the core leaves reset at the first edge that sees ``rst_n``
+  high, because the bypass takes the reset straight from the port. The same
+  holds for the ring. The cases change ``scan_mode`` only while both resets
+  have settled.
+- A second capture while a handshake runs leaves the load of the first alone,
+  because the load waits only for a shift since the capture that started it.
+- After a core reset in the middle of a fetch, the next swath fetches the
+  committed set, as the reset table of the specification says. Its window
+  covers the time the ring side takes to drop the old acknowledge.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -135,13 +165,13 @@ bound, in the order class 0 to 4, overflow, framing errors.
      - what it checks
    * - workload
      - 49,613
-     - 4,749
+     - 4,723
      - 0
      - a swath of 25 lines and a flush swath of 16, back to back, every row
        with a record on the two-pixel line at column 40
    * - half
      - 48,593
-     - 453
+     - 440
      - 0
      - the first 20 lines of the workload, each followed by 1,024 idle cycles
    * - idle
@@ -151,55 +181,63 @@ bound, in the order class 0 to 4, overflow, framing errors.
      - 20,000 cycles without a valid beat
    * - drain
      - 56,883
-     - 7,839
+     - 7,811
      - 169
-     - two swaths of 16 lines back to back, 100 idle cycles, a flush swath
+     - two swaths of 16 lines back to back, 100 idle cycles, a flush swath, a
+       wide trace through each of the first two swaths, and the ring held in
+       reset from before the second TUSER to after the third
    * - framing_gap
      - 48,593
-     - 1,030
-     - 39
+     - 814
+     - 2
      - TUSER in line 2 of a draining swath, a one-cycle gap after beat 499,
        TLAST missing on beat 1,023, each followed by a good swath
    * - framing_short
-     - 43,463
-     - 567
-     - 96
-     - TLAST on beat 1,021 and on beat 1,022, each followed at once by TUSER
+     - 45,193
+     - 350
+     - 10
+     - TLAST on beat 1,021 followed by TUSER at once and one cycle later, on
+       beat 1,022 two cycles later and at once, and TUSER on beat 700 of the
+       line that carries row 0
    * - core_reset
-     - 44,073
-     - 1,060
-     - 69
+     - 44,113
+     - 790
+     - 6
      - a 6-cycle core reset in the line of row 0, TUSER beats at n and n + 1
-       that are ignored, and a swath from n + 2 that follows the committed set
+       that are ignored, a swath from n + 2 whose fetch a reset in
+       ``scan_mode`` cuts, and a swath from that reset's edge n with a gap
+       after beat 499 in its line 18
    * - reset_gap
      - 43,083
-     - 626
-     - 293
+     - 514
+     - 164
      - a full queue with drops, a 10-cycle reset in the gap, counters read as
        zero after it, sequence numbers from 0
    * - ring
      - 48,963
-     - 650
-     - 14
+     - 458
+     - 0
      - a ring reset mid-shift with shifts at n and n + 1 ignored, a capture in
-       traffic, a capture during a core reset (fresh bit clear), and a
-       ``ring_update`` that meets a fetch
+       traffic, a capture during a core reset (fresh bit clear), a
+       ``ring_update`` that meets a fetch, a shift right after a capture and
+       two captures in a row
    * - bands
      - 44,493
-     - 2,173
-     - 12
+     - 2,026
+     - 0
      - four different sets over the 16 bands, enables and band map switched
        between swaths
    * - overflow
      - 46,543
      - 6,977
-     - 59,116
+     - 57,539
      - dense blobs with long stretches of ``m_rec_tready`` low, sequence
-       numbers that wrap
+       numbers that wrap, and two counter reads while records flow, the second
+       with two captures in a row
    * - random
      - 47,053
-     - 7,683
-     - 3,625
+     - 7,536
+     - 3,286
      - random image, gaps, ``m_rec_tready`` and rule fields
 
 The ``drain`` case is longer than 50,000 cycles because three swaths of at
@@ -207,15 +245,25 @@ least 16 lines, the ring load and the final read do not fit in fewer.
 
 In the ``ring`` case the ``ring_update`` that meets a fetch changes only
 rule set 3, which neither band map uses, so either outcome gives the same
-records.
+records. The reads before the shift right after a capture leave marked
+counters in the chain, so a load that should not happen shows up as zeros.
+
+In the ``drain`` case a copper trace 28 pixels wide runs through every row of
+the first swath at column 6,000 and of the second at column 9,000, with space
+around it and below it in the next swath. The rows below a swath are outside,
+so the trace has no end and gives no record. From row 6 the first row of the
+next swath lies 10 rows down, and from row 7 its second row, so a down
+distance that looks past the edge of the swath there adds end points.
 
 Swath edges
 ~~~~~~~~~~~
 
 Rows outside a swath are never of the opposite polarity, so the distances
-stay large in the first and last rows, but in the ridge window they count
-as width 0. Almost every pixel in row 0 and in the last row of a swath is
-therefore a ridge pixel, and dense traces crossing those rows give three or
-four records a beat. The workload image keeps its motifs two rows away from
+stay large in the first and last rows, larger than in the rows next to them.
+In the ridge window an outside row repeats the center, so a pixel of row 0 or
+of the last row is a ridge pixel wherever it is wider than its inside
+neighbor. About a quarter of those rows is ridge in the substrate images,
+against 4% inside, and dense traces crossing them give three or four records
+a beat. The workload image keeps its motifs two rows away from
 the edges of the checked swath, with six isolated traces crossing them, so
 that no record is dropped at full load.

@@ -8,7 +8,7 @@ from pathlib import Path
 import numpy as np
 
 from . import params
-from .engine import core_time, ring_time, run
+from .engine import core_time, first_ring_edge_after, ring_time, run
 from .images import blobs, pack, substrate
 from .rules import RuleFields, RuleSet
 from .stimulus import Core, Ring
@@ -16,6 +16,13 @@ from .stimulus import Core, Ring
 BEATS = params.BEATS_PER_LINE
 FETCH_CLEARANCE = 5000
 CASE_LIMIT = 50000
+WIDE_TRACE = 28
+WIDE_CLEARANCE = 20
+SCAN_MODE_BEAT = 10
+FETCH_RESET_BEAT = 30
+FETCH_RESET_END = 36
+GAP_BEAT = 499
+TUSER_BEAT = 700
 
 # rule fields of the cases
 WORKLOAD_FIELDS = RuleFields(
@@ -42,6 +49,10 @@ RING_THIRD = RuleFields(
     sets=RING_SECOND.sets[:3] + (RuleSet(17, 23, 5, 11),),
     enables=RING_SECOND.enables,
     band_map=RING_SECOND.band_map,
+)
+RING_MARKS = (
+    (0x0b6b0001, 0x0b6b0002, 0x0b6b0003, 0x0b6b0004, 0x0b6b0005, 0x0b6b0006, 0x0b6b0007),
+    (0x0c7c0001, 0x0c7c0002, 0x0c7c0003, 0x0c7c0004, 0x0c7c0005, 0x0c7c0006, 0x0c7c0007),
 )
 
 
@@ -87,10 +98,16 @@ class Scenario:
             if gaps is not None:
                 self.core.idle(int(gaps[index]))
 
-    def status_read(self, vector):
+    def status_read(self, vector, captures=1):
         """Capture, wait ten ring cycles and read the whole chain back."""
+        for _ in range(captures):
+            self.ring.capture_now()
+        self.ring.idle(10 - captures)
+        self.ring.shift_in(vector, read=True)
+
+    def early_read(self, vector):
+        """Capture and read the chain back at once, before the snapshot can load."""
         self.ring.capture_now()
-        self.ring.idle(9)
         self.ring.shift_in(vector, read=True)
 
     def finish(self):
@@ -113,6 +130,17 @@ def check_spacing(scenario, core):
             raise RuntimeError(f"{scenario.name}: ring_update at ring edge {update} is near a TUSER")
 
 
+def check_scan_mode(scenario, core):
+    """Change scan_mode only where both resets have settled."""
+    changes = np.flatnonzero(core.scan_mode[1:] != core.scan_mode[:-1]) + 1
+    for edge in changes:
+        if not core.rst_n[max(0, edge - 2):edge + 1].all():
+            raise RuntimeError(f"{scenario.name}: scan_mode changes at core edge {edge} near a core reset")
+        ring_edge = first_ring_edge_after(core_time(edge))
+        if not all(scenario.ring.rst_n[max(0, ring_edge - 3):ring_edge + 1]):
+            raise RuntimeError(f"{scenario.name}: scan_mode changes at core edge {edge} near a ring reset")
+
+
 def simulate(scenario):
     ring_cycles, cycles = scenario.finish()
 
@@ -125,6 +153,7 @@ def simulate(scenario):
     cycles = max(cycles, result.last_pop_edge + 16)
     core = scenario.core.stream(cycles)
     check_spacing(scenario, core)
+    check_scan_mode(scenario, core)
 
     result = run(core, ring)
     fetch_notes = [text for kind, text in result.notes if kind == "fetch"]
@@ -177,15 +206,39 @@ def case_idle():
     return s
 
 
+def wide_trace(images, swath, column, width=WIDE_TRACE):
+    """A copper trace through every row of one swath, with space around it in every swath.
+
+    The next swath has space below the trace, which the down distance of the drained
+    rows must not see. In a swath of 16 lines, rows 6 and 7 would see it at 10 rows.
+    """
+    for image in images:
+        image[:, column - WIDE_CLEARANCE:column + width + WIDE_CLEARANCE] = False
+    images[swath][:, column:column + width] = True
+
+
 def case_drain():
     s = Scenario("drain", WORKLOAD_FIELDS, 104)
-    words = np.vstack([pack(substrate(16, s.rng, narrow_column=1000, margin=2, crossings=6))
-                       for _ in range(3)])
+    images = [substrate(16, s.rng, narrow_column=1000, margin=2, crossings=6) for _ in range(3)]
+    wide_trace(images, 0, 6000)
+    wide_trace(images, 1, 9000)
+    words = np.vstack([pack(image) for image in images])
     s.clear_fetch()
+    first = s.core.now
     s.swath(words[:16])
+    second = s.core.now
     s.swath(words[16:32])
     s.core.idle(100)
+    third = s.core.now
     s.swath(words[32:48])
+
+    # Hold the ring in reset from before the second TUSER to after the third. The second
+    # swath's fetch then ends after its row 0 and is dropped, and the third starts none,
+    # so both keep the first swath's set.
+    s.ring.idle_until_after_core(second - 300)
+    if core_time(first) + FETCH_CLEARANCE > ring_time(s.ring.now):
+        raise RuntimeError("drain: the ring reset meets the first fetch")
+    s.ring.reset_until_after_core(third + 2000)
     return s
 
 
@@ -216,8 +269,17 @@ def case_framing_short():
 
     # TLAST on beat 1021 and on beat 1022, each followed at once by TUSER
     s.swath(words[:1], tlast_beat=1021, last_beat=1021)
+
+    # TLAST on beat 1021 followed by TUSER one cycle later, then on beat 1022 two cycles
+    # later, while the cancelled state writes would still meet the first reads
+    s.swath(words[:1], tlast_beat=1021, last_beat=1021)
+    s.core.idle(1)
+    s.swath(words[:1], tlast_beat=1022, last_beat=1022)
+    s.core.idle(2)
     s.swath(words[1:18], tlast_beat=1022, last_beat=1022)
-    s.swath(words[18:35])
+
+    # TUSER on beat 700 of the line that carries row 0
+    s.swath(words[18:35], tuser_beat=TUSER_BEAT, last_beat=TUSER_BEAT)
     return s
 
 
@@ -232,10 +294,22 @@ def case_core_reset():
     s.core.line(words[16], last_beat=605, tlast_beat=None, rst_low=range(600, 606))
     s.core.tready_low(reset_start, reset_start + 1)
 
-    # TUSER beats at n and n + 1 are ignored, the one at n + 2 starts the swath
+    # TUSER beats at n and n + 1 are ignored, the one at n + 2 starts a swath
     for _ in range(2):
         s.core.cycle(words[17][0], valid=True, tuser=True)
-    s.swath(words[17:36])
+
+    # Reset again in scan_mode while that swath's rule fetch is still in the ring. The
+    # core leaves reset at n this time, and its first beat starts the swath that is
+    # checked. Its fetch must wait for the old acknowledge to fall.
+    fetch_start = s.core.now
+    for beat in range(FETCH_RESET_END):
+        if beat == SCAN_MODE_BEAT:
+            s.core.scan_mode(True)
+        s.core.cycle(words[17][beat], valid=True, tuser=beat == 0,
+                     rst_n=beat < FETCH_RESET_BEAT)
+    s.core.tready_low(fetch_start + FETCH_RESET_BEAT, fetch_start + FETCH_RESET_BEAT + 1)
+    s.swath(words[17:36], gap_after=GAP_BEAT)
+    s.core.scan_mode(False)
     return s
 
 
@@ -294,7 +368,7 @@ def case_ring():
     reset_start = s.core.now
     s.core.reset(300)
     s.ring.idle_until_after_core(reset_start + 20)
-    s.status_read(chain_vector(RING_THIRD))
+    s.status_read(chain_vector(RING_THIRD, RING_MARKS[0], fresh=1))
 
     # Commit during the next swath's fetch. The old and new fields differ only in set 3,
     # which no band uses, so either outcome gives the same records.
@@ -305,6 +379,14 @@ def case_ring():
     s.free_updates.append(s.updates[-1])
     s.swath(words[17:34])
     s.fields = RING_THIRD
+
+    # A shift right after a capture comes before the acknowledge, so the marks stay and
+    # the fresh bit reads clear. A second capture while the handshake runs starts nothing
+    # and leaves the load of the first alone.
+    s.ring.idle_until_after_core(tuser + 1000)
+    s.early_read(chain_vector(RING_THIRD, RING_MARKS[1], fresh=1))
+    s.ring.idle(20)
+    s.status_read(chain_vector(RING_THIRD), captures=2)
     return s
 
 
@@ -332,6 +414,13 @@ def case_overflow():
     first = s.core.now
     s.swath(words[:22])
     s.swath(words[22:38])
+
+    # Read the counters twice while records flow, the second time with two captures
+    # in a row. Every core cycle counts records, so the snapshot brackets are tight.
+    s.ring.idle_until_after_core(first + 20 * BEATS)
+    s.status_read(chain_vector(WORKLOAD_FIELDS))
+    s.ring.idle_until_after_core(first + 28 * BEATS)
+    s.status_read(chain_vector(WORKLOAD_FIELDS), captures=2)
 
     # hold TREADY low for long stretches while records flow
     start = first + 16 * BEATS
@@ -395,7 +484,8 @@ CASES = {
 def core_words(core):
     return (core.data.astype(np.uint32) | core.valid.astype(np.uint32) << 16
             | core.tuser.astype(np.uint32) << 17 | core.tlast.astype(np.uint32) << 18
-            | core.tready.astype(np.uint32) << 19 | core.rst_n.astype(np.uint32) << 20)
+            | core.tready.astype(np.uint32) << 19 | core.rst_n.astype(np.uint32) << 20
+            | core.scan_mode.astype(np.uint32) << 21)
 
 
 def ring_words(ring):

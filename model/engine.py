@@ -14,14 +14,17 @@ from .rules import RESET_FIELDS, RuleFields
 # 100j + 37, so the two never coincide.
 RULE_MASK = (1 << params.RULE_BITS) - 1
 
-# A rule fetch may copy the shadow at any time up to 500 ns after its TUSER, and a
-# snapshot is taken between ring edges j and j + 6 of its capture. Both are bracketed,
-# so the values below bound the handshakes rather than time them.
+# A rule fetch may copy the shadow at any time up to 500 ns after its request. The
+# snapshot request of a capture at ring edge j crosses a two-flop synchronizer, so the
+# core takes the snapshot at one of the first four core edges after ring edge j. The
+# acknowledge takes two or three ring edges back, so the chain is loaded at ring edge
+# j + 2 to j + 4, and the handshake is idle again by ring edge j + 8. The values below
+# bound the handshakes rather than time them.
 FETCH_WINDOW = 5000
-SNAPSHOT_WINDOW = 6
-SNAPSHOT_LOAD = 9
-SNAPSHOT_QUIET = 12
-SNAPSHOT_BUSY = 12
+SNAPSHOT_TAKE_EDGES = 4
+SNAPSHOT_LOAD_FIRST = 2
+SNAPSHOT_LOAD_LAST = 4
+SNAPSHOT_IDLE = 8
 
 WAIT, BETWEEN, LINE = range(3)
 
@@ -39,6 +42,16 @@ def last_core_edge_before(time):
     return (time - 5 - 1) // 10
 
 
+def first_ring_edge_after(time):
+    """Index of the first ring edge strictly after a time."""
+    return max(0, (time - 37) // 100 + 1)
+
+
+def core_line_at_ring_edge(edge):
+    """Index of the core.hex line in force at ring edge j, driven at 10i - 4."""
+    return 10 * edge + 4
+
+
 class ModelError(Exception):
     pass
 
@@ -51,6 +64,11 @@ class CoreStream:
     tlast: np.ndarray
     tready: np.ndarray
     rst_n: np.ndarray
+    scan_mode: np.ndarray = None
+
+    def __post_init__(self):
+        if self.scan_mode is None:
+            self.scan_mode = np.zeros(len(self.data), dtype=bool)
 
     def __len__(self):
         return len(self.data)
@@ -76,9 +94,18 @@ class Swath:
     start: int
     previous: "Swath | None"
     fetched: RuleFields | None
+    fetch_done: tuple = (0, 0)
     lines: list = field(default_factory=list)
     complete: int = 0
     aborted: bool = False
+
+
+@dataclass
+class Handshake:
+    load: tuple | None
+    idle: int
+    armed: bool
+    bounds: list | None = None
 
 
 @dataclass
@@ -112,12 +139,19 @@ class Result:
     swaths: list
 
 
-def reset_edges(rst_n):
-    """An edge is in reset while it or one of the two edges before it sees the reset low."""
+def reset_edges(rst_n, scan_mode=None):
+    """An edge is in reset while it or one of the two edges before it sees the reset low.
+
+    In scan_mode the synchronizer is bypassed, so only an edge that sees the reset low
+    is in reset.
+    """
     low = ~np.asarray(rst_n, dtype=bool)
-    in_reset = low.copy()
-    in_reset[1:] |= low[:-1]
-    in_reset[2:] |= low[:-2]
+    held = np.zeros_like(low)
+    held[1:] |= low[:-1]
+    held[2:] |= low[:-2]
+    if scan_mode is not None:
+        held &= ~np.asarray(scan_mode, dtype=bool)
+    in_reset = low | held
     in_reset[:2] = True
     return in_reset
 
@@ -131,8 +165,10 @@ class Engine:
         self.depth = depth
         self.fetch = fetch
         self.notes = []
-        self.core_reset = reset_edges(core.rst_n)
-        self.ring_reset = reset_edges(ring.rst_n)
+        self.core_reset = reset_edges(core.rst_n, core.scan_mode)
+        lines = np.minimum(core_line_at_ring_edge(np.arange(len(ring))), len(core) - 1)
+        ring_scan = np.asarray(core.scan_mode, dtype=bool)[lines] if len(core) else None
+        self.ring_reset = reset_edges(ring.rst_n, ring_scan)
 
     def note(self, kind, text):
         self.notes.append((kind, text))
@@ -171,6 +207,37 @@ class Engine:
             return False
         return bool(self.ring_reset[first:last + 1].any())
 
+    def ring_held_across(self, time):
+        """First ring edge out of reset, when the ring is in reset on both sides of a time."""
+        before = first_ring_edge_after(time) - 1
+        if before < 0 or before + 1 >= len(self.ring):
+            return None
+        if not (self.ring_reset[before] and self.ring_reset[before + 1]):
+            return None
+        release = before + 1
+        while release < len(self.ring) and self.ring_reset[release]:
+            release += 1
+        return release
+
+    def fetch_copy(self, edge, time):
+        """Shadow copied by the fetch requested at a time, and when the fetch may end."""
+        # The ring side answers only once it leaves reset.
+        release = self.ring_held_across(time)
+        if release is None:
+            start = time
+            meets_reset = self.ring_reset_between(time - 100, time + FETCH_WINDOW)
+        else:
+            start = ring_time(release)
+            meets_reset = self.ring_reset_between(start + 1, start + FETCH_WINDOW)
+        if meets_reset:
+            self.note("fetch", f"ring reset meets the rule fetch of core edge {edge}")
+        early = self.shadow_at(start)
+        late = self.shadow_at(start + FETCH_WINDOW)
+        if early != late:
+            self.note("fetch", f"ring_update meets the rule fetch of core edge {edge}")
+        fetched = RuleFields.from_bits(early if self.fetch == "early" else late)
+        return fetched, (start, start + FETCH_WINDOW)
+
     # framing, swaths and reports
 
     def frame(self):
@@ -184,25 +251,21 @@ class Engine:
         pending = None
         parity_count = 0
         active = RESET_FIELDS
-        fetch_busy_until = -1
+        running_fetch = None
         was_reset = False
 
         def start_swath(edge, previous):
-            nonlocal parity_count, fetch_busy_until
+            nonlocal parity_count, running_fetch
             time = core_time(edge)
-            if time < fetch_busy_until:
-                self.note("fetch", f"TUSER at core edge {edge} meets a running rule fetch")
-                fetched = None
+            fetched = None
+            done = (0, 0)
+            if running_fetch is not None and time < running_fetch[1]:
+                if time >= running_fetch[0]:
+                    self.note("fetch", f"TUSER at core edge {edge} meets the end of a rule fetch")
             else:
-                early = self.shadow_at(time)
-                late = self.shadow_at(time + FETCH_WINDOW)
-                if early != late:
-                    self.note("fetch", f"ring_update meets the rule fetch of core edge {edge}")
-                if self.ring_reset_between(time - 100, time + FETCH_WINDOW):
-                    self.note("fetch", f"ring reset meets the rule fetch of core edge {edge}")
-                fetched = RuleFields.from_bits(early if self.fetch == "early" else late)
-                fetch_busy_until = time + FETCH_WINDOW
-            new = Swath(len(self.swaths), parity_count & 1, edge, previous, fetched)
+                fetched, done = self.fetch_copy(edge, time)
+                running_fetch = done
+            new = Swath(len(self.swaths), parity_count & 1, edge, previous, fetched, done)
             parity_count += 1
             self.swaths.append(new)
             return new
@@ -235,7 +298,12 @@ class Engine:
             if owner is None:
                 return
             if row == 0 and column == 0 and owner.fetched is not None:
-                active = owner.fetched
+                time = core_time(edge)
+                first, last = owner.fetch_done
+                if last <= time:
+                    active = owner.fetched
+                elif first <= time + 10 * params.RECORD_LATENCY:
+                    self.note("fetch", f"the rule fetch of core edge {owner.start} ends near its row 0")
             report = Report(edge + params.RECORD_LATENCY, owner, row, column, active)
             if column == params.BEATS_PER_LINE - 1:
                 self.reports.append(report)
@@ -252,6 +320,7 @@ class Engine:
                     mode = WAIT
                     parity_count = 0
                     active = RESET_FIELDS
+                    running_fetch = None
                 was_reset = True
                 continue
             was_reset = False
@@ -378,12 +447,14 @@ class Engine:
         self.counter_history = history
         self.queue_left = len(queue)
 
-    def counters_before(self, time):
-        edge = last_core_edge_before(time)
+    def counters_after(self, edge):
         if edge < 0:
             return [0] * params.COUNTERS
         edge = min(edge, len(self.core) - 1)
         return [int(value) for value in self.counter_history[edge]]
+
+    def counters_before(self, time):
+        return self.counters_after(last_core_edge_before(time))
 
     def core_reset_during(self, start, stop):
         first = max(0, -(-(start - 5) // 10))
@@ -410,10 +481,7 @@ class Engine:
         chain = 0
         unsure = 0
         bounds = None
-        busy_until = -1
-        load_edge = None
-        load_bounds = None
-        shifted_since_capture = False
+        handshake = None
         read_end = -1
         self.status = []
         for edge in range(len(ring)):
@@ -423,7 +491,7 @@ class Engine:
                 chain = 0
                 unsure = 0
                 bounds = None
-                load_edge = None
+                handshake = None
                 continue
 
             if ring.read[edge] and edge > read_end:
@@ -435,49 +503,52 @@ class Engine:
                     raise ModelError(f"status read at ring edge {edge} meets a capture or update")
                 self.status.append(self.read_chain(edge, chain, unsure, bounds))
 
+            # A capture while the handshake runs clears the fresh bit and starts nothing.
+            # Before the load that leaves the load alone, after it the fresh bit stays clear.
             if ring.capture[edge]:
                 if ring.shift[edge]:
                     raise ModelError(f"capture and shift in one ring cycle at ring edge {edge}")
                 chain &= ~(1 << params.FRESH_BIT)
-                shifted_since_capture = False
-                load_edge = None
-                if edge < busy_until:
-                    if edge > busy_until - SNAPSHOT_BUSY:
+                if handshake is not None and edge < handshake.idle:
+                    before_load = handshake.load is not None and edge < handshake.load[0]
+                    if not (before_load and handshake.armed):
                         self.note("snapshot", f"capture at ring edge {edge} meets the end of a handshake")
                 else:
-                    load_edge, load_bounds, busy_until = self.start_snapshot(edge)
+                    handshake = self.start_snapshot(edge)
 
+            # A shift before the acknowledge can arrive cancels the load.
             if ring.shift[edge]:
                 chain = ((chain << 1) | int(ring.sin[edge])) & params.CHAIN_MASK
                 unsure = (unsure << 1) & params.CHAIN_MASK
                 bounds = None
-                if load_edge is not None and not shifted_since_capture and edge <= load_edge:
-                    self.note("snapshot", f"shift at ring edge {edge} races the snapshot load")
-                shifted_since_capture = True
+                if handshake is not None and handshake.armed:
+                    if edge >= handshake.load[0]:
+                        self.note("snapshot", f"shift at ring edge {edge} races the snapshot load")
+                    handshake.armed = False
 
-            if load_edge == edge:
-                load_edge = None
-                if not shifted_since_capture:
-                    chain, unsure, bounds = self.load_snapshot(chain, unsure, load_bounds)
+            if handshake is not None and handshake.armed and edge == handshake.load[1]:
+                handshake.armed = False
+                chain, unsure, bounds = self.load_snapshot(chain, unsure, handshake.bounds)
 
     def start_snapshot(self, edge):
         time = ring_time(edge)
-        window_end = ring_time(edge + SNAPSHOT_WINDOW)
-        quiet_end = ring_time(edge + SNAPSHOT_QUIET)
-        if not self.core_reset_during(time, quiet_end):
-            low = self.counters_before(time)
-            high = self.counters_before(window_end)
-            return edge + SNAPSHOT_LOAD, list(zip(low, high)), edge + SNAPSHOT_BUSY
+        if not self.core_reset_during(time, ring_time(edge + SNAPSHOT_IDLE)):
+            first = last_core_edge_before(time) + 1
+            low = self.counters_after(first - 1)
+            high = self.counters_after(first + SNAPSHOT_TAKE_EDGES - 2)
+            load = (edge + SNAPSHOT_LOAD_FIRST, edge + SNAPSHOT_LOAD_LAST)
+            return Handshake(load, edge + SNAPSHOT_IDLE, True, list(zip(low, high)))
 
+        # A capture in a core reset is answered only once the core leaves it, so it
+        # loads nothing when the read starts first.
         first_shift = edge + 1
         while first_shift < len(self.ring) and not self.ring.shift[first_shift]:
             first_shift += 1
         if self.core_reset_throughout(time, ring_time(first_shift) + 100):
             leave = self.core_leaves_reset_after(time)
-            busy = (leave - 37) // 100 + SNAPSHOT_BUSY
-            return None, None, busy
+            return Handshake(None, first_ring_edge_after(leave) + SNAPSHOT_IDLE, False)
         self.note("snapshot", f"capture at ring edge {edge} meets a core reset edge")
-        return None, None, edge + SNAPSHOT_BUSY
+        return Handshake(None, edge + SNAPSHOT_IDLE, False)
 
     def load_snapshot(self, chain, unsure, load_bounds):
         for index, (low, high) in enumerate(load_bounds):

@@ -15,6 +15,8 @@ class Core:
         self.tuser = []
         self.tlast = []
         self.rst_n = []
+        self.scan = []
+        self.scan_level = False
         self.ready_low = []
 
     @property
@@ -28,6 +30,11 @@ class Core:
         self.tuser.append(bool(tuser))
         self.tlast.append(bool(tlast))
         self.rst_n.append(bool(rst_n))
+        self.scan.append(self.scan_level)
+
+    def scan_mode(self, level):
+        """Drive scan_mode at this level from the next edge on."""
+        self.scan_level = bool(level)
 
     def idle(self, cycles):
         for _ in range(cycles):
@@ -69,6 +76,7 @@ class Core:
             tlast=np.array(self.tlast + [False] * pad),
             tready=tready,
             rst_n=np.array(self.rst_n + [True] * pad),
+            scan_mode=np.array(self.scan + [self.scan_level] * pad, dtype=bool),
         )
 
 
@@ -105,6 +113,11 @@ class Ring:
         """Idle until the next ring edge comes after core edge `edge`."""
         while ring_time(self.now) < core_time(edge):
             self.cycle()
+
+    def reset_until_after_core(self, edge):
+        """Hold the reset until the next ring edge comes after core edge `edge`."""
+        while ring_time(self.now) < core_time(edge):
+            self.cycle(rst_n=False)
 
     def shift_in(self, vector, read=False, bits=params.CHAIN_BITS):
         """Shift `bits` bits of vector in, most significant first."""

@@ -94,6 +94,7 @@ module guimbard_drc_tb;
   int records_checked = 0;
   bit core_reset_seen = 1'b0;
   logic [2:0] rst_n_history = 3'b111;
+  logic scan_mode_last = 1'b0;
   bit stalled = 1'b0;
   logic [63:0] stalled_data = '0;
 
@@ -108,6 +109,7 @@ module guimbard_drc_tb;
   // status reads
   bit ring_reset_seen = 1'b0;
   logic [2:0] ring_rst_n_history = 3'b111;
+  logic ring_scan_mode_last = 1'b0;
   logic [CHAIN_BITS-1:0] chain_bits = '0;
   int chain_bits_read = 0;
   int status_checked = 0;
@@ -120,6 +122,12 @@ module guimbard_drc_tb;
     end
     $finish;
   endtask
+
+  // A reset is in force at an edge that sees it low, and at the two edges after it
+  // unless scan_mode bypasses the synchronizer at that edge. Bit 0 is the newest edge.
+  function automatic bit reset_in_force(input logic [2:0] history, input logic scan);
+    return !history[0] || (!scan && (!history[1] || !history[2]));
+  endfunction
 
   task automatic wait_until(input real time_ns);
     if (time_ns > $realtime) #(time_ns - $realtime);
@@ -182,7 +190,7 @@ module guimbard_drc_tb;
     core_memory[core_cycles-1] = '1;
     if (core_cycles < MAX_CORE_CYCLES) core_memory[core_cycles] = '1;
     $readmemh(path, core_memory, 0, core_cycles - 1);
-    if (core_memory[core_cycles-1][23:21] != 3'b000 || (core_cycles < MAX_CORE_CYCLES && core_memory[core_cycles] != '1)) begin
+    if (core_memory[core_cycles-1][23:22] != 2'b00 || (core_cycles < MAX_CORE_CYCLES && core_memory[core_cycles] != '1)) begin
       fail($sformatf("%s does not hold exactly %0d lines", path, core_cycles));
       return;
     end
@@ -277,7 +285,7 @@ module guimbard_drc_tb;
     valid = m_rec_tvalid;
     ready = m_rec_tready;
     data = m_rec_tdata;
-    held_in_reset = core_reset_seen && rst_n_history != 3'b111;
+    held_in_reset = core_reset_seen && reset_in_force(rst_n_history, scan_mode_last);
 
     // Outputs are judged only once a reset has acted, because the design
     // starts from arbitrary state.
@@ -322,16 +330,15 @@ module guimbard_drc_tb;
       end
     end
 
-    // The core is in reset at this edge when rst_n was low at it or at one of
-    // the two edges before it. From an unknown start the reset is taken to
-    // have acted only after two low edges, because its assertion at time 0
-    // may raise no event.
+    // From an unknown start the reset is taken to have acted only after two low
+    // edges, because its assertion at time 0 may raise no event.
     rst_n_history = {rst_n_history[1:0], rst_n};
+    scan_mode_last = scan_mode;
     if (!core_reset_seen && rst_n_history[1:0] == 2'b00) begin
       core_reset_seen = 1'b1;
       $display("core reset has acted at cycle %0d, record port checked from here", cycle);
     end
-    stalled = core_reset_seen && rst_n_history == 3'b111 && valid === 1'b1 && ready !== 1'b1;
+    stalled = core_reset_seen && !reset_in_force(rst_n_history, scan_mode_last) && valid === 1'b1 && ready !== 1'b1;
     stalled_data = data;
   endtask
 
@@ -347,6 +354,8 @@ module guimbard_drc_tb;
       s_pix_tlast = line[18];
       m_rec_tready = line[19];
       rst_n = line[20];
+      if (line[21] !== scan_mode) $display("scan_mode goes %b at cycle %0d", line[21], cycle);
+      scan_mode = line[21];
 
       wait_until((cycle + 0.5 - CORE_SAMPLE) * period_ns);
       check_core_edge(cycle);
@@ -409,7 +418,7 @@ module guimbard_drc_tb;
         fail($sformatf("ring_sout is unknown at ring cycle %0d", ring_cycle));
         return;
       end
-      if (ring_rst_n_history != 3'b111 && out !== 1'b0) begin
+      if (reset_in_force(ring_rst_n_history, ring_scan_mode_last) && out !== 1'b0) begin
         fail($sformatf("ring_sout is high at ring cycle %0d while the ring is in reset", ring_cycle));
         return;
       end
@@ -433,6 +442,7 @@ module guimbard_drc_tb;
     end
 
     ring_rst_n_history = {ring_rst_n_history[1:0], ring_rst_n};
+    ring_scan_mode_last = scan_mode;
     if (!ring_reset_seen && ring_rst_n_history[1:0] == 2'b00) begin
       ring_reset_seen = 1'b1;
       $display("ring reset has acted at ring cycle %0d, ring_sout checked from here", ring_cycle);

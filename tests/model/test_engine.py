@@ -4,7 +4,7 @@ import numpy as np
 import pytest
 
 from model import params
-from model.engine import CoreStream, Engine, ring_time
+from model.engine import CoreStream, Engine, reset_edges, ring_time
 from model.rules import RuleFields, RuleSet
 from model.stimulus import Core, Ring
 
@@ -226,3 +226,65 @@ def test_update_near_a_fetch_is_noted():
     engine = framed(core, ring=ring.stream(ring.now))
     assert [kind for kind, _ in engine.notes] == ["fetch"]
     assert engine.swaths[0].fetched == RuleFields.from_bits(0)
+
+
+def test_scan_mode_bypasses_the_reset_synchronizer():
+    low = [False] * 4 + [True] * 4
+    assert reset_edges(low).tolist() == [True] * 6 + [False] * 2
+    assert reset_edges(low, [True] * 8).tolist() == [True] * 4 + [False] * 4
+    assert reset_edges(low, [True] * 5 + [False] * 3).tolist() == [True] * 4 + [False, True, False, False]
+
+
+def test_scan_mode_release_accepts_at_n():
+    core = Core()
+    core.scan_mode(True)
+    core.reset(8)
+    core.line(BLANK, tuser=True)
+    engine = framed(core)
+    assert engine.swaths[0].start == 8
+    assert engine.framing_edges == []
+
+
+def committed_ring(fields=FIRST):
+    ring = Ring()
+    ring.reset(8)
+    ring.idle(2)
+    ring.shift_in(chain(fields))
+    ring.update_now()
+    return ring
+
+
+def test_core_reset_ends_the_running_fetch():
+    ring = committed_ring()
+    core = Core()
+    start(core)
+    core.idle_until((ring_time(ring.now) + 5000) // 10)
+    core.line(BLANK, tuser=True, last_beat=35, tlast_beat=None, rst_low=range(30, 36))
+    core.idle(2)
+    send(core, 1)
+    engine = framed(core, ring=ring.stream(ring.now))
+    assert engine.notes == []
+    assert [swath.fetched for swath in engine.swaths] == [FIRST, FIRST]
+
+
+def test_ring_reset_holds_the_fetch_until_release():
+    ring = committed_ring()
+    core = Core()
+    start(core)
+    core.idle_until((ring_time(ring.now) + 5000) // 10)
+    send(core, 16)
+    second = core.now
+    send(core, 16)
+    third = core.now
+    send(core, 16)
+    ring.idle_until_after_core(second - 300)
+    ring.reset_until_after_core(third + 2000)
+    release = ring.now
+    engine = framed(core, ring=ring.stream(ring.now + 10))
+    assert engine.notes == []
+    first_swath, second_swath, third_swath = engine.swaths
+    assert second_swath.fetched == RuleFields.from_bits(0)
+    assert second_swath.fetch_done[0] == ring_time(release + 2)
+    assert third_swath.fetched is None
+    fields = {(report.swath.number, report.row): report.fields for report in engine.reports}
+    assert fields[(1, 0)] == FIRST

@@ -1,9 +1,10 @@
 # Ring chain and status read tests
 
+import numpy as np
 import pytest
 
 from model import params
-from model.engine import ModelError, run
+from model.engine import Engine, ModelError, last_core_edge_before, ring_time, run
 from model.rules import RuleFields, RuleSet
 from model.stimulus import Core, Ring
 
@@ -91,3 +92,60 @@ def test_short_read_is_refused():
     ring.shift_in(0, read=True, bits=100)
     with pytest.raises(ModelError):
         simulate(idle_core(), ring, 10 * ring.now + 20)
+
+
+def test_shift_before_the_acknowledge_loads_nothing():
+    ring = loaded_ring()
+    ring.capture_now()
+    ring.shift_in(0, read=True)
+    result = simulate(idle_core(), ring, 10 * ring.now + 20)
+    (status,) = result.status
+    assert status.fresh == 0
+    assert status.bounds == [(value, value) for value in PATTERN]
+    assert result.notes == []
+
+
+def test_capture_during_the_handshake_keeps_the_load():
+    ring = loaded_ring()
+    ring.capture_now()
+    ring.capture_now()
+    ring.idle(8)
+    ring.shift_in(0, read=True)
+    result = simulate(idle_core(), ring, 10 * ring.now + 20)
+    (status,) = result.status
+    assert status.fresh == 1
+    assert status.bounds == [(0, 0)] * params.COUNTERS
+    assert result.notes == []
+
+
+@pytest.mark.parametrize("wait", [1, 2, 3])
+def test_shift_near_the_load_is_noted(wait):
+    ring = loaded_ring()
+    ring.capture_now()
+    ring.idle(wait)
+    ring.shift_in(0, read=True)
+    result = simulate(idle_core(), ring, 10 * ring.now + 20)
+    assert [kind for kind, _ in result.notes] == ["snapshot"]
+
+
+@pytest.mark.parametrize("wait", [1, 5])
+def test_capture_near_the_end_of_a_handshake_is_noted(wait):
+    ring = loaded_ring()
+    ring.capture_now()
+    ring.idle(wait)
+    ring.capture_now()
+    ring.idle(10)
+    ring.shift_in(0, read=True)
+    result = simulate(idle_core(), ring, 10 * ring.now + 20)
+    assert [kind for kind, _ in result.notes] == ["snapshot"]
+
+
+def test_snapshot_bounds_cover_four_core_edges():
+    ring = loaded_ring()
+    core = idle_core()
+    engine = Engine(core.stream(4000), ring.stream(ring.now))
+    engine.counter_history = np.repeat(np.arange(4000)[:, None], params.COUNTERS, axis=1)
+    handshake = engine.start_snapshot(100)
+    first = last_core_edge_before(ring_time(100)) + 1
+    assert handshake.bounds == [(first - 1, first + 2)] * params.COUNTERS
+    assert handshake.load == (102, 104)
