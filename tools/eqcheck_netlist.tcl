@@ -1,9 +1,20 @@
-# Placed netlists for the equivalence check
+# Stage netlists for the equivalence check
 
-# write the placed netlist
+# read a stage, the placement unless told otherwise
 set build_dir $::env(BUILD_DIR)
-read_db $build_dir/3_place.odb
-write_verilog $build_dir/3_place.v
+set stage 3_place
+set job place
+if {[info exists ::env(NETLIST_STAGE)]} {
+    set stage $::env(NETLIST_STAGE)
+    set job $::env(EQUIV_JOB)
+}
+read_db $build_dir/$stage.odb
+
+# The route stage writes the final netlist itself, so only the placed one is
+# written here.
+if {$stage eq "3_place"} {
+    write_verilog $build_dir/3_place.v
+}
 
 # drop the scan outputs, which the RTL ties low
 set block [ord::get_db_block]
@@ -12,4 +23,4 @@ foreach bterm [$block getBTerms] {
         odb::dbBTerm_destroy $bterm
     }
 }
-write_verilog $build_dir/eqcheck/place/netlist.v
+write_verilog $build_dir/eqcheck/$job/netlist.v

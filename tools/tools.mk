@@ -45,6 +45,30 @@ $(PLACE_DB) $(PLACE_DEF) &: $(DIGEST_DIR)/place
 	@echo "place: $(PLACE_DB)"
 	$(STAGE_ENV) $(PNR) flow/place.tcl 2>&1 | tee $(LOG_DIR)/3_place.log
 
+# scan stitching
+$(DIGEST_DIR)/stitch: $(PLACE_DB) $(SDC_FILES) $(call stage_scripts,stitch) FORCE
+	$(call update_digest,$(PNR_VERSION))
+
+$(STITCH_DB) $(STITCH_DEF) $(SCAN_CHAINS) &: $(DIGEST_DIR)/stitch
+	@echo "stitch: $(STITCH_DB)"
+	$(STAGE_ENV) $(PNR) flow/stitch.tcl 2>&1 | tee $(LOG_DIR)/3_stitch.log
+
+# clock trees
+$(DIGEST_DIR)/cts: $(STITCH_DB) $(SDC_FILES) $(call stage_scripts,cts) FORCE
+	$(call update_digest,$(PNR_VERSION))
+
+$(CTS_DB) $(CTS_DEF) &: $(DIGEST_DIR)/cts
+	@echo "cts: $(CTS_DB)"
+	$(STAGE_ENV) $(PNR) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
+
+# routing, fill and the final database
+$(DIGEST_DIR)/route: $(CTS_DB) $(SDC_FILES) $(call stage_scripts,route) FORCE
+	$(call update_digest,$(PNR_VERSION))
+
+$(ROUTE_DB) $(BUILD_DIR)/5_route.def $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(DIGEST_DIR)/route
+	@echo "route: $(FINAL_DB)"
+	$(STAGE_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
+
 # equivalence references from the RTL, the second without the scan outputs
 $(DIGEST_DIR)/reference: design.json $(RTL_FILES) FORCE
 	$(call update_digest,$(SYNTH_VERSION))
@@ -65,6 +89,15 @@ $(BUILD_DIR)/3_place.v $(EQUIV_DIR)/place/netlist.v &: $(DIGEST_DIR)/place_netli
 	@echo "eqcheck: netlists of $(PLACE_DB)"
 	@mkdir -p $(EQUIV_DIR)/place
 	$(PNR) tools/eqcheck_netlist.tcl 2>&1 | tee $(LOG_DIR)/3_place_netlist.log
+
+# final netlist without the scan outputs
+$(DIGEST_DIR)/final_netlist: $(FINAL_DB) tools/eqcheck_netlist.tcl FORCE
+	$(call update_digest,$(PNR_VERSION))
+
+$(EQUIV_DIR)/final/netlist.v: $(DIGEST_DIR)/final_netlist
+	@echo "eqcheck: netlist of $(FINAL_DB)"
+	@mkdir -p $(EQUIV_DIR)/final
+	NETLIST_STAGE=6_final EQUIV_JOB=final $(PNR) tools/eqcheck_netlist.tcl 2>&1 | tee $(LOG_DIR)/6_final_netlist.log
 
 # Each job runs in the real build folder, with every input one folder below it,
 # because eqcheck refuses paths through the build link and inputs in its own folder.
@@ -96,6 +129,14 @@ $(DIGEST_DIR)/eqcheck_place: $(EQUIV_DIR)/ref/rtl_scan.v $(EQUIV_DIR)/place/netl
 $(EQUIV_DIR)/place/pass: $(DIGEST_DIR)/eqcheck_place
 	$(call equivalence_job,place,$(EQUIV_DIR)/ref/rtl_scan.v,$(EQUIV_DIR)/place/netlist.v,scan_en: 0)
 
+$(DIGEST_DIR)/eqcheck_final: $(EQUIV_DIR)/ref/rtl_scan.v $(EQUIV_DIR)/final/netlist.v tools/eqcheck.yaml FORCE
+	$(call update_digest,$(EQUIV_VERSION))
+
+$(EQUIV_DIR)/final/pass: $(DIGEST_DIR)/eqcheck_final
+	$(call equivalence_job,final,$(EQUIV_DIR)/ref/rtl_scan.v,$(EQUIV_DIR)/final/netlist.v,scan_en: 0)
+
 equivalence_synth: $(EQUIV_DIR)/synth/pass
 
 equivalence: $(EQUIV_DIR)/place/pass
+
+equivalence_final: $(EQUIV_DIR)/final/pass
