@@ -22,6 +22,17 @@ SYNTH_NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
 FLOORPLAN_DB := $(BUILD_DIR)/2_floorplan.odb
 PLACE_DB := $(BUILD_DIR)/3_place.odb
 PLACE_DEF := $(BUILD_DIR)/3_place.def
+STITCH_DB := $(BUILD_DIR)/3_stitch.odb
+STITCH_DEF := $(BUILD_DIR)/3_stitch.def
+CTS_DB := $(BUILD_DIR)/4_cts.odb
+CTS_DEF := $(BUILD_DIR)/4_cts.def
+ROUTE_DB := $(BUILD_DIR)/5_route.odb
+FINAL_DB := $(BUILD_DIR)/6_final.odb
+FINAL_DEF := $(BUILD_DIR)/6_final.def
+FINAL_NETLIST := $(BUILD_DIR)/6_final.v
+FINAL_GDS := $(BUILD_DIR)/6_final.gds
+REPORT_DIR := $(BUILD_DIR)/reports
+SCAN_CHAINS := $(REPORT_DIR)/scan_chains.txt
 DIGEST_DIR := $(BUILD_DIR)/digests
 LOG_DIR := $(BUILD_DIR)/logs
 
@@ -39,6 +50,7 @@ define update_digest
 endef
 
 .PHONY: all ci test bench synth floorplan place check_floorplan early equivalence equivalence_synth clean FORCE
+.PHONY: stitch cts route gds check_layout equivalence_final
 
 all: place
 
@@ -51,6 +63,14 @@ synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 
 place: $(PLACE_DB)
+
+stitch: $(STITCH_DB) $(REPORT_DIR)/3_stitch.png
+
+cts: $(CTS_DB) $(REPORT_DIR)/4_cts.png
+
+route: $(FINAL_DB) $(REPORT_DIR)/6_final.png
+
+gds: $(FINAL_GDS)
 
 # reference model tests
 test:
@@ -72,7 +92,31 @@ early: $(PLACE_DEF)
 	@echo "early: constraints and taps of $(PLACE_DEF)"
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_DIR)/$(DESIGN).early -j $(THREADS)
 
+# layout pictures of the later stages
+$(REPORT_DIR)/%.png: $(BUILD_DIR)/%.def flow/images.tcl flow/settings.tcl
+	@echo "images: $@"
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$* openroad -exit -no_init -no_splash flow/images.tcl \
+	  2>&1 | tee $(LOG_DIR)/images_$*.log
+
+# GDS of the routed design, merged with the kit's cells
+PYTHON_EXE ?= python3
+GDS_VERSION := $(shell $(PYTHON_EXE) -c 'import klayout; print("klayout", klayout.__version__)')
+
+$(DIGEST_DIR)/gds: $(FINAL_DEF) flow/gds.py FORCE
+	$(call update_digest,$(GDS_VERSION))
+
+$(FINAL_GDS): $(DIGEST_DIR)/gds
+	@echo "gds: $(FINAL_GDS)"
+	$(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOG_DIR)/6_gds.log
+
+# timing, trees, routing and grid of the final layout, judged by sign-off
+check_layout: $(FINAL_DEF) $(FINAL_GDS)
+	@echo "check_layout: $(FINAL_DEF)"
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks,routing,placement,macros,grid \
+	  --out $(SIGNOFF_DIR)/$(DESIGN).layout -j $(THREADS)
+
 clean:
-	rm -rf $(BUILD_DIR) $(SIGNOFF_DIR)/$(DESIGN).bench $(SIGNOFF_DIR)/$(DESIGN).early
+	rm -rf $(BUILD_DIR) $(SIGNOFF_DIR)/$(DESIGN).bench $(SIGNOFF_DIR)/$(DESIGN).early \
+	  $(SIGNOFF_DIR)/$(DESIGN).layout
 
 FORCE:

@@ -47,9 +47,11 @@ foreach corner $corner_names {
 }
 set setup_corner SS
 set hold_corners {SS FF}
+set timing_corners {SS FF}
 
 # constraints
 set sdc_func [env_or SDC_FUNC constraints/func.sdc]
+set sdc_shift [env_or SDC_SHIFT constraints/shift.sdc]
 
 # cells the repairs may not pick
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
@@ -107,7 +109,44 @@ set supply_cut_pitch {M6 0.078 M8 0.114}
 # placement
 set place_density [env_or PLACE_DENSITY 0.45]
 set scan_tie_fanout 32
+
+# scan chains
 set scan_chains 8
+set scan_length_spread 0.10
+set scan_core_clock clk
+set scan_ring_clock ring_clk
+set scan_lockup_master DLLx1_ASAP7_75t_R
+set port_buffer_master BUFx2_ASAP7_75t_R
+
+# clock trees
+# Tree wires are estimated on M5, whose resistance is far below the
+# platform's clock wire value, and built from the larger clock buffers.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_max_skew 30
+set clock_max_slew 50
+
+# repair margins, in ps for slack and in percent of the limits
+# The slew margin covers what extraction adds over the global routes, which
+# left hold buffers on long nets to the banks over the limit.
+set setup_margin [env_or SETUP_MARGIN 10]
+set hold_margin [env_or HOLD_SLACK_MARGIN 10]
+set slew_margin 20
+set cap_margin 10
+
+# routing and finish
+set route_threads [env_or ROUTE_THREADS $threads]
+set route_setup_floor -50
+
+# Each threshold flavour has its own fill, which the rows need beside its
+# cells. The wide decap cells keep the count of fill instances down.
+set fill_masters {}
+foreach vt {R L SL} {
+  foreach width {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${width}_ASAP7_75t_$vt
+  }
+}
 
 # shared steps
 
@@ -117,12 +156,119 @@ proc read_libraries {corner} {
   }
 }
 
+# Read the Liberty of every timing corner, each under its own name.
+proc read_corner_libraries {} {
+  define_corners {*}$::timing_corners
+  foreach corner $::timing_corners {
+    foreach lib $::libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Read both modes once the tree is built: the functional one that the flow
+# times, and scan shift with its own scene at each corner, so that repair
+# also sees the shift paths, the removal of the resets among them.
+proc read_modes {func_sdc} {
+  set ::clock_tree_built 1
+  set_mode func
+  read_constraints $func_sdc
+  read_constraints $::sdc_shift shift
+  foreach corner $::timing_corners {
+    define_scene shift_$corner -mode shift -liberty $::libs($corner)
+  }
+  set_mode func
+  set ::shift_scenes 1
+}
+
+# Print a stage's slack in one line and keep it in the summary report.
+proc report_stage_timing {stage} {
+  set line [format "Timing %s: setup WNS %.1f TNS %.1f (SS), hold WNS %.1f (SS) %.1f (FF)" $stage \
+    [worst_slack -max -corner SS] [total_negative_slack -max -corner SS] \
+    [worst_slack -min -corner SS] [worst_slack -min -corner FF]]
+  if {[info exists ::shift_scenes]} {
+    append line [format ", shift hold %.1f (SS) %.1f (FF)" \
+      [worst_slack -min -corner shift_SS] [worst_slack -min -corner shift_FF]]
+  }
+  append line ", ps"
+  puts $line
+  set summary $::report_dir/timing_summary.txt
+  set lines {}
+  if {[file exists $summary]} {
+    set fh [open $summary]
+    foreach old [split [string trim [read $fh]] \n] {
+      if {$old ne "" && ![string match "Timing $stage:*" $old]} {
+        lappend lines $old
+      }
+    }
+    close $fh
+  }
+  lappend lines $line
+  set ordered {}
+  foreach known {stitch cts_tree cts groute groute_repair route} {
+    foreach old [lsearch -all -inline -glob $lines "Timing $known:*"] {
+      lappend ordered $old
+    }
+  }
+  foreach old $lines {
+    if {$old ni $ordered} {
+      lappend ordered $old
+    }
+  }
+  set fh [open $summary w]
+  puts $fh [join $ordered \n]
+  close $fh
+}
+
+# Print a stage's cell count, areas and utilization (cells, taps and macros
+# over the core) in one line.
+proc report_stage_area {stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell_count 0
+  set cell_area 0.0
+  set fill_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getName] in $::fill_masters} {
+      set fill_area [expr {$fill_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+      incr cell_count
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+  puts [format "Area %s: %d cells and taps, %.1f um2, macros %.1f um2, fill %.1f um2, utilization %.2f%%" \
+    $stage $cell_count $cell_area $macro_area $fill_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+}
+
+# Write the latency and skew of each clock at each corner to a report.
+proc report_clock_trees {report} {
+  file delete $report
+  foreach clock [list $::scan_core_clock $::scan_ring_clock] {
+    foreach corner $::timing_corners {
+      tee -file $report -append [list report_clock_latency -clock $clock -corner $corner -digits 1]
+      tee -file $report -append [list report_clock_skew -clock $clock -corner $corner -digits 1]
+      tee -file $report -append [list report_clock_skew -hold -clock $clock -corner $corner -digits 1]
+    }
+  }
+}
+
 # Read an SDC and stop on any object that it names but the design lacks.
-proc read_constraints {file} {
+proc read_constraints {file {mode ""}} {
   if {![file exists $file]} {
     error "constraints $file not found"
   }
-  tee -variable ::sdc_log [list read_sdc $file]
+  if {$mode eq ""} {
+    tee -variable ::sdc_log [list read_sdc $file]
+  } else {
+    tee -variable ::sdc_log [list read_sdc -mode $mode $file]
+  }
   set misses [regexp -all -line {^.*not found.*$} $::sdc_log]
   if {$misses > 0} {
     error "$misses constraints in $file match nothing"
