@@ -90,6 +90,15 @@ $(BUILD_DIR)/3_place.v $(EQUIV_DIR)/place/netlist.v &: $(DIGEST_DIR)/place_netli
 	@mkdir -p $(EQUIV_DIR)/place
 	$(PNR) tools/eqcheck_netlist.tcl 2>&1 | tee $(LOG_DIR)/3_place_netlist.log
 
+# stitched netlist without the scan outputs
+$(DIGEST_DIR)/stitch_netlist: $(STITCH_DB) tools/eqcheck_netlist.tcl FORCE
+	$(call update_digest,$(PNR_VERSION))
+
+$(EQUIV_DIR)/stitch/netlist.v: $(DIGEST_DIR)/stitch_netlist
+	@echo "eqcheck: netlist of $(STITCH_DB)"
+	@mkdir -p $(EQUIV_DIR)/stitch
+	NETLIST_STAGE=3_stitch EQUIV_JOB=stitch $(PNR) tools/eqcheck_netlist.tcl 2>&1 | tee $(LOG_DIR)/3_stitch_netlist.log
+
 # final netlist without the scan outputs
 $(DIGEST_DIR)/final_netlist: $(FINAL_DB) tools/eqcheck_netlist.tcl FORCE
 	$(call update_digest,$(PNR_VERSION))
@@ -134,6 +143,14 @@ $(DIGEST_DIR)/eqcheck_final: $(EQUIV_DIR)/ref/rtl_scan.v $(EQUIV_DIR)/final/netl
 
 $(EQUIV_DIR)/final/pass: $(DIGEST_DIR)/eqcheck_final
 	$(call equivalence_job,final,$(EQUIV_DIR)/ref/rtl_scan.v,$(EQUIV_DIR)/final/netlist.v,scan_en: 0)
+
+$(DIGEST_DIR)/eqcheck_stitch: $(EQUIV_DIR)/ref/rtl_scan.v $(EQUIV_DIR)/stitch/netlist.v tools/eqcheck.yaml FORCE
+	$(call update_digest,$(EQUIV_VERSION))
+
+$(EQUIV_DIR)/stitch/pass: $(DIGEST_DIR)/eqcheck_stitch
+	$(call equivalence_job,stitch,$(EQUIV_DIR)/ref/rtl_scan.v,$(EQUIV_DIR)/stitch/netlist.v,scan_en: 0)
+
+equivalence_stitch: $(EQUIV_DIR)/stitch/pass
 
 equivalence_synth: $(EQUIV_DIR)/synth/pass
 
