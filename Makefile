@@ -51,10 +51,11 @@ endef
 
 .PHONY: all ci test bench synth floorplan place check_floorplan early equivalence equivalence_synth clean FORCE
 .PHONY: stitch cts route gds check_layout equivalence_final
+.PHONY: signoff design_ratios_synth equivalence_stitch check_floorplan_final scan_shift xprop clock_skew design_ratios power_ratios
 
 all: place
 
-ci: test bench synth floorplan place check_floorplan early equivalence
+ci: test bench synth floorplan place stitch check_floorplan early equivalence_stitch design_ratios_synth
 
 include tools/tools.mk
 
@@ -82,15 +83,20 @@ bench:
 	@echo "bench: design description, testbench runs, mutants and coverage"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/$(DESIGN).bench -j $(THREADS)
 
-# floorplan targets on the placed design
-check_floorplan: $(PLACE_DEF)
-	@echo "check_floorplan: placed design against the floorplan targets"
-	scripts/check_floorplan $(PLACE_DEF)
+# floorplan and scan targets on the placed and stitched design
+check_floorplan: $(STITCH_DEF)
+	@echo "check_floorplan: placed and stitched design against the floorplan and scan targets"
+	scripts/check_floorplan $(STITCH_DEF)
 
-# constraints and taps on the placed design
-early: $(PLACE_DEF)
-	@echo "early: constraints and taps of $(PLACE_DEF)"
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_DIR)/$(DESIGN).early -j $(THREADS)
+# constraints and taps on the placed and stitched design
+early: $(STITCH_DEF)
+	@echo "early: constraints and taps of $(STITCH_DEF)"
+	signoff run $(SIGNOFF_CONFIG) --early $(STITCH_DEF) --out $(SIGNOFF_DIR)/$(DESIGN).early -j $(THREADS)
+
+# gated flops and SLVT share of the synthesized netlist
+design_ratios_synth: $(SYNTH_NETLIST)
+	@echo "design_ratios_synth: gated flops and SLVT share of $(SYNTH_NETLIST)"
+	scripts/design_ratios $(SYNTH_NETLIST)
 
 # layout pictures of the later stages
 $(REPORT_DIR)/%.png: $(BUILD_DIR)/%.def flow/images.tcl flow/settings.tcl
@@ -114,6 +120,46 @@ check_layout: $(FINAL_DEF) $(FINAL_GDS)
 	@echo "check_layout: $(FINAL_DEF)"
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks,routing,placement,macros,grid \
 	  --out $(SIGNOFF_DIR)/$(DESIGN).layout -j $(THREADS)
+
+# the project's own checks on the final layout
+FINAL_SPEF := $(BUILD_DIR)/handoff/$(DESIGN).spef
+OWN_CHECKS := check_floorplan_final scan_shift xprop clock_skew design_ratios power_ratios
+
+check_floorplan_final: $(FINAL_DEF)
+	@echo "check_floorplan_final: routed design against the floorplan and scan targets"
+	scripts/check_floorplan $(FINAL_DEF)
+
+scan_shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
+	@echo "scan_shift: every chain of $(FINAL_NETLIST)"
+	scripts/scan_shift_check -work $(BUILD_DIR)/scan_shift $(FINAL_NETLIST) $(SCAN_CHAINS)
+
+xprop:
+	@echo "xprop: four-state reset check"
+	scripts/xprop_check
+
+clock_skew: $(FINAL_DEF) $(FINAL_SPEF)
+	@echo "clock_skew: insertion delay and skew of $(FINAL_DEF)"
+	scripts/clock_skew -report $(REPORT_DIR)/clock_skew.rpt $(FINAL_DEF) $(FINAL_SPEF)
+
+design_ratios: $(SYNTH_NETLIST) $(FINAL_NETLIST)
+	@echo "design_ratios: gated flops and SLVT share"
+	scripts/design_ratios $(SYNTH_NETLIST)
+	scripts/design_ratios $(FINAL_NETLIST)
+
+power_ratios: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
+	@echo "power_ratios: idle, half and full load on $(FINAL_DEF)"
+	scripts/power_ratios -def $(FINAL_DEF) -netlist $(FINAL_NETLIST) -spef $(FINAL_SPEF) -out $(BUILD_DIR)/power
+
+# the whole sign-off: the command, then every own check, each run even if one fails
+signoff: gds handoff
+	@echo "signoff: $(SIGNOFF_CONFIG)"
+	failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/$(DESIGN) -j $(THREADS) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the command and every own check passed"
 
 clean:
 	rm -rf $(BUILD_DIR) $(SIGNOFF_DIR)/$(DESIGN).bench $(SIGNOFF_DIR)/$(DESIGN).early \

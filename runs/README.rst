@@ -70,3 +70,13 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
      -
      - 18,218 synthesized, 20,007 placed with taps
      - 3,389 cells and taps, core 53,302
+   * - `R6 <r06_first_routed_layout.rst>`_
+     - c237e2a
+     - detailed route, GDS
+     - +65.9 (sign-off, SS)
+     - 0
+     - +7.2 (sign-off, FF)
+     - 0 (28 edges over the adjusted capacity)
+     - 0 router violations, DRC and LVS pass
+     - 24,188 placed (sign-off's count)
+     - 3,616 (sign-off), utilization 49.0%

@@ -29,3 +29,46 @@ reason = "scan flops and chains are inserted by the layout flow; functional mode
 
 [power]
 workload = "test=workload"
+
+# resets, each released through its own two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "the ring reset is asserted asynchronously and released through u_ring_reset"
+
+# handshake requests and acknowledges
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rule_fetch.fetch_req", "u_ring_regs.fetch_ack", "u_ring_regs.snap_req", "u_rec_build.snap_ack"]
+reason = "four-phase rule fetch and counter snapshot handshakes, each level through a two-flop synchronizer"
+
+# data held stable while its handshake is up
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_regs.hold_rules"]
+reason = "the hold register does not change while the fetch request is high; the core loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rec_build.snapshot"]
+reason = "the snapshot register does not change while the snapshot acknowledge is high; the chain loads it on the synchronized acknowledge"
+
+# scan output of the ring chain
+[[crossing]]
+scheme = "static"
+from = ["u_ring_regs.*"]
+to = ["scan_out"]
+reason = "scan_out carries a scan chain only in the shift mode, where both clocks run in phase; in the functional mode nothing reads it"
+
+# lockup latch of the ring chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain enters the ring domain; it is transparent while clk is low and holds through the core clock's edge"
