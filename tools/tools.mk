@@ -157,3 +157,32 @@ equivalence_synth: $(EQUIV_DIR)/synth/pass
 equivalence: $(EQUIV_DIR)/place/pass
 
 equivalence_final: $(EQUIV_DIR)/final/pass
+
+# hand-off views, one step a session and one corner a timing model
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+
+$(DIGEST_DIR)/handoff: $(FINAL_DB) $(SDC_FILES) $(call stage_scripts,handoff) FORCE
+	$(call update_digest,$(PNR_VERSION))
+
+$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).spef &: $(DIGEST_DIR)/handoff
+	@echo "handoff: abstract and parasitics of $(FINAL_DB)"
+	HANDOFF_STEP=layout $(PNR) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_layout.log
+
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/$(DESIGN).spef
+	@echo "handoff: $* constraints"
+	HANDOFF_STEP=constraints HANDOFF_MODE=$* $(PNR) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_$*_sdc.log
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN).spef $(HANDOFF_DIR)/$(DESIGN)_func.sdc
+	@echo "handoff: $* timing model"
+	HANDOFF_STEP=model HANDOFF_CORNER=$* $(PNR) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_$*_lib.log
+
+# read the views back in fresh sessions
+$(REPORT_DIR)/handoff_views.rpt: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v \
+  $(HANDOFF_DIR)/$(DESIGN)_SS.lib $(HANDOFF_DIR)/$(DESIGN)_FF.lib
+	@echo "handoff: abstract and timing models read back"
+	HANDOFF_STEP=check_views $(PNR) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_check_views.log
+
+$(REPORT_DIR)/handoff_timing.rpt: $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef \
+  $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc
+	@echo "handoff: netlist, parasitics and constraints read back"
+	HANDOFF_STEP=check_timing $(PNR) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_check_timing.log
