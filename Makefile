@@ -73,6 +73,18 @@ route: $(FINAL_DB) $(REPORT_DIR)/6_final.png
 
 gds: $(FINAL_GDS)
 
+# views for the chip integrator, each read back into a report
+.PHONY: handoff
+HANDOFF_VIEWS := $(addprefix $(BUILD_DIR)/handoff/$(DESIGN),.gds .v .lef .spef _func.sdc _shift.sdc _SS.lib _FF.lib)
+
+handoff: $(HANDOFF_VIEWS) $(REPORT_DIR)/handoff_views.rpt $(REPORT_DIR)/handoff_timing.rpt
+
+$(addprefix $(BUILD_DIR)/handoff/$(DESIGN),.gds .v): $(BUILD_DIR)/handoff/$(DESIGN).%: $(BUILD_DIR)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+	cmp $< $@
+	@echo "handoff: wrote $@"
+
 # reference model tests
 test:
 	@echo "test: reference model"
