@@ -60,14 +60,15 @@ set tie_low_master TIELOx1_ASAP7_75t_R
 set tie_low_port L
 
 # outline
-# The core is sized from the netlist, as the standard cells times their
-# growth up to placement plus the macros, at the target utilization. Set
-# CORE_WIDTH and CORE_HEIGHT in microns to freeze it.
+# The core was sized from the netlist, as the standard cells times their
+# growth up to placement plus the macros, at the target utilization. It is
+# frozen at RTL freeze to the size that this gave. Clear the two values
+# below to size it from the netlist again.
 set utilization 0.48
 set aspect_ratio 1.6
 set cell_growth [env_or CELL_GROWTH 1.05]
-set core_width [env_or CORE_WIDTH ""]
-set core_height [env_or CORE_HEIGHT ""]
+set core_width [env_or CORE_WIDTH 292.032]
+set core_height [env_or CORE_HEIGHT 182.520]
 set core_margin 1.08
 
 # macros
