@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Each
 finding below was shown with a failing case and the plan was changed. The last
 column names the bench run (``+test=NAME``, see the verification page) or the
-flow run that covers it, and says where that is still open.
+run that covers it (runs/). Every bench run named here passes on the RTL, on
+the synthesized netlist and on the final netlist (sign-off run S1).
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +80,8 @@ flow run that covers it, and says where that is still open.
      - The stage budget is about 760 ps of logic and wire between RVT scan
        flops.
      - Placed timing at SS with scan flops, clock gates, derates and
-       uncertainty, within 5% of the period (runs/).
+       uncertainty: +69.0 ps (R5). Sign-off setup at SS on the routed
+       layout: +65.9 ps (S1).
    * - DR-8
      - A count of the plan gives about 30,000 cells and 4,300 to 5,700 um2,
        so the core is about 298 x 186 um and the gap between the macro rows
@@ -87,8 +89,8 @@ flow run that covers it, and says where that is still open.
      - medium
      - The outline follows trial synthesis and the placed cell area. The logic
        sits in the vertical channels and the east region. Nothing is padded.
-     - Trial synthesis count and placement at the computed outline with its
-       congestion map (runs/).
+     - Trial synthesis count (R1) and placement at the computed outline,
+       with a 14.5 um gap and its congestion map (R5).
    * - DR-9
      - The fakeram7_256x256 Liberty gives 1.345 pJ a clock edge and 129 uW of
        leakage, 2.8 mW a macro at 1 GHz. With the specified 2.0 mW the grid
@@ -96,5 +98,5 @@ flow run that covers it, and says where that is still open.
      - medium
      - The grid is sized for about 4.8 mW a macro, and each SRAM clock is
        gated by its access.
-     - The sign-off static IR check on the first routed layout. Open: the block
-       has not been routed yet.
+     - Sign-off static IR drop on the routed layout, with 2.0 mW added to
+       each macro: 0.36% (S1).

@@ -80,3 +80,23 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
      - 0 router violations, DRC and LVS pass
      - 24,188 placed (sign-off's count)
      - 3,616 (sign-off), utilization 49.0%
+   * - `S1 <s01_first_full_signoff.rst>`_
+     - a512d35
+     - whole sign-off of R6
+     - +65.9
+     - 0
+     - +7.2
+     - 0
+     - 0 violations (77,765 stock markers)
+     - 24,188 placed
+     - 3,616, die 54,331
+   * - `O1 <o01_own_checks.rst>`_
+     - d9c91e7
+     - own checks of R6
+     -
+     -
+     -
+     -
+     -
+     - 24,188 placed
+     -

@@ -10,32 +10,40 @@ violation class to the result DMA. It is hardened flat on ASAP7 as one level,
 
 ![Placed layout](doc/layout.png)
 
-The block is **not signed off**. It is placed on its floorplan at the real
-clock; the clock trees, routing, GDS and the full sign-off run are the next
-work.
+The block is **not signed off** yet. The whole sign-off run on the routed
+layout (S1) passed every check that applies except `record`, which needs a
+first recorded run; the recorded run and the freeze of the outline are the
+next steps.
+
+RTL freeze: the RTL is frozen at 75d678a. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.0 GHz, setup slack >= 0 at SS with 5% OCV | +69.0 ps at placement, +67.8 ps at global route | R5, 4ea159d |
-| hold | >= 0 at SS and FF | -5.1 ps at placement, ideal clocks, before repair | R5, 4ea159d |
-| throughput | one line per 1,024 cycles | 1,024 cycles (`bench_line_cycles`) | sign-off bench, 4ea159d |
-| bench | all runs pass | 12 of 12 | sign-off bench, 4ea159d |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 75.0% | sign-off mutants, 4ea159d |
-| cells | planned 20,000; at most 1.5 times the locked 100,000 | 18,218 synthesized, 20,007 placed with taps | R1, R5, 4ea159d |
-| utilization | 48% | 48.28% | R5, 4ea159d |
-| outline | width 1.6 x height | core 292.032 x 182.520 um (provisional until RTL freeze) | R5, 4ea159d |
-| SLVT share | at most 32% of cells | 2.1% (synthesis) | R5, 4ea159d |
-| static IR drop | 3% per rail | 0.65% VDD, 0.57% VSS (flow estimate, no clock tree) | R3, working tree |
-| idle power | at most 15% of full load | not measured yet | |
-| half-load power | at most 60% of full load | not measured yet | |
-| flops behind clock gates | at least 90% | not measured yet | |
-| scan | 8 chains within 10% | flops swapped, chains not stitched yet | R5, 4ea159d |
-| DRC, LVS, routing | clean | not routed yet | |
+| core clock | 1.0 GHz, setup slack >= 0 at SS with 5% OCV | +65.9 ps (SS), +167.2 ps (TT), +219.0 ps (FF) | S1, a512d35 |
+| hold | >= 0 at SS and FF | +34.1 ps (SS), +7.2 ps (FF) | S1, a512d35 |
+| scan shift mode | 100 MHz | setup +4.46 ns, hold +7.2 ps | S1, a512d35 |
+| throughput | one line per 1,024 cycles | 1,024 cycles (`bench_line_cycles`) | S1, a512d35 |
+| bench | all runs pass on RTL and netlists | 12 of 12, gate simulation 24 of 24 | S1, a512d35 |
+| coverage | 90% of lines and branches | 100%, 100% | S1, a512d35 |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 85% | S1, a512d35 |
+| cells | planned 20,000, at most 1.5 times the locked 100,000 | 18,216 synthesized, 24,188 placed | S1, a512d35 |
+| utilization | 48% | 48.28% placed, 49.0% routed | R5, S1 |
+| outline | width 1.6 x height | core 292.032 x 182.520 um, die 294.192 x 184.680 um | S1, a512d35 |
+| SLVT share | at most 32% of cells | 2.0% synthesized, 3.0% routed | O1, d9c91e7 |
+| flops behind clock gates | at least 90% | 98.0% (4,588 of 4,680) | O1, d9c91e7 |
+| static IR drop | 3% per rail, 2.0 mW added per SRAM | 0.36% | S1, a512d35 |
+| idle power | at most 15% of full load | 11.0% | O1, d9c91e7 |
+| half-load power | at most 60% of full load | 59.4% | O1, d9c91e7 |
+| scan | 8 chains within 10% | 8 chains of 584 to 585 flops, each shifts in exactly its length | O1, d9c91e7 |
+| clock skew | measured | clk 42.5 ps at registers and 17.0 ps at the SRAMs (SS), ring_clk 10.8 ps | O1, d9c91e7 |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | S1, a512d35 |
 
-The runs are recorded in [runs/](runs/README.rst). The block is flat, so
-flat timing across a hierarchy does not apply.
+The runs are recorded in [runs/](runs/README.rst). Figures that rest on the
+SRAMs' typical-only timing view or on their Liberty power are estimates. The
+block is flat, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
 
@@ -43,15 +51,20 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests, the sign-off bench with mutants, synthesis,
-the floorplan and placement, the floorplan check, the early sign-off run on the
-placed layout and the equivalence check of the placed netlist against the RTL.
+It runs the reference model's tests, the sign-off bench with mutants and
+coverage, synthesis, the floorplan, placement and scan stitching, the floorplan
+and scan check, the early sign-off run on the stitched layout, the equivalence
+check of the stitched netlist against the RTL, and the gated-flop and SLVT
+count of the synthesized netlist.
 Each stage reruns only when the content of its inputs changes. `build/` holds
 all results; make it a link to a folder outside the checkout.
 
-Other targets: `make test` (model tests), `make bench` (sign-off bench and
-mutants), `make synth`, `make floorplan`, `make place`, `make early`,
-`make equivalence`. `tb/run_bench` runs the bench directly in Verilator, and
+`make signoff` rebuilds the layout to GDS and the hand-off views, then runs
+the whole sign-off command and every own check: `check_floorplan_final`,
+`scan_shift`, `xprop`, `clock_skew`, `design_ratios` and `power_ratios`.
+Other targets: `make test`, `make bench`, `make synth`, `make floorplan`,
+`make place`, `make stitch`, `make cts`, `make route`, `make gds`,
+`make handoff`, `make early`, `make check_layout` and the `equivalence` targets. `tb/run_bench` runs the bench directly in Verilator, and
 `python3 -m model.cases` regenerates the bench cases from the model.
 
 ## Tools
@@ -72,7 +85,7 @@ packages. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 | `model/` | Python reference model and the case generator |
 | `tests/` | model tests and the generated bench cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, placement and global route stages |
+| `flow/` | floorplan, power grid, placement, scan stitching, clock tree, routing, GDS and hand-off stages |
 | `tools/` | tool layer: synthesis script, make include, equivalence job, versions |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the locked limits |
