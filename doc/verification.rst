@@ -466,3 +466,32 @@ What the ratios leave out
   (a Liberty cell with ``clock_gating_integrated_cell``). Macros are not
   counted as flops. Tie cells count as standard cells, and taps, fillers and
   other cells without signal pins do not.
+
+Known weaknesses
+----------------
+
+These were found while the block was built and checked. None of them fails a
+check today, but each is a place where a later change could.
+
+- The half-load ratio is met with 0.6 points to spare (59.4% of full load,
+  run O1). The full-load run's average includes a 16-line flush swath of
+  lighter content than the 20 lines of the half-load run, so the ratio reads
+  high, but no run has yet measured both on equal content.
+- Hold slack at FF is +7.2 ps at sign-off, on the write data into the banks.
+- ``rule_fetch`` assigns an ``apply`` that comes within 31 cycles of a fetch
+  start to the swath before that start. This holds because the pipeline puts
+  ``apply`` about 7 cycles after the start of the next swath when a swath has
+  exactly 16 lines. A change of the pipeline depth by more than 24 cycles
+  would break it. The ``drain`` run covers 16-line swaths.
+- The snapshot register in ``rec_build`` has no reset of its own. It is loaded
+  from the cleared counters while its clock gate is forced open during reset,
+  which takes two cycles of the four that a reset must last.
+- The SRAMs are abstract in the GDS and black boxes in LVS: the platform has no
+  layout for ``fakeram7_256x256``. Their timing view is typical only, so every
+  path through them is an estimate with a 10% derate.
+- The scan shift simulation has no delays. Shift timing rests on the
+  ``shift`` mode of static timing alone.
+- The crossing from the ring chain's last flop to ``scan_out`` is listed as
+  static and is not verified by the crossings check.
+- Static IR drop is computed with ideal supplies at every M9 pin shape of each
+  rail. A chip grid's own drop adds to it.

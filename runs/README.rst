@@ -100,3 +100,13 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
      -
      - 24,188 placed
      -
+   * - `S2 <s02_recorded_signoff.rst>`_
+     - b8489ae
+     - whole sign-off of R6, recorded
+     - +65.9
+     - 0
+     - +7.2
+     - 0
+     - 0 violations
+     - 24,188 placed
+     - 3,616, die 54,331
