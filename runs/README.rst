@@ -110,3 +110,13 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
      - 0 violations
      - 24,188 placed
      - 3,616, die 54,331
+   * - `S3 <s03_make_signoff.rst>`_
+     - b8489ae
+     - make signoff from a clean checkout
+     - +65.9
+     - 0
+     - +7.2
+     - 0
+     - 0 violations
+     - 24,188 placed
+     - 3,616, die 54,331

@@ -79,3 +79,7 @@ stitching to routing. The hold margin at FF is thin (+7.2 ps). The global
 route leaves 28 gcell edges one track over the capacity left after the 25%
 layer adjustment, none over the real track count; the tightest spot is at
 (160, 85) um at 106%.
+
+doc/layout.png is the picture of this routed layout, drawn by flow/images.tcl
+(stage 6_final) and scaled to 800 pixels. doc/congestion.png remains the
+global-route congestion of the placement of R5.

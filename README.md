@@ -8,14 +8,15 @@ rule sets chosen by column band, and streams one 48-bit record per beat and
 violation class to the result DMA. It is hardened flat on ASAP7 as one level,
 `guimbard_drc`, with eight 256x256 SRAM macros.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The block is **not signed off** yet. The whole sign-off run on the routed
-layout (S1) passed every check that applies except `record`, which needs a
-first recorded run; the recorded run and the freeze of the outline are the
-next steps.
+The block is **signed off**: `make signoff` from a clean checkout of b8489ae
+rebuilt the layout to GDS and gave SIGNOFF PASS, and every own check passed
+(run S3). The weaknesses that remain inside the targets are listed in
+[doc/verification.rst](doc/verification.rst) under Known weaknesses.
 
-RTL freeze: the RTL is frozen at 75d678a. A later RTL change needs a reason
+RTL freeze: the RTL is frozen at 75d678a, and the outline at 7a6316e (die
+294.192 x 184.680 um). A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
