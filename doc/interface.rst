@@ -3,7 +3,7 @@ guimbard-drc interface
 
 This page gives what you see at the ports and in the ring, and the outcome
 wherever two requests meet on one address or resource. The function behind it
-is in the specification (doc/specification.rst).
+is in the guimbard-drc specification.
 
 Ports
 -----

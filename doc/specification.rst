@@ -11,7 +11,7 @@ level, ``guimbard_drc``, with eight 256x256 single-port SRAM macros.
 
 This document is the function, the microarchitecture and the physical plan.
 The ports, the ring fields, the record and the outcome of every collision are
-in the interface description (doc/interface.rst), and the Python reference
+in the guimbard-drc interface description, and the Python reference
 model in ``model/`` follows both exactly.
 
 Terms and sizes

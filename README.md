@@ -13,7 +13,7 @@ violation class to the result DMA. It is hardened flat on ASAP7 as one level,
 The block is **signed off**: `make signoff` from a clean checkout of b8489ae
 rebuilt the layout to GDS and gave SIGNOFF PASS, and every own check passed
 (run S3). The weaknesses that remain inside the targets are listed in
-[doc/verification.rst](doc/verification.rst) under Known weaknesses.
+the verification guide ([doc/verification.rst](doc/verification.rst)) under Known weaknesses.
 
 RTL freeze: the RTL is frozen at 75d678a, and the outline at 7a6316e (die
 294.192 x 184.680 um). A later RTL change needs a reason
