@@ -50,10 +50,13 @@ set_output_delay {*}$outside -max 4500 [get_ports ring_sout]
 set_output_delay {*}$outside -min 0 [get_ports ring_sout]
 
 # asynchronous resets
-# Each reset is released through the two-flop synchronizer of its domain, so only a bound of one period
-# of that clock is kept on its wires, and hold is not checked.
+# Each reset enters the two-flop synchronizer of its domain, which asserts and releases the domain's
+# reset at a clock edge. The port is given its clock so that the first stage is an endpoint, but only
+# a bound of one period of that clock is kept on its wire, and hold is not checked.
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival ring_clk] 0 [get_ports ring_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 

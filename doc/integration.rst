@@ -33,8 +33,9 @@ Clocks and resets
      - 100 MHz, asynchronous to ``clk`` in functional mode, in phase with it in
        scan shift
    * - ``rst_n``, ``ring_rst_n``
-     - asserted asynchronously, for at least 4 cycles of their own clock;
-       each is released inside the block through a two-flop synchronizer
+     - asynchronous, low for at least 4 cycles of their own clock, which must
+       run meanwhile; each is asserted and released inside the block through a
+       two-flop synchronizer, two edges after the block sees it
 
 Either reset may be applied alone. A core reset loses the records in flight
 and the counters but keeps the ring's committed rule set, which the next swath

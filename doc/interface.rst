@@ -266,6 +266,12 @@ Where requests meet
        n + 2 after the first edge n that sees ``rst_n`` high
    * - beat at an edge during reset
      - ignored
+   * - beat or record transfer at edges n and n + 1, where n is the first
+       edge that sees ``rst_n`` low
+     - taken as usual, because the core enters reset at edge n + 2
+   * - record on the port at edge n + 2 with TREADY high
+     - taken, because TVALID falls only after that edge; the records still
+       queued are lost
    * - TUSER meeting a drain
      - a TUSER before the current swath has 16 lines is a framing error: the
        new swath is aborted with the drain of the old one; from 16 lines on it

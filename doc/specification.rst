@@ -33,7 +33,7 @@ Terms and sizes
      - 16 pixels
      - bit i of beat c is column 16c + i; 1 is copper, 0 is space
    * - swath
-     - 16 lines or more
+     - 16 to 65,536 lines
      - the lines between two beats that carry TUSER
    * - band
      - 1,024 columns
@@ -50,8 +50,10 @@ Normal operation
 
 You send a swath as consecutive lines. The 1,024 beats of a line must come on
 consecutive cycles: beat 0 carries TLAST low, beat 1,023 carries TLAST high.
-Beat 0 of the first line of a swath carries TUSER. Gaps of any length are
-allowed between lines. The engine has no TREADY on its input and never stalls.
+Beat 0 of the first line of a swath carries TUSER. A swath has at least 16 and
+at most 65,536 lines, so that every row has its own number in the record's
+16-bit line field. Gaps of any length are allowed between lines. The engine has
+no TREADY on its input and never stalls.
 
 While input row y of a swath arrives, the engine evaluates the distances of
 center row r = y - 15 and the ridges of row R = y - 16. The records of row R
@@ -151,6 +153,42 @@ The four limits come from the rule set that the band map gives the beat's band.
 A pixel can be in several classes. A class whose enable is clear is never
 reported.
 
+The table gives what these tests find on common shapes, away from the edges of
+the swath and the line. The tests see only the 3x3 window, so they cannot tell
+whether a neighbor is a ridge pixel itself. Where widths rise toward a branch
+point or away from a corner, the center looks like the end of a ridge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shape
+     - widths across
+     - what is flagged
+   * - line 3 pixels wide
+     - 2, 4, 2
+     - the middle column is a ridge (k = 2, crossing count 2), so classes 0
+       to 2 apply to it, and no end point or junction
+   * - line 4 pixels wide
+     - 2, 4, 4, 2
+     - both middle columns are ridges (k = 5, crossing count 1) and no end
+       point or junction
+   * - end of a line 3 pixels wide
+     - 2, 2, 2 in the last row
+     - end points at both corners of the last row and at the middle of the
+       row before it
+   * - tee of lines 3 pixels wide
+     - 
+     - a junction at the middle of the bar under the stem
+   * - crossing of lines 3 pixels wide, tee of lines 4 pixels wide
+     - 
+     - end points around the branch point and no junction
+   * - plane
+     - rising by 2 a row to 30, 15 pixels inside its edge
+     - no ridge where the width is 30, except in the first row that reaches
+       it; along the bisector of each convex corner every pixel is a ridge
+       and an end point, and those narrower than the minimum width are
+       flagged in class 0
+
 Records
 ~~~~~~~
 
@@ -211,11 +249,14 @@ A framing error is any of these:
 - TUSER high on a beat other than 0
 - TUSER high on beat 0 of a line while the current swath has fewer than 16
   complete lines
+- TUSER low on beat 0 of a line while the current swath has 65,536 complete
+  lines
 
 Let beat e be the first missing or faulty beat of the broken line. The faulty
 beat is discarded. The records of beats 0 to e - 2 of the broken line's ridge
 row are reported as usual, those of beat e - 1 are cancelled, and so are the
-bank writes still in flight. The error is counted. The aborted swath is never
+bank writes still in flight. When e is 0 the line before was complete, and
+only the faulty beat is lost. The error is counted. The aborted swath is never
 drained, and an abort in the first 16 lines of a swath also ends the drain of
 the swath before it. The engine then ignores beats up to the next beat with
 TUSER, which starts a new swath with no previous one.
@@ -228,8 +269,8 @@ Swath parity and line numbers
 
 Every accepted TUSER starts a swath and toggles the swath parity. The first
 swath after a core reset has parity 0. A record carries the parity of the
-swath that its row belongs to, the row's number in that swath (16 bits,
-wrapping) and the index of its beat. During the drain, records carry the old
+swath that its row belongs to, the row's number in that swath (16 bits, 0 to
+65,535) and the index of its beat. During the drain, records carry the old
 swath's parity, line numbers and rule set.
 
 Clock domains
@@ -274,17 +315,26 @@ Counter snapshot
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. All other flops use a synchronous reset or
-none, because ASAP7's scan flops have no asynchronous reset. Every clock gate is
+Each reset port is asynchronous and enters a two-flop synchronizer in its own
+domain, which both asserts and releases the domain's reset at a clock edge. The
+port drives no clear pin. All other flops use a synchronous reset or none,
+because ASAP7's scan flops have no asynchronous reset. Every clock gate is
 forced open while its domain's synchronized reset is asserted, so that a reset
-reaches flops behind closed gates. A reset must last at least 4 cycles of its
-clock. In ``scan_mode`` the synchronizers are bypassed from the reset port.
+reaches flops behind closed gates. Because the reset reaches every flop and
+clock gate from one register, a reset that falls between two edges cannot
+open the record port's data gate one edge ahead of the flop that holds TVALID.
+The clock must run while a reset is low, and a reset must last at least 4
+cycles of its clock. In ``scan_mode`` the synchronizers are bypassed from the
+reset port, and a reset acts at every edge that sees it low.
 
-If rst_n is first seen high at edge n of ``clk``, the core leaves reset at edge
-n + 2. The first beat that it can accept is the one sampled at edge n + 2. The
-same holds for ``ring_rst_n`` and the ring controls at the edges of
-``ring_clk``.
+If rst_n is first seen low at edge n of ``clk``, the core is in reset from edge
+n + 2. The beats sampled at edges n and n + 1 are taken as usual, and a record
+can still leave at those edges. A record on the port at edge n + 2 also leaves
+when TREADY is high, because TVALID falls only after that edge. If rst_n is first seen high at edge n, the core
+leaves reset at edge n + 2, and the first beat that it can accept is the one
+sampled at edge n + 2. The synchronizer thus delays assertion and release
+alike, and the core stays in reset for as many cycles as rst_n is low. The same
+holds for ``ring_rst_n`` and the ring controls at the edges of ``ring_clk``.
 
 .. list-table::
    :header-rows: 1

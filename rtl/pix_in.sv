@@ -94,6 +94,9 @@ module pix_in
   logic [BEAT_BITS-1:0] beat_count;
   logic [4:0]           line_count;
 
+  // A swath ends after 65,536 lines, the range of the record's line field.
+  logic                 swath_full;
+
   // Check the beat against the framing rules
   logic line_start;
   logic line_end;
@@ -119,7 +122,7 @@ module pix_in
         swath_start = !in_last;
       end
     end else if (line_start) begin
-      error = in_last | (in_user & (line_count < 5'(MIN_SWATH_LINES)));
+      error = in_last | (in_user & (line_count < 5'(MIN_SWATH_LINES))) | (!in_user & swath_full);
       accept = !error;
       swath_start = in_user & !error;
     end else begin
@@ -152,6 +155,27 @@ module pix_in
       end else if (line_end && line_count != LINE_LIMIT) begin
         line_count <= line_count + 1'b1;
       end
+    end
+  end
+
+  // Count the lines of the swath
+  logic                 lines_clk;
+  logic [LINE_BITS-1:0] swath_lines;
+
+  clock_gate u_lines_gate (
+    .clk         (clk),
+    .enable      ((accept & (swath_start | line_end)) | error | rst),
+    .test_enable (scan_en),
+    .gated_clk   (lines_clk)
+  );
+
+  always_ff @(posedge lines_clk) begin
+    if (rst || error || swath_start) begin
+      swath_lines <= '0;
+      swath_full <= 1'b0;
+    end else begin
+      swath_lines <= swath_lines + 1'b1;
+      swath_full <= (swath_lines == '1);
     end
   end
 
