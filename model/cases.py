@@ -9,7 +9,7 @@ import numpy as np
 
 from . import params
 from .engine import core_time, first_ring_edge_after, ring_time, run
-from .images import blobs, pack, substrate
+from .images import Canvas, blobs, pack, shapes, substrate
 from .rules import RuleFields, RuleSet
 from .stimulus import Core, Ring
 
@@ -23,6 +23,8 @@ FETCH_RESET_BEAT = 30
 FETCH_RESET_END = 36
 GAP_BEAT = 499
 TUSER_BEAT = 700
+SHAPES_COLUMN = 1100
+PAUSED_SHIFT_REST = 192
 
 # rule fields of the cases
 WORKLOAD_FIELDS = RuleFields(
@@ -325,8 +327,12 @@ def case_reset_gap():
     s.ring.idle_until_after_core(s.core.now)
     s.status_read(chain_vector(WORKLOAD_FIELDS))
     s.core.idle(400)
+    reset_start = s.core.now
     s.core.reset(10)
-    s.core.tready_low(ready_low, s.core.now + 4)
+
+    # Raise TREADY one edge after rst_n falls. The core enters reset only at the third
+    # edge, so the record held on the port must leave whole at the second.
+    s.core.tready_low(ready_low, reset_start + 1)
     s.core.idle(200)
 
     # the next swath reports nothing for 16 lines, so its counters read zero
@@ -370,6 +376,20 @@ def case_ring():
     s.ring.idle_until_after_core(reset_start + 20)
     s.status_read(chain_vector(RING_THIRD, RING_MARKS[0], fresh=1))
 
+    # Capture while the core is held in reset, then shift the chain in two bursts. The
+    # core leaves reset and answers in the pause between them, which must load nothing,
+    # because new bits already lie in the status fields then.
+    s.core.idle_until(core_edge_after_ring(s.ring.now) + 30)
+    reset_start = s.core.now
+    s.core.reset(2000)
+    s.ring.idle_until_after_core(reset_start + 20)
+    s.ring.capture_now()
+    s.ring.idle(9)
+    paused = chain_vector(RING_THIRD, RING_MARKS[0], fresh=1)
+    s.ring.shift_in(paused >> PAUSED_SHIFT_REST, bits=params.CHAIN_BITS - PAUSED_SHIFT_REST)
+    s.ring.idle_until_after_core(reset_start + 2080)
+    s.ring.shift_in(paused, bits=PAUSED_SHIFT_REST)
+
     # Commit during the next swath's fetch. The old and new fields differ only in set 3,
     # which no band uses, so either outcome gives the same records.
     s.core.idle_until(core_edge_after_ring(s.ring.now) + 20)
@@ -392,7 +412,10 @@ def case_ring():
 
 def case_bands():
     s = Scenario("bands", BANDS_FIRST, 110)
-    words = pack(substrate(36, s.rng))
+    canvas = Canvas(36)
+    canvas.image = substrate(36, s.rng)
+    shapes(canvas, SHAPES_COLUMN)
+    words = pack(canvas.image)
     s.clear_fetch()
     first = s.core.now
     s.swath(words[:16])

@@ -140,29 +140,33 @@ class Result:
 
 
 def reset_edges(rst_n, scan_mode=None):
-    """An edge is in reset while it or one of the two edges before it sees the reset low.
+    """An edge is in reset when the edge two before it saw the reset low.
 
-    In scan_mode the synchronizer is bypassed, so only an edge that sees the reset low
-    is in reset.
+    The synchronizer delays assertion and release alike. In scan_mode it is bypassed,
+    so an edge is in reset when it sees the reset low itself. The first two edges
+    come before the synchronizer holds a known level and count as reset.
     """
     low = ~np.asarray(rst_n, dtype=bool)
-    held = np.zeros_like(low)
-    held[1:] |= low[:-1]
-    held[2:] |= low[:-2]
+    synchronized = np.zeros_like(low)
+    synchronized[2:] = low[:-2]
     if scan_mode is not None:
-        held &= ~np.asarray(scan_mode, dtype=bool)
-    in_reset = low | held
+        scan = np.asarray(scan_mode, dtype=bool)
+        in_reset = np.where(scan, low, synchronized)
+    else:
+        in_reset = synchronized
     in_reset[:2] = True
     return in_reset
 
 
 class Engine:
-    def __init__(self, core, ring, depth=params.DEPTH, fetch="early"):
+    def __init__(self, core, ring, depth=params.DEPTH, fetch="early",
+                 max_swath_lines=params.MAX_SWATH_LINES):
         if fetch not in ("early", "late"):
             raise ValueError(fetch)
         self.core = core
         self.ring = ring
         self.depth = depth
+        self.max_swath_lines = max_swath_lines
         self.fetch = fetch
         self.notes = []
         self.core_reset = reset_edges(core.rst_n, core.scan_mode)
@@ -346,6 +350,9 @@ class Engine:
                 if last or (first and swath.complete < params.MIN_SWATH_LINES):
                     abort(edge)
                     continue
+                if not first and swath.complete >= self.max_swath_lines:
+                    abort(edge)
+                    continue
                 if first:
                     swath = start_swath(edge, swath)
                 accept(edge, word, 0)
@@ -420,6 +427,12 @@ class Engine:
         self.peak_occupancy = 0
         for edge in range(len(core)):
             if self.core_reset[edge]:
+                # The record on the port still leaves at the edge where the reset acts,
+                # because TVALID falls only after that edge.
+                first_reset_edge = edge > 0 and not self.core_reset[edge - 1]
+                if first_reset_edge and queue and core.tready[edge]:
+                    self.records.append(queue.popleft())
+                    self.last_pop_edge = edge
                 queue.clear()
                 counters = [0] * params.COUNTERS
                 sequence = 0

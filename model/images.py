@@ -110,6 +110,37 @@ def pads(canvas, x0, rng):
 
 MOTIFS = (bus, traces, diagonals, pads)
 
+# columns of each shape from the start of the shapes block
+SHAPES_WIDTH = 200
+EVEN_LINE = 8
+LINE_END = 24
+LINE_END_ROW = 6
+ODD_TEE = 40
+CROSS = 70
+EVEN_TEE = 100
+PLANE = 130
+PLANE_TOP = 8
+
+
+def shapes(canvas, x0):
+    """Lines of odd and even width, a line end, branches and a plane corner."""
+    canvas.rect(x0, 0, SHAPES_WIDTH, canvas.rows, False)
+
+    # lines of even and odd width, the odd one ending
+    canvas.vertical(x0 + EVEN_LINE, 4)
+    canvas.vertical(x0 + LINE_END, 3, y=LINE_END_ROW)
+
+    # tee of 3-pixel lines, a cross, and a tee of 4-pixel lines
+    canvas.vertical(x0 + ODD_TEE, 3, height=21)
+    canvas.horizontal(18, 3, x0 + ODD_TEE - 10, 26)
+    canvas.vertical(x0 + CROSS, 3)
+    canvas.horizontal(10, 3, x0 + CROSS - 10, 26)
+    canvas.vertical(x0 + EVEN_TEE, 4, height=24)
+    canvas.horizontal(20, 4, x0 + EVEN_TEE - 10, 26)
+
+    # plane with two convex corners
+    canvas.rect(x0 + PLANE, PLANE_TOP, SHAPES_WIDTH - PLANE - 10, canvas.rows - PLANE_TOP)
+
 
 def substrate(rows, rng, narrow_column=None, margin=0, crossings=0):
     """Motifs in rows margin to rows - margin, a few traces across every row."""

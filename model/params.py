@@ -11,6 +11,7 @@ LINE_MASK = 0xFFFF
 # distances and swath framing
 DEPTH = 15
 MIN_SWATH_LINES = 16
+MAX_SWATH_LINES = 1 << 16
 RECORD_LATENCY = 11
 
 # records and queue

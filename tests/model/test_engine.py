@@ -167,10 +167,42 @@ def test_reset_mid_line_drops_beats_in_flight():
         core.cycle(valid=True, tuser=True)
     core.line(BLANK, tuser=True)
     engine = framed(core)
-    assert reported(engine) == {(0, 0): (0, 588, 589)}
-    assert all(report.write_edge < reset_edge for report in engine.reports)
+    assert reported(engine) == {(0, 0): (0, 590, 591)}
+    assert all(report.write_edge < reset_edge + 2 for report in engine.reports)
     assert engine.swaths[1].start == reset_edge + 8
     assert engine.swaths[1].parity == 0
+
+
+def test_reset_assertion_waits_two_edges():
+    low = [True] * 4 + [False] * 4 + [True] * 4
+    assert reset_edges(low).tolist() == [True] * 2 + [False] * 4 + [True] * 4 + [False] * 2
+
+
+def test_swath_of_the_line_field_range_drains():
+    core = Core()
+    start(core)
+    send(core, 40)
+    send(core, 16)
+    engine = Engine(core.stream(core.now + 40), quiet_ring(), max_swath_lines=40)
+    engine.shadow_timeline()
+    engine.frame()
+    assert engine.framing_edges == []
+    assert sorted(key for key in reported(engine) if key[0] == 0) == [(0, row) for row in range(40)]
+
+
+def test_line_past_the_line_field_range_is_a_framing_error():
+    core = Core()
+    start(core)
+    send(core, 41)
+    line_start = core.now - params.BEATS_PER_LINE
+    send(core, 16)
+    engine = Engine(core.stream(core.now + 40), quiet_ring(), max_swath_lines=40)
+    engine.shadow_timeline()
+    engine.frame()
+    assert engine.framing_edges == [line_start]
+    assert len(engine.swaths) == 2
+    assert engine.swaths[0].aborted
+    assert max(row for number, row in reported(engine) if number == 0) == 40 - 16 - 1
 
 
 def test_beats_while_waiting_are_not_errors():
@@ -288,3 +320,24 @@ def test_ring_reset_holds_the_fetch_until_release():
     assert third_swath.fetched is None
     fields = {(report.swath.number, report.row): report.fields for report in engine.reports}
     assert fields[(1, 0)] == FIRST
+
+
+def test_record_on_the_port_leaves_at_the_reset_edge():
+    cycles = 30
+    rst_n = np.ones(cycles, dtype=bool)
+    rst_n[10:16] = False
+    core = CoreStream(
+        data=np.zeros(cycles, dtype=np.uint16),
+        valid=np.zeros(cycles, dtype=bool),
+        tuser=np.zeros(cycles, dtype=bool),
+        tlast=np.zeros(cycles, dtype=bool),
+        tready=np.ones(cycles, dtype=bool),
+        rst_n=rst_n,
+    )
+    engine = Engine(core, quiet_ring())
+    engine.writes = {9: [(number, number << 42) for number in range(5)]}
+    engine.framing_edges = []
+    engine.run_queue()
+    assert len(engine.records) == 3
+    assert engine.last_pop_edge == 12
+    assert engine.queue_left == 0
