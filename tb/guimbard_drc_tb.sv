@@ -123,10 +123,11 @@ module guimbard_drc_tb;
     $finish;
   endtask
 
-  // A reset is in force at an edge that sees it low, and at the two edges after it
-  // unless scan_mode bypasses the synchronizer at that edge. Bit 0 is the newest edge.
-  function automatic bit reset_in_force(input logic [2:0] history, input logic scan);
-    return !history[0] || (!scan && (!history[1] || !history[2]));
+  // A reset acts at the edge two after one that sees it low, because the synchronizer
+  // delays assertion as well as release. In scan_mode the synchronizer is bypassed and
+  // the reset acts at every edge that sees it low. Bit 0 is the newest edge.
+  function automatic bit reset_acts(input logic [2:0] history, input logic scan);
+    return scan ? !history[0] : !history[2];
   endfunction
 
   task automatic wait_until(input real time_ns);
@@ -280,12 +281,18 @@ module guimbard_drc_tb;
     logic ready;
     logic [63:0] data;
     logic [63:0] expected;
-    bit held_in_reset;
+    bit reset_before;
+    bit reset_now;
 
     valid = m_rec_tvalid;
     ready = m_rec_tready;
     data = m_rec_tdata;
-    held_in_reset = core_reset_seen && reset_in_force(rst_n_history, scan_mode_last);
+
+    // Find whether the reset acted at the edge before and acts at this one
+    reset_before = reset_acts(rst_n_history, scan_mode_last);
+    rst_n_history = {rst_n_history[1:0], rst_n};
+    scan_mode_last = scan_mode;
+    reset_now = reset_acts(rst_n_history, scan_mode_last);
 
     // Outputs are judged only once a reset has acted, because the design
     // starts from arbitrary state.
@@ -294,8 +301,8 @@ module guimbard_drc_tb;
         fail($sformatf("m_rec_tvalid is unknown at cycle %0d", cycle));
         return;
       end
-      if (held_in_reset && valid !== 1'b0) begin
-        fail($sformatf("m_rec_tvalid is high at cycle %0d while the core is in reset", cycle));
+      if (reset_before && valid !== 1'b0) begin
+        fail($sformatf("m_rec_tvalid is high at cycle %0d after the reset acted", cycle));
         return;
       end
       if (valid === 1'b1 && $isunknown(data)) begin
@@ -313,7 +320,10 @@ module guimbard_drc_tb;
         end
       end
 
+      // A record on the port at the edge where the reset acts still leaves, because
+      // TVALID falls only after that edge. The records queued behind it are lost.
       if (valid === 1'b1 && ready === 1'b1) begin
+        if (reset_now) $display("record %h leaves at cycle %0d as the reset acts", data, cycle);
         if (records_checked >= record_count) begin
           fail($sformatf("extra record %h at cycle %0d after all %0d expected records", data, cycle, record_count));
           return;
@@ -330,15 +340,15 @@ module guimbard_drc_tb;
       end
     end
 
-    // From an unknown start the reset is taken to have acted only after two low
-    // edges, because its assertion at time 0 may raise no event.
-    rst_n_history = {rst_n_history[1:0], rst_n};
-    scan_mode_last = scan_mode;
-    if (!core_reset_seen && rst_n_history[1:0] == 2'b00) begin
+    // The synchronizer flops start unknown, so with rst_n low from time 0 the
+    // reset is known to act first at the third edge.
+    if (!core_reset_seen && reset_now) begin
       core_reset_seen = 1'b1;
-      $display("core reset has acted at cycle %0d, record port checked from here", cycle);
+      $display("core reset acts at cycle %0d, record port checked from here", cycle);
     end
-    stalled = core_reset_seen && !reset_in_force(rst_n_history, scan_mode_last) && valid === 1'b1 && ready !== 1'b1;
+
+    // A record still waiting when the reset acts is lost, so it leaves no stall behind
+    stalled = core_reset_seen && !reset_now && valid === 1'b1 && ready !== 1'b1;
     stalled_data = data;
   endtask
 
@@ -418,8 +428,8 @@ module guimbard_drc_tb;
         fail($sformatf("ring_sout is unknown at ring cycle %0d", ring_cycle));
         return;
       end
-      if (reset_in_force(ring_rst_n_history, ring_scan_mode_last) && out !== 1'b0) begin
-        fail($sformatf("ring_sout is high at ring cycle %0d while the ring is in reset", ring_cycle));
+      if (reset_acts(ring_rst_n_history, ring_scan_mode_last) && out !== 1'b0) begin
+        fail($sformatf("ring_sout is high at ring cycle %0d after the ring reset acted", ring_cycle));
         return;
       end
     end
@@ -443,9 +453,9 @@ module guimbard_drc_tb;
 
     ring_rst_n_history = {ring_rst_n_history[1:0], ring_rst_n};
     ring_scan_mode_last = scan_mode;
-    if (!ring_reset_seen && ring_rst_n_history[1:0] == 2'b00) begin
+    if (!ring_reset_seen && reset_acts(ring_rst_n_history, ring_scan_mode_last)) begin
       ring_reset_seen = 1'b1;
-      $display("ring reset has acted at ring cycle %0d, ring_sout checked from here", ring_cycle);
+      $display("ring reset acts at ring cycle %0d, ring_sout checked from here", ring_cycle);
     end
   endtask
 
