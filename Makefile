@@ -52,10 +52,11 @@ endef
 .PHONY: all ci test bench synth floorplan place check_floorplan early equivalence equivalence_synth clean FORCE
 .PHONY: stitch cts route gds check_layout equivalence_final
 .PHONY: signoff design_ratios_synth equivalence_stitch check_floorplan_final scan_shift xprop clock_skew design_ratios power_ratios
+.PHONY: reset_paths_synth reset_paths long_swath
 
 all: place
 
-ci: test bench synth floorplan place stitch check_floorplan early equivalence_stitch design_ratios_synth
+ci: test bench long_swath synth reset_paths_synth floorplan place stitch check_floorplan early equivalence_stitch design_ratios_synth
 
 include tools/tools.mk
 
@@ -95,6 +96,11 @@ bench:
 	@echo "bench: design description, testbench runs, mutants and coverage"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/$(DESIGN).bench -j $(THREADS)
 
+# swaths at and one line over the range of the line field
+long_swath:
+	@echo "long_swath: swaths of 65,536 and 65,537 lines"
+	tb/run_long_swath
+
 # floorplan and scan targets on the placed and stitched design
 check_floorplan: $(STITCH_DEF)
 	@echo "check_floorplan: placed and stitched design against the floorplan and scan targets"
@@ -109,6 +115,11 @@ early: $(STITCH_DEF)
 design_ratios_synth: $(SYNTH_NETLIST)
 	@echo "design_ratios_synth: gated flops and SLVT share of $(SYNTH_NETLIST)"
 	scripts/design_ratios $(SYNTH_NETLIST)
+
+# reset ports of the synthesized netlist, each into its synchronizer alone
+reset_paths_synth: $(SYNTH_NETLIST)
+	@echo "reset_paths_synth: reset ports of $(SYNTH_NETLIST)"
+	scripts/reset_paths $(SYNTH_NETLIST)
 
 # layout pictures of the later stages
 $(REPORT_DIR)/%.png: $(BUILD_DIR)/%.def flow/images.tcl flow/settings.tcl
@@ -135,7 +146,7 @@ check_layout: $(FINAL_DEF) $(FINAL_GDS)
 
 # the project's own checks on the final layout
 FINAL_SPEF := $(BUILD_DIR)/handoff/$(DESIGN).spef
-OWN_CHECKS := check_floorplan_final scan_shift xprop clock_skew design_ratios power_ratios
+OWN_CHECKS := check_floorplan_final scan_shift xprop reset_paths clock_skew design_ratios power_ratios
 
 check_floorplan_final: $(FINAL_DEF)
 	@echo "check_floorplan_final: routed design against the floorplan and scan targets"
@@ -148,6 +159,10 @@ scan_shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
 xprop:
 	@echo "xprop: four-state reset check"
 	scripts/xprop_check
+
+reset_paths: $(FINAL_NETLIST)
+	@echo "reset_paths: reset ports of $(FINAL_NETLIST)"
+	scripts/reset_paths $(FINAL_NETLIST)
 
 clock_skew: $(FINAL_DEF) $(FINAL_SPEF)
 	@echo "clock_skew: insertion delay and skew of $(FINAL_DEF)"
