@@ -35,19 +35,27 @@ workload = "test=workload"
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through u_core_reset"
+reason = "the core reset port enters the two-flop synchronizer u_core_reset, which asserts and releases the core reset at a clk edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]
-reason = "the ring reset is asserted asynchronously and released through u_ring_reset"
+reason = "the ring reset port enters the two-flop synchronizer u_ring_reset, which asserts and releases the ring reset at a ring_clk edge"
 
 # handshake requests and acknowledges
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rule_fetch.fetch_req", "u_ring_regs.fetch_ack", "u_ring_regs.snap_req", "u_rec_build.snap_ack"]
 reason = "four-phase rule fetch and counter snapshot handshakes, each level through a two-flop synchronizer"
+
+# scan output of the ring chain
+# This entry comes before the held data, so that it takes whichever ring register ends a chain.
+[[crossing]]
+scheme = "static"
+from = ["u_ring_regs.*"]
+to = ["scan_out"]
+reason = "scan_out carries a scan chain only in the shift mode, where both clocks run in phase; in the functional mode nothing reads it"
 
 # data held stable while its handshake is up
 [[crossing]]
@@ -59,13 +67,6 @@ reason = "the hold register does not change while the fetch request is high; the
 scheme = "qualified"
 from = ["u_rec_build.snapshot"]
 reason = "the snapshot register does not change while the snapshot acknowledge is high; the chain loads it on the synchronized acknowledge"
-
-# scan output of the ring chain
-[[crossing]]
-scheme = "static"
-from = ["u_ring_regs.*"]
-to = ["scan_out"]
-reason = "scan_out carries a scan chain only in the shift mode, where both clocks run in phase; in the functional mode nothing reads it"
 
 # lockup latch of the ring chain
 [[allow]]
