@@ -178,10 +178,12 @@ power_ratios: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
 	scripts/power_ratios -def $(FINAL_DEF) -netlist $(FINAL_NETLIST) -spef $(FINAL_SPEF) -out $(BUILD_DIR)/power
 
 # the whole sign-off: the command, then every own check, each run even if one fails
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_ARGS ?=
 signoff: gds handoff
 	@echo "signoff: $(SIGNOFF_CONFIG)"
 	failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/$(DESIGN) -j $(THREADS) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$(DESIGN) -j $(THREADS) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
