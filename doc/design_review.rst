@@ -6,7 +6,7 @@ requirements and the plan, and who worked concrete cases through it. Each
 finding below was shown with a failing case and the plan was changed. The last
 column names the bench run (``+test=NAME``, see the verification page) or the
 run that covers it (runs/). Every bench run named here passes on the RTL, on
-the synthesized netlist and on the final netlist (sign-off run S1).
+the synthesized netlist and on the final netlist (sign-off run S4).
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,8 @@ the synthesized netlist and on the final netlist (sign-off run S1).
        flops.
      - Placed timing at SS with scan flops, clock gates, derates and
        uncertainty: +69.0 ps (R5). Sign-off setup at SS on the routed
-       layout: +65.9 ps (S1).
+       layout: +65.9 ps (S1), +65.4 ps after the second review's changes
+       (S4).
    * - DR-8
      - A count of the plan gives about 30,000 cells and 4,300 to 5,700 um2,
        so the core is about 298 x 186 um and the gap between the macro rows
@@ -99,4 +100,74 @@ the synthesized netlist and on the final netlist (sign-off run S1).
      - The grid is sized for about 4.8 mW a macro, and each SRAM clock is
        gated by its access.
      - Sign-off static IR drop on the routed layout, with 2.0 mW added to
-       each macro: 0.36% (S1).
+       each macro: 0.36% (S1), 0.27% (S4).
+
+Second review
+-------------
+
+A second review of the plan, after the first sign-off, worked four more cases
+through it. Each held for the plan as it was written. The table gives what was
+done with each, and the run or test that now shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-10
+     - A vertical copper line 4 pixels wide at a minimum width of 6 has widths
+       2, 4, 4, 2. A strict maximum finds no ridge, and with ties both middle
+       columns are ridges, whose end-point and junction tests would need each
+       neighbor's own window, two rows more than the state word holds.
+     - high
+     - Already settled by the specification's ridge and class equations, which
+       use only the 3x3 window: a tie on one side of an axis counts, a
+       saturated plane is no ridge, and end points and junctions follow from
+       the neighbors at least as wide as the center. Both middle columns are
+       flagged below minimum width and no junction is reported. The same check
+       by hand shows that a crossing, a tee of even lines and the bisector of
+       a convex corner are misclassified. That stays open (Known weaknesses
+       of the verification plan).
+     - ``bands``: the hand-checked shapes in band 1, compared with the model
+       bit for bit. Model tests of the shapes, three of them listed expected
+       failures.
+   * - DR-11
+     - ``ring_capture`` while the core is in reset, shifting 8 ring cycles
+       later, and the core leaves reset and acknowledges in mid-shift. A load
+       at the acknowledge would put counter values into the bits in transit,
+       and ``ring_update`` would commit them.
+     - high
+     - Already in the specification and the RTL: the first ``ring_shift``
+       after a capture cancels its load, and a later acknowledge only
+       completes the handshake.
+     - ``ring``: a capture in a core reset, 150 shifts, a pause in which the
+       core leaves reset and answers, 192 more shifts, and the chain read back
+       later. The run fails when a shift no longer cancels the load.
+   * - DR-12
+     - One swath of 65,600 lines. Rows 0 and 65,536 give records with the same
+       parity, line and beat.
+     - medium
+     - A swath has at most 65,536 lines, and TUSER low on beat 0 after 65,536
+       complete lines is a framing error, so line numbers never wrap. The
+       first-16-lines state comes from its own count, which stops at 17 and
+       so cannot recur.
+     - ``make long_swath``: swaths of 65,536 and 65,537 lines at full size.
+       Model tests of the rule with a lower limit.
+   * - DR-13
+     - A record is held with TVALID high and TREADY low when ``rst_n`` falls
+       just before a clock edge. Asserted through the synchronizer's set pins,
+       the reset can open the TDATA clock gate in time for that edge and reach
+       the TVALID flop only at the next, so TDATA changes under a high TVALID.
+     - high
+     - Both resets are asserted and released through the two-flop
+       synchronizer, whose first stage takes the port at its data pin. The
+       domain enters reset two edges after the port falls, and every flop and
+       clock gate sees it from one register on a timed path.
+     - ``reset_gap``: TREADY rises one edge after ``rst_n`` falls and the held
+       record leaves whole. ``scripts/reset_paths`` on the synthesized and
+       final netlists: each reset port reaches only its synchronizer's data
+       pin.

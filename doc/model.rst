@@ -61,10 +61,13 @@ The engine steps through the core edges one at a time. The records of a beat
 sampled at edge n are written at edge n + 11, and they are counted at that
 edge whether they are queued or dropped. A pop and a push at the same edge
 follow the queue rule of the specification, so the queue occupancy, the drops
-and the sequence numbers are exact. A reset is in force at every edge that
-sees ``rst_n`` low and at the two edges after it, so the first beat accepted
-is the one at edge n + 2. With ``scan_mode`` high at an edge the synchronizer
-is bypassed, and only an edge that sees ``rst_n`` low is in reset. The ring
+and the sequence numbers are exact. A reset is in force at an edge when the
+edge two before it saw ``rst_n`` low, because the synchronizer delays
+assertion and release alike, so the first beat accepted after a reset is the
+one at edge n + 2. With ``scan_mode`` high at an edge the synchronizer is
+bypassed, and an edge is in reset when it sees ``rst_n`` low itself. A swath
+ends in a framing error at a line past 65,536 (``max_swath_lines`` of the
+engine, lower in the model tests). The ring
 chain is modelled bit by bit at the ring edges, with the same rules for
 ``ring_rst_n`` and the ``scan_mode`` level in force at each ring edge.
 
@@ -122,9 +125,9 @@ Choices where the specification is silent
   one framing error and is discarded.
 - The nick test compares w + nick_tol with nominal without wrapping.
 - Parity toggles on every accepted TUSER, including those after an abort.
-- A core reset clears the queue at its first edge, and no record leaves at
-  that edge. The cases hold ``m_rec_tready`` low at that edge, because the
-  output flops still show the old record just before it.
+- A core reset clears the queue at its first edge, after the record on the
+  port has left if ``m_rec_tready`` is high there, as the specification now
+  says.
 - In ``scan_mode`` the core leaves reset at the first edge that sees ``rst_n``
   high, because the bypass takes the reset straight from the port. The same
   holds for the ring. The cases change ``scan_mode`` only while both resets

@@ -53,13 +53,14 @@ twelve runs take about 10 s in Verilator.
 Checks
 ~~~~~~
 
-The bench judges an output only once its reset has acted, that is after the
-reset has been seen low at two consecutive edges of its clock. It takes the
-core as held in reset at an edge when ``rst_n`` was low at that edge or at one
-of the two edges before it, because the release passes a two-flop
-synchronizer. With ``scan_mode`` high at the edge the synchronizer is bypassed,
-and only an edge with ``rst_n`` low counts. The ring is treated in the same way
-with ``ring_rst_n``.
+The bench judges an output only once its reset has acted. A reset acts at an
+edge when ``rst_n`` was low two edges before, because the two-flop synchronizer
+delays assertion and release alike, so with ``rst_n`` low from time 0 it first
+acts at the third edge. With ``scan_mode`` high at the edge the synchronizer is
+bypassed, and the reset acts at every edge that sees ``rst_n`` low. A record on
+the port with ``m_rec_tready`` high at the edge where the reset acts is taken
+and checked like any other, because TVALID falls only after that edge. The ring
+is treated in the same way with ``ring_rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -76,9 +77,10 @@ with ``ring_rst_n``.
      - fewer records than expected have arrived when the case ends
    * - record hold
      - ``m_rec_tvalid`` falls, or ``m_rec_tdata`` changes, after an edge at
-       which ``m_rec_tvalid`` was high and ``m_rec_tready`` low, outside reset
+       which ``m_rec_tvalid`` was high and ``m_rec_tready`` low, unless the
+       reset acted at that edge
    * - record port in reset
-     - ``m_rec_tvalid`` is high after an edge at which the core was in reset
+     - ``m_rec_tvalid`` is high after an edge at which the reset acted
    * - status reads
      - a chain assembled from ``ring_sout`` has a fresh bit or rule fields
        other than expected, or a counter outside its bounds
@@ -131,15 +133,20 @@ and ends with a counter snapshot that is read back over the ring.
        carries row 2 has a gap after beat 499
    * - ``reset_gap``
      - a ten-cycle core reset in a gap while the queue is full and TREADY is
-       low, with counter reads before and after
+       low, with counter reads before and after. TREADY rises one edge after
+       ``rst_n`` falls, so the held record and the next one leave at the two
+       edges before the reset acts and at the edge where it acts
    * - ``ring``
      - a ring reset in the middle of a shift, a capture while records leave, a
-       capture while the core is in reset, ``ring_update`` meeting a rule
-       fetch, a read that starts right after its capture, and two captures in
-       a row
+       capture while the core is in reset, a capture in a core reset followed
+       by 150 shifts, a pause in which the core leaves reset and answers, and
+       192 more shifts, ``ring_update`` meeting a rule fetch, a read that
+       starts right after its capture, and two captures in a row
    * - ``bands``
-     - four rule sets spread over the bands, and a second set committed while
-       the first swath runs
+     - four rule sets spread over the bands, a second set committed while
+       the first swath runs, and in band 1 lines of odd and even width, a line
+       end, two tees, a crossing and a plane (the shapes of the model's
+       ``shapes``)
    * - ``overflow``
      - dense violations with TREADY held low for long stretches, so that whole
        beats of records are dropped, and two counter reads while the counters
@@ -182,20 +189,69 @@ What the bench does not check
 - The cases are generated for a 1.0 ns core clock. Another ``+period_ns``
   moves the ring edges against the core edges, and the expected records and
   counter bounds may no longer hold.
-- Whether a record shown at the edge where ``rst_n`` is first seen low counts as
-  taken is left open by the interface. The bench counts it, and the cases hold
-  ``m_rec_tready`` low at that edge.
+- No case has a record on the port with TREADY high at the edge where a reset
+  in ``scan_mode`` acts. The bench handles it as at any other reset edge.
+- Swaths longer than 16 to 36 lines are left to the long swath bench below.
+
+Long swaths
+~~~~~~~~~~~
+
+``tb/long_swath_tb.sv`` is a second, self-checking bench outside the sign-off
+list, for the limit of 65,536 lines to a swath. It drives the lines itself,
+loads a rule set over the ring that enables class 0 at a minimum width of 4,
+and draws a 2-pixel trace in a few rows near each end of the swath. ``make
+long_swath`` (``tb/run_long_swath``) runs both scenarios side by side in the
+four-state simulator, about 1.5 minutes, because Verilator would take about
+21 minutes a scenario.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scenario
+     - what it checks
+   * - ``limit``
+     - a swath of exactly 65,536 lines, drained by a swath of 16: the records
+       of rows 65,530 to 65,533 carry those line numbers, no other record
+       comes, and the framing error count reads 0
+   * - ``over``
+     - a swath of 65,537 lines with the trace into the extra line: the
+       framing error count reads 1, the last 16 rows of the aborted swath are
+       never reported, no record carries a wrapped line number, and the next
+       two swaths are taken as usual
+
+With the ``pix_in`` of the design before the limit, ``over`` fails: rows
+65,530 to 65,535 are reported, a record carries line 0, and the framing error
+count reads 0.
+
+Reset paths
+~~~~~~~~~~~
+
+``scripts/reset_paths NETLIST`` traces both reset ports through a synthesized
+or final netlist in OpenROAD, with ``scan_mode`` and ``scan_en`` held at 0.
+It fails unless each port reaches the data pin of its synchronizer's first
+stage and nothing else but gate inputs that a constant blocks (the scan
+bypass). A set or clear pin, a clock gate or any other register reached
+straight from a port fails it. On the netlist of the design that asserted
+its resets through set pins it fails on those pins. CI runs it on the
+synthesized netlist, and ``make signoff`` on the final one.
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
-runs all twelve runs on each. The runs catch all 30 of the first draw and 17
-of the 20 control mutants, and they reach all 526 lines and all 129 branches
-of the RTL.
+runs all twelve runs on each. In S4 the runs catch 28 of the first draw and
+16 of the 20 control mutants, and they reach every line and branch of the
+RTL.
 
-The three control mutants that survive change nothing at the ports, so no
-run can catch them.
+Three of the survivors lie in the line counter of ``pix_in`` that ends a
+swath after 65,536 lines: its clock gate enable stuck at 0, bit 8 of its
+increment stuck at 0, and the gate enabled on every accepted beat. Only a
+swath of 65,536 lines shows them, and one takes about 67 million cycles, far
+beyond the 40 s that the sign-off runs may take together. ``make long_swath``
+fails on each of the three (run T1, S4).
+
+The other three control mutants that survive change nothing at the ports, so
+no run can catch them.
 
 .. list-table::
    :header-rows: 1
@@ -473,11 +529,11 @@ Known weaknesses
 These were found while the block was built and checked. None of them fails a
 check today, but each is a place where a later change could.
 
-- The half-load ratio is met with 0.6 points to spare (59.4% of full load,
-  run O1). The full-load run's average includes a 16-line flush swath of
+- The half-load ratio is met with 0.7 points to spare (59.3% of full load,
+  run S4). The full-load run's average includes a 16-line flush swath of
   lighter content than the 20 lines of the half-load run, so the ratio reads
   high, but no run has yet measured both on equal content.
-- Hold slack at FF is +7.2 ps at sign-off, on the write data into the banks.
+- Hold slack at FF is +9.2 ps at sign-off (S4), the least of any corner.
 - ``rule_fetch`` assigns an ``apply`` that comes within 31 cycles of a fetch
   start to the swath before that start. This holds because the pipeline puts
   ``apply`` about 7 cycles after the start of the next swath when a swath has
@@ -493,5 +549,15 @@ check today, but each is a place where a later change could.
   ``shift`` mode of static timing alone.
 - The crossing from the ring chain's last flop to ``scan_out`` is listed as
   static and is not verified by the crossings check.
+- The end-point and junction classes misclassify three of the shapes checked
+  by hand (the specification's table of shapes, and the expected failures in
+  ``tests/model/test_shapes.py``). A crossing of 3-pixel lines and a tee of
+  4-pixel lines give end points around the branch point and no junction, and
+  every pixel on the bisector of a convex corner is an end point until the
+  width reaches 2D. A test that tells whether a neighbor is itself a ridge
+  pixel needs the widths of two more rows than the state word holds, so this
+  is a change of the memory plan, not of the ridge unit.
+- The long swath bench runs only in CI and ``make long_swath``, not in the
+  sign-off command's bench list, which holds twelve runs at most.
 - Static IR drop is computed with ideal supplies at every M9 pin shape of each
   rail. A chip grid's own drop adds to it.

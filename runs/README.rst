@@ -120,3 +120,33 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
      - 0 violations
      - 24,188 placed
      - 3,616, die 54,331
+   * - `R7 <r07_review_fixes.rst>`_
+     - e34971b
+     - detailed route, GDS, after the second review's RTL changes
+     - +57.9 (flow, extracted)
+     - 0
+     - +10.6 (flow, FF)
+     - 0 (37 edges over the adjusted capacity)
+     - 0 router violations
+     - 18,323 synthesized, 29,224 with taps and fill
+     - 3,742 cells and taps, utilization 48.94%
+   * - `T1 <t01_review_cases.rst>`_
+     - working tree, before ed1184e
+     - tests of the second review's cases, and the designs they fail on
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `S4 <s04_review_fixes_signoff.rst>`_
+     - a414f3f
+     - make signoff of R7, recorded
+     - +65.4
+     - 0
+     - +9.2
+     - 0
+     - 0 violations (78,365 stock markers)
+     - 23,498 placed
+     - 3,575, die 54,331

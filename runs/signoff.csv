@@ -1,15 +1,15 @@
 name,figure,value
 guimbard_drc,bench_line_cycles,1024
-guimbard_drc,cell_area_um2,3616.15
+guimbard_drc,cell_area_um2,3575.06
 guimbard_drc,core_area_um2,53301.7
 guimbard_drc,die_area_um2,54331.4
-guimbard_drc,excepted_endpoints,1049
+guimbard_drc,excepted_endpoints,1045
 guimbard_drc,exceptions,22
-guimbard_drc,hold_slack_ns,0.007245
+guimbard_drc,hold_slack_ns,0.009192
 guimbard_drc,max_delays_ns,11
 guimbard_drc,period_ns,1
-guimbard_drc,power_mw,32.6993
-guimbard_drc,setup_slack_ns,0.065878
-guimbard_drc,synth_cells,18216
-guimbard_drc,timed_endpoints,23242
-guimbard_drc,wire_length_um,347595
+guimbard_drc,power_mw,32.675
+guimbard_drc,setup_slack_ns,0.065399
+guimbard_drc,synth_cells,18323
+guimbard_drc,timed_endpoints,23316
+guimbard_drc,wire_length_um,358459

@@ -10,37 +10,41 @@ violation class to the result DMA. It is hardened flat on ASAP7 as one level,
 
 ![Routed layout](doc/layout.png)
 
-The block is **signed off**: `make signoff` from a clean checkout of b8489ae
-rebuilt the layout to GDS and gave SIGNOFF PASS, and every own check passed
-(run S3). The weaknesses that remain inside the targets are listed in
-the verification guide ([doc/verification.rst](doc/verification.rst)) under Known weaknesses.
+The block is **signed off**: `make signoff` on the layout of a414f3f gave
+SIGNOFF PASS, and every own check passed (run S4; the four-state reset check
+after a fix of its own message pattern at 7f9af7e). The weaknesses that remain
+inside the targets are listed in the verification guide
+([doc/verification.rst](doc/verification.rst)) under Known weaknesses.
 
-RTL freeze: the RTL is frozen at 75d678a, and the outline at 7a6316e (die
-294.192 x 184.680 um). A later RTL change needs a reason
-from a report, a review or a failing test, named in its commit.
+RTL freeze: the RTL was frozen at 75d678a, and the outline at 7a6316e (die
+294.192 x 184.680 um). A later RTL change needs a reason from a report, a
+review or a failing test, named in its commit. The RTL changed once since, at
+e34971b, for the second review's cases DR-12 and DR-13
+([doc/design_review.rst](doc/design_review.rst)); the outline stayed.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.0 GHz, setup slack >= 0 at SS with 5% OCV | +65.9 ps (SS), +167.2 ps (TT), +219.0 ps (FF) | S1, a512d35 |
-| hold | >= 0 at SS and FF | +34.1 ps (SS), +7.2 ps (FF) | S1, a512d35 |
-| scan shift mode | 100 MHz | setup +4.46 ns, hold +7.2 ps | S1, a512d35 |
-| throughput | one line per 1,024 cycles | 1,024 cycles (`bench_line_cycles`) | S1, a512d35 |
-| bench | all runs pass on RTL and netlists | 12 of 12, gate simulation 24 of 24 | S1, a512d35 |
-| coverage | 90% of lines and branches | 100%, 100% | S1, a512d35 |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 85% | S1, a512d35 |
-| cells | planned 20,000, at most 1.5 times the locked 100,000 | 18,216 synthesized, 24,188 placed | S1, a512d35 |
-| utilization | 48% | 48.28% placed, 49.0% routed | R5, S1 |
-| outline | width 1.6 x height | core 292.032 x 182.520 um, die 294.192 x 184.680 um | S1, a512d35 |
-| SLVT share | at most 32% of cells | 2.0% synthesized, 3.0% routed | O1, d9c91e7 |
-| flops behind clock gates | at least 90% | 98.0% (4,588 of 4,680) | O1, d9c91e7 |
-| static IR drop | 3% per rail, 2.0 mW added per SRAM | 0.36% | S1, a512d35 |
-| idle power | at most 15% of full load | 11.0% | O1, d9c91e7 |
-| half-load power | at most 60% of full load | 59.4% | O1, d9c91e7 |
-| scan | 8 chains within 10% | 8 chains of 584 to 585 flops, each shifts in exactly its length | O1, d9c91e7 |
-| clock skew | measured | clk 42.5 ps at registers and 17.0 ps at the SRAMs (SS), ring_clk 10.8 ps | O1, d9c91e7 |
-| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | S1, a512d35 |
+| core clock | 1.0 GHz, setup slack >= 0 at SS with 5% OCV | +65.4 ps (SS), +177.1 ps (TT), +227.0 ps (FF) | S4, a414f3f |
+| hold | >= 0 at SS and FF | +25.7 ps (SS), +9.2 ps (FF) | S4, a414f3f |
+| scan shift mode | 100 MHz | setup +4.45 ns, hold +9.2 ps | S4, a414f3f |
+| throughput | one line per 1,024 cycles | 1,024 cycles (`bench_line_cycles`) | S4, a414f3f |
+| bench | all runs pass on RTL and netlists | 12 of 12, gate simulation 24 of 24 | S4, a414f3f |
+| swaths of 65,536 lines | line numbers never wrap | `make long_swath`: both scenarios pass | T1, 6c20afd |
+| coverage | 90% of lines and branches | 100%, 100% | S4, a414f3f |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 80% | S4, a414f3f |
+| cells | planned 20,000, at most 1.5 times the locked 100,000 | 18,323 synthesized, 23,498 placed | S4, a414f3f |
+| utilization | 48% | 48.32% placed, 48.94% routed | R7, S4 |
+| outline | width 1.6 x height | core 292.032 x 182.520 um, die 294.192 x 184.680 um | S4, a414f3f |
+| SLVT share | at most 32% of cells | 2.5% synthesized, 4.7% routed | S4, a414f3f |
+| flops behind clock gates | at least 90% | 98.0% (4,605 of 4,697) | S4, a414f3f |
+| static IR drop | 3% per rail, 2.0 mW added per SRAM | 0.27% | S4, a414f3f |
+| idle power | at most 15% of full load | 10.6% | S4, a414f3f |
+| half-load power | at most 60% of full load | 59.3% | S4, a414f3f |
+| scan | 8 chains within 10% | 8 chains of 587 to 588 flops, each shifts in exactly its length | S4, a414f3f |
+| clock skew | measured | clk 26.9 ps at registers and 6.1 ps at the SRAMs (SS), ring_clk 7.3 ps | S4, a414f3f |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | S4, a414f3f |
 
 The runs are recorded in [runs/](runs/README.rst). Figures that rest on the
 SRAMs' typical-only timing view or on their Liberty power are estimates. The
@@ -53,19 +57,22 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's tests, the sign-off bench with mutants and
-coverage, synthesis, the floorplan, placement and scan stitching, the floorplan
-and scan check, the early sign-off run on the stitched layout, the equivalence
-check of the stitched netlist against the RTL, and the gated-flop and SLVT
-count of the synthesized netlist.
+coverage, the long swath bench, synthesis and the reset path check of its
+netlist, the floorplan, placement and scan stitching, the floorplan and scan
+check, the early sign-off run on the stitched layout, the equivalence check of
+the stitched netlist against the RTL, and the gated-flop and SLVT count of the
+synthesized netlist.
 Each stage reruns only when the content of its inputs changes. `build/` holds
 all results; make it a link to a folder outside the checkout.
 
 `make signoff` rebuilds the layout to GDS and the hand-off views, then runs
 the whole sign-off command and every own check: `check_floorplan_final`,
-`scan_shift`, `xprop`, `clock_skew`, `design_ratios` and `power_ratios`.
+`scan_shift`, `xprop`, `reset_paths`, `clock_skew`, `design_ratios` and
+`power_ratios`. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 Other targets: `make test`, `make bench`, `make synth`, `make floorplan`,
 `make place`, `make stitch`, `make cts`, `make route`, `make gds`,
-`make handoff`, `make early`, `make check_layout` and the `equivalence` targets. `tb/run_bench` runs the bench directly in Verilator, and
+`make handoff`, `make early`, `make check_layout`, `make long_swath` and the
+`equivalence` targets. `tb/run_bench` runs the bench directly in Verilator, and
 `python3 -m model.cases` regenerates the bench cases from the model.
 
 ## Tools
