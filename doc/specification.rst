@@ -166,8 +166,8 @@ point or away from a corner, the center looks like the end of a ridge.
      - what is flagged
    * - line 3 pixels wide
      - 2, 4, 2
-     - the middle column is a ridge (k = 2, crossing count 2), so classes 0
-       to 2 apply to it, and no end point or junction
+     - the middle column is a ridge (k = 2, crossing count 2), so the width
+       classes apply to it, and no end point or junction
    * - line 4 pixels wide
      - 2, 4, 4, 2
      - both middle columns are ridges (k = 5, crossing count 1) and no end
@@ -175,7 +175,7 @@ point or away from a corner, the center looks like the end of a ridge.
    * - end of a line 3 pixels wide
      - 2, 2, 2 in the last row
      - end points at both corners of the last row and at the middle of the
-       row before it
+       next row inward
    * - tee of lines 3 pixels wide
      - 
      - a junction at the middle of the bar under the stem
