@@ -66,7 +66,9 @@ Using the block
 
 1. Shift the rule fields into the ring (342 bits per engine, most significant
    first) and pulse ``ring_update``.
-2. Send swaths of at least 16 lines. Every line is 1,024 consecutive beats.
+2. Send swaths of 16 to 65,536 lines. Every line is 1,024 consecutive beats.
+   Split a longer scan into swaths, because a line past 65,536 is a framing
+   error.
 3. After the last swath of a scan, send a flush swath of 16 lines of any
    content, so that the last 16 rows are checked.
 4. Keep ``m_rec_tready`` high as much as you can. Records that do not fit in
