@@ -150,3 +150,13 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
      - 0 violations (78,365 stock markers)
      - 23,498 placed
      - 3,575, die 54,331
+   * - `S5 <s05_clean_checkout_signoff.rst>`_
+     - 2105657
+     - make signoff from a clean checkout
+     - +65.4
+     - 0
+     - +9.2
+     - 0
+     - 0 violations
+     - 23,498 placed
+     - 3,575, die 54,331

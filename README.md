@@ -10,10 +10,11 @@ violation class to the result DMA. It is hardened flat on ASAP7 as one level,
 
 ![Routed layout](doc/layout.png)
 
-The block is **signed off**: `make signoff` on the layout of a414f3f gave
-SIGNOFF PASS, and every own check passed (run S4; the four-state reset check
-after a fix of its own message pattern at 7f9af7e). The weaknesses that remain
-inside the targets are listed in the verification guide
+The block is **signed off**: `make signoff` from a clean checkout of 2105657
+rebuilt the layout to GDS, gave SIGNOFF PASS with the figures of the record,
+and every own check passed (run S5; the figures below are those of S4, whose
+layout is the same byte for byte). The weaknesses that remain inside the
+targets are listed in the verification guide
 ([doc/verification.rst](doc/verification.rst)) under Known weaknesses.
 
 RTL freeze: the RTL was frozen at 75d678a, and the outline at 7a6316e (die
