@@ -3,19 +3,7 @@
 source flow/settings.tcl
 
 set design_file $::env(RATIOS_FILE)
-
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-read_lef $macro_lef
-read_libraries $setup_corner
-if {[file extension $design_file] eq ".def"} {
-  read_def $design_file
-} else {
-  read_verilog $design_file
-  link_design $design
-}
+source scripts/read_design.tcl
 set block [ord::get_db_block]
 
 # find the clock gate cells in the Liberty

@@ -18,7 +18,7 @@ def quiet_ring(cycles=16):
     return ring.stream(cycles)
 
 
-def queue_engine(tready, writes):
+def queue_engine(tready, writes, rst_n=None):
     cycles = len(tready)
     core = CoreStream(
         data=np.zeros(cycles, dtype=np.uint16),
@@ -26,7 +26,7 @@ def queue_engine(tready, writes):
         tuser=np.zeros(cycles, dtype=bool),
         tlast=np.zeros(cycles, dtype=bool),
         tready=np.array(tready, dtype=bool),
-        rst_n=np.ones(cycles, dtype=bool),
+        rst_n=np.ones(cycles, dtype=bool) if rst_n is None else np.array(rst_n, dtype=bool),
     )
     engine = Engine(core, quiet_ring())
     engine.writes = {edge: [(number, number << 42 | edge) for number in classes]
@@ -323,21 +323,8 @@ def test_ring_reset_holds_the_fetch_until_release():
 
 
 def test_record_on_the_port_leaves_at_the_reset_edge():
-    cycles = 30
-    rst_n = np.ones(cycles, dtype=bool)
-    rst_n[10:16] = False
-    core = CoreStream(
-        data=np.zeros(cycles, dtype=np.uint16),
-        valid=np.zeros(cycles, dtype=bool),
-        tuser=np.zeros(cycles, dtype=bool),
-        tlast=np.zeros(cycles, dtype=bool),
-        tready=np.ones(cycles, dtype=bool),
-        rst_n=rst_n,
-    )
-    engine = Engine(core, quiet_ring())
-    engine.writes = {9: [(number, number << 42) for number in range(5)]}
-    engine.framing_edges = []
-    engine.run_queue()
+    rst_n = [True] * 10 + [False] * 6 + [True] * 14
+    engine = queue_engine([1] * 30, {9: range(5)}, rst_n)
     assert len(engine.records) == 3
     assert engine.last_pop_edge == 12
     assert engine.queue_left == 0
