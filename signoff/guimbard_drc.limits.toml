@@ -91,3 +91,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_line_cycles"
 max = 1024
+
+# outline fixed at RTL freeze: die 294.192 x 184.680 um, from 48% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 54332
