@@ -84,8 +84,66 @@ Power
 The SRAM clocks and every register group are gated, so that an idle engine
 between swaths draws little beyond its clock trunk and leakage. The supply
 grid is sized for 4.8 mW a macro, that is the Liberty power of
-``fakeram7_256x256`` at 1 GHz plus the specified 2.0 mW. The static IR drop of
-the block counts against the chip's budget on top of the chip grid's own drop.
+``fakeram7_256x256`` at 1 GHz plus the specified 2.0 mW.
+
+Supply pins
+~~~~~~~~~~~
+
+The supply mesh of the block ends in vertical straps on M9, and these straps
+are the ``VDD`` and ``VSS`` pins of the abstract LEF (``USE POWER`` and
+``USE GROUND``, ``DIRECTION INOUT``). Each strap is one pin shape and runs over
+the full height of the core. The LEF blocks M1 to M9 over the whole die, so
+your grid must reach the pins from above, through V9, for example from
+horizontal straps on Pad that cross the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch of a net
+     - first ``VSS`` strap
+     - first ``VDD`` strap
+     - straps a net
+     - extent
+   * - M9 (pins)
+     - vertical
+     - 1.6 um
+     - 10.8 um
+     - x = 3.78 um
+     - x = 6.38 um
+     - 27
+     - y = 1.071 to 183.609 um
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 10.8 um
+     - y = 3.78 um
+     - y = 6.38 um
+     - 17
+     - x = 2.98 to 285.38 um (``VSS``), 4.18 to 287.98 um (``VDD``)
+
+Positions are strap centers from the lower-left corner of the die, which is
+the origin of the LEF. The core starts 1.08 um inside the die, and the first
+strap of each layer lies a quarter pitch (2.7 um) from the core edge. The
+``VDD`` strap follows its ``VSS`` strap at 2.6 um, which leaves 1.0 um of
+space between them. M8 is covered by the obstructions of the LEF and is given
+for your model of the grid only.
+
+The specification allows a static IR drop of 3% per rail, shared between the
+levels of the hierarchy. The block's own drop is 0.27% of the supply on the
+worse rail, with the specified 2.0 mW added to each SRAM. Sign-off measured it
+on the layout of run S4 (a414f3f), and run S5 rebuilt that layout byte for
+byte from a clean checkout of 2105657 and passed sign-off again. Your grid may
+therefore drop at most 2.73% of the supply up to the block's M9 pins.
+
+Note that sign-off feeds each rail with an ideal supply over all of its M9 pin
+shapes, that is over the whole length of each strap (verification guide,
+Known weaknesses). The drop along the M9 straps, from your vias to the block's
+M8 straps, is not in the 0.27% and comes out of the chip's share. Connect
+every M9 strap of both nets at several points along its length to keep that
+drop small.
 
 Hand-off views
 --------------
@@ -94,3 +152,8 @@ Hand-off views
 SDC of each mode and the SS and FF Liberty timing models into
 ``build/guimbard_drc/handoff``. The README's table says which of them have
 been built and checked so far.
+
+The supply pins of the LEF are the M9 straps given under Supply pins. The
+step that reads the views back compares them with the straps of the routed
+layout by net, use, direction, layer and box, and stops when a pin is missing
+or any of them differs.

@@ -7,6 +7,7 @@ set final_db $build_dir/6_final.odb
 set lef_view $handoff_dir/$design.lef
 set spef_view $handoff_dir/$design.spef
 set netlist_view $handoff_dir/$design.v
+set straps_view $build_dir/handoff_straps.txt
 set modes [list func $sdc_func shift $sdc_shift]
 set step [env_or HANDOFF_STEP ""]
 file mkdir $handoff_dir
@@ -49,8 +50,51 @@ switch $step {
     read_db $final_db
 
     # abstract, with every layer in use blocked over the die
+    # The supply pins are the grid's top straps, which the floorplan makes
+    # pins of with define_pdn_grid -pins.
     write_abstract_lef -bloat_occupied_layers $lef_view
     announce $lef_view
+
+    # list the top supply straps for the view check
+    # They are read from the routed special wires, not from the pins, so that
+    # the check compares the abstract with the metal itself.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set top_level 0
+    set straps {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia]} {
+            continue
+          }
+          set layer [$box getTechLayer]
+          set top_level [expr {max($top_level, [$layer getRoutingLevel])}]
+          lappend straps [list [$net getName] [$net getSigType] [$layer getRoutingLevel] [$layer getName] \
+            [expr {([$box xMin] - [$die xMin]) / double($dbu)}] [expr {([$box yMin] - [$die yMin]) / double($dbu)}] \
+            [expr {([$box xMax] - [$die xMin]) / double($dbu)}] [expr {([$box yMax] - [$die yMin]) / double($dbu)}]]
+        }
+      }
+    }
+    set fh [open $straps_view w]
+    puts $fh "# top supply straps of $final_db, net use layer and box in um from the die origin"
+    set count 0
+    foreach strap $straps {
+      lassign $strap net use level layer x0 y0 x1 y1
+      if {$level == $top_level} {
+        puts $fh [format "%s %s %s %.4f %.4f %.4f %.4f" $net $use $layer $x0 $y0 $x1 $y1]
+        incr count
+      }
+    }
+    close $fh
+    if {$count == 0} {
+      error "handoff: $final_db has no supply straps"
+    }
+    announce $straps_view
 
     # parasitics of the routed wires
     # The extraction runs without -for_timing, so that a wiring fault stops
@@ -130,7 +174,7 @@ switch $step {
     foreach corner $timing_corners {
       lappend lib_views $corner $handoff_dir/${design}_$corner.lib
     }
-    require $tech_lef $lef_view $netlist_view {*}[dict values $lib_views]
+    require $tech_lef $lef_view $netlist_view $straps_view {*}[dict values $lib_views]
     set report $report_dir/handoff_views.rpt
     file delete $report
 
@@ -164,6 +208,113 @@ switch $step {
       [llength [$master getMTerms]] [llength $lef_pins]]
     lappend lines "LEF pin shapes by layer: $pin_layers"
     lappend lines "LEF obstructions: [lsort -unique $obstruction_layers]"
+
+    # read the layout's top supply straps
+    set straps {}
+    set uses {}
+    set number {-?\d+\.\d+}
+    set fh [open $straps_view]
+    foreach line [split [read $fh] \n] {
+      if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+      }
+      if {![regexp "^(\\S+) (POWER|GROUND) (\\S+) ($number $number $number $number)\$" $line -> net use layer box]} {
+        error "handoff: unparsed line in $straps_view: $line"
+      }
+      dict set uses $net $use
+      dict lappend straps $net "$layer $box"
+    }
+    close $fh
+    foreach net {VDD VSS} {
+      if {![dict exists $straps $net]} {
+        error "handoff: $straps_view lists no straps of $net"
+      }
+    }
+    set top_layers [lsort -unique [lmap strap [concat {*}[dict values $straps]] {lindex $strap 0}]]
+    if {[llength $top_layers] != 1} {
+      error "handoff: $straps_view lists straps on $top_layers, not on one layer"
+    }
+    set top_layer [lindex $top_layers 0]
+
+    # compare each supply pin with its straps
+    # Every shape must be one of the net's straps, on the same layer, with
+    # the same box, and every strap must have its shape.
+    set supply_faults {}
+    dict for {net expected} $straps {
+      set use [dict get $uses $net]
+      set mterm [$master findMTerm $net]
+      if {$mterm eq "NULL"} {
+        lappend supply_faults "$net is no pin"
+        lappend lines "LEF $net: missing, layout has [llength $expected] straps on $top_layer"
+        continue
+      }
+      if {[$mterm getSigType] ne $use} {
+        lappend supply_faults "$net is USE [$mterm getSigType], not $use"
+      }
+      if {[$mterm getIoType] ne "INOUT"} {
+        lappend supply_faults "$net is DIRECTION [$mterm getIoType], not INOUT"
+      }
+      set shapes {}
+      set widths {}
+      set centers {}
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box isVia]} {
+            lappend shapes "via [[$box getTechVia] getName]"
+            continue
+          }
+          lappend shapes [format "%s %.4f %.4f %.4f %.4f" [[$box getTechLayer] getName] \
+            [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+          if {[$box getDX] < [$box getDY]} {
+            lappend widths [format %.3f [expr {[$box getDX] / double($dbu)}]]
+            lappend centers [expr {([$box xMin] + [$box xMax]) / 2}]
+          } else {
+            lappend widths [format %.3f [expr {[$box getDY] / double($dbu)}]]
+            lappend centers [expr {([$box yMin] + [$box yMax]) / 2}]
+          }
+        }
+      }
+      set shape_layers [lsort -unique [lmap shape $shapes {lindex $shape 0}]]
+      if {[llength $shapes] == 0} {
+        lappend supply_faults "$net has no shapes"
+      } elseif {$shape_layers ne [list $top_layer]} {
+        lappend supply_faults "$net has shapes on [join $shape_layers {, }], not on $top_layer alone"
+      }
+      if {[llength $shapes] != [llength $expected]} {
+        lappend supply_faults "$net has [llength $shapes] shapes for [llength $expected] straps"
+      }
+      set unmatched {}
+      foreach shape $shapes {
+        if {$shape ni $expected} {
+          lappend unmatched $shape
+        }
+      }
+      set uncovered {}
+      foreach strap $expected {
+        if {$strap ni $shapes} {
+          lappend uncovered $strap
+        }
+      }
+      if {[llength $unmatched]} {
+        lappend supply_faults "$net has [llength $unmatched] shapes off the straps, first {[lindex $unmatched 0]}"
+      }
+      if {[llength $uncovered]} {
+        lappend supply_faults "$net has no shape on [llength $uncovered] straps, first {[lindex $uncovered 0]}"
+      }
+      set centers [lsort -integer $centers]
+      set pitches [lsort -unique [lmap low [lrange $centers 0 end-1] high [lrange $centers 1 end] {
+        format %.3f [expr {($high - $low) / double($dbu)}]
+      }]]
+      lappend lines [format "LEF %s: USE %s, %s, %d shapes on %s, %s um wide, pitch %s um, layout %d straps on %s" \
+        $net [$mterm getSigType] [$mterm getIoType] [llength $shapes] [join $shape_layers /] \
+        [join [lsort -unique $widths] /] [join $pitches /] [llength $expected] $top_layer]
+    }
+    if {[llength $supply_faults]} {
+      lappend lines "LEF supply pins: differ from the layout"
+    } else {
+      lappend lines "LEF supply pins: match the layout's $top_layer straps"
+    }
 
     # link the models under a wrapper with the netlist's ports
     set fh [open $netlist_view]
@@ -219,6 +370,9 @@ switch $step {
     close $fh
     if {[llength $missing] || [llength $extra]} {
       error "handoff: the LEF and Liberty pins differ: [lrange [concat $missing $extra] 0 9]"
+    }
+    if {[llength $supply_faults]} {
+      error "handoff: the LEF supply pins differ from the layout: [join $supply_faults {; }]"
     }
 
     # time a few ports through the models
