@@ -164,7 +164,7 @@ HANDOFF_DIR := $(BUILD_DIR)/handoff
 $(DIGEST_DIR)/handoff: $(FINAL_DB) $(SDC_FILES) $(call stage_scripts,handoff) FORCE
 	$(call update_digest,$(PNR_VERSION))
 
-$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).spef &: $(DIGEST_DIR)/handoff
+$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).spef $(BUILD_DIR)/handoff_straps.txt &: $(DIGEST_DIR)/handoff
 	@echo "handoff: abstract and parasitics of $(FINAL_DB)"
 	HANDOFF_STEP=layout $(PNR) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_layout.log
 
@@ -177,7 +177,7 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN).spef $(HANDOFF_DIR)/$(D
 	HANDOFF_STEP=model HANDOFF_CORNER=$* $(PNR) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_$*_lib.log
 
 # read the views back in fresh sessions
-$(REPORT_DIR)/handoff_views.rpt: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v \
+$(REPORT_DIR)/handoff_views.rpt: $(HANDOFF_DIR)/$(DESIGN).lef $(BUILD_DIR)/handoff_straps.txt $(HANDOFF_DIR)/$(DESIGN).v \
   $(HANDOFF_DIR)/$(DESIGN)_SS.lib $(HANDOFF_DIR)/$(DESIGN)_FF.lib
 	@echo "handoff: abstract and timing models read back"
 	HANDOFF_STEP=check_views $(PNR) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_check_views.log
