@@ -1,0 +1,276 @@
+# Hold buffers and clock arrival, layout steps
+
+source flow/settings.tcl
+
+set corner $::env(HOLD_BUFFERS_CORNER)
+set rows_file $::env(HOLD_BUFFERS_ROWS)
+
+# read the layout at one corner with its parasitics
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $macro_lef
+read_libraries $corner
+read_def $::env(HOLD_BUFFERS_DEF)
+set ::clock_tree_built 1
+read_constraints $sdc_func
+read_spef $::env(HOLD_BUFFERS_SPEF)
+
+# Drop the derates, so that each clock pin has one nominal arrival.
+unset_timing_derate
+
+set block [ord::get_db_block]
+set rows [open $rows_file w]
+
+# mark the registers
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+
+# Kind of an instance: sram, register, buffer (buffers and inverters) or logic.
+set master_kinds [dict create]
+proc instance_kind {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return sram
+  }
+  if {[dict exists $::registers [$inst getName]]} {
+    return register
+  }
+  set name [$master getName]
+  if {![dict exists $::master_kinds $name]} {
+    set kind logic
+    set lib_cell [lindex [get_lib_cells -quiet */$name] 0]
+    if {$lib_cell ne "" && ([$lib_cell is_buffer] || [$lib_cell is_inverter])} {
+      set kind buffer
+    }
+    dict set ::master_kinds $name $kind
+  }
+  return [dict get $::master_kinds $name]
+}
+
+proc signal_pin {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {$direction eq "input" && [$iterm isInputSignal]} {
+      return $iterm
+    }
+    if {$direction eq "output" && [$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# End pins below a net, through buffers and inverters, as kind and pin name pairs.
+proc chain_ends {net} {
+  set ends {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ends [list port [regsub {\[\d+\]$} [$bterm getName] ""]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set kind [instance_kind $inst]
+      if {$kind eq "buffer"} {
+        set output [signal_pin $inst output]
+        if {$output ne "" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+        continue
+      }
+      lappend ends [list $kind [regsub {\[\d+\]$} [[$iterm getMTerm] getName] ""]]
+    }
+  }
+  return $ends
+}
+
+# Start above a net, through buffers and inverters, as its kind and a name: the
+# port's name for a port, the kind for anything else.
+proc chain_start {net} {
+  set seen [dict create]
+  while {![dict exists $seen [$net getName]]} {
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [regsub {\[\d+\]$} [$bterm getName] ""]]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return {open open}
+    }
+    set inst [$driver getInst]
+    set kind [instance_kind $inst]
+    if {$kind ne "buffer"} {
+      return [list $kind $kind]
+    }
+    set input [signal_pin $inst input]
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      return {open open}
+    }
+    set net [$input getNet]
+  }
+  return {open open}
+}
+
+# Class of a chain from its start kind and end kinds, or "" when logic hides it.
+proc chain_class {start_kind end_kinds} {
+  if {"sram" in $end_kinds} {
+    return sram_input
+  }
+  if {$start_kind eq "port" || "port" in $end_kinds} {
+    return port
+  }
+  if {"logic" in $end_kinds || [llength $end_kinds] == 0} {
+    return ""
+  }
+  if {$start_kind eq "sram"} {
+    return sram_output
+  }
+  if {$start_kind eq "register"} {
+    return flop_to_flop
+  }
+  return ""
+}
+
+# Kind of a timing path's start or end pin.
+proc pin_kind {pin} {
+  if {[get_property $pin is_port]} {
+    return port
+  }
+  return [instance_kind [[sta::sta_to_db_pin $pin] getInst]]
+}
+
+proc pin_name {pin} {
+  if {[get_property $pin is_port]} {
+    return [regsub {\[\d+\]$} [get_full_name $pin] ""]
+  }
+  return [regsub {\[\d+\]$} [get_property $pin lib_pin_name] ""]
+}
+
+# classify every hold buffer
+if {$::env(HOLD_BUFFERS_CLASSIFY)} {
+  set hold_count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^hold\d+$} $name]} {
+      continue
+    }
+    incr hold_count
+    if {[instance_kind $inst] ne "buffer"} {
+      error "$name ([[$inst getMaster] getName]) is not a buffer"
+    }
+    set input [signal_pin $inst input]
+    set output [signal_pin $inst output]
+    if {$input eq "" || $output eq "" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+      error "$name is not connected"
+    }
+    set input_net [$input getNet]
+
+    # trace the chain both ways
+    lassign [chain_start $input_net] start_kind start_name
+    set ends [chain_ends [$output getNet]]
+    set end_kinds [lsort -unique [lmap end $ends {lindex $end 0}]]
+    set class [chain_class $start_kind $end_kinds]
+    set decided trace
+
+    # Where logic stops the trace, the worst hold path through the buffer names both ends.
+    if {$class eq ""} {
+      set decided path
+      set through [get_pins -quiet $name/[[$output getMTerm] getName]]
+      set path_ends [find_timing_paths -through $through -path_delay min -sort_by_slack -group_path_count 1]
+      if {[llength $path_ends] > 0} {
+        set path_end [lindex $path_ends 0]
+        set path_start [get_property $path_end startpoint]
+        set path_stop [get_property $path_end endpoint]
+        if {$start_kind ni {port sram register}} {
+          set start_kind [pin_kind $path_start]
+          set start_name [expr {$start_kind eq "port" ? [pin_name $path_start] : $start_kind}]
+        }
+        set stop_kind [pin_kind $path_stop]
+        set end_kinds [lsort -unique [concat [lsearch -all -inline -not -exact $end_kinds logic] $stop_kind]]
+        lappend ends [list $stop_kind [pin_name $path_stop]]
+        set class [chain_class $start_kind $end_kinds]
+      }
+      if {$class eq ""} {
+        set class other
+        set decided none
+      }
+    }
+
+    # name the end pin that the class rests on
+    set wanted [dict get {sram_input sram port port sram_output register flop_to_flop register other logic} $class]
+    set end_pin ""
+    foreach end [concat [lsearch -all -inline -index 0 -exact $ends $wanted] $ends] {
+      lassign $end kind end_pin
+      break
+    }
+    if {$end_pin eq ""} {
+      set end_pin none
+    }
+
+    # a chain begins where the input is not driven by another hold buffer
+    set head 1
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^hold\d+$} [[$iterm getInst] getName]]} {
+        set head 0
+      }
+    }
+    puts $rows [join [list BUFFER $name [[$inst getMaster] getName] $class $decided $start_name $end_pin $head] \t]
+  }
+  puts "hold_buffers: $hold_count hold buffers classified"
+
+  # count the placed cells without fill and macros
+  set cell_count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getName] ni $fill_masters} {
+      incr cell_count
+    }
+  }
+  puts $rows [join [list CELLS $cell_count] \t]
+}
+
+# arrival of the rising edge at every register and SRAM clock pin
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  if {![get_property $clock is_propagated]} {
+    error "$clock_name is ideal"
+  }
+  set pins [all_registers -clock $clock -clock_pins]
+  if {[llength $pins] == 0} {
+    error "$clock_name reaches no register"
+  }
+  foreach pin $pins {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set kind [expr {[[$inst getMaster] isBlock] ? "sram" : "register"}]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      error "[get_full_name $pin] has no arrival of $clock_name"
+    }
+    puts $rows [join [list ARRIVAL $clock_name $kind $arrival [get_full_name $pin]] \t]
+  }
+  puts "hold_buffers: $clock_name at $corner, [llength $pins] clock pins"
+}
+puts $rows DONE
+close $rows
