@@ -186,3 +186,9 @@ $(REPORT_DIR)/handoff_timing.rpt: $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DE
   $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc
 	@echo "handoff: netlist, parasitics and constraints read back"
 	HANDOFF_STEP=check_timing $(PNR) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_check_timing.log
+
+# the view check alone, on the views as they stand
+.PHONY: check_views
+check_views:
+	@echo "handoff: abstract and timing models read back"
+	HANDOFF_STEP=check_views $(PNR) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_check_views.log
