@@ -57,8 +57,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=full",
       "+test=half",
-      "+test=idle",
       "+test=drain",
       "+test=framing_gap",
       "+test=framing_short",

@@ -20,7 +20,7 @@ from the repository root.
    * - command
      - what it does
    * - ``python3 -m model.cases``
-     - writes all twelve cases under ``tests/cases/`` and prints one line a case
+     - writes all thirteen cases under ``tests/cases/`` and prints one line a case
    * - ``python3 -m model.cases --only ring --out build/model/cases``
      - writes one case into another folder (``--only`` can be repeated)
    * - ``python3 -m pytest tests/model``
@@ -55,7 +55,7 @@ What it models
    * - ``stimulus``
      - builders for the core and ring port streams
    * - ``images``, ``cases``
-     - synthetic substrate images and the twelve cases
+     - synthetic substrate images and the thirteen cases
 
 The engine steps through the core edges one at a time. The records of a beat
 sampled at edge n are written at edge n + 11, and they are counted at that
@@ -172,16 +172,24 @@ bound, in the order class 0 to 4, overflow, framing errors.
      - 0
      - a swath of 25 lines and a flush swath of 16, back to back, every row
        with a record on the two-pixel line at column 40
+   * - full
+     - 28,113
+     - 440
+     - 0
+     - the first 20 lines of the workload as one swath, with a power window
+       over the 20 lines
    * - half
      - 48,593
      - 440
      - 0
-     - the first 20 lines of the workload, each followed by 1,024 idle cycles
+     - the lines of ``full``, each followed by 1,024 idle cycles, with a power
+       window over the lines and their gaps
    * - idle
-     - 27,633
+     - 30,153
      - 0
      - 0
-     - 20,000 cycles without a valid beat
+     - 22,528 cycles without a valid beat, with a power window of 20,480
+       cycles inside them
    * - drain
      - 56,883
      - 7,811
@@ -211,19 +219,21 @@ bound, in the order class 0 to 4, overflow, framing errors.
        ``scan_mode`` cuts, and a swath from that reset's edge n with a gap
        after beat 499 in its line 18
    * - reset_gap
-     - 43,083
-     - 514
-     - 164
+     - 43,553
+     - 493
+     - 173
      - a full queue with drops, a 10-cycle reset in the gap, counters read as
-       zero after it, sequence numbers from 0
+       zero after it, sequence numbers from 0, then a full queue and a
+       10-cycle reset in ``scan_mode``
    * - ring
-     - 48,963
+     - 56,723
      - 458
      - 0
      - a ring reset mid-shift with shifts at n and n + 1 ignored, a capture in
        traffic, a capture during a core reset (fresh bit clear), a
-       ``ring_update`` that meets a fetch, a shift right after a capture and
-       two captures in a row
+       ``ring_update`` that meets a fetch, a shift right after a capture, two
+       captures in a row, captures at the last edge in a ring reset and at the
+       first edge out of it, and a ring reset in ``scan_mode``
    * - bands
      - 44,493
      - 2,026
@@ -244,7 +254,10 @@ bound, in the order class 0 to 4, overflow, framing errors.
      - random image, gaps, ``m_rec_tready`` and rule fields
 
 The ``drain`` case is longer than 50,000 cycles because three swaths of at
-least 16 lines, the ring load and the final read do not fit in fewer.
+least 16 lines, the ring load and the final read do not fit in fewer. The
+``ring`` case is longer because its three ring resets and status reads come
+after the swath that the earlier reads need. The 50,000-cycle limit of the
+specification binds the power runs only.
 
 In the ``ring`` case the ``ring_update`` that meets a fetch changes only
 rule set 3, which neither band map uses, so either outcome gives the same

@@ -336,6 +336,12 @@ sampled at edge n + 2. The synchronizer thus delays assertion and release
 alike, and the core stays in reset for as many cycles as rst_n is low. The same
 holds for ``ring_rst_n`` and the ring controls at the edges of ``ring_clk``.
 
+In ``scan_mode`` the bypass removes both delays. If rst_n is first seen low at
+edge n, the core is in reset from edge n, and a record on the port at edge n
+still leaves when TREADY is high. If rst_n is first seen high at edge n, the
+first beat that the core can accept is the one sampled at edge n. The ring
+controls follow ``ring_rst_n`` in the same way.
+
 .. list-table::
    :header-rows: 1
 

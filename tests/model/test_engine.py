@@ -18,7 +18,7 @@ def quiet_ring(cycles=16):
     return ring.stream(cycles)
 
 
-def queue_engine(tready, writes, rst_n=None):
+def queue_engine(tready, writes, rst_n=None, scan_mode=None):
     cycles = len(tready)
     core = CoreStream(
         data=np.zeros(cycles, dtype=np.uint16),
@@ -27,6 +27,7 @@ def queue_engine(tready, writes, rst_n=None):
         tlast=np.zeros(cycles, dtype=bool),
         tready=np.array(tready, dtype=bool),
         rst_n=np.ones(cycles, dtype=bool) if rst_n is None else np.array(rst_n, dtype=bool),
+        scan_mode=None if scan_mode is None else np.array(scan_mode, dtype=bool),
     )
     engine = Engine(core, quiet_ring())
     engine.writes = {edge: [(number, number << 42 | edge) for number in classes]
@@ -327,4 +328,13 @@ def test_record_on_the_port_leaves_at_the_reset_edge():
     engine = queue_engine([1] * 30, {9: range(5)}, rst_n)
     assert len(engine.records) == 3
     assert engine.last_pop_edge == 12
+    assert engine.queue_left == 0
+
+
+def test_record_on_the_port_leaves_at_the_scan_mode_reset_edge():
+    rst_n = [True] * 10 + [False] * 6 + [True] * 14
+    tready = [False] * 9 + [True] * 21
+    engine = queue_engine(tready, {5: range(5)}, rst_n, scan_mode=[True] * 30)
+    assert sequences(engine.records) == [0, 1]
+    assert engine.last_pop_edge == 10
     assert engine.queue_left == 0

@@ -149,3 +149,34 @@ def test_snapshot_bounds_cover_four_core_edges():
     first = last_core_edge_before(ring_time(100)) + 1
     assert handshake.bounds == [(first - 1, first + 2)] * params.COUNTERS
     assert handshake.load == (102, 104)
+
+
+def ring_reset_with_capture(capture_edge, scan_mode=False):
+    """Reset a loaded ring for five edges, capture at an edge counted from the first
+    edge that sees ring_rst_n high, and read the chain back ten edges later."""
+    ring = loaded_ring()
+    core = idle_core()
+    core.scan_mode(scan_mode)
+    for index in range(-5, 12):
+        ring.cycle(rst_n=index >= 0, capture=index == capture_edge)
+    ring.shift_in(0, read=True)
+    return simulate(core, ring, 10 * ring.now + 20)
+
+
+@pytest.mark.parametrize("capture_edge, fresh", [(0, 0), (1, 0), (2, 1)])
+def test_capture_is_taken_from_the_first_edge_out_of_reset(capture_edge, fresh):
+    result = ring_reset_with_capture(capture_edge)
+    (status,) = result.status
+    assert status.fresh == fresh
+    assert status.bounds == [(0, 0)] * params.COUNTERS
+    assert status.rules == 0
+    assert result.notes == []
+
+
+@pytest.mark.parametrize("capture_edge, fresh", [(-1, 0), (0, 1)])
+def test_capture_in_scan_mode_is_taken_at_the_edge_that_sees_the_release(capture_edge, fresh):
+    result = ring_reset_with_capture(capture_edge, scan_mode=True)
+    (status,) = result.status
+    assert status.fresh == fresh
+    assert status.rules == 0
+    assert result.notes == []
