@@ -52,7 +52,7 @@ endef
 .PHONY: all ci test bench synth floorplan place check_floorplan early equivalence equivalence_synth clean FORCE
 .PHONY: stitch cts route gds check_layout equivalence_final
 .PHONY: signoff design_ratios_synth equivalence_stitch check_floorplan_final scan_shift xprop clock_skew design_ratios power_ratios
-.PHONY: reset_paths_synth reset_paths long_swath
+.PHONY: reset_paths_synth reset_paths long_swath hold_buffers
 
 all: place
 
@@ -76,7 +76,8 @@ gds: $(FINAL_GDS)
 
 # views for the chip integrator, each read back into a report
 .PHONY: handoff
-HANDOFF_VIEWS := $(addprefix $(BUILD_DIR)/handoff/$(DESIGN),.gds .v .lef .spef _func.sdc _shift.sdc _SS.lib _FF.lib)
+HANDOFF_VIEWS := $(addprefix $(BUILD_DIR)/handoff/$(DESIGN),.gds .v .lef .spef _func.sdc _shift.sdc _SS.lib _FF.lib) \
+  $(addprefix $(BUILD_DIR)/handoff/power/,full.saif half.saif idle.saif full.power.rpt half.power.rpt idle.power.rpt groups.rpt)
 
 handoff: $(HANDOFF_VIEWS) $(REPORT_DIR)/handoff_views.rpt $(REPORT_DIR)/handoff_timing.rpt
 
@@ -168,14 +169,48 @@ clock_skew: $(FINAL_DEF) $(FINAL_SPEF)
 	@echo "clock_skew: insertion delay and skew of $(FINAL_DEF)"
 	scripts/clock_skew -report $(REPORT_DIR)/clock_skew.rpt $(FINAL_DEF) $(FINAL_SPEF)
 
+# hold buffers by what they protect, and SRAM clock arrival, for the run record
+hold_buffers: $(FINAL_DEF) $(FINAL_SPEF)
+	@echo "hold_buffers: hold buffers by class and SRAM clock arrival of $(FINAL_DEF)"
+	scripts/hold_buffers -def $(FINAL_DEF) -spef $(FINAL_SPEF) -out $(REPORT_DIR)/hold_buffers.rpt
+
 design_ratios: $(SYNTH_NETLIST) $(FINAL_NETLIST)
 	@echo "design_ratios: gated flops and SLVT share"
 	scripts/design_ratios $(SYNTH_NETLIST)
 	scripts/design_ratios $(FINAL_NETLIST)
 
-power_ratios: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
-	@echo "power_ratios: idle, half and full load on $(FINAL_DEF)"
-	scripts/power_ratios -def $(FINAL_DEF) -netlist $(FINAL_NETLIST) -spef $(FINAL_SPEF) -out $(BUILD_DIR)/power
+# Power is measured once a layout, for the hand-off and for power_ratios, which judges the reports.
+POWER_DIR := $(BUILD_DIR)/power
+POWER_WORKLOADS := full half idle
+POWER_FILES := $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/activity/$(workload).saif \
+  $(POWER_DIR)/reports/$(workload).power.rpt) $(POWER_DIR)/reports/groups.rpt
+POWER_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+POWER_SOURCES := scripts/power_ratios scripts/power_ratios.tcl scripts/saif_window flow/settings.tcl \
+  constraints/func.sdc design.json rtl/guimbard_drc_pkg.sv $(POWER_BENCH_FILES) $(wildcard tests/power/*) \
+  $(foreach workload,$(POWER_WORKLOADS),$(wildcard tests/cases/$(workload)/*))
+POWER_VERSION = $(shell verilator --version) openroad $(shell openroad -version)
+
+$(DIGEST_DIR)/power: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(POWER_SOURCES) FORCE
+	$(call update_digest,$(POWER_VERSION))
+
+$(POWER_FILES) &: $(DIGEST_DIR)/power
+	@echo "power: activity and reports of $(FINAL_DEF)"
+	scripts/power_ratios -step measure -def $(FINAL_DEF) -netlist $(FINAL_NETLIST) -spef $(FINAL_SPEF) \
+	  -out $(POWER_DIR) 2>&1 | tee $(LOG_DIR)/power.log
+
+$(BUILD_DIR)/handoff/power/%.saif: $(POWER_DIR)/activity/%.saif
+	@mkdir -p $(@D)
+	cp $< $@
+	@echo "handoff: wrote $@"
+
+$(BUILD_DIR)/handoff/power/%.rpt: $(POWER_DIR)/reports/%.rpt
+	@mkdir -p $(@D)
+	cp $< $@
+	@echo "handoff: wrote $@"
+
+power_ratios: $(POWER_FILES)
+	@echo "power_ratios: idle and half against full load on $(FINAL_DEF)"
+	scripts/power_ratios -step judge -out $(POWER_DIR)
 
 # the whole sign-off: the command, then every own check, each run even if one fails
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.

@@ -148,10 +148,65 @@ drop small.
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the abstract LEF, the netlist, the SPEF, the
-SDC of each mode and the SS and FF Liberty timing models into
-``build/guimbard_drc/handoff``. The README's table says which of them have
-been built and checked so far.
+``make handoff`` writes every view into ``build/guimbard_drc/handoff`` from the
+routed database ``6_final.odb`` and reads each one back. ``make signoff`` then
+judges the layout that the views come from. The table gives how each view is
+made and what checks it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - made by
+     - checked by
+   * - ``guimbard_drc.gds``
+     - a copy of ``6_final.gds``, the routed DEF merged with the kit's cell
+       layouts (the SRAMs stay abstract)
+     - ``cmp`` against the source, and sign-off's DRC and LVS on
+       ``6_final.gds``
+   * - ``guimbard_drc.v``
+     - a copy of ``6_final.v``, the routed netlist with scan chains, clock
+       trees and repair buffers
+     - ``cmp`` against the source, sign-off's equivalence and netlist
+       simulation, and the scan shift, reset path and design ratio checks
+   * - ``guimbard_drc.lef``
+     - the abstract of the routed block, every layer in use blocked over the
+       die, with ``VDD`` and ``VSS`` on the M9 straps
+     - the view check, which compares its signal pins with the Liberty pins
+       and its supply pins with the routed straps (Supply pins)
+   * - ``guimbard_drc.spef``
+     - extraction of the routed wires with the kit's rules
+     - the timing read-back, which stops on a driver with loads but no
+       parasitics, and gives the slack of both modes at SS and FF
+   * - ``guimbard_drc_func.sdc``, ``guimbard_drc_shift.sdc``
+     - the constraints of each mode as the timer applied them, with port
+       budgets named after the nearest register
+     - the timing read-back, with the netlist and the SPEF
+   * - ``guimbard_drc_SS.lib``, ``guimbard_drc_FF.lib``
+     - a timing model of the ``func`` mode, one corner a session
+     - the view check, which reads both, compares their pins with the LEF and
+       times a few ports through them
+   * - ``power/full.saif``, ``power/half.saif``, ``power/idle.saif``
+     - activity of the routed netlist over each power window, taken as the
+       difference of two gate-level runs of the bench (verification guide,
+       Power and design ratios)
+     - the power step, which needs every cell pin annotated and each file to
+       span exactly its window, and the bench, which must pass each run on
+       the netlist
+   * - ``power/full.power.rpt``, ``power/half.power.rpt``,
+       ``power/idle.power.rpt``
+     - power of each window at TT with the SPEF: total, standard cells split
+       into clock network, registers, combinational logic and leakage, and
+       the SRAMs as an estimate
+     - ``make power_ratios``, which holds idle and half load to 15% and 60%
+       of full load
+   * - ``power/groups.rpt``
+     - power of each unit and of each clock gate's group in the three runs
+     - none, because it has no limit
+
+The SRAM power in the reports rests on the typical-only Liberty of
+``fakeram7_256x256``, which gives one energy for each clock edge, so it is an
+estimate. The README's table gives the figures of the last sign-off run.
 
 The supply pins of the LEF are the M9 straps given under Supply pins. The
 step that reads the views back compares them with the straps of the routed
