@@ -109,10 +109,15 @@ and ends with a counter snapshot that is read back over the ring.
      - sustained input, a swath of 25 lines and a flush swath of 16 lines with
        every class enabled; gives the throughput figure and the activity for
        power
+   * - ``full``
+     - the first 20 lines of the workload image as one swath, sustained; the
+       full-load power run
    * - ``half``
-     - the workload image with each line followed by an equal gap
+     - the lines of ``full``, each followed by an equal gap; the half-load
+       power run
    * - ``idle``
-     - clocks running with no beats
+     - clocks running with no beats; the idle power run, run at gate level by
+       the power step only, because the sign-off bench allows twelve runs
    * - ``drain``
      - two swaths back to back, a gap and a flush swath, so that the last 16
        rows of each swath are reported during the next one. A wide trace ends
@@ -134,14 +139,21 @@ and ends with a counter snapshot that is read back over the ring.
    * - ``reset_gap``
      - a ten-cycle core reset in a gap while the queue is full and TREADY is
        low, with counter reads before and after. TREADY rises one edge after
-       ``rst_n`` falls, so the held record and the next one leave at the two
-       edges before the reset acts and at the edge where it acts
+       ``rst_n`` falls, so the held record and the next one leave at the edge
+       before the reset acts and at the edge where it acts. The queue then
+       fills again and a second reset comes in ``scan_mode``, with TREADY
+       rising one edge before ``rst_n`` falls, so the two records leave at the
+       edge before and at the edge where ``rst_n`` is first seen low
    * - ``ring``
      - a ring reset in the middle of a shift, a capture while records leave, a
        capture while the core is in reset, a capture in a core reset followed
        by 150 shifts, a pause in which the core leaves reset and answers, and
        192 more shifts, ``ring_update`` meeting a rule fetch, a read that
-       starts right after its capture, and two captures in a row
+       starts right after its capture, and two captures in a row. Two more
+       ring resets come while the core takes lines, one with a capture at
+       its last edge in reset and one with a capture at the first edge out
+       of reset. A third comes in ``scan_mode`` while the core is idle, with
+       a capture at the first edge that sees ``ring_rst_n`` high
    * - ``bands``
      - four rule sets spread over the bands, a second set committed while
        the first swath runs, and in band 1 lines of odd and even width, a line
@@ -153,6 +165,86 @@ and ends with a counter snapshot that is read back over the ring.
        move in every cycle
    * - ``random``
      - random rule fields, random gaps between lines and random TREADY
+
+Resets
+~~~~~~
+
+Each reset is tested alone, in the middle of traffic, and with an access at
+the first edge after it ends. "Alone" means that the other domain runs on and
+is checked across the reset. The parentheses name the check, from the table
+under Checks, that a design with the wrong behaviour fails first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - alone
+     - in mid-traffic
+     - access at the first edge out of reset
+   * - ``rst_n``
+     - ``reset_gap``: the counter read after the reset gives cleared counters
+       and the committed rule fields (status reads), and the next swath is
+       checked with that set (record content)
+     - ``core_reset``: in the line that carries row 0. ``reset_gap``: with
+       the queue full, where the record at edge n + 2 must leave and none
+       after it (record content, no extra record, record port in reset)
+     - ``core_reset``: TUSER beats at n and n + 1 are ignored and the one at
+       n + 2 starts the checked swath (record content, no missing record)
+   * - ``rst_n`` in ``scan_mode``
+     - ``core_reset``: the reset cuts a rule fetch, and the next swath is
+       checked with the committed set (record content)
+     - ``reset_gap``: with the queue full, where the record at edge n must
+       leave and none after it (record port in reset, no missing record)
+     - ``core_reset``: TUSER at the first edge that sees ``rst_n`` high starts
+       the checked swath (record content, no missing record)
+   * - ``ring_rst_n``
+     - ``ring``: the reset in the middle of a shift and two more come while
+       the core takes a swath, whose records keep the fetched set.
+       ``drain``: the ring held in reset across two TUSER beats (record
+       content)
+     - ``ring``: a reset in the middle of a shift, and shifts at n and n + 1
+       that must not reach the chain (status reads, rule fields)
+     - ``ring``: a capture at n + 1 loads nothing and one at n + 2 loads the
+       counters (status reads, ``fresh bit is 1, expected 0`` and
+       ``fresh bit is 0, expected 1``)
+   * - ``ring_rst_n`` in ``scan_mode``
+     - ``ring``: one reset while the core is idle
+     - not tested
+     - ``ring``: a capture at the first edge that sees ``ring_rst_n`` high
+       loads the counters (status reads, ``fresh bit is 0, expected 1``)
+
+Edge n is the first edge that sees the reset port at its new level. Each of
+these tests was seen to fail on a modified copy of the design. The first four
+modifications below pass the other ten runs, and also ``ring`` and
+``reset_gap`` with these tests taken out. The last one already fails at the
+first reset of ``reset_gap``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - modification
+     - run
+     - first failure
+   * - ``ring_regs`` takes a capture while the ring is in reset
+     - ``ring``
+     - ``status read 5 ending at ring cycle 4394: fresh bit is 1, expected 0``
+   * - one more flop after the ring reset synchronizer
+     - ``ring``
+     - ``status read 6 ending at ring cycle 4754: fresh bit is 0, expected 1``
+   * - the ring reset synchronizer without its bypass in ``scan_mode``
+     - ``ring``
+     - ``status read 7 ending at ring cycle 5307: fresh bit is 0, expected 1``
+   * - the bypass in ``scan_mode`` releases from the port but asserts
+       through the synchronizer
+     - ``reset_gap``
+     - ``m_rec_tvalid is high at cycle 39931 after the reset acted``
+   * - ``m_rec_tvalid`` cleared by the reset without a register
+     - ``reset_gap``
+     - ``record 30 at cycle 38489 is 0000000000010100, expected 001e640000c7030c``
+
+A ``ring_update`` at the first edge out of reset is not tested, because the
+chain and the shadow are both clear at that edge, so the update changes
+nothing that the ports show.
 
 Throughput figure
 ~~~~~~~~~~~~~~~~~
@@ -184,13 +276,12 @@ What the bench does not check
   for the snapshot window.
 - ``ring_sout`` is compared only during status reads and while the ring is in
   reset.
-- ``scan_en`` and ``scan_in`` stay low, ``scan_mode`` is high only in part of
-  the ``core_reset`` run, and ``scan_out`` is not read.
+- ``scan_en`` and ``scan_in`` stay low, ``scan_mode`` is high only around
+  resets in ``core_reset``, ``reset_gap`` and ``ring``, and ``scan_out`` is
+  not read.
 - The cases are generated for a 1.0 ns core clock. Another ``+period_ns``
   moves the ring edges against the core edges, and the expected records and
   counter bounds may no longer hold.
-- No case has a record on the port with TREADY high at the edge where a reset
-  in ``scan_mode`` acts. The bench handles it as at any other reset edge.
 - Swaths longer than 16 to 36 lines are left to the long swath bench below.
 
 Long swaths
@@ -404,11 +495,11 @@ Power and design ratios
 -----------------------
 
 Two scripts hold the layout to the power targets of the specification.
-``scripts/power_ratios`` measures the standard-cell power of the three power
-runs of the bench on a layout, and ``scripts/design_ratios`` counts the flops
-behind clock gates and the SLVT cells of a netlist. Each fails when a limit is
-missed, and also when a file is missing, a tool fails or a report line cannot
-be read.
+``scripts/power_ratios`` measures the power of three runs of the bench on a
+layout, each over a window of core cycles, and ``scripts/design_ratios``
+counts the flops behind clock gates and the SLVT cells of a netlist. Each
+fails when a limit is missed, and also when a file is missing, a tool fails or
+a report line cannot be read.
 
 .. list-table::
    :header-rows: 1
@@ -417,12 +508,12 @@ be read.
      - limit
      - script
    * - standard-cell power of ``idle``
-     - at most 15% of that of ``workload`` (full load)
+     - at most 15% of that of ``full`` (full load)
      - ``power_ratios``
    * - standard-cell power of ``half``
-     - at most 60% of that of ``workload``
+     - at most 60% of that of ``full``
      - ``power_ratios``
-   * - length of ``workload``, ``half`` and ``idle``
+   * - length of ``full``, ``half`` and ``idle``
      - under 50,000 core cycles each, as ``count.hex`` gives it
      - ``power_ratios``
    * - flops whose clock pin is reached from the clock through a clock gate
@@ -431,6 +522,46 @@ be read.
    * - SLVT cells
      - at most 32% of the standard cells
      - ``design_ratios``
+
+Power runs
+~~~~~~~~~~
+
+The three power runs carry the same content. ``full`` sends the first 20
+lines of the workload image as one swath, with the workload's rule set and
+TREADY held high. ``half`` sends the same lines with a gap of one line (1,024
+cycles) after each, and ``idle`` loads the same rule set and then sends no
+beat while both clocks run. Each run also holds the resets, the rule load with
+its fetch clearance, and the final counter read. These are the same in all
+three and are left out: power is measured over a window of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - window
+     - core cycles
+   * - ``full``
+     - from the first valid beat, the 20 lines
+     - 4,044 to 24,523 (20,480)
+   * - ``half``
+     - from the first valid beat, the 20 lines and their gaps
+     - 4,044 to 45,003 (40,960)
+   * - ``idle``
+     - from one line after the fetch clearance, inside the idle stretch
+     - 5,068 to 25,547 (20,480)
+
+The case generator writes each window into ``tests/cases/NAME/window.txt``,
+and ``power_ratios`` takes it from there. A window must end before the last
+cycle of its run. ``workload`` is not one of the three. It stays the
+throughput run and the run whose activity the sign-off command's own power
+check takes, over the whole run. The sign-off bench allows twelve runs, so
+``idle`` runs only at gate level in the power step, where it must pass like
+the other two.
+
+With equal content, a unit whose power follows the gaps draws in ``half`` the
+mean of its power in ``full`` and in ``idle``. ``power_ratios`` therefore
+prints that mean, (100% + idle share) / 2, beside the half-load share, and the
+difference in points.
 
 Running the scripts
 ~~~~~~~~~~~~~~~~~~~
@@ -448,19 +579,32 @@ Run both from the project root.
    * - ``scripts/power_ratios -def build/guimbard_drc/6_final.def -netlist build/guimbard_drc/6_final.v -spef FILE``
      - measures the routed layout with its extracted parasitics
    * - ``scripts/power_ratios -activity DIR``
-     - takes ``workload.saif``, ``half.saif`` and ``idle.saif`` from ``DIR``
-       instead of simulating, for example to price the same netlist with new
-       parasitics
+     - takes the window files ``full.saif``, ``half.saif`` and ``idle.saif``
+       from ``DIR`` instead of simulating, for example to price the hand-off
+       activity with new parasitics. Each file must span exactly its window
+   * - ``scripts/power_ratios -step measure``
+     - writes the activity and the reports, and judges nothing
+   * - ``scripts/power_ratios -step judge -out DIR``
+     - judges the reports that an earlier run left in ``DIR`` and runs no tool
    * - ``scripts/design_ratios FILE``
      - counts the flops and cells of a netlist (``.v``, synthesized or final)
        or of a layout (``.def``)
 
-``power_ratios`` also takes ``-out DIR``, ``-threads N`` and ``-clocks ideal``
-or ``-clocks propagated``. Clocks are propagated when a SPEF is given and
-ideal otherwise, so give ``-clocks propagated`` for a layout with a clock tree
-but no SPEF. A run takes about 9 minutes: 3 to build the bench, 1 to simulate
-and 4 to compute power. ``design_ratios`` takes about 40 s and keeps its log in
+``power_ratios`` also takes ``-out DIR``, ``-threads N`` (the simulations run
+at a time and the OpenROAD threads) and ``-clocks ideal`` or ``-clocks
+propagated``. Clocks are propagated when a SPEF is given and ideal otherwise,
+so give ``-clocks propagated`` for a layout with a clock tree but no SPEF. A
+run on the routed layout with ``-threads 6`` takes about 8 minutes: 3 to build
+the bench, 1 to simulate and cut the windows, and 4 to compute power.
+``design_ratios`` takes about 40 s and keeps its log in
 ``build/guimbard_drc/ratios/``.
+
+``make handoff`` measures the routed layout once into
+``build/guimbard_drc/power/`` and copies the three activity files and the
+reports into ``build/guimbard_drc/handoff/power/``. The measurement runs again
+only when the content of the layout, the netlist, the SPEF, the scripts, the
+harness, the bench or the three cases changes. ``make power_ratios``, which
+``make signoff`` runs, judges these reports and simulates nothing.
 
 How power is measured
 ~~~~~~~~~~~~~~~~~~~~~
@@ -472,7 +616,7 @@ a Verilog netlist from the layout, or takes the one you give, and Verilator runs
 the bench on it through the harness ``tests/power/guimbard_drc_power.sv``. The
 harness instantiates ``guimbard_drc_tb`` and writes a SAIF file of every net
 and cell pin, so the bench itself writes no file. Each run starts from random
-register contents with a fixed seed and must end with ``BENCH PASS``.
+register contents with a fixed seed.
 
 The combinational cells use the platform's Verilog models, renamed for LVT and
 SLVT. The sequential cells use ``tests/power/asap7_sequential.sv`` instead of
@@ -483,11 +627,38 @@ fails. Nets that share their name with an instance are renamed in the
 simulation netlist, because Verilator refuses such a pair. The activity is
 annotated on instance pins, so the renaming does not affect power.
 
+Verilator writes the SAIF file only at ``$finish`` and counts the time in each
+state from time 0, whatever ``$dumpoff`` or a later ``$dumpvars`` asks. A
+window is therefore taken as the difference of two runs of the same
+simulation. ``+stop_cycle=N`` ends a run a quarter period before core edge N,
+where no clock or input changes, and each case runs three times: stopped at
+the start of its window, stopped at its end, and to its end, where it must
+print ``BENCH PASS``. The two stopped runs start from the same register
+contents, and the first is exactly the beginning of the second.
+``scripts/saif_window`` subtracts their toggle counts and state times (TC, T0,
+T1, TX, TZ, TB) net by net under ``bench/dut`` and writes the difference with
+the window's duration. It fails when the two files differ in anything but
+these numbers, when a number falls, or when the state times of a net do not
+add up to the window. Power from a SAIF file is linear in these counts and
+times, so the window's power is exact and not an estimate.
+
 OpenROAD then reads the layout, the TT Liberty, the ``func`` constraints and
 the parasitics (the SPEF, or an estimate from placement) and reports the power
-of each run. Standard-cell power is the sum of the sequential, combinational
-and clock groups. The macros are reported apart and left out of the ratios.
-Every cell pin must take its activity from the SAIF file.
+of each window. Standard-cell power is the sum of the sequential,
+combinational and clock groups, leakage included. The SRAM macros are
+reported apart, as an estimate, and left out of the ratios. Every cell pin
+must take its activity from the SAIF file.
+
+The script also sums the power of each instance by group. Registers, clock
+gates and macros carry the name of their unit (``u_pix_in`` and so on), but
+the synthesized logic has numbered names. Each logic cell therefore joins the
+unit of the nearest register or macro that it feeds. The clock tree buffers
+(``clkbuf``), the hold buffers (``hold``) and the repair buffers keep groups
+of their own, and the macros of each unit form one more group. A second table
+sums, for each clock gate, the gate, the tree buffers below it and the
+registers and macros that it clocks. Each row gives its power in ``full``,
+``half`` and ``idle`` and its excess, the half-load power less the mean of the
+other two. A row whose power follows the gaps has an excess near zero.
 
 .. list-table::
    :header-rows: 1
@@ -495,16 +666,64 @@ Every cell pin must take its activity from the SAIF file.
    * - file in the output folder
      - contents
    * - ``activity/NAME.saif``
-     - activity of the run over its whole length, a hand-off item
+     - activity of the window of the run, a hand-off item
    * - ``reports/NAME.power.rpt``
-     - annotation count and power report of the run
+     - total power, standard-cell power split into clock network, registers,
+       combinational logic and leakage, and SRAM power, with the window, the
+       corner, the voltage and the clock periods, a hand-off item
+   * - ``reports/groups.rpt``
+     - power by group and by clock gate in the three runs, a hand-off item
+   * - ``reports/NAME.sta.rpt``
+     - annotation count and OpenROAD power report of the window
+   * - ``reports/NAME.groups.txt``
+     - instance power summed by group and by clock gate
+   * - ``activity/runs/``
+     - the SAIF files of the three simulations of each run
    * - ``netlist/guimbard_drc.v``
      - the simulated netlist
    * - ``inputs/``
      - copies of the layout files, taken before the first step so that a
        flow run beside the script cannot change them midway
    * - ``logs/``
-     - the log of each step
+     - the log of each step and each simulation
+
+Results
+~~~~~~~
+
+These figures come from one run of ``scripts/power_ratios -threads 6`` on
+copies of ``6_final.def``, ``6_final.v`` and the hand-off SPEF of the routed
+layout that ``make handoff`` built before the power hand-off was added. Power
+is at TT, 0.7 V and 25 C, with clk at 1.0 ns and propagated clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - standard cells (mW)
+     - of full load
+     - SRAM macros, estimate (mW)
+     - total (mW)
+   * - ``full``
+     - 8.827
+     - 100%
+     - 11.919
+     - 20.746
+   * - ``half``
+     - 4.797
+     - 54.3%
+     - 6.476
+     - 11.273
+   * - ``idle``
+     - 0.719
+     - 8.1%
+     - 1.031
+     - 1.751
+
+The mean of full load and idle is 54.1%, and the half-load run lies 0.3
+points above it. In the table by group no unit has an excess above 0.006 mW,
+and all groups together come to 0.025 mW. Every unit follows the gaps. In
+``idle`` the clock tree (0.53 mW) and the 93 ungated registers (0.10 mW) draw
+most of the standard-cell power.
 
 What the ratios leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -514,14 +733,153 @@ What the ratios leave out
   optimistic, and the script says so.
 - Without a SPEF the wire loads are estimates.
 - The simulation has no delays, so glitches are not counted.
-- Power is averaged over each whole run, reset, rule load and final counter
-  read included. These take about 7,600 cycles in each of the three runs.
-- The SRAM macros are left out. Their Liberty has a typical view only.
+- Full load is measured on 20 lines of one image with one rule set. Another
+  image or rule set gives another figure.
+- The SRAM macros are left out of the ratios. Their Liberty has a typical view
+  only, with a fixed energy for each clock edge, so their figures are
+  estimates.
 - ``design_ratios`` passes buffers and inverters on the way up from a clock
   pin and counts the flop as gated when the first other cell is a clock gate
   (a Liberty cell with ``clock_gating_integrated_cell``). Macros are not
   counted as flops. Tie cells count as standard cells, and taps, fillers and
   other cells without signal pins do not.
+
+Own checks on bad inputs
+------------------------
+
+Each of the project's own checks has been seen to fail on a bad input. The bad
+inputs are ``[[fault]]`` entries of the sign-off configuration, so the faults
+check of the sign-off command plants them again whenever it runs. For each
+entry it copies the project with its build, runs a script of
+``tests/cases/faults`` that damages one file of the copy in place, and then
+runs the own check on the copy. The check must pass on a clean copy, and on
+the damaged one it must exit with an error and print the entry's ``says``
+text. ``tests/cases/faults/README.rst`` describes the scripts and how you try
+a fault by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - message printed
+     - ``[[fault]]``
+   * - ``check_floorplan`` on ``6_final.def``
+     - ``s_pix_tdata[3]`` moved from the west edge to the east edge
+     - ``check_floorplan: FAIL pins: s_pix_tdata[3] on east, planned west``
+     - ``floorplan_final_pin``
+   * - ``check_floorplan`` on ``3_stitch.def``, as CI runs it
+     - ``scan_out[5]`` moved from the south edge to the north edge
+     - ``check_floorplan: FAIL pins: scan_out[5] on north, planned south``
+     - ``floorplan_stitch_pin``
+   * - ``scan_shift_check``
+     - In ``6_final.v`` the flop at order 301 of chain 3 takes its scan input
+       from the net that fed the flop at order 300, so the chain shifts
+       through 586 flops where the chain file lists 587.
+     - ``scan_shift_check: FAIL chain 3: 38 wrong bits after 587 shifts, a
+       known bit before them, pattern seen after 586``, after the link check's
+       ``FAIL chain 3: link 301 ends at flop u_rec_build.snapshot[207]$_DFF_P_``
+     - ``scan_chain_short``
+   * - ``xprop_check``
+     - The ``core_reset`` case with ``rst_n`` held high in every core cycle.
+       The ring is still reset, so the bench judges ``ring_sout``, which is
+       unknown from the first bits of the status read.
+     - ``xprop_check FAIL: BENCH FAIL core_reset: ring_sout is unknown at
+       ring cycle 4067``
+     - ``xprop_no_core_reset``
+   * - ``reset_paths``
+     - In ``6_final.v`` the second stage of the core reset synchronizer is a
+       ``DFFASRHQNx1`` flop with ``SETN`` on ``rst_n``, as in the design
+       before its resets were asserted through the synchronizers.
+     - ``reset_paths: rst_n also reaches
+       u_core_reset.u_sync.sync_stage2_q$_DFF_P_/SETN
+       (DFFASRHQNx1_ASAP7_75t_L/SETN)``, then ``reset_paths FAIL: 1 reset
+       paths outside the synchronizers``
+     - ``reset_port_set_pin``
+   * - ``design_ratios``, gated flops
+     - In ``6_final.v`` the 352 flops behind ``u_state_store.u_write_gate``
+       and the 308 behind ``u_ridge.u_window_gate`` are clocked from the
+       clock input of their gate.
+     - ``design_ratios FAIL: only 84.0% of flops are behind clock gates``
+     - ``ratios_ungated_flops``
+   * - ``design_ratios``, SLVT share
+     - In ``6_final.v`` 8,304 RVT cells are swapped for their SLVT twins, which
+       makes 40.0% of the 23,498 cells SLVT.
+     - ``design_ratios FAIL: SLVT is 40.0% of cells``
+     - ``ratios_slvt_share``
+   * - ``power_ratios -activity``
+     - ``idle.saif`` in ``build/guimbard_drc/power/activity`` replaced by a
+       copy of ``full.saif``, whose window is as long
+     - ``power_ratios FAIL: idle is 100.0% of full load, over 15%``
+     - ``power_busy_idle``
+   * - view check of ``make handoff`` (``make check_views``)
+     - the ``VDD`` pin left out of the abstract LEF
+     - ``handoff: the LEF supply pins differ from the layout: VDD is no pin``
+     - ``abstract_without_vdd``
+
+``scripts/clock_skew`` has no entry, because its figures have no limit (see
+Clock skew). It fails only when it can't measure, for example on a clock
+without a tree.
+
+The power entry is planted only with ``--release``, because each of its two
+runs prices the activity for about 4 minutes. It needs the activity files of
+the power step in ``build/guimbard_drc/power/activity``, so a release run
+fails that entry when they have not been built.
+
+How the entries were tried
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each fault was first tried by hand on copies of the build of 6752f3c (routed
+DEF, final netlist, chain file, stitched DEF and hand-off SPEF), and each check
+passed on the clean copy. The messages of the table are from those runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - clean
+     - faulty
+   * - ``check_floorplan`` on ``6_final.def``
+     - pass, 38 s
+     - fail, 48 s
+   * - ``check_floorplan`` on ``3_stitch.def``
+     - pass, 2 s
+     - fail, 3 s
+   * - ``scan_shift_check``
+     - pass, 17 s
+     - fail, 23 s
+   * - ``xprop_check``
+     - pass, 2 s
+     - fail, 1 s
+   * - ``reset_paths``
+     - pass, 20 s
+     - fail, 22 s
+   * - ``design_ratios``, gated flops
+     - pass, 33 s
+     - fail, 35 s
+   * - ``design_ratios``, SLVT share
+     - pass, 33 s
+     - fail, 32 s
+   * - ``power_ratios -activity``
+     - pass, 250 s
+     - fail, 252 s
+   * - view check
+     - pass, 5 s
+     - fail, 5 s
+
+The activity for the power entry came from a ``power_ratios`` run on the same
+netlist and SPEF. ``signoff run signoff/guimbard_drc.toml --only faults``
+then planted the seven other entries in copies of the project and caught each
+of them (87 s). A release run can't be limited to one check, so the power
+entry was planted in the same way in a copy of the project whose build held
+that activity, with the entry alone and without ``release``. It was caught
+as well (459 s).
+
+Each check is shown failing on one bad input for each limit. The other items
+of ``check_floorplan`` (utilization, aspect, blockages, macros, layers and
+chains) and the other failure kinds of ``scan_shift_check`` have no entry.
+``design_ratios`` and ``reset_paths`` are planted on the final netlist only,
+not on the synthesized one that CI checks.
 
 Known weaknesses
 ----------------
@@ -529,10 +887,11 @@ Known weaknesses
 These were found while the block was built and checked. None of them fails a
 check today, but each is a place where a later change could.
 
-- The half-load ratio is met with 0.7 points to spare (59.3% of full load,
-  run S4). The full-load run's average includes a 16-line flush swath of
-  lighter content than the 20 lines of the half-load run, so the ratio reads
-  high, but no run has yet measured both on equal content.
+- The power ratios rest on 20 lines of one image with one rule set (half load
+  54.3% and idle 8.1% of full load, under Power and design ratios, Results).
+  Half load lies 0.3 points above the mean of full load and idle. A clock
+  enable that stayed high in the gaps would show as an excess in
+  ``groups.rpt``, but no limit is set on that excess.
 - Hold slack at FF is +9.2 ps at sign-off (S4), the least of any corner.
 - ``rule_fetch`` assigns an ``apply`` that comes within 31 cycles of a fetch
   start to the swath before that start. This holds because the pipeline puts

@@ -73,3 +73,67 @@ reason = "the snapshot register does not change while the snapshot acknowledge i
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain enters the ring domain; it is transparent while clk is low and holds through the core clock's edge"
+
+# own checks on bad inputs
+[[fault]]
+name = "floorplan_final_pin"
+build = "tests/cases/faults/move_pin build/guimbard_drc/6_final.def 's_pix_tdata[3]'"
+command = "scripts/check_floorplan build/guimbard_drc/6_final.def"
+says = "FAIL pins: s_pix_tdata[3] on east, planned west"
+needs = ["build/guimbard_drc/6_final.def"]
+
+[[fault]]
+name = "floorplan_stitch_pin"
+build = "tests/cases/faults/move_pin build/guimbard_drc/3_stitch.def 'scan_out[5]'"
+command = "scripts/check_floorplan build/guimbard_drc/3_stitch.def"
+says = "FAIL pins: scan_out[5] on north, planned south"
+needs = ["build/guimbard_drc/3_stitch.def"]
+
+[[fault]]
+name = "scan_chain_short"
+build = "tests/cases/faults/cut_chain build/guimbard_drc/6_final.v build/guimbard_drc/reports/scan_chains.txt 3 300"
+command = "scripts/scan_shift_check -work build/guimbard_drc/scan_shift build/guimbard_drc/6_final.v build/guimbard_drc/reports/scan_chains.txt"
+says = "a known bit before them, pattern seen after"
+needs = ["build/guimbard_drc/6_final.v"]
+
+[[fault]]
+name = "xprop_no_core_reset"
+build = "tests/cases/faults/no_core_reset tests/cases/core_reset"
+command = "scripts/xprop_check"
+says = "ring_sout is unknown"
+
+[[fault]]
+name = "reset_port_set_pin"
+build = "tests/cases/faults/reset_set_pin build/guimbard_drc/6_final.v u_core_reset.u_sync.sync_stage2_q rst_n"
+command = "scripts/reset_paths build/guimbard_drc/6_final.v"
+says = "rst_n also reaches u_core_reset.u_sync.sync_stage2_q"
+needs = ["build/guimbard_drc/6_final.v"]
+
+[[fault]]
+name = "ratios_ungated_flops"
+build = "tests/cases/faults/ungate_flops build/guimbard_drc/6_final.v 0.1"
+command = "scripts/design_ratios build/guimbard_drc/6_final.v"
+says = "% of flops are behind clock gates"
+needs = ["build/guimbard_drc/6_final.v"]
+
+[[fault]]
+name = "ratios_slvt_share"
+build = "tests/cases/faults/slvt_swap build/guimbard_drc/6_final.v 0.4"
+command = "scripts/design_ratios build/guimbard_drc/6_final.v"
+says = "SLVT is 40.0% of cells"
+needs = ["build/guimbard_drc/6_final.v"]
+
+[[fault]]
+name = "power_busy_idle"
+build = "tests/cases/faults/busy_idle build/guimbard_drc/power/activity"
+command = "scripts/power_ratios -def build/guimbard_drc/6_final.def -spef build/guimbard_drc/handoff/guimbard_drc.spef -activity build/guimbard_drc/power/activity -out build/guimbard_drc/power"
+says = "FAIL: idle is 100.0% of full load"
+needs = ["build/guimbard_drc/6_final.def", "build/guimbard_drc/handoff/guimbard_drc.spef", "build/guimbard_drc/power/activity/full.saif", "build/guimbard_drc/power/activity/half.saif", "build/guimbard_drc/power/activity/idle.saif"]
+release = true
+
+[[fault]]
+name = "abstract_without_vdd"
+build = "tests/cases/faults/drop_supply_pin build/guimbard_drc/handoff/guimbard_drc.lef VDD"
+command = "make check_views"
+says = "VDD is no pin"
+needs = ["build/guimbard_drc/handoff/guimbard_drc.lef", "build/guimbard_drc/handoff/guimbard_drc.v", "build/guimbard_drc/handoff/guimbard_drc_SS.lib", "build/guimbard_drc/handoff/guimbard_drc_FF.lib", "build/guimbard_drc/handoff_straps.txt"]
