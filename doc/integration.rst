@@ -133,10 +133,9 @@ for your model of the grid only.
 
 The specification allows a static IR drop of 3% per rail, shared between the
 levels of the hierarchy. The block's own drop is 0.27% of the supply on the
-worse rail, with the specified 2.0 mW added to each SRAM. Sign-off measured it
-on the layout of run S4 (a414f3f), and run S5 rebuilt that layout byte for
-byte from a clean checkout of 2105657 and passed sign-off again. Your grid may
-therefore drop at most 2.73% of the supply up to the block's M9 pins.
+worse rail (1.92 mV), with the specified 2.0 mW added to each SRAM, as the
+release sign-off measured it (run S6, 47fb126). Your grid may therefore drop
+at most 2.73% of the supply up to the block's M9 pins.
 
 Note that sign-off feeds each rail with an ideal supply over all of its M9 pin
 shapes, that is over the whole length of each strap (verification guide,

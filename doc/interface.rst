@@ -272,6 +272,14 @@ Where requests meet
    * - record on the port at edge n + 2 with TREADY high
      - taken, because TVALID falls only after that edge; the records still
        queued are lost
+   * - the same with ``scan_mode`` high
+     - the synchronizer is bypassed, so n takes the place of n + 2 in the three
+       rows above: a beat is accepted from edge n, and a record on the port at
+       edge n with TREADY high is taken
+   * - ``ring_capture`` at edges n and n + 1, where n is the first ring edge
+       that sees ``ring_rst_n`` high
+     - ignored, because the ring leaves reset at edge n + 2, where a capture
+       is taken. With ``scan_mode`` high a capture is taken from edge n
    * - TUSER meeting a drain
      - a TUSER before the current swath has 16 lines is a framing error: the
        new swath is aborted with the drain of the old one; from 16 lines on it

@@ -690,10 +690,10 @@ other two. A row whose power follows the gaps has an excess near zero.
 Results
 ~~~~~~~
 
-These figures come from one run of ``scripts/power_ratios -threads 6`` on
-copies of ``6_final.def``, ``6_final.v`` and the hand-off SPEF of the routed
-layout that ``make handoff`` built before the power hand-off was added. Power
-is at TT, 0.7 V and 25 C, with clk at 1.0 ns and propagated clocks.
+These figures come from the release sign-off (run S6, 47fb126), whose
+``make handoff`` measured the routed layout with its SPEF. The first run of
+the method (P1) gave the same figures. Power is at TT, 0.7 V and 25 C, with
+clk at 1.0 ns and propagated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -829,7 +829,8 @@ fails that entry when they have not been built.
 How the entries were tried
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each fault was first tried by hand on copies of the build of 6752f3c (routed
+The release sign-off (run S6, 47fb126) planted all nine entries and caught
+each of them (454 s). Each fault was first tried by hand on copies of the build of 6752f3c (routed
 DEF, final netlist, chain file, stitched DEF and hand-off SPEF), and each check
 passed on the clean copy. The messages of the table are from those runs.
 
@@ -892,7 +893,18 @@ check today, but each is a place where a later change could.
   Half load lies 0.3 points above the mean of full load and idle. A clock
   enable that stayed high in the gaps would show as an excess in
   ``groups.rpt``, but no limit is set on that excess.
-- Hold slack at FF is +9.2 ps at sign-off (S4), the least of any corner.
+- Hold slack at FF is +9.2 ps at sign-off (S4 to S6), the least of any corner.
+- Hold repair leaves 2,879 hold buffers, 9.9% of the placed cells, and each
+  toggles with its data at full load (``make hold_buffers``, run S6). 804
+  protect the 50 ps hold time of the SRAM input pins and 1,943 lie between
+  flops, 1,711 of them on scan inputs. The SRAM clock pins see the clock about
+  5 ps before the mean register at SS and FF. The release changes nothing
+  here.
+- ``idle`` is not in the sign-off bench's list, which holds twelve runs at
+  most. It runs on the routed netlist in the power step only, where it must
+  pass like the other two power runs, and not on the RTL.
+- A ring reset in ``scan_mode`` in the middle of traffic is not tested (table
+  under Resets).
 - ``rule_fetch`` assigns an ``apply`` that comes within 31 cycles of a fetch
   start to the swath before that start. This holds because the pipeline puts
   ``apply`` about 7 cycles after the start of the next swath when a swath has

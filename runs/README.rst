@@ -160,3 +160,23 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
      - 0 violations
      - 23,498 placed
      - 3,575, die 54,331
+   * - `P1 <p01_power_equal_content.rst>`_
+     - working tree, before 35ce6c2
+     - power of full, half and idle load on equal content, over windows
+     -
+     -
+     -
+     -
+     -
+     - 23,498 placed
+     -
+   * - `S6 <s06_release_signoff.rst>`_
+     - 47fb126
+     - make signoff with the release bars from a clean checkout (release 1.0)
+     - +65.4
+     - 0
+     - +9.2
+     - 0
+     - 0 violations
+     - 23,498 placed
+     - 3,575, die 54,331

@@ -10,12 +10,14 @@ violation class to the result DMA. It is hardened flat on ASAP7 as one level,
 
 ![Routed layout](doc/layout.png)
 
-The block is **signed off**: `make signoff` from a clean checkout of 2105657
-rebuilt the layout to GDS, gave SIGNOFF PASS with the figures of the record,
-and every own check passed (run S5; the figures below are those of S4, whose
-layout is the same byte for byte). The weaknesses that remain inside the
-targets are listed in the verification guide
-([doc/verification.rst](doc/verification.rst)) under Known weaknesses.
+Release 1.0 is commit 47fb126, and it is **signed off**: `make signoff`
+with the release bars (`SIGNOFF_ARGS=--release`), run from a clean checkout of
+that commit with an empty build folder, rebuilt the layout to GDS and every
+hand-off view, gave SIGNOFF PASS with all nine planted faults caught, and
+every own check passed (run S6). Only documents changed after it. The
+release notes ([doc/release_notes.rst](doc/release_notes.rst)) list the views,
+what was run and what stays open, and the verification guide
+([doc/verification.rst](doc/verification.rst)) lists the known weaknesses.
 
 RTL freeze: the RTL was frozen at 75d678a, and the outline at 7a6316e (die
 294.192 x 184.680 um). A later RTL change needs a reason from a report, a
@@ -27,29 +29,35 @@ e34971b, for the second review's cases DR-12 and DR-13
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.0 GHz, setup slack >= 0 at SS with 5% OCV | +65.4 ps (SS), +177.1 ps (TT), +227.0 ps (FF) | S4, a414f3f |
-| hold | >= 0 at SS and FF | +25.7 ps (SS), +9.2 ps (FF) | S4, a414f3f |
-| scan shift mode | 100 MHz | setup +4.45 ns, hold +9.2 ps | S4, a414f3f |
-| throughput | one line per 1,024 cycles | 1,024 cycles (`bench_line_cycles`) | S4, a414f3f |
-| bench | all runs pass on RTL and netlists | 12 of 12, gate simulation 24 of 24 | S4, a414f3f |
-| swaths of 65,536 lines | line numbers never wrap | `make long_swath`: both scenarios pass | T1, 6c20afd |
-| coverage | 90% of lines and branches | 100%, 100% | S4, a414f3f |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 80% | S4, a414f3f |
-| cells | planned 20,000, at most 1.5 times the locked 100,000 | 18,323 synthesized, 23,498 placed | S4, a414f3f |
-| utilization | 48% | 48.32% placed, 48.94% routed | R7, S4 |
-| outline | width 1.6 x height | core 292.032 x 182.520 um, die 294.192 x 184.680 um | S4, a414f3f |
-| SLVT share | at most 32% of cells | 2.5% synthesized, 4.7% routed | S4, a414f3f |
-| flops behind clock gates | at least 90% | 98.0% (4,605 of 4,697) | S4, a414f3f |
-| static IR drop | 3% per rail, 2.0 mW added per SRAM | 0.27% | S4, a414f3f |
-| idle power | at most 15% of full load | 10.6% | S4, a414f3f |
-| half-load power | at most 60% of full load | 59.3% | S4, a414f3f |
-| scan | 8 chains within 10% | 8 chains of 587 to 588 flops, each shifts in exactly its length | S4, a414f3f |
-| clock skew | measured | clk 26.9 ps at registers and 6.1 ps at the SRAMs (SS), ring_clk 7.3 ps | S4, a414f3f |
-| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | S4, a414f3f |
+| core clock | 1.0 GHz, setup slack >= 0 at SS with 5% OCV | +65.4 ps (SS), +177.1 ps (TT), +227.0 ps (FF) | S6, 47fb126 |
+| hold | >= 0 at SS and FF | +25.7 ps (SS), +9.2 ps (FF) | S6, 47fb126 |
+| scan shift mode | 100 MHz | setup +4.45 ns, hold +9.2 ps | S6, 47fb126 |
+| throughput | one line per 1,024 cycles | 1,024 cycles (`bench_line_cycles`) | S6, 47fb126 |
+| bench | all runs pass on RTL and netlists | 12 of 12, gate simulation 24 of 24 | S6, 47fb126 |
+| swaths of 65,536 lines | line numbers never wrap | `make long_swath`: both scenarios pass | CI, 47fb126 |
+| coverage | 90% of lines and branches | 100%, 100% | S6, 47fb126 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 80% | S6, 47fb126 |
+| own checks on bad inputs | each seen failing | 9 of 9 planted faults caught | S6, 47fb126 |
+| cells | planned 20,000, at most 1.5 times the locked 100,000 | 18,323 synthesized, 23,498 placed | S6, 47fb126 |
+| utilization | 48% | 48.94% routed | S6, 47fb126 |
+| outline | width 1.6 x height, die area at most 54,332 um2 | core 292.032 x 182.520 um, die 294.192 x 184.680 um, 54,331.4 um2 | S6, 47fb126 |
+| SLVT share | at most 32% of cells | 2.5% synthesized, 4.7% routed | S6, 47fb126 |
+| flops behind clock gates | at least 90% | 98.0% (4,605 of 4,697) | S6, 47fb126 |
+| static IR drop | 3% per rail, 2.0 mW added per SRAM | 0.27% | S6, 47fb126 |
+| full-load power | reported | 20.75 mW: 8.83 mW standard cells, 11.92 mW SRAMs (estimate) | S6, 47fb126 |
+| half-load power | at most 60% of full load (standard cells) | 54.3% (4.80 mW; 11.27 mW with SRAMs, estimate); mean of full load and idle 54.1% | S6, 47fb126 |
+| idle power | at most 15% of full load (standard cells) | 8.1% (0.72 mW; 1.75 mW with SRAMs, estimate) | S6, 47fb126 |
+| scan | 8 chains within 10% | 8 chains of 587 to 588 flops, each shifts in exactly its length | S6, 47fb126 |
+| clock skew | measured | clk 26.9 ps at registers and 6.1 ps at the SRAMs (SS), ring_clk 7.3 ps | S6, 47fb126 |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | S6, 47fb126 |
 
-The runs are recorded in [runs/](runs/README.rst). Figures that rest on the
-SRAMs' typical-only timing view or on their Liberty power are estimates. The
-block is flat, so flat timing across a hierarchy does not apply.
+Power is at TT with the extracted parasitics, over a window of each run: the
+20 lines of `full`, the same lines with a gap after each in `half`, and 20,480
+idle cycles in `idle`. The three activity files and power reports are
+hand-off views. The runs are recorded in [runs/](runs/README.rst). Figures
+that rest on the SRAMs' typical-only timing view or on their Liberty power are
+estimates. The block is flat, so flat timing across a hierarchy does not
+apply.
 
 ## Building and testing
 
@@ -69,11 +77,15 @@ all results; make it a link to a folder outside the checkout.
 `make signoff` rebuilds the layout to GDS and the hand-off views, then runs
 the whole sign-off command and every own check: `check_floorplan_final`,
 `scan_shift`, `xprop`, `reset_paths`, `clock_skew`, `design_ratios` and
-`power_ratios`. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
-Other targets: `make test`, `make bench`, `make synth`, `make floorplan`,
-`make place`, `make stitch`, `make cts`, `make route`, `make gds`,
-`make handoff`, `make early`, `make check_layout`, `make long_swath` and the
-`equivalence` targets. `tb/run_bench` runs the bench directly in Verilator, and
+`power_ratios`. `SIGNOFF_ARGS=--release` applies the release bars, under
+which the planted faults of the slow checks run too, and
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make handoff` writes the
+views, the three activity files and the power reports into
+`build/guimbard_drc/handoff/`. Other targets: `make test`, `make bench`,
+`make synth`, `make floorplan`, `make place`, `make stitch`, `make cts`,
+`make route`, `make gds`, `make early`, `make check_layout`,
+`make check_views`, `make long_swath`, `make hold_buffers` (hold buffers by
+class and the SRAM clock arrival) and the `equivalence` targets. `tb/run_bench` runs the bench directly in Verilator, and
 `python3 -m model.cases` regenerates the bench cases from the model.
 
 ## Tools
@@ -88,11 +100,11 @@ packages. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review, verification, model |
+| `doc/` | specification, interface, integration notes, design review, verification, model, release notes |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking testbench, SRAM and clock-gate simulation models |
 | `model/` | Python reference model and the case generator |
-| `tests/` | model tests and the generated bench cases |
+| `tests/` | model tests, the generated bench cases, the power harness and the fault scripts |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, placement, scan stitching, clock tree, routing, GDS and hand-off stages |
 | `tools/` | tool layer: synthesis script, make include, equivalence job, versions |
