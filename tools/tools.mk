@@ -3,6 +3,7 @@
 SYNTH_VERSION := $(shell gatesyn --version)
 PNR_VERSION := $(shell laypnr --version)
 EQUIV_VERSION := $(shell eqcheck --version)
+SIM_VERSION := $(shell poppy --version)
 
 PNR := laypnr -exit -no_init -no_splash -threads $(THREADS)
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
