@@ -185,10 +185,10 @@ POWER_WORKLOADS := full half idle
 POWER_FILES := $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/activity/$(workload).saif \
   $(POWER_DIR)/reports/$(workload).power.rpt) $(POWER_DIR)/reports/groups.rpt
 POWER_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-POWER_SOURCES := scripts/power_ratios scripts/power_ratios.tcl scripts/saif_window flow/settings.tcl \
+POWER_SOURCES := scripts/power_ratios scripts/power_ratios.tcl scripts/saif_window tools/two_state tools/layout_script flow/settings.tcl \
   constraints/func.sdc design.json rtl/guimbard_drc_pkg.sv $(POWER_BENCH_FILES) $(wildcard tests/power/*) \
   $(foreach workload,$(POWER_WORKLOADS),$(wildcard tests/cases/$(workload)/*))
-POWER_VERSION = $(shell verilator --version) openroad $(shell openroad -version)
+POWER_VERSION = $(PNR_VERSION) $(SIM_VERSION)
 
 $(DIGEST_DIR)/power: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(POWER_SOURCES) FORCE
 	$(call update_digest,$(POWER_VERSION))

@@ -318,7 +318,7 @@ Reset paths
 ~~~~~~~~~~~
 
 ``scripts/reset_paths NETLIST`` traces both reset ports through a synthesized
-or final netlist in OpenROAD, with ``scan_mode`` and ``scan_en`` held at 0.
+or final netlist in the layout tool, with ``scan_mode`` and ``scan_en`` held at 0.
 It fails unless each port reaches the data pin of its synchronizer's first
 stage and nothing else but gate inputs that a constant blocks (the scan
 bypass). A set or clear pin, a clock gate or any other register reached
@@ -452,7 +452,7 @@ Clock skew
 
 ``scripts/clock_skew`` reads the DEF with the platform LEFs, the Liberty of one
 corner and ``func.sdc`` with ``::clock_tree_built`` set to 1, so the clocks are
-propagated. It runs OpenROAD once for each corner (``-corners``, ``SS FF`` by
+propagated. It runs the layout tool once for each corner (``-corners``, ``SS FF`` by
 default). Parasitics come from the SPEF when you give one. Otherwise they are
 estimated from the placement, with the clock wires on the layer that the tree
 builder assumes (``clock_wire_layer`` in ``flow/settings.tcl``). The derates
@@ -479,7 +479,7 @@ The report file holds the same table and the earliest and latest pin of each
 line, and a log of each corner lies beside it. The figures are a measurement
 without limits of their own. The script fails when a clock is ideal, reaches
 no register or macro, or has a sink with no buffer or inverter above it, which
-means that the tree was not built. Each corner takes about a minute.
+means that the tree was not built. Each corner takes about 5 s.
 
 What these scripts do not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -591,12 +591,12 @@ Run both from the project root.
        or of a layout (``.def``)
 
 ``power_ratios`` also takes ``-out DIR``, ``-threads N`` (the simulations run
-at a time and the OpenROAD threads) and ``-clocks ideal`` or ``-clocks
+at a time and the layout tool's threads) and ``-clocks ideal`` or ``-clocks
 propagated``. Clocks are propagated when a SPEF is given and ideal otherwise,
 so give ``-clocks propagated`` for a layout with a clock tree but no SPEF. A
-run on the routed layout with ``-threads 6`` takes about 8 minutes: 3 to build
-the bench, 1 to simulate and cut the windows, and 4 to compute power.
-``design_ratios`` takes about 40 s and keeps its log in
+run on the routed layout with ``-threads 8`` takes about 4 minutes: 5 s to
+build the bench, 3 minutes to simulate, half a minute to cut the windows and
+10 s to compute power. ``design_ratios`` takes about 6 s and keeps its log in
 ``build/guimbard_drc/ratios/``.
 
 ``make handoff`` measures the routed layout once into
@@ -612,8 +612,8 @@ How power is measured
 The activity comes from a simulation of the netlist itself, so the clock pins
 of the flops and the outputs of the clock gates toggle exactly as the gates let
 them, which activity taken from the RTL could only estimate. The script writes
-a Verilog netlist from the layout, or takes the one you give, and Verilator runs
-the bench on it through the harness ``tests/power/guimbard_drc_power.sv``. The
+a Verilog netlist from the layout, or takes the one you give, and the
+two-state simulator runs the bench on it through the harness ``tests/power/guimbard_drc_power.sv``. The
 harness instantiates ``guimbard_drc_tb`` and writes a SAIF file of every net
 and cell pin, so the bench itself writes no file. Each run starts from random
 register contents with a fixed seed.
@@ -624,10 +624,10 @@ the kit's models, which update a register through a table primitive at once.
 At zero delay a flop behind a clock gate would then sample data that a flop on
 the ungated clock had already changed in the same time step, and the bench
 fails. Nets that share their name with an instance are renamed in the
-simulation netlist, because Verilator refuses such a pair. The activity is
+simulation netlist, because the two-state simulator refuses such a pair. The activity is
 annotated on instance pins, so the renaming does not affect power.
 
-Verilator writes the SAIF file only at ``$finish`` and counts the time in each
+The simulator writes the SAIF file only at ``$finish`` and counts the time in each
 state from time 0, whatever ``$dumpoff`` or a later ``$dumpvars`` asks. A
 window is therefore taken as the difference of two runs of the same
 simulation. ``+stop_cycle=N`` ends a run a quarter period before core edge N,
@@ -642,7 +642,7 @@ these numbers, when a number falls, or when the state times of a net do not
 add up to the window. Power from a SAIF file is linear in these counts and
 times, so the window's power is exact and not an estimate.
 
-OpenROAD then reads the layout, the TT Liberty, the ``func`` constraints and
+The layout tool then reads the layout, the TT Liberty, the ``func`` constraints and
 the parasitics (the SPEF, or an estimate from placement) and reports the power
 of each window. Standard-cell power is the sum of the sequential,
 combinational and clock groups, leakage included. The SRAM macros are
@@ -674,7 +674,7 @@ other two. A row whose power follows the gaps has an excess near zero.
    * - ``reports/groups.rpt``
      - power by group and by clock gate in the three runs, a hand-off item
    * - ``reports/NAME.sta.rpt``
-     - annotation count and OpenROAD power report of the window
+     - annotation count and power report of the window
    * - ``reports/NAME.groups.txt``
      - instance power summed by group and by clock gate
    * - ``activity/runs/``
@@ -821,16 +821,15 @@ a fault by hand.
 Clock skew). It fails only when it can't measure, for example on a clock
 without a tree.
 
-The power entry is planted only with ``--release``, because each of its two
-runs prices the activity for about 4 minutes. It needs the activity files of
-the power step in ``build/guimbard_drc/power/activity``, so a release run
-fails that entry when they have not been built.
+The power entry needs the activity files of the power step in
+``build/guimbard_drc/power/activity``, so the faults check fails that entry
+when they have not been built. ``make handoff`` builds them.
 
 How the entries were tried
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release sign-off (run S6, 47fb126) planted all nine entries and caught
-each of them (454 s). Each fault was first tried by hand on copies of the build of 6752f3c (routed
+The release sign-off (run S7) planted all nine entries and caught each of
+them. Each fault was first tried by hand on copies of the build of 6752f3c (routed
 DEF, final netlist, chain file, stitched DEF and hand-off SPEF), and each check
 passed on the clean copy. The messages of the table are from those runs.
 
@@ -871,10 +870,11 @@ passed on the clean copy. The messages of the table are from those runs.
 The activity for the power entry came from a ``power_ratios`` run on the same
 netlist and SPEF. ``signoff run signoff/guimbard_drc.toml --only faults``
 then planted the seven other entries in copies of the project and caught each
-of them (87 s). A release run can't be limited to one check, so the power
-entry was planted in the same way in a copy of the project whose build held
-that activity, with the entry alone and without ``release``. It was caught
-as well (459 s).
+of them (87 s), and the power entry was caught in the same way in a copy of
+the project whose build held that activity (459 s). These hand runs read the
+layout with OpenROAD and built the gate-level bench with Verilator, before the
+own checks moved to the layout tool and the two-state simulator of the tool
+layer, which took the power entry's price from about 4 minutes to seconds.
 
 Each check is shown failing on one bad input for each limit. The other items
 of ``check_floorplan`` (utilization, aspect, blockages, macros, layers and

@@ -24,7 +24,7 @@ if {$step eq "netlist"} {
   }
   set block [ord::get_db_block]
 
-  # Rename each net that shares its name with an instance, because Verilator refuses such a
+  # Rename each net that shares its name with an instance, because the two-state simulator refuses such a
   # pair. Activity is annotated on instance pins, so net names do not matter to the power step.
   set renamed 0
   foreach net [$block getNets] {

@@ -129,7 +129,6 @@ build = "tests/cases/faults/busy_idle build/guimbard_drc/power/activity"
 command = "scripts/power_ratios -def build/guimbard_drc/6_final.def -spef build/guimbard_drc/handoff/guimbard_drc.spef -activity build/guimbard_drc/power/activity -out build/guimbard_drc/power"
 says = "FAIL: idle is 100.0% of full load"
 needs = ["build/guimbard_drc/6_final.def", "build/guimbard_drc/handoff/guimbard_drc.spef", "build/guimbard_drc/power/activity/full.saif", "build/guimbard_drc/power/activity/half.saif", "build/guimbard_drc/power/activity/idle.saif"]
-release = true
 
 [[fault]]
 name = "abstract_without_vdd"

@@ -2,7 +2,7 @@
 
 // Each register updates with a nonblocking assignment, so that a flop behind a clock gate
 // samples its data before the flops on the ungated clock change it in the same time step.
-// Latches use an event list instead of always_latch, which Verilator fails to build with tracing.
+// Latches use an event list instead of always_latch, which the two-state simulator fails to build with tracing.
 
 `define FLOP(cell, vt, edge_name, out, value) \
 module cell``_ASAP7_75t_``vt (output logic out, input logic D, input logic CLK); \
