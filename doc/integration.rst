@@ -134,7 +134,7 @@ for your model of the grid only.
 The specification allows a static IR drop of 3% per rail, shared between the
 levels of the hierarchy. The block's own drop is 0.27% of the supply on the
 worse rail (1.92 mV), with the specified 2.0 mW added to each SRAM, as the
-release sign-off measured it (run S6, 47fb126). Your grid may therefore drop
+release sign-off measured it (run S7, 8d7f569). Your grid may therefore drop
 at most 2.73% of the supply up to the block's M9 pins.
 
 Note that sign-off feeds each rail with an ideal supply over all of its M9 pin

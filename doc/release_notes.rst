@@ -1,12 +1,12 @@
 guimbard-drc release 1.0
 ========================
 
-Release 1.0 of ``guimbard_drc`` is commit 47fb126. It is the design-rule
+Release 1.0 of ``guimbard_drc`` is commit 8d7f569. It is the design-rule
 check engine of one TDI camera, hardened flat on ASAP7 at 1.0 GHz with eight
 256x256 SRAM macros, and it is signed off: ``make signoff`` with the release
 bars (``SIGNOFF_ARGS=--release``), run from a clean checkout of that commit
 with an empty build folder, gave SIGNOFF PASS, and every own check passed
-(run S6 in the run records). Only documents changed after that run.
+(run S7 in the run records). Only documents changed after that run.
 
 Hand-off views
 --------------
@@ -20,7 +20,7 @@ from. The integration notes (Hand-off views) say how each view is made.
 
    * - view
      - make target
-     - how it was checked in S6
+     - how it was checked in S7
    * - GDS, ``guimbard_drc.gds``
      - ``make gds``, copied by ``make handoff``
      - sign-off DRC and LVS pass (the SRAMs are abstract)
@@ -53,7 +53,7 @@ from. The integration notes (Hand-off views) say how each view is made.
 Figures
 -------
 
-All figures come from run S6. Power is at TT, 0.7 V and 25 C with the
+All figures come from run S7. Power is at TT, 0.7 V and 25 C with the
 extracted parasitics, over the window of each power run. SRAM figures rest on
 the typical-only Liberty of ``fakeram7_256x256`` and are estimates.
 
@@ -83,10 +83,10 @@ the typical-only Liberty of ``fakeram7_256x256`` and are estimates.
      - 0.27%
    * - full-load power
      - reported
-     - 8.83 mW standard cells, 11.92 mW SRAMs, 20.75 mW total
+     - 8.90 mW standard cells, 12.75 mW SRAMs, 21.65 mW total
    * - half-load power
      - 60% of full load (standard cells)
-     - 54.3% (4.80 mW), with SRAMs 11.27 mW
+     - 54.3% (4.83 mW), with SRAMs 11.73 mW
    * - idle power
      - 15% of full load (standard cells)
      - 8.1% (0.72 mW), with SRAMs 1.75 mW
@@ -100,7 +100,7 @@ the typical-only Liberty of ``fakeram7_256x256`` and are estimates.
      - 90%, 85% and 70% (control)
      - 100% of lines and branches, 93.3% and 80%
 
-Half load lies 0.3 points above the mean of full load and idle (54.1%), so
+Half load lies 0.3 points above the mean of full load and idle (54.0%), so
 every unit's power follows the gaps.
 
 Tools
@@ -108,28 +108,34 @@ Tools
 
 The versions of the synthesis, place-and-route, simulation and equivalence
 tools, and the step that each of them runs, are in ``tools/README.rst``. The
-sign-off command was version 1.6d. Verilator 5.046 builds the bench for the
-power step, OpenROAD computes power and draws the layout pictures, and
-KLayout's Python module merges the GDS.
+own checks that read a layout, and the power step, run in the layout tool, and
+the gate-level bench of the power step in the two-state front end of the
+simulator. The sign-off command was version 1.6d and runs its own tools.
+OpenROAD draws the layout pictures, and KLayout's Python module merges the
+GDS.
 
 What was run
 ------------
 
 - ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a clean checkout
-  of 47fb126 with an empty build folder (S6, 44.5 minutes): synthesis, the
+  of 8d7f569 with an empty build folder (S7, 36 minutes): synthesis, the
   flow to GDS, every hand-off view, the sign-off command with its 30 checks
   and nine planted faults, and the own checks ``check_floorplan``,
   ``scan_shift_check``, ``xprop_check``, ``reset_paths``, ``clock_skew``,
   ``design_ratios`` and ``power_ratios``. All passed.
 - ``make hold_buffers`` on the same build, for the hold buffers by class and
-  the SRAM clock arrival (S6).
-- ``.ci/run`` from a clean checkout of 47fb126 with an empty home folder:
+  the SRAM clock arrival (S7).
+- ``.ci/run`` from a clean checkout of 8d7f569 with an empty home folder
+  (12 minutes, passed):
   the model tests, the sign-off bench with mutants and coverage, the long
   swath bench, synthesis to scan stitching, the floorplan and scan check, the
   early sign-off run, equivalence of the stitched netlist, and the reset path
   and ratio checks of the synthesized netlist.
 - The power method on equal content, and the decision that no RTL change was
   needed for half load (P1).
+- The same release run on 47fb126 (S6), which passed too, before the own
+  checks and the power step moved from OpenROAD and Verilator to the tool
+  layer.
 
 What was not run
 ----------------

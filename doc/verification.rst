@@ -690,9 +690,10 @@ other two. A row whose power follows the gaps has an excess near zero.
 Results
 ~~~~~~~
 
-These figures come from the release sign-off (run S6, 47fb126), whose
+These figures come from the release sign-off (run S7, 8d7f569), whose
 ``make handoff`` measured the routed layout with its SPEF. The first run of
-the method (P1) gave the same figures. Power is at TT, 0.7 V and 25 C, with
+the method (P1), with OpenROAD and Verilator, gave standard-cell power 1% and
+SRAM power 7% lower and the same ratios. Power is at TT, 0.7 V and 25 C, with
 clk at 1.0 ns and propagated clocks.
 
 .. list-table::
@@ -704,22 +705,22 @@ clk at 1.0 ns and propagated clocks.
      - SRAM macros, estimate (mW)
      - total (mW)
    * - ``full``
-     - 8.827
+     - 8.904
      - 100%
-     - 11.919
-     - 20.746
+     - 12.750
+     - 21.654
    * - ``half``
-     - 4.797
+     - 4.835
      - 54.3%
-     - 6.476
-     - 11.273
+     - 6.892
+     - 11.727
    * - ``idle``
-     - 0.719
+     - 0.717
      - 8.1%
      - 1.031
-     - 1.751
+     - 1.749
 
-The mean of full load and idle is 54.1%, and the half-load run lies 0.3
+The mean of full load and idle is 54.0%, and the half-load run lies 0.3
 points above it. In the table by group no unit has an excess above 0.006 mW,
 and all groups together come to 0.025 mW. Every unit follows the gaps. In
 ``idle`` the clock tree (0.53 mW) and the 93 ungated registers (0.10 mW) draw
@@ -893,9 +894,9 @@ check today, but each is a place where a later change could.
   Half load lies 0.3 points above the mean of full load and idle. A clock
   enable that stayed high in the gaps would show as an excess in
   ``groups.rpt``, but no limit is set on that excess.
-- Hold slack at FF is +9.2 ps at sign-off (S4 to S6), the least of any corner.
+- Hold slack at FF is +9.2 ps at sign-off (S4 to S7), the least of any corner.
 - Hold repair leaves 2,879 hold buffers, 9.9% of the placed cells, and each
-  toggles with its data at full load (``make hold_buffers``, run S6). 804
+  toggles with its data at full load (``make hold_buffers``, run S7). 804
   protect the 50 ps hold time of the SRAM input pins and 1,943 lie between
   flops, 1,711 of them on scan inputs. The SRAM clock pins see the clock about
   5 ps before the mean register at SS and FF. The release changes nothing

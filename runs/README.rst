@@ -172,6 +172,16 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
      -
    * - `S6 <s06_release_signoff.rst>`_
      - 47fb126
+     - make signoff with the release bars from a clean checkout, before the own checks moved to the tool layer
+     - +65.4
+     - 0
+     - +9.2
+     - 0
+     - 0 violations
+     - 23,498 placed
+     - 3,575, die 54,331
+   * - `S7 <s07_release_signoff.rst>`_
+     - 8d7f569
      - make signoff with the release bars from a clean checkout (release 1.0)
      - +65.4
      - 0

@@ -64,3 +64,7 @@ The idle ratio fell because the full-load window no longer holds the reset,
 rule load and counter read, which draw little more than idle power. Not
 checked here: other images and rule sets, glitch power (the simulation has no
 delays), and the SRAM power beyond the typical Liberty's estimate.
+
+The release run S7 repeated the measurement with the tool layer's layout tool
+and two-state simulator in place of OpenROAD and Verilator: full load
+8.904 mW, half load 54.3%, idle 8.1%, half 0.3 points above the mean.

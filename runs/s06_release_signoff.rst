@@ -1,5 +1,10 @@
-S6: release sign-off of 1.0
+S6: release bars on 47fb126
 ===========================
+
+This was the first release run. It passed, but the own checks and the power
+step still ran OpenROAD and Verilator by name. They were moved to the tool
+layer's layout tool and two-state simulator after it, so run S7 repeated the
+release sign-off on 8d7f569, and S7 is the release record.
 
 ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` ran in a fresh clone of
 47fb126 with an empty build folder and an empty home folder. It synthesized
@@ -121,5 +126,4 @@ flop-to-flop buffers are on scan paths. No change was made for this release.
 
 Not run in S6: the CI targets that ``make signoff`` does not call (the long
 swath bench and the synthesized netlist's reset path and ratio checks), which
-CI ran on the same commit. The power and own-check figures of the README
-come from this run.
+CI ran on the same commit. The README's figures come from S7.

@@ -10,11 +10,11 @@ violation class to the result DMA. It is hardened flat on ASAP7 as one level,
 
 ![Routed layout](doc/layout.png)
 
-Release 1.0 is commit 47fb126, and it is **signed off**: `make signoff`
+Release 1.0 is commit 8d7f569, and it is **signed off**: `make signoff`
 with the release bars (`SIGNOFF_ARGS=--release`), run from a clean checkout of
 that commit with an empty build folder, rebuilt the layout to GDS and every
 hand-off view, gave SIGNOFF PASS with all nine planted faults caught, and
-every own check passed (run S6). Only documents changed after it. The
+every own check passed (run S7). Only documents changed after it. The
 release notes ([doc/release_notes.rst](doc/release_notes.rst)) list the views,
 what was run and what stays open, and the verification guide
 ([doc/verification.rst](doc/verification.rst)) lists the known weaknesses.
@@ -29,27 +29,27 @@ e34971b, for the second review's cases DR-12 and DR-13
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.0 GHz, setup slack >= 0 at SS with 5% OCV | +65.4 ps (SS), +177.1 ps (TT), +227.0 ps (FF) | S6, 47fb126 |
-| hold | >= 0 at SS and FF | +25.7 ps (SS), +9.2 ps (FF) | S6, 47fb126 |
-| scan shift mode | 100 MHz | setup +4.45 ns, hold +9.2 ps | S6, 47fb126 |
-| throughput | one line per 1,024 cycles | 1,024 cycles (`bench_line_cycles`) | S6, 47fb126 |
-| bench | all runs pass on RTL and netlists | 12 of 12, gate simulation 24 of 24 | S6, 47fb126 |
-| swaths of 65,536 lines | line numbers never wrap | `make long_swath`: both scenarios pass | CI, 47fb126 |
-| coverage | 90% of lines and branches | 100%, 100% | S6, 47fb126 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 80% | S6, 47fb126 |
-| own checks on bad inputs | each seen failing | 9 of 9 planted faults caught | S6, 47fb126 |
-| cells | planned 20,000, at most 1.5 times the locked 100,000 | 18,323 synthesized, 23,498 placed | S6, 47fb126 |
-| utilization | 48% | 48.94% routed | S6, 47fb126 |
-| outline | width 1.6 x height, die area at most 54,332 um2 | core 292.032 x 182.520 um, die 294.192 x 184.680 um, 54,331.4 um2 | S6, 47fb126 |
-| SLVT share | at most 32% of cells | 2.5% synthesized, 4.7% routed | S6, 47fb126 |
-| flops behind clock gates | at least 90% | 98.0% (4,605 of 4,697) | S6, 47fb126 |
-| static IR drop | 3% per rail, 2.0 mW added per SRAM | 0.27% | S6, 47fb126 |
-| full-load power | reported | 20.75 mW: 8.83 mW standard cells, 11.92 mW SRAMs (estimate) | S6, 47fb126 |
-| half-load power | at most 60% of full load (standard cells) | 54.3% (4.80 mW; 11.27 mW with SRAMs, estimate); mean of full load and idle 54.1% | S6, 47fb126 |
-| idle power | at most 15% of full load (standard cells) | 8.1% (0.72 mW; 1.75 mW with SRAMs, estimate) | S6, 47fb126 |
-| scan | 8 chains within 10% | 8 chains of 587 to 588 flops, each shifts in exactly its length | S6, 47fb126 |
-| clock skew | measured | clk 26.9 ps at registers and 6.1 ps at the SRAMs (SS), ring_clk 7.3 ps | S6, 47fb126 |
-| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | S6, 47fb126 |
+| core clock | 1.0 GHz, setup slack >= 0 at SS with 5% OCV | +65.4 ps (SS), +177.1 ps (TT), +227.0 ps (FF) | S7, 8d7f569 |
+| hold | >= 0 at SS and FF | +25.7 ps (SS), +9.2 ps (FF) | S7, 8d7f569 |
+| scan shift mode | 100 MHz | setup +4.45 ns, hold +9.2 ps | S7, 8d7f569 |
+| throughput | one line per 1,024 cycles | 1,024 cycles (`bench_line_cycles`) | S7, 8d7f569 |
+| bench | all runs pass on RTL and netlists | 12 of 12, gate simulation 24 of 24 | S7, 8d7f569 |
+| swaths of 65,536 lines | line numbers never wrap | `make long_swath`: both scenarios pass | CI, 8d7f569 |
+| coverage | 90% of lines and branches | 100%, 100% | S7, 8d7f569 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 80% | S7, 8d7f569 |
+| own checks on bad inputs | each seen failing | 9 of 9 planted faults caught | S7, 8d7f569 |
+| cells | planned 20,000, at most 1.5 times the locked 100,000 | 18,323 synthesized, 23,498 placed | S7, 8d7f569 |
+| utilization | 48% | 48.94% routed | S7, 8d7f569 |
+| outline | width 1.6 x height, die area at most 54,332 um2 | core 292.032 x 182.520 um, die 294.192 x 184.680 um, 54,331.4 um2 | S7, 8d7f569 |
+| SLVT share | at most 32% of cells | 2.5% synthesized, 4.7% routed | S7, 8d7f569 |
+| flops behind clock gates | at least 90% | 98.0% (4,605 of 4,697) | S7, 8d7f569 |
+| static IR drop | 3% per rail, 2.0 mW added per SRAM | 0.27% | S7, 8d7f569 |
+| full-load power | reported | 21.65 mW: 8.90 mW standard cells, 12.75 mW SRAMs (estimate) | S7, 8d7f569 |
+| half-load power | at most 60% of full load (standard cells) | 54.3% (4.83 mW; 11.73 mW with SRAMs, estimate); mean of full load and idle 54.0% | S7, 8d7f569 |
+| idle power | at most 15% of full load (standard cells) | 8.1% (0.72 mW; 1.75 mW with SRAMs, estimate) | S7, 8d7f569 |
+| scan | 8 chains within 10% | 8 chains of 587 to 588 flops, each shifts in exactly its length | S7, 8d7f569 |
+| clock skew | measured | clk 26.9 ps at registers and 6.2 ps at the SRAMs (SS), ring_clk 7.3 ps | S7, 8d7f569 |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | S7, 8d7f569 |
 
 Power is at TT with the extracted parasitics, over a window of each run: the
 20 lines of `full`, the same lines with a gap after each in `half`, and 20,480
