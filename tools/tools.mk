@@ -50,15 +50,15 @@ $(PLACE_DB) $(PLACE_DEF) &: $(DIGEST_DIR)/place
 $(DIGEST_DIR)/stitch: $(PLACE_DB) $(SDC_FILES) $(call stage_scripts,stitch) FORCE
 	$(call update_digest,$(PNR_VERSION))
 
-$(STITCH_DB) $(STITCH_DEF) $(SCAN_CHAINS) &: $(DIGEST_DIR)/stitch
+$(STITCH_DB) $(STITCH_DEF) $(STITCH_CHAINS) &: $(DIGEST_DIR)/stitch
 	@echo "stitch: $(STITCH_DB)"
 	$(STAGE_ENV) $(PNR) flow/stitch.tcl 2>&1 | tee $(LOG_DIR)/3_stitch.log
 
 # clock trees
-$(DIGEST_DIR)/cts: $(STITCH_DB) $(SDC_FILES) $(call stage_scripts,cts) FORCE
+$(DIGEST_DIR)/cts: $(STITCH_DB) $(STITCH_CHAINS) $(SDC_FILES) $(call stage_scripts,cts) FORCE
 	$(call update_digest,$(PNR_VERSION))
 
-$(CTS_DB) $(CTS_DEF) &: $(DIGEST_DIR)/cts
+$(CTS_DB) $(CTS_DEF) $(SCAN_CHAINS) &: $(DIGEST_DIR)/cts
 	@echo "cts: $(CTS_DB)"
 	$(STAGE_ENV) $(PNR) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
 
