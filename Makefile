@@ -32,7 +32,8 @@ FINAL_DEF := $(BUILD_DIR)/6_final.def
 FINAL_NETLIST := $(BUILD_DIR)/6_final.v
 FINAL_GDS := $(BUILD_DIR)/6_final.gds
 REPORT_DIR := $(BUILD_DIR)/reports
-SCAN_CHAINS := $(REPORT_DIR)/scan_chains.txt
+STITCH_CHAINS := $(REPORT_DIR)/3_scan_chains.txt
+SCAN_CHAINS := $(REPORT_DIR)/4_scan_chains.txt
 DIGEST_DIR := $(BUILD_DIR)/digests
 LOG_DIR := $(BUILD_DIR)/logs
 
@@ -147,7 +148,7 @@ check_layout: $(FINAL_DEF) $(FINAL_GDS)
 
 # the project's own checks on the final layout
 FINAL_SPEF := $(BUILD_DIR)/handoff/$(DESIGN).spef
-OWN_CHECKS := check_floorplan_final scan_shift xprop reset_paths clock_skew design_ratios power_ratios
+OWN_CHECKS := check_floorplan_final scan_shift xprop reset_paths clock_skew hold_buffers design_ratios power_ratios
 
 check_floorplan_final: $(FINAL_DEF)
 	@echo "check_floorplan_final: routed design against the floorplan and scan targets"
@@ -169,9 +170,9 @@ clock_skew: $(FINAL_DEF) $(FINAL_SPEF)
 	@echo "clock_skew: insertion delay and skew of $(FINAL_DEF)"
 	scripts/clock_skew -report $(REPORT_DIR)/clock_skew.rpt $(FINAL_DEF) $(FINAL_SPEF)
 
-# hold buffers by what they protect, and SRAM clock arrival, for the run record
+# hold buffers by what they protect, at most 1,000, and the SRAM clock arrival
 hold_buffers: $(FINAL_DEF) $(FINAL_SPEF)
-	@echo "hold_buffers: hold buffers by class and SRAM clock arrival of $(FINAL_DEF)"
+	@echo "hold_buffers: hold buffers by class, at most 1,000, and SRAM clock arrival of $(FINAL_DEF)"
 	scripts/hold_buffers -def $(FINAL_DEF) -spef $(FINAL_SPEF) -out $(REPORT_DIR)/hold_buffers.rpt
 
 design_ratios: $(SYNTH_NETLIST) $(FINAL_NETLIST)

@@ -1,6 +1,8 @@
 # guimbard-drc clock trees
 
 source flow/settings.tcl
+source flow/bank_clocks.tcl
+source flow/scan_order.tcl
 
 # read the stitched placement at both corners
 read_db $build_dir/3_stitch.odb
@@ -17,12 +19,19 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # build both trees
 # The banks stay behind their own clock gates. The tree builder takes each
-# gate as a leaf of the register tree and sizes it for the long wire to its
-# bank's clock pin.
+# gate as a leaf of the register tree; the bank branches move up the tree
+# below.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 
-# read the constraints again, now that the port budgets can follow the tree
+# move the bank branches up the tree, then order the scan chains by clock
+# leaf, both before hold repair
+read_modes $cts_sdc
+schedule_bank_clocks $report_dir/4_bank_clocks.rpt
+order_scan_chains $report_dir/3_scan_chains.txt $report_dir/4_scan_chains.txt
+
+# read the constraints again, with their derates, now that the port budgets
+# can follow the tree
 read_modes $cts_sdc
 estimate_parasitics -placement
 report_stage_timing cts_tree

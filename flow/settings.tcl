@@ -127,6 +127,11 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew 30
 set clock_max_slew 50
+# Lead of each bank clock pin over the earliest register that drives the
+# bank's inputs, nominal at FF, in ps: the specification's clocking section
+# derives both bounds.
+set bank_clock_lead_min 35
+set bank_clock_lead_max 80
 
 # repair margins, in ps for slack and in percent of the limits
 # The slew margin covers what extraction adds over the global routes, which

@@ -1,6 +1,7 @@
 # guimbard-drc scan stitching
 
 source flow/settings.tcl
+source flow/scan_order.tcl
 
 # read the placement and its constraints
 read_db $build_dir/3_place.odb
@@ -47,19 +48,6 @@ proc clock_source {iterm} {
   error "clock of [[$iterm getInst] getName] is over 32 cells deep"
 }
 
-# Order a group of flops by place: up the west half, down the east half, so
-# that a chain starts and ends near the south edge, where the scan pins are.
-proc order_by_place {flops} {
-  if {[llength $flops] < 2} {
-    return $flops
-  }
-  set by_x [lsort -integer -index 1 $flops]
-  set half [expr {[llength $by_x] / 2}]
-  set west [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set east [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
-  return [concat $west $east]
-}
-
 # Split a list of flops, ordered by x, into parts of the given sizes. A
 # synchronizer's first stage weighs two, because its second stage is put
 # back behind it later.
@@ -90,12 +78,6 @@ proc even_sizes {count parts} {
     lappend sizes [expr {$count / $parts + ($part < $count % $parts ? 1 : 0)}]
   }
   return $sizes
-}
-
-# Spread of chain lengths, as a share of the shortest.
-proc spread {sizes} {
-  set sizes [lsort -integer $sizes]
-  return [expr {double([lindex $sizes end] - [lindex $sizes 0]) / [lindex $sizes 0]}]
 }
 
 # Create a placed cell near a point, for the legalizer to settle.
@@ -378,7 +360,7 @@ if {$spread > $scan_length_spread} {
 }
 
 # write the chain description
-set fh [open $report_dir/scan_chains.txt w]
+set fh [open $report_dir/3_scan_chains.txt w]
 puts $fh "# chain order instance clock"
 puts $fh "# Order 0 is next to scan_in. Each flop shifts through its QN, so it inverts. Lockup latches"
 puts $fh "# and buffers on the way are not listed."
@@ -387,7 +369,7 @@ foreach row $chain_rows {
   puts $fh [format "%d %d %s %s" $chain $order [string map {\\ {}} $name] $clock]
 }
 close $fh
-puts "Stitch: wrote $report_dir/scan_chains.txt"
+puts "Stitch: wrote $report_dir/3_scan_chains.txt"
 
 # connect the new cells and legalize them
 global_connect

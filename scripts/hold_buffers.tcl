@@ -272,5 +272,27 @@ foreach clock [all_clocks] {
   }
   puts "hold_buffers: $clock_name at $corner, [llength $pins] clock pins"
 }
+# arrival at the flops that launch into each SRAM's inputs
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set ram [get_cells [$inst getName]]
+  set clock_pin [get_pins -of_objects $ram -filter "name==clk"]
+  set inputs [get_pins -of_objects $ram -filter "direction==input"]
+  set launch {}
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_property $pin is_register_clock] &&
+        ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend launch [get_property $pin arrival_max_rise]
+    }
+  }
+  if {[llength $launch] == 0} {
+    error "no flop drives the inputs of [$inst getName]"
+  }
+  set launch [lsort -real $launch]
+  set mean [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
+  puts $rows [join [list LAUNCH [get_full_name $clock_pin] [llength $launch] [lindex $launch 0] $mean] \t]
+}
 puts $rows DONE
 close $rows

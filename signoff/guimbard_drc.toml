@@ -91,8 +91,8 @@ needs = ["build/guimbard_drc/3_stitch.def"]
 
 [[fault]]
 name = "scan_chain_short"
-build = "tests/cases/faults/cut_chain build/guimbard_drc/6_final.v build/guimbard_drc/reports/scan_chains.txt 3 300"
-command = "scripts/scan_shift_check -work build/guimbard_drc/scan_shift build/guimbard_drc/6_final.v build/guimbard_drc/reports/scan_chains.txt"
+build = "tests/cases/faults/cut_chain build/guimbard_drc/6_final.v build/guimbard_drc/reports/4_scan_chains.txt 3 300"
+command = "scripts/scan_shift_check -work build/guimbard_drc/scan_shift build/guimbard_drc/6_final.v build/guimbard_drc/reports/4_scan_chains.txt"
 says = "a known bit before them, pattern seen after"
 needs = ["build/guimbard_drc/6_final.v"]
 
@@ -136,3 +136,10 @@ build = "tests/cases/faults/drop_supply_pin build/guimbard_drc/handoff/guimbard_
 command = "make check_views"
 says = "VDD is no pin"
 needs = ["build/guimbard_drc/handoff/guimbard_drc.lef", "build/guimbard_drc/handoff/guimbard_drc.v", "build/guimbard_drc/handoff/guimbard_drc_SS.lib", "build/guimbard_drc/handoff/guimbard_drc_FF.lib", "build/guimbard_drc/handoff_straps.txt"]
+
+[[fault]]
+name = "hold_buffers_over_limit"
+build = "tests/cases/faults/add_hold_buffers build/guimbard_drc/6_final.def 300"
+command = "scripts/hold_buffers -def build/guimbard_drc/6_final.def -spef build/guimbard_drc/handoff/guimbard_drc.spef -out build/guimbard_drc/reports/hold_buffers.rpt"
+says = "over the limit of 1000"
+needs = ["build/guimbard_drc/6_final.def", "build/guimbard_drc/handoff/guimbard_drc.spef"]
