@@ -312,6 +312,67 @@ Counter snapshot
   acknowledge still completes the handshake but loads nothing. You wait at
   least 8 ring cycles between ``ring_capture`` and the first ``ring_shift``.
 
+Bank clock schedule
+~~~~~~~~~~~~~~~~~~~
+
+Each bank's clock pin sees the edge earlier than the flops that drive its
+inputs (``wd_in``, ``addr_in``, ``ce_in`` and ``we_in``). The lead is counted
+from the earliest of those flops to the bank's clock pin, with nominal delays
+at FF, and is 35 to 80 ps. Its bounds follow from these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - bank setup and hold on every input
+     - 50 ps and 50 ps, at every corner
+     - Liberty of ``fakeram7_256x256``
+   * - bank clock to output
+     - 218 ps, 240 ps with the 10% late derate
+     - Liberty of ``fakeram7_256x256``
+   * - launching flops' clock to QN at FF, early
+     - 47 ps at the least (``SDFHx1``, light load)
+     - hold paths into the banks, release 1.0 (S7)
+   * - hold uncertainty, hold repair margin
+     - 8 ps, 10 ps
+     - the functional constraints, the flow
+   * - register-to-bank setup slack at SS
+     - 249 ps at the least
+     - release 1.0 (S7)
+   * - bank-to-register setup slack at SS
+     - 448 ps at the least
+     - release 1.0 (S7)
+   * - bank gate enable setup slack at SS
+     - 210 ps at the least
+     - release 1.0 (S7)
+
+Hold at a bank input, at FF. A flop that launches at *t_L* reaches the pin
+after its clock to QN and the wire, at least *t_L* + 47 ps. The bank takes the
+edge at *t_B* and holds for 50 ps, plus 8 ps of uncertainty and the flow's
+10 ps of margin. Without a buffer the pin therefore needs *t_L* - *t_B* of at
+least 50 + 8 + 10 - 47 = 21 ps. The 5% early and late derates take about 6 ps
+from each side's tree below their common point, so the nominal lead must be
+at least 33 ps. The lower bound is 35 ps. At SS the flops' clock to QN is over
+100 ps, and the lead is never short.
+
+Setup into a bank, at SS. Each ps of lead comes off the register-to-bank
+setup slack, at least 249 ps in release 1.0, and off the setup slack of the
+bank gates' enables, which come from TVALID and arrive late: at least 210 ps
+in release 1.0. A nominal lead at FF is about twice as long at SS, where the
+tree is slower. An upper bound of 80 ps at FF, about 160 ps at SS, leaves
+those enables at least 50 ps. The bank-to-register paths gain the lead; they
+had 448 ps, so nothing depends on that gain.
+
+The tree builder balances each bank gate with the registers, which puts the
+bank clock pins about 5 ps before the mean register (release 1.0). Once the
+tree stands, the flow moves each bank's branch up the register tree, one net
+at a time: first its leaf buffer onto the next net up, then the gate itself
+straight onto that net, until the lead is reached. It checks both bounds
+before hold repair, and ``make hold_buffers`` reports the lead of each bank
+at SS and FF on the routed layout.
+
 Resets
 ------
 
@@ -488,7 +549,12 @@ Scan
 Full scan in eight chains whose lengths are within 10% of each other is added
 after synthesis. A chain enters the ring domain at most once, through a lockup
 latch, and ends on no synchronizer's first stage. ``scan_out`` is tied low in
-the RTL until the chains are stitched.
+the RTL until the chains are stitched. The stitch orders each chain by place;
+once the clock trees stand, each chain is ordered again by clock leaf, so that
+consecutive flops share a leaf buffer or clock gate wherever they can, and the
+chain goes from leaf to leaf by short hops. Each chain keeps its length
+within one flop, its clock-domain order with its lockup latch, and its scan
+pins.
 
 Physical plan
 -------------

@@ -17,11 +17,29 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 read_spef $::env(HOLD_BUFFERS_SPEF)
 
-# Drop the derates, so that each clock pin has one nominal arrival.
-unset_timing_derate
-
 set block [ord::get_db_block]
 set rows [open $rows_file w]
+
+# setup slack of each bank clock gate's enable, with the derates of the
+# constraints
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+    error "the clock of [$inst getName] comes from no clock gate"
+  }
+  set enable [get_pins [[$driver getInst] getName]/ENA]
+  tee -quiet -variable text [list report_checks -path_delay max -to $enable -format end -digits 3]
+  if {![regexp {([-0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} {
+    error "no setup check at [get_full_name $enable]"
+  }
+  puts $rows [join [list GATE [get_full_name $enable] $slack] \t]
+}
+
+# Drop the derates, so that each clock pin has one nominal arrival.
+unset_timing_derate
 
 # mark the registers
 set registers [dict create]
