@@ -115,8 +115,9 @@ proc order_part {units start_x start_y} {
   return $ordered
 }
 
-# Split units, in order, into parts of the given weights. A part may take
-# one more than its size where a unit of weight two ends it.
+# Split units, in order, into parts of the given weights; the weight is a
+# unit's fifth item. A part may take one more than its size where a unit of
+# weight two ends it.
 proc split_units {units sizes} {
   set parts {}
   set index 0

@@ -48,29 +48,6 @@ proc clock_source {iterm} {
   error "clock of [[$iterm getInst] getName] is over 32 cells deep"
 }
 
-# Split a list of flops, ordered by x, into parts of the given sizes. A
-# synchronizer's first stage weighs two, because its second stage is put
-# back behind it later.
-proc split_by_size {flops sizes} {
-  set parts {}
-  set index 0
-  foreach size $sizes {
-    set part {}
-    set weight 0
-    while {$weight < $size && $index < [llength $flops]} {
-      set flop [lindex $flops $index]
-      lappend part $flop
-      incr weight [expr {[dict exists $::second_stage [lindex $flop 0]] ? 2 : 1}]
-      incr index
-    }
-    lappend parts $part
-  }
-  if {$index < [llength $flops]} {
-    error "[expr {[llength $flops] - $index}] flops are left over after the split"
-  }
-  return $parts
-}
-
 # Split a count into nearly equal parts.
 proc even_sizes {count parts} {
   set sizes {}
@@ -205,9 +182,14 @@ puts "Stitch: ring flops in chains [lsearch -all -not $ring_sizes 0]"
 
 # cut each domain into chains by x, then order each chain by place
 foreach domain {core ring} sizes [list $core_sizes $ring_sizes] {
-  set flops [lsort -integer -index 1 $domain_flops($domain)]
+  # A synchronizer's first stage weighs two, because its second stage is put
+  # back behind it later.
+  set units {}
+  foreach flop [lsort -integer -index 1 $domain_flops($domain)] {
+    lappend units [linsert $flop end [expr {[dict exists $second_stage [lindex $flop 0]] ? 2 : 1}]]
+  }
   set part_index 0
-  foreach part [split_by_size $flops $sizes] {
+  foreach part [split_units $units $sizes] {
     set ordered {}
     foreach edge {1 0} {
       set edge_flops [lsearch -all -inline -index 3 $part $edge]
