@@ -1,5 +1,129 @@
-guimbard-drc release 1.0
-========================
+guimbard-drc release notes
+==========================
+
+Release 1.1
+-----------
+
+Release 1.1 of ``guimbard_drc`` is commit a962743. It recovers most of the
+hold buffers of release 1.0 through the flow alone: the RTL, the testbench and
+the constraints are those of 1.0, and so are the hold uncertainty (8 ps), the
+port budgets and the hold repair margin (10 ps). It is signed off: ``make
+signoff`` with the release bars, run from a clean checkout of a962743 with an
+empty build folder, gave SIGNOFF PASS, and every own check passed (run S8).
+Only documents changed after that run. Release 1.0 stays buildable from its
+own commit, 8d7f569: a rebuild of it in a separate build folder gave the
+layout and the 2,879 hold buffers of S7 again.
+
+What changed
+~~~~~~~~~~~~
+
+- Scan order by clock leaf. After clock tree synthesis and before hold
+  repair, the flow orders each scan chain again so that consecutive flops
+  share a leaf buffer or clock gate wherever they can, and goes from leaf to
+  leaf by short hops (``flow/scan_order.tcl``). The chains keep their lengths
+  (587 to 588 flops), their clock-domain order with the lockup latch, and
+  their scan pins. Leaf changes along the chains fell from 3,338 to 387.
+  The chain file that the scan shift check reads is now
+  ``reports/4_scan_chains.txt``, written by the clock tree stage.
+- Bank clocks scheduled early. The specification's clocking section (Bank
+  clock schedule) derives a lead of 35 to 80 ps, nominal at FF, of each bank
+  clock pin over the earliest flop that drives the bank's inputs. The flow
+  moves each bank's branch up the register tree until the lead is reached
+  (``flow/bank_clocks.tcl``) and checks both bounds before hold repair.
+- ``make hold_buffers`` fails above 1,000 hold buffers, reports the lead of
+  each bank and the setup slack of each bank gate's enable, runs in ``make
+  signoff``, and has a fault entry (``hold_buffers_over_limit``, 300 planted
+  buffers).
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 from S7 and a rebuild of 8d7f569, release 1.1 from S8. Run R8
+holds the whole table and the attempts that were dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - hold buffers
+     - 2,879: SRAM inputs 804, flop to flop 1,943 (1,711 on scan inputs),
+       ports 132
+     - 740: SRAM inputs 0, flop to flop 502 (219 on scan inputs), ports 238
+   * - placed cells and taps
+     - 29,224
+     - 27,025
+   * - standard-cell area
+     - 3,575.1 um2
+     - 3,417.2 um2
+   * - full-load standard-cell power, TT
+     - 8.904 mW (clock network 2.073, registers 3.441, combinational 3.374)
+     - 8.701 mW (clock network 2.066, registers 3.442, combinational 3.177)
+   * - half load and idle, of full load
+     - 54.3%, 8.1%
+     - 54.4%, 8.2%
+   * - bank lead over the earliest flop that drives it, FF
+     - -6.8 to +5.3 ps
+     - +37.9 to +59.2 ps
+   * - bank gate enable setup slack, SS
+     - +209.6 ps at the least
+     - +144.1 ps at the least
+   * - clock skew at the registers, SS
+     - 26.9 ps
+     - 58.4 ps
+   * - total wire length
+     - 358,459 um
+     - 352,080 um
+   * - setup WNS at SS (func)
+     - +65.4 ps
+     - +72.9 ps
+   * - hold WNS at SS and FF (func and shift alike)
+     - +25.7 ps, +9.2 ps
+     - +28.6 ps, +10.7 ps
+   * - static IR drop
+     - 0.27%
+     - 0.34%
+   * - router violations
+     - 0
+     - 0
+
+What was run
+~~~~~~~~~~~~
+
+- ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a clean checkout of
+  a962743 with an empty build folder and an empty home folder (S8): the flow
+  to GDS, every hand-off view, the sign-off command with its ten planted
+  faults, and the own checks, ``hold_buffers`` among them.
+- The sign-off record was renewed on the same layout (``signoff run --only
+  placement,routing,power,slack,size,constrained,exceptions --record``),
+  since cell area moved by more than 2%.
+- The equivalence check of the final netlist against the RTL
+  (``make equivalence_final``): equivalent.
+- ``.ci/run`` from a clean checkout of a962743 with an empty home folder
+  (11 minutes 30 seconds, passed).
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- No sign-off check holds the bank clock lead; the flow checks it before hold
+  repair and ``make hold_buffers`` reports it after routing.
+- The items of release 1.0 that were not run stay so: no flat timing across a
+  hierarchy, the SRAMs' abstract and typical-only views, no simulation with
+  delays, no chip grid, and the long swath bench in CI only.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+The verification guide lists them under Known weaknesses. New in 1.1: the
+clock skew at the registers doubled, because the bank branches load the
+register tree, and the flop-to-flop and port hold buffers that remain come
+from that skew. The other weaknesses of 1.0 stand, except the hold buffer
+count, which is now 740 of at most 1,000.
+
+Release 1.0
+-----------
+
 
 Release 1.0 of ``guimbard_drc`` is commit 8d7f569. It is the design-rule
 check engine of one TDI camera, hardened flat on ASAP7 at 1.0 GHz with eight
@@ -9,7 +133,7 @@ with an empty build folder, gave SIGNOFF PASS, and every own check passed
 (run S7 in the run records). Only documents changed after that run.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 You build every view with ``make handoff`` into ``build/guimbard_drc/handoff``.
 ``make signoff`` builds them too and then judges the layout that they come
@@ -51,7 +175,7 @@ from. The integration notes (Hand-off views) say how each view is made.
      - ``make power_ratios`` holds idle and half load to their limits
 
 Figures
--------
+~~~~~~~
 
 All figures come from run S7. Power is at TT, 0.7 V and 25 C with the
 extracted parasitics, over the window of each power run. SRAM figures rest on
@@ -104,7 +228,7 @@ Half load lies 0.3 points above the mean of full load and idle (54.0%), so
 every unit's power follows the gaps.
 
 Tools
------
+~~~~~
 
 The versions of the synthesis, place-and-route, simulation and equivalence
 tools, and the step that each of them runs, are in ``tools/README.rst``. The
@@ -115,7 +239,7 @@ OpenROAD draws the layout pictures, and KLayout's Python module merges the
 GDS.
 
 What was run
-------------
+~~~~~~~~~~~~
 
 - ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a clean checkout
   of 8d7f569 with an empty build folder (S7, 36 minutes): synthesis, the
@@ -138,7 +262,7 @@ What was run
   layer.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 - No flat timing across a hierarchy: the block is one level.
 - The SRAMs have no layout and a typical-only Liberty, so their timing,
@@ -152,7 +276,7 @@ What was not run
   sign-off command's bench.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 The verification guide lists the weaknesses under Known weaknesses. The main
 ones are:
@@ -172,7 +296,7 @@ ones are:
   only the long swath bench catches them.
 
 What stays open
----------------
+~~~~~~~~~~~~~~~
 
 Nothing is pending: the sign-off configuration lists no open item, and no
 limit was found to misstate the requirements. These stay open as known

@@ -360,7 +360,7 @@ at least 33 ps. The lower bound is 35 ps. At SS the flops' clock to QN is over
 Setup into a bank, at SS. Each ps of lead comes off the register-to-bank
 setup slack, at least 249 ps in release 1.0, and off the setup slack of the
 bank gates' enables, which come from TVALID and arrive late: at least 210 ps
-in release 1.0. A nominal lead at FF is about twice as long at SS, where the
+in release 1.0. A nominal lead at FF is up to about twice as long at SS, where the
 tree is slower. An upper bound of 80 ps at FF, about 160 ps at SS, leaves
 those enables at least 50 ps. The bank-to-register paths gain the lead; they
 had 448 ps, so nothing depends on that gain.
@@ -371,7 +371,9 @@ tree stands, the flow moves each bank's branch up the register tree, one net
 at a time: first its leaf buffer onto the next net up, then the gate itself
 straight onto that net, until the lead is reached. It checks both bounds
 before hold repair, and ``make hold_buffers`` reports the lead of each bank
-at SS and FF on the routed layout.
+at SS and FF on the routed layout. In release 1.1 the routed leads are +37.9
+to +59.2 ps at FF and +37.1 to +112.9 ps at SS, and the enables keep at least
++144 ps of setup slack at SS (run S8).
 
 Resets
 ------

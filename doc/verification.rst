@@ -372,25 +372,29 @@ no run can catch them.
        runs leave assertions out. ``framing_short`` has the collision that the
        assertion looks for (TLAST on beat 1,021, one idle cycle, then TUSER).
 
-Scan shift and clock skew
--------------------------
+Scan shift, clock skew and hold buffers
+---------------------------------------
 
-Two scripts check the layout once the scan chains are stitched and the clock
-tree is built. ``scripts/scan_shift_check`` shifts a pattern through the eight
-chains of the final netlist, and ``scripts/clock_skew`` measures the insertion
-delay of both clocks. Run both from the project root.
+Three scripts check the layout once the scan chains are stitched and the
+clock tree is built. ``scripts/scan_shift_check`` shifts a pattern through
+the eight chains of the final netlist, ``scripts/clock_skew`` measures the
+insertion delay of both clocks, and ``scripts/hold_buffers`` counts the hold
+buffers and measures the SRAM clock lead. Run them from the project root.
 
 .. list-table::
    :header-rows: 1
 
    * - command
      - what it does
-   * - ``scripts/scan_shift_check build/guimbard_drc/6_final.v build/guimbard_drc/reports/scan_chains.txt``
+   * - ``scripts/scan_shift_check build/guimbard_drc/6_final.v build/guimbard_drc/reports/4_scan_chains.txt``
      - traces and simulates the chains of the final netlist
    * - ``scripts/clock_skew -report build/guimbard_drc/reports/clock_skew.txt build/guimbard_drc/4_cts.def``
      - measures the tree after clock tree synthesis at SS and FF
    * - ``scripts/clock_skew -report FILE build/guimbard_drc/6_final.def SPEF``
      - the same on the routed layout with extracted parasitics
+   * - ``scripts/hold_buffers -def build/guimbard_drc/6_final.def -spef SPEF``
+     - counts the hold buffers by class, at most 1,000, and reports the SRAM
+       clock lead and the bank gates' enable slack
 
 Scan shift
 ~~~~~~~~~~
@@ -398,7 +402,10 @@ Scan shift
 The chain file has one line per scan flop with its chain, its order, its
 instance and its clock. Order 0 is the flop next to ``scan_in``, and chain k
 runs from ``scan_in[k]`` to ``scan_out[k]``. Lines that begin with ``#`` are
-comments. Lockup latches and the buffers between flops are not listed.
+comments. Lockup latches and the buffers between flops are not listed. The
+stitch writes ``reports/3_scan_chains.txt`` in its order by place, and the
+clock tree stage orders the chains again by clock leaf and writes
+``reports/4_scan_chains.txt``, which the final netlist follows.
 
 The script first follows every link of the chain file through the netlist,
 from the scan input of a flop back through buffers, inverters and lockup
@@ -481,6 +488,28 @@ without limits of their own. The script fails when a clock is ideal, reaches
 no register or macro, or has a sink with no buffer or inverter above it, which
 means that the tree was not built. Each corner takes about 5 s.
 
+Hold buffers
+~~~~~~~~~~~~
+
+``scripts/hold_buffers`` (``make hold_buffers``, and an own check of ``make
+signoff``) reads the routed DEF with the hand-off SPEF in the layout tool,
+once at FF and once at SS, with ``scan_en`` free as in the layout stages. It
+counts the instances that the hold repair names ``hold<N>`` and sorts each
+by what it protects: SRAM input pins, flops fed by SRAM outputs, flop to flop
+(by end pin, data or scan input) and ports. A buffer is traced through
+buffers and inverters to the pins that it feeds and back to its start; where
+logic stops the trace, the worst hold path through it at FF decides. It also
+gives the nominal clock arrival at the registers and SRAM clock pins, the
+lead of each SRAM clock pin over the earliest and the mean flop that drives
+its inputs, and the setup slack of each bank clock gate's enable with the
+constraints' derates.
+
+It fails above 1,000 hold buffers (``-limit`` sets another count for a
+reading), and when a run of the layout tool fails, a row does not parse, a
+bank has no launching flop or a corner is missing. S8 gave 740 (run R8 has
+the table by class against release 1.0). The fault entry
+``hold_buffers_over_limit`` plants 300 more (Own checks on bad inputs).
+
 What these scripts do not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -490,6 +519,9 @@ What these scripts do not check
 - Two flops that exchange places in one chain give the same shift result. Only
   the link check of the chain file finds them.
 - The skew figures are not compared with the tree builder's own report.
+- ``hold_buffers`` knows a hold buffer by its name only. A buffer that the
+  hold repair put in under another name, or a delay in a cell that a repair
+  sized up for hold, is not counted.
 
 Power and design ratios
 -----------------------
@@ -690,11 +722,12 @@ other two. A row whose power follows the gaps has an excess near zero.
 Results
 ~~~~~~~
 
-These figures come from the release sign-off (run S7, 8d7f569), whose
-``make handoff`` measured the routed layout with its SPEF. The first run of
-the method (P1), with OpenROAD and Verilator, gave standard-cell power 1% and
-SRAM power 7% lower and the same ratios. Power is at TT, 0.7 V and 25 C, with
-clk at 1.0 ns and propagated clocks.
+These figures come from the release sign-off of 1.1 (run S8, a962743),
+whose ``make handoff`` measured the routed layout with its SPEF. Release 1.0
+(S7) gave 8.904, 4.835 and 0.717 mW of standard-cell power, 54.3% and 8.1%.
+The first run of the method (P1), with OpenROAD and Verilator, gave
+standard-cell power 1% and SRAM power 7% lower than S7 and the same ratios.
+Power is at TT, 0.7 V and 25 C, with clk at 1.0 ns and propagated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -705,26 +738,27 @@ clk at 1.0 ns and propagated clocks.
      - SRAM macros, estimate (mW)
      - total (mW)
    * - ``full``
-     - 8.904
+     - 8.701
      - 100%
-     - 12.750
-     - 21.654
+     - 12.741
+     - 21.442
    * - ``half``
-     - 4.835
-     - 54.3%
-     - 6.892
-     - 11.727
+     - 4.730
+     - 54.4%
+     - 6.887
+     - 11.617
    * - ``idle``
-     - 0.717
-     - 8.1%
+     - 0.710
+     - 8.2%
      - 1.031
-     - 1.749
+     - 1.742
 
-The mean of full load and idle is 54.0%, and the half-load run lies 0.3
+The mean of full load and idle is 54.1%, and the half-load run lies 0.3
 points above it. In the table by group no unit has an excess above 0.006 mW,
-and all groups together come to 0.025 mW. Every unit follows the gaps. In
-``idle`` the clock tree (0.53 mW) and the 93 ungated registers (0.10 mW) draw
-most of the standard-cell power.
+and all groups together come to 0.026 mW. Every unit follows the gaps. In
+``idle`` the clock tree (0.51 mW) and the 93 ungated registers (0.10 mW) draw
+most of the standard-cell power. The hold buffers draw 0.053 mW at full
+load, against 0.460 mW in 1.0.
 
 What the ratios leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -780,6 +814,8 @@ a fault by hand.
      - ``scan_shift_check: FAIL chain 3: 38 wrong bits after 587 shifts, a
        known bit before them, pattern seen after 586``, after the link check's
        ``FAIL chain 3: link 301 ends at flop u_rec_build.snapshot[207]$_DFF_P_``
+       (release 1.0; with the order by clock leaf of 1.1 the flop and the
+       count of wrong bits differ)
      - ``scan_chain_short``
    * - ``xprop_check``
      - The ``core_reset`` case with ``rst_n`` held high in every core cycle.
@@ -817,6 +853,12 @@ a fault by hand.
      - the ``VDD`` pin left out of the abstract LEF
      - ``handoff: the LEF supply pins differ from the layout: VDD is no pin``
      - ``abstract_without_vdd``
+   * - ``hold_buffers``
+     - In ``6_final.def`` a buffer named ``hold90000`` to ``hold90299`` is
+       put before the data pin of each of the first 300 flops by name, which
+       makes 1,040 hold buffers.
+     - ``hold_buffers FAIL: 1040 hold buffers, over the limit of 1000``
+     - ``hold_buffers_over_limit``
 
 ``scripts/clock_skew`` has no entry, because its figures have no limit (see
 Clock skew). It fails only when it can't measure, for example on a clock
@@ -829,10 +871,14 @@ when they have not been built. ``make handoff`` builds them.
 How the entries were tried
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release sign-off (run S7) planted all nine entries and caught each of
-them. Each fault was first tried by hand on copies of the build of 6752f3c (routed
-DEF, final netlist, chain file, stitched DEF and hand-off SPEF), and each check
-passed on the clean copy. The messages of the table are from those runs.
+The release sign-off of 1.1 (run S8) planted all ten entries and caught
+each of them, as S7 had the first nine. The hold buffer entry was first tried
+by hand on a copy of the routed DEF of 4b23231 with its SPEF: the clean copy
+passed with 740 hold buffers and the planted one failed with 1,040, each in
+about 9 s. The other nine faults were first tried by hand on copies of the
+build of 6752f3c (routed DEF, final netlist, chain file, stitched DEF and
+hand-off SPEF), and each check passed on the clean copy. The messages of the
+table are from those runs.
 
 .. list-table::
    :header-rows: 1
@@ -867,6 +913,9 @@ passed on the clean copy. The messages of the table are from those runs.
    * - view check
      - pass, 5 s
      - fail, 5 s
+   * - ``hold_buffers`` (4b23231)
+     - pass, 9 s
+     - fail, 9 s
 
 The activity for the power entry came from a ``power_ratios`` run on the same
 netlist and SPEF. ``signoff run signoff/guimbard_drc.toml --only faults``
@@ -894,13 +943,26 @@ check today, but each is a place where a later change could.
   Half load lies 0.3 points above the mean of full load and idle. A clock
   enable that stayed high in the gaps would show as an excess in
   ``groups.rpt``, but no limit is set on that excess.
-- Hold slack at FF is +9.2 ps at sign-off (S4 to S7), the least of any corner.
-- Hold repair leaves 2,879 hold buffers, 9.9% of the placed cells, and each
-  toggles with its data at full load (``make hold_buffers``, run S7). 804
-  protect the 50 ps hold time of the SRAM input pins and 1,943 lie between
-  flops, 1,711 of them on scan inputs. The SRAM clock pins see the clock about
-  5 ps before the mean register at SS and FF. The release changes nothing
-  here.
+- Hold slack at FF is +10.7 ps at sign-off (S8), the least of any corner.
+- Hold repair leaves 740 hold buffers, 2.7% of the placed cells (``make
+  hold_buffers``, run S8; 2,879 in 1.0). 283 are on flop data pins, where the
+  capture flop sees the clock 12 to 77 ps after the launch flop, and 238 at
+  ports, 175 of them on ``s_pix_tdata``, whose input registers see the clock
+  about 30 ps after the mean register that the port budget refers to. Both
+  come from the skew that the bank branches add to the register tree (next
+  item). The count must stay at 1,000 or less.
+- The bank clock branches hang on the register tree and load it. Clock skew
+  at the registers is 58.4 ps at SS and 51.8 ps at FF (26.9 and 16.6 ps in
+  1.0): the registers under ``clknet_2_0__f_clk``, among them
+  ``u_line_store.stage2_rows`` and the pixel input registers, see the clock
+  about 40 ps later at FF than in 1.0. No limit is set on skew. Four other
+  ways to build the bank branches were tried and gave more hold buffers (run
+  R8).
+- The lead of the bank clock pins (35 to 80 ps nominal at FF, specification,
+  Bank clock schedule) is checked by the flow before hold repair and reported
+  by ``make hold_buffers`` on the routed layout (+37.9 to +59.2 ps at FF in
+  S8), but no sign-off check holds it. The bank gates' enables keep +144 ps
+  of setup slack at SS, against +210 ps in 1.0.
 - ``idle`` is not in the sign-off bench's list, which holds twelve runs at
   most. It runs on the routed netlist in the power step only, where it must
   pass like the other two power runs, and not on the RTL.

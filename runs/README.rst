@@ -190,3 +190,24 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
      - 0 violations
      - 23,498 placed
      - 3,575, die 54,331
+   * - `R8 <r08_hold_buffer_recovery.rst>`_
+     - working tree, before 4b23231
+     - scan order by clock leaf and bank clocks scheduled early, against
+       release 1.0 and four other attempts; hold buffers 2,879 to 740
+     - +72.9 (sign-off, SS)
+     - 0
+     - +10.7 (sign-off, FF)
+     - 0
+     - 0 violations
+     - 21,299 placed
+     - 3,417, die 54,331
+   * - `S8 <s08_release_signoff.rst>`_
+     - a962743
+     - make signoff with the release bars from a clean checkout (release 1.1)
+     - +72.9
+     - 0
+     - +10.7
+     - 0
+     - 0 violations
+     - 21,299 placed
+     - 3,417, die 54,331

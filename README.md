@@ -10,12 +10,15 @@ violation class to the result DMA. It is hardened flat on ASAP7 as one level,
 
 ![Routed layout](doc/layout.png)
 
-Release 1.0 is commit 8d7f569, and it is **signed off**: `make signoff`
+Release 1.1 is commit a962743, and it is **signed off**: `make signoff`
 with the release bars (`SIGNOFF_ARGS=--release`), run from a clean checkout of
 that commit with an empty build folder, rebuilt the layout to GDS and every
-hand-off view, gave SIGNOFF PASS with all nine planted faults caught, and
-every own check passed (run S7). Only documents changed after it. The
-release notes ([doc/release_notes.rst](doc/release_notes.rst)) list the views,
+hand-off view, gave SIGNOFF PASS with all ten planted faults caught, and
+every own check passed (run S8). Only documents changed after it. Release 1.1
+recovers most of the hold buffers of release 1.0 (8d7f569, run S7) through
+the flow alone, 2,879 to 740, by ordering the scan chains by clock leaf and
+scheduling the SRAM clocks early (run R8). The release notes
+([doc/release_notes.rst](doc/release_notes.rst)) list the views, what changed,
 what was run and what stays open, and the verification guide
 ([doc/verification.rst](doc/verification.rst)) lists the known weaknesses.
 
@@ -29,27 +32,29 @@ e34971b, for the second review's cases DR-12 and DR-13
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.0 GHz, setup slack >= 0 at SS with 5% OCV | +65.4 ps (SS), +177.1 ps (TT), +227.0 ps (FF) | S7, 8d7f569 |
-| hold | >= 0 at SS and FF | +25.7 ps (SS), +9.2 ps (FF) | S7, 8d7f569 |
-| scan shift mode | 100 MHz | setup +4.45 ns, hold +9.2 ps | S7, 8d7f569 |
-| throughput | one line per 1,024 cycles | 1,024 cycles (`bench_line_cycles`) | S7, 8d7f569 |
-| bench | all runs pass on RTL and netlists | 12 of 12, gate simulation 24 of 24 | S7, 8d7f569 |
-| swaths of 65,536 lines | line numbers never wrap | `make long_swath`: both scenarios pass | CI, 8d7f569 |
-| coverage | 90% of lines and branches | 100%, 100% | S7, 8d7f569 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 80% | S7, 8d7f569 |
-| own checks on bad inputs | each seen failing | 9 of 9 planted faults caught | S7, 8d7f569 |
-| cells | planned 20,000, at most 1.5 times the locked 100,000 | 18,323 synthesized, 23,498 placed | S7, 8d7f569 |
-| utilization | 48% | 48.94% routed | S7, 8d7f569 |
-| outline | width 1.6 x height, die area at most 54,332 um2 | core 292.032 x 182.520 um, die 294.192 x 184.680 um, 54,331.4 um2 | S7, 8d7f569 |
-| SLVT share | at most 32% of cells | 2.5% synthesized, 4.7% routed | S7, 8d7f569 |
-| flops behind clock gates | at least 90% | 98.0% (4,605 of 4,697) | S7, 8d7f569 |
-| static IR drop | 3% per rail, 2.0 mW added per SRAM | 0.27% | S7, 8d7f569 |
-| full-load power | reported | 21.65 mW: 8.90 mW standard cells, 12.75 mW SRAMs (estimate) | S7, 8d7f569 |
-| half-load power | at most 60% of full load (standard cells) | 54.3% (4.83 mW; 11.73 mW with SRAMs, estimate); mean of full load and idle 54.0% | S7, 8d7f569 |
-| idle power | at most 15% of full load (standard cells) | 8.1% (0.72 mW; 1.75 mW with SRAMs, estimate) | S7, 8d7f569 |
-| scan | 8 chains within 10% | 8 chains of 587 to 588 flops, each shifts in exactly its length | S7, 8d7f569 |
-| clock skew | measured | clk 26.9 ps at registers and 6.2 ps at the SRAMs (SS), ring_clk 7.3 ps | S7, 8d7f569 |
-| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | S7, 8d7f569 |
+| core clock | 1.0 GHz, setup slack >= 0 at SS with 5% OCV | +72.9 ps (SS), +179.0 ps (TT), +230.8 ps (FF) | S8, a962743 |
+| hold | >= 0 at SS and FF | +28.6 ps (SS), +10.7 ps (FF) | S8, a962743 |
+| scan shift mode | 100 MHz | setup +4.45 ns, hold +10.7 ps | S8, a962743 |
+| hold buffers | at most 1,000 (`make hold_buffers`) | 740, 2.7% of placed cells (2,879 in release 1.0) | S8, a962743 |
+| SRAM clock lead | 35 to 80 ps before the earliest flop that drives each bank, at FF | +37.9 to +59.2 ps | S8, a962743 |
+| throughput | one line per 1,024 cycles | 1,024 cycles (`bench_line_cycles`) | S8, a962743 |
+| bench | all runs pass on RTL and netlists | 12 of 12, gate simulation 24 of 24 | S8, a962743 |
+| swaths of 65,536 lines | line numbers never wrap | `make long_swath`: both scenarios pass | CI, a962743 |
+| coverage | 90% of lines and branches | 100%, 100% | S8, a962743 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 80% | S8, a962743 |
+| own checks on bad inputs | each seen failing | 10 of 10 planted faults caught | S8, a962743 |
+| cells | planned 20,000, at most 1.5 times the locked 100,000 | 18,323 synthesized, 21,299 placed | S8, a962743 |
+| utilization | 48% | 48.64% routed | S8, a962743 |
+| outline | width 1.6 x height, die area at most 54,332 um2 | core 292.032 x 182.520 um, die 294.192 x 184.680 um, 54,331.4 um2 | S8, a962743 |
+| SLVT share | at most 32% of cells | 2.5% synthesized, 4.3% routed | S8, a962743 |
+| flops behind clock gates | at least 90% | 98.0% (4,605 of 4,697) | S8, a962743 |
+| static IR drop | 3% per rail, 2.0 mW added per SRAM | 0.34% | S8, a962743 |
+| full-load power | reported | 21.44 mW: 8.70 mW standard cells, 12.74 mW SRAMs (estimate) | S8, a962743 |
+| half-load power | at most 60% of full load (standard cells) | 54.4% (4.73 mW; 11.62 mW with SRAMs, estimate); mean of full load and idle 54.1% | S8, a962743 |
+| idle power | at most 15% of full load (standard cells) | 8.2% (0.71 mW; 1.74 mW with SRAMs, estimate) | S8, a962743 |
+| scan | 8 chains within 10% | 8 chains of 587 to 588 flops, ordered by clock leaf, each shifts in exactly its length | S8, a962743 |
+| clock skew | measured | clk 58.4 ps at registers (SS; 26.9 ps in release 1.0), ring_clk 8.2 ps | S8, a962743 |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | S8, a962743 |
 
 Power is at TT with the extracted parasitics, over a window of each run: the
 20 lines of `full`, the same lines with a gap after each in `half`, and 20,480
@@ -76,8 +81,8 @@ all results; make it a link to a folder outside the checkout.
 
 `make signoff` rebuilds the layout to GDS and the hand-off views, then runs
 the whole sign-off command and every own check: `check_floorplan_final`,
-`scan_shift`, `xprop`, `reset_paths`, `clock_skew`, `design_ratios` and
-`power_ratios`. `SIGNOFF_ARGS=--release` applies the release bars, under
+`scan_shift`, `xprop`, `reset_paths`, `clock_skew`, `hold_buffers`,
+`design_ratios` and `power_ratios`. `SIGNOFF_ARGS=--release` applies the release bars, under
 which the planted faults of the slow checks run too, and
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make handoff` writes the
 views, the three activity files and the power reports into
@@ -85,7 +90,7 @@ views, the three activity files and the power reports into
 `make synth`, `make floorplan`, `make place`, `make stitch`, `make cts`,
 `make route`, `make gds`, `make early`, `make check_layout`,
 `make check_views`, `make long_swath`, `make hold_buffers` (hold buffers by
-class and the SRAM clock arrival) and the `equivalence` targets. `tb/run_bench` runs the bench directly in Verilator, and
+class, at most 1,000, and the SRAM clock lead) and the `equivalence` targets. `tb/run_bench` runs the bench directly in Verilator, and
 `python3 -m model.cases` regenerates the bench cases from the model.
 
 ## Tools
