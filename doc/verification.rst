@@ -955,9 +955,9 @@ check today, but each is a place where a later change could.
   at the registers is 58.4 ps at SS and 51.8 ps at FF (26.9 and 16.6 ps in
   1.0): the registers under ``clknet_2_0__f_clk``, among them
   ``u_line_store.stage2_rows`` and the pixel input registers, see the clock
-  about 40 ps later at FF than in 1.0. No limit is set on skew. Four other
-  ways to build the bank branches were tried and gave more hold buffers (run
-  R8).
+  about 40 ps later at FF than in 1.0. No limit is set on skew. Five other
+  ways to build the bank branches were tried, and each gave more hold
+  buffers or missed the lead (run R8).
 - The lead of the bank clock pins (35 to 80 ps nominal at FF, specification,
   Bank clock schedule) is checked by the flow before hold repair and reported
   by ``make hold_buffers`` on the routed layout (+37.9 to +59.2 ps at FF in

@@ -193,7 +193,7 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
    * - `R8 <r08_hold_buffer_recovery.rst>`_
      - working tree, before 4b23231
      - scan order by clock leaf and bank clocks scheduled early, against
-       release 1.0 and four other attempts; hold buffers 2,879 to 740
+       release 1.0 and six other attempts; hold buffers 2,879 to 740
      - +72.9 (sign-off, SS)
      - 0
      - +10.7 (sign-off, FF)

@@ -73,6 +73,16 @@ What was tried
      - not routed
      - dropped: leads of 14 to 26 ps at FF from the root net; from the port
        the register mean moved by 50 ps
+   * - each bank gate on a copy of a tree buffer, one level up at a time:
+       the copy sits beside the buffer, takes its input and drives the gate
+       alone, so the tree's nets keep their loads
+     - routed
+     - 1,689 (flop to flop 1,465, ports 178, flops fed by SRAM outputs 46)
+     - dropped: register skew stayed at 26 ps at FF, but three banks climbed
+       to copies of the root buffer on the clock port's net, the registers'
+       mean arrival rose by 7 ps at FF, and line bank 1's enable kept 27 ps
+       of setup slack at SS before repair; the same copies on a tree built
+       without the banks reached leads of -26 to +14 ps at FF only
    * - as the kept flow, plus the clock gate and leaf buffers of the
        registers that the pixel ports feed moved up the tree until their
        mean arrival is no later than the mean register
