@@ -4,9 +4,14 @@
 # consecutive flops often hang on different leaves of the tree and hold repair
 # buffers the scan input between them. Once the trees stand, each domain's
 # flops are ordered again by leaf: the flops of one leaf (the net at their
-# clock pins, from a leaf buffer or a clock gate) follow each other, and the
-# chain goes from leaf to leaf by short hops. The chains keep their scan pins,
-# their clock-domain order and lockup latch, and their lengths within one flop.
+# clock pins, from a leaf buffer or a clock gate) follow each other, by
+# nearest neighbour. The domain is cut into the chains' shares by leaf, the
+# leaves taken by x, so each chain's leaves lie in one strip of the die. In
+# its strip the chain takes its leaves in order of decreasing clock arrival,
+# so that at each change of leaf the capturing flop sees the clock no later
+# than the launching one. The chains keep their scan pins, their clock-domain
+# order and lockup latch, and their lengths within one flop. The clock
+# arrival comes from rise_arrival of flow/bank_clocks.tcl.
 
 # Order a group of flops, or of leaves, by place: up the west half, down the east half, so
 # that a chain starts and ends near the south edge, where the scan pins are.
@@ -83,33 +88,25 @@ proc order_nearest {flops x y} {
   return [list $ordered $x $y]
 }
 
-# Order one domain's flops of one chain: split them by leaf, order the leaf
-# fragments up the west half and down the east half of the part, and each
-# fragment's flops by nearest neighbour. Each unit is {name x y leaf weight};
-# a unit of weight two is a synchronizer's first stage, whose second stage
-# follows it.
-proc order_part {units start_x start_y} {
+# Order one domain's flops of one chain: split them by leaf, take the leaf
+# fragments latest clock first, and each fragment's flops by nearest
+# neighbour from where the last one ended. Each unit is {name x y leaf
+# weight}; a unit of weight two is a synchronizer's first stage, whose second
+# stage follows it. Arrivals is a dict from leaf to its clock arrival.
+proc order_part {units arrivals start_x start_y} {
   set fragments [dict create]
   foreach unit $units {
     dict lappend fragments [lindex $unit 3] $unit
   }
-  set centres {}
-  dict for {leaf members} $fragments {
-    set sx 0
-    set sy 0
-    foreach unit $members {
-      incr sx [lindex $unit 1]
-      incr sy [lindex $unit 2]
-    }
-    set count [llength $members]
-    lappend centres [list $leaf [expr {$sx / $count}] [expr {$sy / $count}]]
+  set keyed {}
+  foreach leaf [lsort [dict keys $fragments]] {
+    lappend keyed [list $leaf [dict get $arrivals $leaf]]
   }
   set ordered {}
   set x $start_x
   set y $start_y
-  foreach centre [order_by_place $centres] {
-    set members [dict get $fragments [lindex $centre 0]]
-    lassign [order_nearest $members $x $y] part x y
+  foreach key [lsort -real -decreasing -index 1 $keyed] {
+    lassign [order_nearest [dict get $fragments [lindex $key 0]] $x $y] part x y
     set ordered [concat $ordered $part]
   }
   return $ordered
@@ -193,6 +190,19 @@ proc order_scan_chains {chain_file new_chain_file} {
     }
   }
 
+  # clock arrival at each leaf, nominal at FF, at one of its flops
+  unset_timing_derate
+  estimate_parasitics -placement
+  set arrivals [dict create]
+  foreach domain [list $::scan_core_clock $::scan_ring_clock] {
+    foreach unit $units($domain) {
+      set leaf [lindex $unit 3]
+      if {![dict exists $arrivals $leaf]} {
+        dict set arrivals $leaf [rise_arrival [get_pins [lindex $unit 0]/CLK] FF]
+      }
+    }
+  }
+
   # Cut each domain into the chains' shares by leaf, the leaves taken by x,
   # then order each share.
   set dbu [$block getDbUnitsPerMicron]
@@ -223,7 +233,7 @@ proc order_scan_chains {chain_file new_chain_file} {
     set parts [split_units [lmap key $keyed {lindex $key 3}] $domain_sizes]
     foreach chain $chain_list part $parts {
       set in_box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
-      set new_order($chain,$domain) [order_part $part [$in_box xMin] [$in_box yMin]]
+      set new_order($chain,$domain) [order_part $part $arrivals [$in_box xMin] [$in_box yMin]]
     }
   }
 
