@@ -137,9 +137,10 @@ command = "make check_views"
 says = "VDD is no pin"
 needs = ["build/guimbard_drc/handoff/guimbard_drc.lef", "build/guimbard_drc/handoff/guimbard_drc.v", "build/guimbard_drc/handoff/guimbard_drc_SS.lib", "build/guimbard_drc/handoff/guimbard_drc_FF.lib", "build/guimbard_drc/handoff_straps.txt"]
 
+# 1,001 planted buffers exceed the limit whatever the layout holds
 [[fault]]
 name = "hold_buffers_over_limit"
-build = "tests/cases/faults/add_hold_buffers build/guimbard_drc/6_final.def 300"
+build = "tests/cases/faults/add_hold_buffers build/guimbard_drc/6_final.def 1001"
 command = "scripts/hold_buffers -def build/guimbard_drc/6_final.def -spef build/guimbard_drc/handoff/guimbard_drc.spef -out build/guimbard_drc/reports/hold_buffers.rpt"
 says = "over the limit of 1000"
 needs = ["build/guimbard_drc/6_final.def", "build/guimbard_drc/handoff/guimbard_drc.spef"]
