@@ -4,26 +4,33 @@ guimbard-drc release notes
 Release 1.1
 -----------
 
-Release 1.1 of ``guimbard_drc`` is commit a962743. It recovers most of the
+Release 1.1 of ``guimbard_drc`` is commit 797a7ab. It recovers most of the
 hold buffers of release 1.0 through the flow alone: the RTL, the testbench and
 the constraints are those of 1.0, and so are the hold uncertainty (8 ps), the
 port budgets and the hold repair margin (10 ps). It is signed off: ``make
-signoff`` with the release bars, run from a clean checkout of a962743 with an
-empty build folder, gave SIGNOFF PASS, and every own check passed (run S8).
-Only documents changed after that run. Release 1.0 stays buildable from its
-own commit, 8d7f569: a rebuild of it in a separate build folder gave the
-layout and the 2,879 hold buffers of S7 again.
+signoff`` with the release bars, run from a clean checkout of 797a7ab with an
+empty build folder, gave SIGNOFF PASS, and every own check passed (run S10).
+Only documents changed after that run. An earlier release run on a962743
+(S8) passed too, before the scan order took each chain's leaves latest clock
+first, and one on af02eb9 (S9) failed on the faults check: the hold buffer
+fault planted 300 buffers, which no longer took the layout's 568 over the
+limit, and now plants 1,001. Release 1.0 stays buildable from its own commit, 8d7f569: a rebuild of
+it in a separate build folder gave the layout and the 2,879 hold buffers of
+S7 again.
 
 What changed
 ~~~~~~~~~~~~
 
 - Scan order by clock leaf. After clock tree synthesis and before hold
   repair, the flow orders each scan chain again so that consecutive flops
-  share a leaf buffer or clock gate wherever they can, and goes from leaf to
-  leaf by short hops (``flow/scan_order.tcl``). The chains keep their lengths
-  (587 to 588 flops), their clock-domain order with the lockup latch, and
-  their scan pins. Leaf changes along the chains fell from 3,338 to 387.
-  The chain file that the scan shift check reads is now
+  share a leaf buffer or clock gate wherever they can
+  (``flow/scan_order.tcl``). Each chain's leaves lie in one strip of the die,
+  and the chain takes them in order of decreasing clock arrival, so that at a
+  change of leaf the capturing flop sees the clock no later than the
+  launching one. The chains keep their lengths (587 to 588 flops), their
+  clock-domain order with the lockup latch, and their scan pins. Leaf
+  changes along the chains fell from 3,338 to 386, and buffered scan inputs
+  from 1,417 to 29. The chain file that the scan shift check reads is now
   ``reports/4_scan_chains.txt``, written by the clock tree stage.
 - Bank clocks scheduled early. The specification's clocking section (Bank
   clock schedule) derives a lead of 35 to 80 ps, nominal at FF, of each bank
@@ -38,7 +45,7 @@ What changed
 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.0 from S7 and a rebuild of 8d7f569, release 1.1 from S8. Run R8
+Release 1.0 from S7 and a rebuild of 8d7f569, release 1.1 from S10. Run R8
 holds the whole table and the attempts that were dropped.
 
 .. list-table::
@@ -50,40 +57,40 @@ holds the whole table and the attempts that were dropped.
    * - hold buffers
      - 2,879: SRAM inputs 804, flop to flop 1,943 (1,711 on scan inputs),
        ports 132
-     - 740: SRAM inputs 0, flop to flop 502 (219 on scan inputs), ports 238
+     - 568: SRAM inputs 0, flop to flop 337 (35 on scan inputs), ports 231
    * - placed cells and taps
      - 29,224
-     - 27,025
+     - 26,842
    * - standard-cell area
      - 3,575.1 um2
-     - 3,417.2 um2
+     - 3,403.6 um2
    * - full-load standard-cell power, TT
      - 8.904 mW (clock network 2.073, registers 3.441, combinational 3.374)
-     - 8.701 mW (clock network 2.066, registers 3.442, combinational 3.177)
+     - 8.744 mW (clock network 2.076, registers 3.488, combinational 3.165)
    * - half load and idle, of full load
      - 54.3%, 8.1%
-     - 54.4%, 8.2%
+     - 54.3%, 8.1%
    * - bank lead over the earliest flop that drives it, FF
      - -6.8 to +5.3 ps
-     - +37.9 to +59.2 ps
+     - +37.1 to +59.7 ps
    * - bank gate enable setup slack, SS
      - +209.6 ps at the least
-     - +144.1 ps at the least
+     - +163.2 ps at the least
    * - clock skew at the registers, SS
      - 26.9 ps
-     - 58.4 ps
+     - 63.4 ps
    * - total wire length
      - 358,459 um
-     - 352,080 um
+     - 354,775 um
    * - setup WNS at SS (func)
      - +65.4 ps
-     - +72.9 ps
+     - +66.5 ps
    * - hold WNS at SS and FF (func and shift alike)
      - +25.7 ps, +9.2 ps
-     - +28.6 ps, +10.7 ps
+     - +21.6 ps, +10.6 ps
    * - static IR drop
      - 0.27%
-     - 0.34%
+     - 0.31%
    * - router violations
      - 0
      - 0
@@ -92,16 +99,21 @@ What was run
 ~~~~~~~~~~~~
 
 - ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a clean checkout of
-  a962743 with an empty build folder and an empty home folder (S8): the flow
+  797a7ab with an empty build folder and an empty home folder (S10): the flow
   to GDS, every hand-off view, the sign-off command with its ten planted
-  faults, and the own checks, ``hold_buffers`` among them.
-- The sign-off record was renewed on the same layout (``signoff run --only
+  faults, and the own checks, ``hold_buffers`` among them. The same on
+  a962743 (S8), which passed as well, and on af02eb9 (S9), which missed the
+  hold buffer fault.
+- The sign-off record was renewed on the layout of each of these commits
+  (``signoff run --only
   placement,routing,power,slack,size,constrained,exceptions --record``),
-  since cell area moved by more than 2%.
+  since cell area had moved by more than 2% against 1.0.
 - The equivalence check of the final netlist against the RTL
-  (``make equivalence_final``): equivalent.
-- ``.ci/run`` from a clean checkout of a962743 with an empty home folder
-  (11 minutes 30 seconds, passed).
+  (``make equivalence_final``): equivalent, on the layouts of 4b23231 and
+  6fb4689, which S8 and S10 rebuilt byte for byte.
+- ``.ci/run`` from a clean checkout of 797a7ab with an empty home folder
+  (10 minutes 43 seconds, passed), and of af02eb9 (10 minutes 17 seconds) and a962743 (11
+  minutes 30 seconds), which passed as well.
 
 What was not run
 ~~~~~~~~~~~~~~~~
@@ -116,10 +128,10 @@ Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 The verification guide lists them under Known weaknesses. New in 1.1: the
-clock skew at the registers doubled, because the bank branches load the
-register tree, and the flop-to-flop and port hold buffers that remain come
-from that skew. The other weaknesses of 1.0 stand, except the hold buffer
-count, which is now 740 of at most 1,000.
+clock skew at the registers more than doubled, because the bank branches
+load the register tree, and the flop-to-flop and port hold buffers that
+remain come from that skew. The other weaknesses of 1.0 stand, except the
+hold buffer count, which is now 568 of at most 1,000.
 
 Release 1.0
 -----------

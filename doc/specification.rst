@@ -371,9 +371,9 @@ tree stands, the flow moves each bank's branch up the register tree, one net
 at a time: first its leaf buffer onto the next net up, then the gate itself
 straight onto that net, until the lead is reached. It checks both bounds
 before hold repair, and ``make hold_buffers`` reports the lead of each bank
-at SS and FF on the routed layout. In release 1.1 the routed leads are +37.9
-to +59.2 ps at FF and +37.1 to +112.9 ps at SS, and the enables keep at least
-+144 ps of setup slack at SS (run S8).
+at SS and FF on the routed layout. In release 1.1 the routed leads are +37.1
+to +59.7 ps at FF and +41.3 to +114.0 ps at SS, and the enables keep at least
++163 ps of setup slack at SS (run S10).
 
 Resets
 ------
@@ -553,8 +553,10 @@ after synthesis. A chain enters the ring domain at most once, through a lockup
 latch, and ends on no synchronizer's first stage. ``scan_out`` is tied low in
 the RTL until the chains are stitched. The stitch orders each chain by place;
 once the clock trees stand, each chain is ordered again by clock leaf, so that
-consecutive flops share a leaf buffer or clock gate wherever they can, and the
-chain goes from leaf to leaf by short hops. Each chain keeps its length
+consecutive flops share a leaf buffer or clock gate wherever they can. Each
+chain's leaves lie in one strip of the die, and the chain takes them in order
+of decreasing clock arrival, so that at a change of leaf the capturing flop
+sees the clock no later than the launching one. Each chain keeps its length
 within one flop, its clock-domain order with its lockup latch, and its scan
 pins.
 

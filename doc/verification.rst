@@ -506,7 +506,7 @@ constraints' derates.
 
 It fails above 1,000 hold buffers (``-limit`` sets another count for a
 reading), and when a run of the layout tool fails, a row does not parse, a
-bank has no launching flop or a corner is missing. S8 gave 740 (run R8 has
+bank has no launching flop or a corner is missing. S10 gave 568 (run R8 has
 the table by class against release 1.0). The fault entry
 ``hold_buffers_over_limit`` plants 300 more (Own checks on bad inputs).
 
@@ -722,7 +722,7 @@ other two. A row whose power follows the gaps has an excess near zero.
 Results
 ~~~~~~~
 
-These figures come from the release sign-off of 1.1 (run S8, a962743),
+These figures come from the release sign-off of 1.1 (run S10, 797a7ab),
 whose ``make handoff`` measured the routed layout with its SPEF. Release 1.0
 (S7) gave 8.904, 4.835 and 0.717 mW of standard-cell power, 54.3% and 8.1%.
 The first run of the method (P1), with OpenROAD and Verilator, gave
@@ -738,26 +738,26 @@ Power is at TT, 0.7 V and 25 C, with clk at 1.0 ns and propagated clocks.
      - SRAM macros, estimate (mW)
      - total (mW)
    * - ``full``
-     - 8.701
+     - 8.744
      - 100%
-     - 12.741
-     - 21.442
+     - 12.739
+     - 21.483
    * - ``half``
-     - 4.730
-     - 54.4%
+     - 4.750
+     - 54.3%
      - 6.887
-     - 11.617
+     - 11.636
    * - ``idle``
-     - 0.710
-     - 8.2%
+     - 0.706
+     - 8.1%
      - 1.031
-     - 1.742
+     - 1.737
 
-The mean of full load and idle is 54.1%, and the half-load run lies 0.3
+The mean of full load and idle is 54.0%, and the half-load run lies 0.3
 points above it. In the table by group no unit has an excess above 0.006 mW,
 and all groups together come to 0.026 mW. Every unit follows the gaps. In
 ``idle`` the clock tree (0.51 mW) and the 93 ungated registers (0.10 mW) draw
-most of the standard-cell power. The hold buffers draw 0.053 mW at full
+most of the standard-cell power. The hold buffers draw 0.044 mW at full
 load, against 0.460 mW in 1.0.
 
 What the ratios leave out
@@ -854,10 +854,10 @@ a fault by hand.
      - ``handoff: the LEF supply pins differ from the layout: VDD is no pin``
      - ``abstract_without_vdd``
    * - ``hold_buffers``
-     - In ``6_final.def`` a buffer named ``hold90000`` to ``hold90299`` is
-       put before the data pin of each of the first 300 flops by name, which
-       makes 1,040 hold buffers.
-     - ``hold_buffers FAIL: 1040 hold buffers, over the limit of 1000``
+     - In ``6_final.def`` a buffer named ``hold90000`` to ``hold91000`` is
+       put before the data pin of each of the first 1,001 flops by name, which
+       makes 1,569 hold buffers with the layout's 568.
+     - ``hold_buffers FAIL: 1569 hold buffers, over the limit of 1000``
      - ``hold_buffers_over_limit``
 
 ``scripts/clock_skew`` has no entry, because its figures have no limit (see
@@ -871,11 +871,13 @@ when they have not been built. ``make handoff`` builds them.
 How the entries were tried
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release sign-off of 1.1 (run S8) planted all ten entries and caught
-each of them, as S7 had the first nine. The hold buffer entry was first tried
-by hand on a copy of the routed DEF of 4b23231 with its SPEF: the clean copy
-passed with 740 hold buffers and the planted one failed with 1,040, each in
-about 9 s. The other nine faults were first tried by hand on copies of the
+The release sign-offs of 1.1 (runs S8 and S10) planted all ten entries and
+caught each of them, as S7 had the first nine. The hold buffer entry was first
+tried by hand on a copy of the routed DEF of 4b23231 with its SPEF, with 300
+planted buffers: the clean copy passed with 740 hold buffers and the planted
+one failed with 1,040, each in about 9 s. On the layout of 6fb4689 those 300
+left 868 buffers, under the limit, and S9 found the entry uncaught; it now
+plants 1,001, and by hand the copy failed with 1,569 (6fb4689). The other nine faults were first tried by hand on copies of the
 build of 6752f3c (routed DEF, final netlist, chain file, stitched DEF and
 hand-off SPEF), and each check passed on the clean copy. The messages of the
 table are from those runs.
@@ -943,25 +945,27 @@ check today, but each is a place where a later change could.
   Half load lies 0.3 points above the mean of full load and idle. A clock
   enable that stayed high in the gaps would show as an excess in
   ``groups.rpt``, but no limit is set on that excess.
-- Hold slack at FF is +10.7 ps at sign-off (S8), the least of any corner.
-- Hold repair leaves 740 hold buffers, 2.7% of the placed cells (``make
-  hold_buffers``, run S8; 2,879 in 1.0). 283 are on flop data pins, where the
-  capture flop sees the clock 12 to 77 ps after the launch flop, and 238 at
-  ports, 175 of them on ``s_pix_tdata``, whose input registers see the clock
-  about 30 ps after the mean register that the port budget refers to. Both
-  come from the skew that the bank branches add to the register tree (next
-  item). The count must stay at 1,000 or less.
+- Hold slack at FF is +10.6 ps at sign-off (S10), the least of any corner.
+- Hold repair leaves 568 hold buffers, 2.1% of the placed cells (``make
+  hold_buffers``, run S10; 2,879 in 1.0). 302 are on flop data pins, where the
+  capture flop sees the clock 15 to 80 ps after the launch flop, 231 at
+  ports, 176 of them on ``s_pix_tdata``, whose input registers see the clock
+  about 30 ps after the mean register that the port budget refers to, and 35
+  on scan inputs at changes of clock leaf. The first two groups come from the
+  skew that the bank branches add to the register tree (next item). The
+  count must stay at 1,000 or less.
 - The bank clock branches hang on the register tree and load it. Clock skew
-  at the registers is 58.4 ps at SS and 51.8 ps at FF (26.9 and 16.6 ps in
+  at the registers is 63.4 ps at SS and 55.1 ps at FF (26.9 and 16.6 ps in
   1.0): the registers under ``clknet_2_0__f_clk``, among them
   ``u_line_store.stage2_rows`` and the pixel input registers, see the clock
-  about 40 ps later at FF than in 1.0. No limit is set on skew. Five other
+  about 40 ps later at FF than in 1.0, and ``clknet_2_2__f_clk`` carries two
+  branches as well. No limit is set on skew. Five other
   ways to build the bank branches were tried, and each gave more hold
   buffers or missed the lead (run R8).
 - The lead of the bank clock pins (35 to 80 ps nominal at FF, specification,
   Bank clock schedule) is checked by the flow before hold repair and reported
-  by ``make hold_buffers`` on the routed layout (+37.9 to +59.2 ps at FF in
-  S8), but no sign-off check holds it. The bank gates' enables keep +144 ps
+  by ``make hold_buffers`` on the routed layout (+37.1 to +59.7 ps at FF in
+  S10), but no sign-off check holds it. The bank gates' enables keep +163 ps
   of setup slack at SS, against +210 ps in 1.0.
 - ``idle`` is not in the sign-off bench's list, which holds twelve runs at
   most. It runs on the routed netlist in the power step only, where it must

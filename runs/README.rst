@@ -193,17 +193,18 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
    * - `R8 <r08_hold_buffer_recovery.rst>`_
      - working tree, before 4b23231
      - scan order by clock leaf and bank clocks scheduled early, against
-       release 1.0 and six other attempts; hold buffers 2,879 to 740
-     - +72.9 (sign-off, SS)
+       release 1.0 and eight other attempts; hold buffers 2,879 to 568
+     - +66.5 (sign-off, SS)
      - 0
-     - +10.7 (sign-off, FF)
+     - +10.6 (sign-off, FF)
      - 0
      - 0 violations
-     - 21,299 placed
-     - 3,417, die 54,331
+     - 21,116 placed
+     - 3,404, die 54,331
    * - `S8 <s08_release_signoff.rst>`_
      - a962743
-     - make signoff with the release bars from a clean checkout (release 1.1)
+     - make signoff with the release bars from a clean checkout, before the
+       scan order took its leaves latest clock first
      - +72.9
      - 0
      - +10.7
@@ -211,3 +212,25 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
      - 0 violations
      - 21,299 placed
      - 3,417, die 54,331
+   * - `S9 <s09_release_signoff.rst>`_
+     - af02eb9
+     - make signoff with the release bars from a clean checkout; the faults
+       check missed the hold buffer fault, whose 300 buffers no longer
+       reached the limit
+     - +66.5
+     - 0
+     - +10.6
+     - 0
+     - 0 violations
+     - 21,116 placed
+     - 3,404, die 54,331
+   * - `S10 <s10_release_signoff.rst>`_
+     - 797a7ab
+     - make signoff with the release bars from a clean checkout (release 1.1)
+     - +66.5
+     - 0
+     - +10.6
+     - 0
+     - 0 violations
+     - 21,116 placed
+     - 3,404, die 54,331

@@ -1,5 +1,10 @@
-S8: release sign-off of 1.1
-===========================
+S8: first release sign-off of 1.1
+=================================
+
+This run passed on a962743. After it, the scan order changed (6fb4689:
+each chain takes its leaves latest clock first), which took the hold buffers
+from 740 to 568, so runs S9 and S10 repeated the release run; S10, on
+797a7ab, is release 1.1. The figures below are those of a962743.
 
 ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` ran in a fresh clone of
 a962743 with an empty build folder and an empty home folder. It synthesized

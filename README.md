@@ -10,13 +10,13 @@ violation class to the result DMA. It is hardened flat on ASAP7 as one level,
 
 ![Routed layout](doc/layout.png)
 
-Release 1.1 is commit a962743, and it is **signed off**: `make signoff`
+Release 1.1 is commit 797a7ab, and it is **signed off**: `make signoff`
 with the release bars (`SIGNOFF_ARGS=--release`), run from a clean checkout of
 that commit with an empty build folder, rebuilt the layout to GDS and every
 hand-off view, gave SIGNOFF PASS with all ten planted faults caught, and
-every own check passed (run S8). Only documents changed after it. Release 1.1
+every own check passed (run S10). Only documents changed after it. Release 1.1
 recovers most of the hold buffers of release 1.0 (8d7f569, run S7) through
-the flow alone, 2,879 to 740, by ordering the scan chains by clock leaf and
+the flow alone, 2,879 to 568, by ordering the scan chains by clock leaf and
 scheduling the SRAM clocks early (run R8). The release notes
 ([doc/release_notes.rst](doc/release_notes.rst)) list the views, what changed,
 what was run and what stays open, and the verification guide
@@ -32,29 +32,29 @@ e34971b, for the second review's cases DR-12 and DR-13
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.0 GHz, setup slack >= 0 at SS with 5% OCV | +72.9 ps (SS), +179.0 ps (TT), +230.8 ps (FF) | S8, a962743 |
-| hold | >= 0 at SS and FF | +28.6 ps (SS), +10.7 ps (FF) | S8, a962743 |
-| scan shift mode | 100 MHz | setup +4.45 ns, hold +10.7 ps | S8, a962743 |
-| hold buffers | at most 1,000 (`make hold_buffers`) | 740, 2.7% of placed cells (2,879 in release 1.0) | S8, a962743 |
-| SRAM clock lead | 35 to 80 ps before the earliest flop that drives each bank, at FF | +37.9 to +59.2 ps | S8, a962743 |
-| throughput | one line per 1,024 cycles | 1,024 cycles (`bench_line_cycles`) | S8, a962743 |
-| bench | all runs pass on RTL and netlists | 12 of 12, gate simulation 24 of 24 | S8, a962743 |
-| swaths of 65,536 lines | line numbers never wrap | `make long_swath`: both scenarios pass | CI, a962743 |
-| coverage | 90% of lines and branches | 100%, 100% | S8, a962743 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 80% | S8, a962743 |
-| own checks on bad inputs | each seen failing | 10 of 10 planted faults caught | S8, a962743 |
-| cells | planned 20,000, at most 1.5 times the locked 100,000 | 18,323 synthesized, 21,299 placed | S8, a962743 |
-| utilization | 48% | 48.64% routed | S8, a962743 |
-| outline | width 1.6 x height, die area at most 54,332 um2 | core 292.032 x 182.520 um, die 294.192 x 184.680 um, 54,331.4 um2 | S8, a962743 |
-| SLVT share | at most 32% of cells | 2.5% synthesized, 4.3% routed | S8, a962743 |
-| flops behind clock gates | at least 90% | 98.0% (4,605 of 4,697) | S8, a962743 |
-| static IR drop | 3% per rail, 2.0 mW added per SRAM | 0.34% | S8, a962743 |
-| full-load power | reported | 21.44 mW: 8.70 mW standard cells, 12.74 mW SRAMs (estimate) | S8, a962743 |
-| half-load power | at most 60% of full load (standard cells) | 54.4% (4.73 mW; 11.62 mW with SRAMs, estimate); mean of full load and idle 54.1% | S8, a962743 |
-| idle power | at most 15% of full load (standard cells) | 8.2% (0.71 mW; 1.74 mW with SRAMs, estimate) | S8, a962743 |
-| scan | 8 chains within 10% | 8 chains of 587 to 588 flops, ordered by clock leaf, each shifts in exactly its length | S8, a962743 |
-| clock skew | measured | clk 58.4 ps at registers (SS; 26.9 ps in release 1.0), ring_clk 8.2 ps | S8, a962743 |
-| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | S8, a962743 |
+| core clock | 1.0 GHz, setup slack >= 0 at SS with 5% OCV | +66.5 ps (SS), +171.1 ps (TT), +223.0 ps (FF) | S10, 797a7ab |
+| hold | >= 0 at SS and FF | +21.6 ps (SS), +10.6 ps (FF) | S10, 797a7ab |
+| scan shift mode | 100 MHz | setup +4.43 ns, hold +10.6 ps | S10, 797a7ab |
+| hold buffers | at most 1,000 (`make hold_buffers`) | 568, 2.1% of placed cells (2,879 in release 1.0) | S10, 797a7ab |
+| SRAM clock lead | 35 to 80 ps before the earliest flop that drives each bank, at FF | +37.1 to +59.7 ps | S10, 797a7ab |
+| throughput | one line per 1,024 cycles | 1,024 cycles (`bench_line_cycles`) | S10, 797a7ab |
+| bench | all runs pass on RTL and netlists | 12 of 12, gate simulation 24 of 24 | S10, 797a7ab |
+| swaths of 65,536 lines | line numbers never wrap | `make long_swath`: both scenarios pass | CI, 797a7ab |
+| coverage | 90% of lines and branches | 100%, 100% | S10, 797a7ab |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 80% | S10, 797a7ab |
+| own checks on bad inputs | each seen failing | 10 of 10 planted faults caught | S10, 797a7ab |
+| cells | planned 20,000, at most 1.5 times the locked 100,000 | 18,323 synthesized, 21,116 placed | S10, 797a7ab |
+| utilization | 48% | 48.62% routed | S10, 797a7ab |
+| outline | width 1.6 x height, die area at most 54,332 um2 | core 292.032 x 182.520 um, die 294.192 x 184.680 um, 54,331.4 um2 | S10, 797a7ab |
+| SLVT share | at most 32% of cells | 2.5% synthesized, 3.9% routed | S10, 797a7ab |
+| flops behind clock gates | at least 90% | 98.0% (4,605 of 4,697) | S10, 797a7ab |
+| static IR drop | 3% per rail, 2.0 mW added per SRAM | 0.31% | S10, 797a7ab |
+| full-load power | reported | 21.48 mW: 8.74 mW standard cells, 12.74 mW SRAMs (estimate) | S10, 797a7ab |
+| half-load power | at most 60% of full load (standard cells) | 54.3% (4.75 mW; 11.64 mW with SRAMs, estimate); mean of full load and idle 54.0% | S10, 797a7ab |
+| idle power | at most 15% of full load (standard cells) | 8.1% (0.71 mW; 1.74 mW with SRAMs, estimate) | S10, 797a7ab |
+| scan | 8 chains within 10% | 8 chains of 587 to 588 flops, ordered by clock leaf, each shifts in exactly its length | S10, 797a7ab |
+| clock skew | measured | clk 63.4 ps at registers (SS; 26.9 ps in release 1.0), ring_clk 9.3 ps | S10, 797a7ab |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | S10, 797a7ab |
 
 Power is at TT with the extracted parasitics, over a window of each run: the
 20 lines of `full`, the same lines with a gap after each in `half`, and 20,480
