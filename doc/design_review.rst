@@ -134,7 +134,7 @@ done with each, and the run or test that now shows it.
        of the verification plan).
      - ``bands``: the hand-checked shapes in band 1, compared with the model
        bit for bit. Model tests of the shapes, three of them listed expected
-       failures.
+       failures, and since release 2.0 a fourth for the end of a wide line.
    * - DR-11
      - ``ring_capture`` while the core is in reset, shifting 8 ring cycles
        later, and the core leaves reset and acknowledges in mid-shift. A load

@@ -176,6 +176,14 @@ point or away from a corner, the center looks like the end of a ridge.
      - 2, 2, 2 in the last row
      - end points at both corners of the last row and at the middle of the
        next row inward
+   * - end of a line 10 pixels wide
+     - 2 across the last row; 2, 4, 6, 8, 10, 10, 8, 6, 4, 2 from the fifth
+       row inward
+     - the pixels at the corners of the last three rows are ridges of width 2
+       or 4, so with min_width = 6 they are flagged in class 0 though the line
+       is 10 pixels wide: 4 in the last row, 6 in the next and 2 in the third,
+       12 in all; end points along the bisector of each corner, up to the two
+       middle columns of the fifth row
    * - tee of lines 3 pixels wide
      - 
      - a junction at the middle of the bar under the stem

@@ -1064,6 +1064,16 @@ today. Each is a place where a later change could fail one.
   width reaches 2D. A test that tells whether a neighbor is itself a ridge
   pixel needs the widths of two more rows than the state word holds, so this
   is a change of the memory plan, not of the ridge unit.
+- The minimum-width class flags the end of a line however wide the line is,
+  for any min_width over 2 (specification, Ridge and rule check, table of
+  shapes). The widths of a line's last rows are counted to its end edge, and
+  the pixels at its corners are ridges of width 2 or 4, as at the convex
+  corners of a plane. With min_width = 6 the end of a line 10 pixels wide
+  gives 12 class-0 pixels, 4, 6 and 2 in its last three rows, and so does
+  every line 6 to 20 pixels wide in the model.
+  ``test_wide_line_end_corners_are_below_minimum_width`` holds these 12
+  pixels, and the expected failure
+  ``test_wide_line_end_is_not_below_minimum_width`` asks for none.
 - The long swath bench runs only in CI and ``make long_swath``, not in the
   sign-off command's bench list, which holds twelve runs at most.
 - Static IR drop is computed with ideal supplies at every M9 pin shape of each

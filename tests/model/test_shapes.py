@@ -13,15 +13,30 @@ MIN_WIDTH = 6
 BODY_ROW = 30
 
 
-@pytest.fixture(scope="module")
-def drawn():
-    canvas = Canvas(ROWS, SHAPES_WIDTH)
-    shapes(canvas, 0)
-    image = canvas.image
+# a line 10 pixels wide on a canvas of its own, ending in row 10
+WIDE_LINE = 8
+WIDE_END_ROW = 10
+
+
+def classes(image):
     widths = width(image)
     ridge, count, crossing = ridge_test(image, widths)
     flags = class_flags(image, widths, ridge, count, crossing, MIN_WIDTH, 0, 0, 0)
     return image, widths, ridge, count, crossing, flags
+
+
+@pytest.fixture(scope="module")
+def drawn():
+    canvas = Canvas(ROWS, SHAPES_WIDTH)
+    shapes(canvas, 0)
+    return classes(canvas.image)
+
+
+@pytest.fixture(scope="module")
+def wide_end():
+    canvas = Canvas(ROWS, 32)
+    canvas.vertical(WIDE_LINE, 10, y=WIDE_END_ROW)
+    return classes(canvas.image)
 
 
 def test_even_line_has_two_ridge_columns(drawn):
@@ -74,10 +89,27 @@ def test_tee_of_odd_lines_is_a_junction(drawn):
     assert np.argwhere(flags[4, :, ODD_TEE - 10:ODD_TEE + 16]).tolist() == [[19, 11]]
 
 
-# The three cases below fail, and are listed in the verification plan under
+def test_wide_line_end_corners_are_below_minimum_width(wide_end):
+    # the widths of the last rows are counted to the end edge, and the pixels
+    # at the corners are ridges of width 2 or 4; the last row of the canvas is
+    # the edge of the swath and is left out
+    _, widths, _, _, _, flags = wide_end
+    columns = slice(WIDE_LINE, WIDE_LINE + 10)
+    assert widths[WIDE_END_ROW, columns].tolist() == [2] * 10
+    assert widths[BODY_ROW, columns].tolist() == [2, 4, 6, 8, 10, 10, 8, 6, 4, 2]
+    assert flags[0, WIDE_END_ROW:WIDE_END_ROW + 3, columns].astype(int).tolist() == [
+        [1, 1, 0, 0, 0, 0, 0, 0, 1, 1],
+        [1, 1, 1, 0, 0, 0, 0, 1, 1, 1],
+        [0, 1, 0, 0, 0, 0, 0, 0, 1, 0]]
+    assert flags[0, :-1].sum() == 12
+
+
+# The four cases below fail, and are listed in the verification plan under
 # known weaknesses. From the 3x3 window alone a neighbor cannot be told to be a
 # ridge pixel itself, so widths that rise toward a branch point or away from a
-# corner look like the end of a ridge.
+# corner look like the end of a ridge. At the end of a wide line the pixels at
+# the corners are ridges, and their widths, counted to the end edge, fall below
+# the minimum width.
 
 @pytest.mark.xfail(strict=True, reason="a crossing of odd lines gives end points and no junction")
 def test_cross_of_odd_lines_is_a_junction(drawn):
@@ -97,3 +129,9 @@ def test_tee_of_even_lines_is_a_junction(drawn):
 def test_plane_corner_is_no_end_point(drawn):
     _, _, _, _, _, flags = drawn
     assert not flags[3, PLANE_TOP:PLANE_TOP + 15, PLANE:PLANE + 15].any()
+
+
+@pytest.mark.xfail(strict=True, reason="the corners at the end of a wide line are flagged in class 0")
+def test_wide_line_end_is_not_below_minimum_width(wide_end):
+    _, _, _, _, _, flags = wide_end
+    assert not flags[0, :-1].any()
