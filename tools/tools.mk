@@ -9,10 +9,10 @@ PNR := laypnr -exit -no_init -no_splash -threads $(THREADS)
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 EQUIV_DIR := $(BUILD_DIR)/eqcheck
 
-# The stages read the functional constraints with scan_en free. Hold repair
-# brings the ends that miss the hold margin up to it and pads none that meet
-# it (-hold_missed_only of laypnr's repair_timing).
-STAGE_ENV := SDC_FUNC=constraints/func.sdc FREE_SCAN_ENABLE=1 HOLD_REPAIR_ARGS=-hold_missed_only
+# The stages read the functional constraints at the fast grade's period with
+# scan_en free. Hold repair brings the ends that miss the hold margin up to it
+# and pads none that meet it (-hold_missed_only of laypnr's repair_timing).
+STAGE_ENV := CLK_PERIOD=$(FAST_CLK_PERIOD) SDC_FUNC=constraints/func.sdc FREE_SCAN_ENABLE=1 HOLD_REPAIR_ARGS=-hold_missed_only
 
 # Liberty of every cell that a netlist of the flow may hold
 EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,\
@@ -26,15 +26,15 @@ EQUIV_LIB_LIST := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUI
 
 # synthesis
 $(DIGEST_DIR)/synth: design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl FORCE
-	$(call update_digest,$(SYNTH_VERSION))
+	$(call update_digest,$(SYNTH_VERSION) CLK_PERIOD=$(FAST_CLK_PERIOD))
 
 $(SYNTH_NETLIST): $(DIGEST_DIR)/synth
 	@echo "synth: $(SYNTH_NETLIST)"
-	gatesyn tools/synth.tcl 2>&1 | tee $(LOG_DIR)/1_synth.log
+	CLK_PERIOD=$(FAST_CLK_PERIOD) gatesyn tools/synth.tcl 2>&1 | tee $(LOG_DIR)/1_synth.log
 
 # floorplan
 $(DIGEST_DIR)/floorplan: $(SYNTH_NETLIST) $(SDC_FILES) $(call stage_scripts,floorplan) FORCE
-	$(call update_digest,$(PNR_VERSION))
+	$(call update_digest,$(PNR_VERSION) $(STAGE_ENV))
 
 $(FLOORPLAN_DB) $(BUILD_DIR)/2_floorplan.def &: $(DIGEST_DIR)/floorplan
 	@echo "floorplan: $(FLOORPLAN_DB)"
@@ -42,7 +42,7 @@ $(FLOORPLAN_DB) $(BUILD_DIR)/2_floorplan.def &: $(DIGEST_DIR)/floorplan
 
 # placement
 $(DIGEST_DIR)/place: $(FLOORPLAN_DB) $(SDC_FILES) $(call stage_scripts,place) FORCE
-	$(call update_digest,$(PNR_VERSION))
+	$(call update_digest,$(PNR_VERSION) $(STAGE_ENV))
 
 $(PLACE_DB) $(PLACE_DEF) &: $(DIGEST_DIR)/place
 	@echo "place: $(PLACE_DB)"
@@ -50,7 +50,7 @@ $(PLACE_DB) $(PLACE_DEF) &: $(DIGEST_DIR)/place
 
 # scan stitching
 $(DIGEST_DIR)/stitch: $(PLACE_DB) $(SDC_FILES) $(call stage_scripts,stitch) FORCE
-	$(call update_digest,$(PNR_VERSION))
+	$(call update_digest,$(PNR_VERSION) $(STAGE_ENV))
 
 $(STITCH_DB) $(STITCH_DEF) $(STITCH_CHAINS) &: $(DIGEST_DIR)/stitch
 	@echo "stitch: $(STITCH_DB)"
@@ -170,6 +170,10 @@ $(DIGEST_DIR)/handoff: $(FINAL_DB) $(SDC_FILES) $(call stage_scripts,handoff) FO
 $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).spef $(BUILD_DIR)/handoff_straps.txt &: $(DIGEST_DIR)/handoff
 	@echo "handoff: abstract and parasitics of $(FINAL_DB)"
 	HANDOFF_STEP=layout $(PNR) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_layout.log
+
+$(HANDOFF_DIR)/$(DESIGN)_func_fast.sdc: $(HANDOFF_DIR)/$(DESIGN).spef
+	@echo "handoff: func constraints at $(FAST_CLK_PERIOD) ps"
+	HANDOFF_STEP=constraints HANDOFF_MODE=func_fast CLK_PERIOD=$(FAST_CLK_PERIOD) $(PNR) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_func_fast_sdc.log
 
 $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/$(DESIGN).spef
 	@echo "handoff: $* constraints"
