@@ -5,7 +5,12 @@ BUILD_DIR := build/$(DESIGN)
 THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+FAST_SIGNOFF_CONFIG := signoff/$(DESIGN)_fast.toml
 SIGNOFF_DIR := build/signoff
+
+# The layout is built at the fast grade's clock period, in ps, and signed off at
+# this period and at the specification's 1,000 ps.
+FAST_CLK_PERIOD := 833
 export DESIGN BUILD_DIR THREADS PLATFORM_DIR
 
 SHELL := /bin/bash
@@ -53,7 +58,7 @@ endef
 .PHONY: all ci test bench synth floorplan place check_floorplan early equivalence equivalence_synth clean FORCE
 .PHONY: stitch cts route gds check_layout equivalence_final
 .PHONY: signoff design_ratios_synth equivalence_stitch check_floorplan_final scan_shift xprop clock_skew design_ratios power_ratios
-.PHONY: reset_paths_synth reset_paths long_swath hold_buffers
+.PHONY: reset_paths_synth reset_paths long_swath hold_buffers hold_estimate
 
 all: place
 
@@ -77,8 +82,9 @@ gds: $(FINAL_GDS)
 
 # views for the chip integrator, each read back into a report
 .PHONY: handoff
-HANDOFF_VIEWS := $(addprefix $(BUILD_DIR)/handoff/$(DESIGN),.gds .v .lef .spef _func.sdc _shift.sdc _SS.lib _FF.lib) \
-  $(addprefix $(BUILD_DIR)/handoff/power/,full.saif half.saif idle.saif full.power.rpt half.power.rpt idle.power.rpt groups.rpt)
+HANDOFF_VIEWS := $(addprefix $(BUILD_DIR)/handoff/$(DESIGN),.gds .v .lef .spef _func.sdc _func_fast.sdc _shift.sdc _SS.lib _FF.lib) \
+  $(addprefix $(BUILD_DIR)/handoff/power/,full.saif half.saif idle.saif full_fast.saif full.power.rpt half.power.rpt idle.power.rpt \
+  full_fast.power.rpt groups.rpt)
 
 handoff: $(HANDOFF_VIEWS) $(REPORT_DIR)/handoff_views.rpt $(REPORT_DIR)/handoff_timing.rpt
 
@@ -110,8 +116,9 @@ check_floorplan: $(STITCH_DEF)
 
 # constraints and taps on the placed and stitched design
 early: $(STITCH_DEF)
-	@echo "early: constraints and taps of $(STITCH_DEF)"
+	@echo "early: constraints and taps of $(STITCH_DEF), at both grades"
 	signoff run $(SIGNOFF_CONFIG) --early $(STITCH_DEF) --out $(SIGNOFF_DIR)/$(DESIGN).early -j $(THREADS)
+	signoff run $(FAST_SIGNOFF_CONFIG) --early $(STITCH_DEF) --out $(SIGNOFF_DIR)/$(DESIGN)_fast.early -j $(THREADS)
 
 # gated flops and SLVT share of the synthesized netlist
 design_ratios_synth: $(SYNTH_NETLIST)
@@ -181,6 +188,13 @@ hold_buffers: $(FINAL_DEF) $(FINAL_SPEF)
 	@echo "hold_buffers: hold buffers by class, at most 1,000, and SRAM clock lead of $(FINAL_DEF)"
 	scripts/hold_buffers -def $(FINAL_DEF) -spef $(FINAL_SPEF) -out $(REPORT_DIR)/hold_buffers.rpt
 
+# the flow's hold slack at global route and on the final layout against the fast grade's sign-off,
+# on the worst hold ends of func, for the margin of hold repair
+hold_estimate: $(FINAL_DB)
+	@echo "hold_estimate: flow hold slack of $(FINAL_DB) against sign-off"
+	scripts/hold_estimate --flow $(REPORT_DIR)/5_groute_hold_ends.txt --flow $(REPORT_DIR)/6_final_hold_ends.txt \
+	  --signoff $(SIGNOFF_DIR)/$(DESIGN)_fast/timing/func --out $(REPORT_DIR)/hold_estimate.rpt
+
 design_ratios: $(SYNTH_NETLIST) $(FINAL_NETLIST)
 	@echo "design_ratios: gated flops and SLVT share"
 	scripts/design_ratios $(SYNTH_NETLIST)
@@ -190,9 +204,10 @@ design_ratios: $(SYNTH_NETLIST) $(FINAL_NETLIST)
 POWER_DIR := $(BUILD_DIR)/power
 POWER_WORKLOADS := full half idle
 POWER_FILES := $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/activity/$(workload).saif \
-  $(POWER_DIR)/reports/$(workload).power.rpt) $(POWER_DIR)/reports/groups.rpt
+  $(POWER_DIR)/reports/$(workload).power.rpt) $(POWER_DIR)/reports/groups.rpt \
+  $(POWER_DIR)/activity/full_fast.saif $(POWER_DIR)/reports/full_fast.power.rpt
 POWER_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-POWER_SOURCES := scripts/power_ratios scripts/power_ratios.tcl scripts/saif_window tools/two_state tools/layout_script flow/settings.tcl \
+POWER_SOURCES := scripts/power_ratios scripts/power_ratios.tcl scripts/saif_window scripts/saif_scale tools/two_state tools/layout_script flow/settings.tcl \
   constraints/func.sdc design.json rtl/guimbard_drc_pkg.sv $(POWER_BENCH_FILES) $(wildcard tests/power/*) \
   $(foreach workload,$(POWER_WORKLOADS),$(wildcard tests/cases/$(workload)/*))
 POWER_VERSION = $(PNR_VERSION) $(SIM_VERSION)
@@ -223,17 +238,19 @@ power_ratios: $(POWER_FILES)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 signoff: gds handoff
-	@echo "signoff: $(SIGNOFF_CONFIG)"
+	@echo "signoff: $(SIGNOFF_CONFIG) and $(FAST_SIGNOFF_CONFIG)"
 	failed=""; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$(DESIGN) -j $(THREADS) || failed="$$failed signoff"; \
+	signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$(DESIGN)_fast -j $(THREADS) || failed="$$failed signoff_fast"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) --no-print-directory hold_estimate || failed="$$failed hold_estimate"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the command and every own check passed"
 
 clean:
-	rm -rf $(BUILD_DIR) $(SIGNOFF_DIR)/$(DESIGN).bench $(SIGNOFF_DIR)/$(DESIGN).early \
+	rm -rf $(BUILD_DIR) $(SIGNOFF_DIR)/$(DESIGN).bench $(SIGNOFF_DIR)/$(DESIGN).early $(SIGNOFF_DIR)/$(DESIGN)_fast.early \
 	  $(SIGNOFF_DIR)/$(DESIGN).layout
 
 FORCE:

@@ -8,7 +8,7 @@ set lef_view $handoff_dir/$design.lef
 set spef_view $handoff_dir/$design.spef
 set netlist_view $handoff_dir/$design.v
 set straps_view $build_dir/handoff_straps.txt
-set modes [list func $sdc_func shift $sdc_shift]
+set modes [list func $sdc_func func_fast $sdc_func shift $sdc_shift]
 set step [env_or HANDOFF_STEP ""]
 file mkdir $handoff_dir
 
@@ -118,6 +118,15 @@ switch $step {
     # without a library name, so the file reads at any corner.
     read_final [list $setup_corner]
     set ::clock_tree_built 1
+
+    # take the fast grade's period only for its own view
+    if {$mode eq "func_fast"} {
+      if {![info exists ::env(CLK_PERIOD)]} {
+        error "handoff: the fast grade's view needs CLK_PERIOD"
+      }
+    } else {
+      unset -nocomplain ::env(CLK_PERIOD)
+    }
     read_constraints [dict get $modes $mode]
 
     set sdc_view $handoff_dir/${design}_$mode.sdc

@@ -33,6 +33,7 @@ tee -file $groute_report -append [list global_route -guide_file $build_dir/5_rou
   -congestion_report_file $report_dir/5_groute_congestion.rpt -verbose]
 estimate_parasitics -global_routing
 report_stage_timing groute_repair
+report_hold_ends 5_groute
 
 # stop on a setup miss that detailed routing will not recover
 set setup_slack [worst_slack -max -corner $setup_corner]
@@ -89,3 +90,4 @@ foreach corner $timing_corners {
 }
 report_clock_trees $report_dir/6_final_clocks.rpt
 report_stage_timing route
+report_hold_ends 6_final

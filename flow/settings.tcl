@@ -242,6 +242,20 @@ proc report_stage_timing {stage} {
   close $fh
 }
 
+# Write the worst hold ends of the functional mode at each hold corner, one a
+# line as corner, slack in ps and pin, to compare with sign-off's timer.
+proc report_hold_ends {stage} {
+  set report $::report_dir/${stage}_hold_ends.txt
+  set fh [open $report w]
+  foreach corner $::hold_corners {
+    set ends [find_timing_paths -path_delay min -corner $corner -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
+    foreach path_end $ends {
+      puts $fh [format "%s %.1f %s" $corner [expr {[$path_end slack] * 1e12}] [get_full_name [[$path_end vertex] pin]]]
+    }
+  }
+  close $fh
+}
+
 # Print a stage's cell count, areas and utilization (cells, taps and macros
 # over the core) in one line.
 proc report_stage_area {stage} {
