@@ -129,14 +129,16 @@ proc leaf_spread {net} {
   return [list [lindex $early 0] [lindex $early end] [lindex $late 0] [lindex $late end]]
 }
 
-# Distance of a leaf's mean arrival from the median register, with FF and
-# SS weighed alike. A leaf past the latest register pays a penalty.
+# Distance of a leaf's mean arrival from the median register, with the SS
+# distance scaled to FF by the ratio of the medians. A leaf that ends past the
+# latest register at either corner widens the skew and is ruled out.
 proc leaf_cost {net median latest} {
   lassign [leaf_spread $net] ff_min ff_max ss_min ss_max
   lassign $median ff_median ss_median
   lassign $latest ff_latest ss_latest
-  set cost [expr {pow(($ff_min + $ff_max) / 2 - $ff_median, 2) + pow((($ss_min + $ss_max) / 2 - $ss_median) / 1.8, 2)}]
-  if {$ff_max > $ff_latest + 2 || $ss_max > $ss_latest + 8} {
+  set corner_ratio [expr {$ss_median / $ff_median}]
+  set cost [expr {pow(($ff_min + $ff_max) / 2 - $ff_median, 2) + pow((($ss_min + $ss_max) / 2 - $ss_median) / $corner_ratio, 2)}]
+  if {$ff_max > $ff_latest || $ss_max > $ss_latest} {
     set cost [expr {$cost + 1e4}]
   }
   return $cost

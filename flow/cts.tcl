@@ -124,17 +124,25 @@ foreach net [lsort -unique $leaves] {
   puts [format "Trim: %-26s FF %.1f to %.1f ps, now %.1f to %.1f ps, %s" [$net getName] $ff_min $ff_max $new_min $new_max $step]
 }
 
-# find the trunk buffers at the tap level, and the bank gates of each
-# store north and south of the channel
+# find the trunk, the loads of the root buffer that the clock port drives,
+# and the bank gates of each store north and south of the channel
+set root_inputs [[$block findNet $scan_core_clock] getITerms]
+if {[llength $root_inputs] != 1 || [[[lindex $root_inputs 0] getMTerm] getName] ne "A"} {
+  error "bank clocks: the port $scan_core_clock drives no single root buffer"
+}
+set root [[lindex $root_inputs 0] getInst]
 set trunk {}
-foreach inst [$block getInsts] {
-  if {[regexp "^clkbuf_${bank_tap_level}_\\d+__f_${scan_core_clock}\$" [$inst getName]]} {
-    lappend trunk $inst
+foreach load [[[$root findITerm Y] getNet] getITerms] {
+  set inst [$load getInst]
+  if {$inst eq $root} {
+    continue
   }
+  if {[$inst findITerm Y] eq "NULL"} {
+    error "bank clocks: [$inst getName] hangs on the root buffer [$root getName] and is no buffer"
+  }
+  lappend trunk $inst
 }
-if {[llength $trunk] == 0} {
-  error "bank clocks: the tree of $scan_core_clock has no buffers at level $bank_tap_level"
-}
+puts "Bank clocks: [llength $trunk] trunk buffers under [$root getName]"
 dict for {ram gate} $gate_of {
   lassign [[[$block findInst $ram] findITerm clk] getAvgXY] found pin_x pin_y
   set store [lindex [split $ram .] 0]

@@ -142,7 +142,6 @@ set trim_drivers {BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set bank_clock_lead_min 35
 set bank_clock_lead_max 80
 set bank_clock_lead_aim {38 50}
-set bank_tap_level 2
 set bank_branch_buffer BUFx12_ASAP7_75t_R
 set bank_delay_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set bank_gate_master ICGx8DC_ASAP7_75t_SL
