@@ -196,11 +196,20 @@ module rec_build
   end
 
   // Drive the output register
-  logic out_clk;
+  // The gate opens whenever a record waits, and TREADY only selects the load
+  // at the flops, because a gate's enable must settle before the early clock
+  // at the gate. The next entry is kept as a net, so that TREADY meets it in
+  // the last gate before the flops.
+  logic                           out_waiting;
+  (* keep *) logic [ENTRY_BITS-1:0] out_next;
+  logic                           out_clk;
+
+  assign out_waiting = stored_any || accept[0];
+  assign out_next = stored_any ? head_entry : record_entry[0];
 
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load | rst),
+    .enable      (out_waiting | rst),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -208,10 +217,8 @@ module rec_build
   always_ff @(posedge out_clk) begin
     if (rst) begin
       out_entry_q <= '0;
-    end else if (stored_any) begin
-      out_entry_q <= head_entry;
-    end else begin
-      out_entry_q <= record_entry[0];
+    end else if (out_free) begin
+      out_entry_q <= out_next;
     end
   end
 
