@@ -140,7 +140,7 @@ set trim_drivers {BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 # bank's inputs, nominal at FF, in ps: the bounds, and the window that the
 # flow aims at to leave room for routing.
 set bank_clock_lead_min 35
-set bank_clock_lead_max 80
+set bank_clock_lead_max 60
 set bank_clock_lead_aim {38 50}
 set bank_branch_buffer BUFx12_ASAP7_75t_R
 set bank_delay_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
