@@ -15,6 +15,11 @@ from .stimulus import Core, Ring
 
 BEATS = params.BEATS_PER_LINE
 FETCH_CLEARANCE = 5000
+
+# The workload run also gives the fast grade's power at a core period of 0.833 ns, where
+# the core reaches its first TUSER in 0.833 of the time while the ring keeps its own. Its
+# first TUSER therefore waits until the rule fields are committed at either period.
+FAST_GRADE_CLEARANCE = 15000
 CASE_LIMIT = 50000
 WIDE_TRACE = 28
 WIDE_CLEARANCE = 20
@@ -88,9 +93,9 @@ class Scenario:
         self.ring.update_now()
         self.updates.append(self.ring.now - 1)
 
-    def clear_fetch(self):
+    def clear_fetch(self, clearance=FETCH_CLEARANCE):
         """Idle the core until a TUSER is far enough from the last ring_update."""
-        clear = ring_time(self.updates[-1]) + FETCH_CLEARANCE
+        clear = ring_time(self.updates[-1]) + clearance
         self.core.idle_until(-(-(clear - 5) // 10))
 
     def swath(self, words, gaps=None, **last_line):
@@ -187,7 +192,7 @@ def case_workload():
     s = Scenario("workload", WORKLOAD_FIELDS, 101)
     s.no_overflow = True
     words = workload_image()
-    s.clear_fetch()
+    s.clear_fetch(FAST_GRADE_CLEARANCE)
     s.swath(words[:25])
     s.swath(words[25:41])
     return s
