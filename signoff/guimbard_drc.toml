@@ -1,5 +1,8 @@
 include = ["signoff/guimbard_drc.limits.toml", "signoff/block.toml"]
 
+[power]
+workload = "test=workload"
+
 # modes
 [[mode]]
 name = "func"
