@@ -171,3 +171,40 @@ done with each, and the run or test that now shows it.
        record leaves whole. ``scripts/reset_paths`` on the synthesized and
        final netlists: each reset port reaches only its synchronizer's data
        pin.
+
+Release 2.0 review
+------------------
+
+Release 2.0 changed the record output stage so that the block closes at the
+fast grade's 833 ps. The change had one reviewer, who had the interface
+description, the specification and the RTL, and who ran the old and the new
+``rec_build`` side by side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - At 833 ps, ``m_rec_tready`` into the enable of the output register's
+       clock gate misses setup at SS by 51.9 ps at the clock tree stage. The
+       gate's clock comes about 120 ps before the mean register clock from
+       which the 550 ps port budget counts, and the gate wants about 80 ps
+       of enable setup.
+     - high
+     - The gate opens whenever a record waits, and TREADY selects at the 64
+       flops whether they load the next entry or hold. The port behaviour is
+       unchanged. A stall with a record waiting clocks those flops in every
+       cycle (about 0.05 to 0.1 mW by the reviewer's estimate from the
+       Liberty, not measured, because the power runs keep TREADY high).
+     - Review: ``rec_build`` before and after, side by side on random
+       traffic, stalls and resets over five seeds of 100,000 to 200,000
+       cycles, gave the same outputs in every cycle with ``scan_en`` low,
+       and 8,087 mismatches with the hold branch removed. With ``scan_en``
+       high the new stage holds TDATA where the old one reloaded it.
+       The locked bench passes on the RTL (``make bench``), and the sign-off
+       slack at 833 ps on these loads is in run R10.

@@ -28,7 +28,8 @@ Clocks and resets
    * - port
      - requirement
    * - ``clk``
-     - 1.0 GHz, driven like a BUFx4; setup uncertainty 30 ps, hold 8 ps
+     - 1.0 GHz, or 1.2 GHz in the fast grade, driven like a BUFx4; setup
+       uncertainty 30 ps, hold 8 ps
    * - ``ring_clk``
      - 100 MHz, asynchronous to ``clk`` in functional mode, in phase with it in
        scan shift
@@ -36,6 +37,14 @@ Clocks and resets
      - asynchronous, low for at least 4 cycles of their own clock, which must
        run meanwhile; each is asserted and released inside the block through a
        two-flop synchronizer, two edges after the block sees it
+
+One layout serves both speed grades. It was built at the fast grade's
+833 ps and signed off at 833 ps and at 1,000 ps, so you can run it at either
+clock or anywhere between, with the same port budgets. At 1.2 GHz a line of
+1,024 beats takes 853 ns instead of 1,024 ns, and the binarizer and the
+result DMA must keep up with that rate. Time the block with
+``guimbard_drc_func_fast.sdc`` when you clock it at 1.2 GHz and with
+``guimbard_drc_func.sdc`` otherwise.
 
 Either reset may be applied alone. A core reset loses the records in flight
 and the counters but keeps the ring's committed rule set, which the next swath
@@ -53,7 +62,7 @@ Every data port is registered at the pin inside the block.
    * - ports
      - budget outside the block
    * - ``s_pix_*``
-     - 400 ps of the 1.0 ns cycle (the binarizer is adjacent)
+     - 400 ps (the binarizer is adjacent), of the 1.0 ns or 0.833 ns cycle
    * - ``m_rec_*`` (outputs and ``m_rec_tready``)
      - 550 ps (the result DMA is across the die)
    * - ``ring_*``
@@ -84,7 +93,9 @@ Power
 The SRAM clocks and every register group are gated, so that an idle engine
 between swaths draws little beyond its clock trunk and leakage. The supply
 grid is sized for 4.8 mW a macro, that is the Liberty power of
-``fakeram7_256x256`` at 1 GHz plus the specified 2.0 mW.
+``fakeram7_256x256`` at 1 GHz plus the specified 2.0 mW. At 1.2 GHz the
+macros' clock energy grows with the clock, and the standard cells' full-load
+power is 1.2 times that at 1.0 GHz (``power/full_fast.power.rpt``).
 
 Supply pins
 ~~~~~~~~~~~
@@ -178,23 +189,29 @@ made and what checks it.
      - extraction of the routed wires with the kit's rules
      - the timing read-back, which stops on a driver with loads but no
        parasitics, and gives the slack of both modes at SS and FF
-   * - ``guimbard_drc_func.sdc``, ``guimbard_drc_shift.sdc``
+   * - ``guimbard_drc_func.sdc``, ``guimbard_drc_func_fast.sdc``,
+       ``guimbard_drc_shift.sdc``
      - the constraints of each mode as the timer applied them, with port
-       budgets named after the nearest register
-     - the timing read-back, with the netlist and the SPEF
+       budgets named after the nearest register, the functional mode at
+       1,000 ps and at the fast grade's 833 ps
+     - the timing read-back, with the netlist and the SPEF (the first and
+       the last), and both sign-off configurations, which time the layout
+       from the project's own constraints
    * - ``guimbard_drc_SS.lib``, ``guimbard_drc_FF.lib``
      - a timing model of the ``func`` mode, one corner a session
      - the view check, which reads both, compares their pins with the LEF and
        times a few ports through them
-   * - ``power/full.saif``, ``power/half.saif``, ``power/idle.saif``
+   * - ``power/full.saif``, ``power/half.saif``, ``power/idle.saif``,
+       ``power/full_fast.saif``
      - activity of the routed netlist over each power window, taken as the
        difference of two gate-level runs of the bench (verification guide,
        Power and design ratios)
      - the power step, which needs every cell pin annotated and each file to
        span exactly its window, and the bench, which must pass each run on
-       the netlist
+       the netlist. ``full_fast.saif`` is the full-load window with every
+       time scaled to 833 ps
    * - ``power/full.power.rpt``, ``power/half.power.rpt``,
-       ``power/idle.power.rpt``
+       ``power/idle.power.rpt``, ``power/full_fast.power.rpt``
      - power of each window at TT with the SPEF: total, standard cells split
        into clock network, registers, combinational logic and leakage, and
        the SRAMs as an estimate

@@ -22,7 +22,7 @@ Ports
      - 1
      - south
      -
-     - core clock, 1.0 GHz
+     - core clock, 1.0 GHz, or 1.2 GHz in the fast grade
    * - ``rst_n``
      - in
      - 1

@@ -291,11 +291,20 @@ Clock domains
      - period
      - what it runs
    * - ``clk``
-     - 1.000 ns in ``func``, 10 ns in ``shift``
+     - 1.000 ns in ``func``, 0.833 ns in ``func`` of the fast grade, 10 ns
+       in ``shift``
      - the pipeline, the banks, the record queue, the counters
    * - ``ring_clk``
      - 10 ns
      - the serial chain, the rule shadow and the hold register
+
+The block has two speed grades from one layout. The specification's grade
+runs ``clk`` at 1.0 GHz. The fast grade runs it at 1.2 GHz, which raises the
+line rate by the same factor, because a line still takes 1,024 cycles. Every
+other limit is the same in both grades, the port budgets among them, which
+are absolute times (see Budgets). The functional constraints take the core
+period from ``CLK_PERIOD`` in ps, 1,000 by default. The layout is built at
+833 ps and signed off at both periods.
 
 The two clocks are asynchronous in ``func``. Two handshakes cross between
 them, each with a four-phase request and acknowledge through two-flop
@@ -326,7 +335,7 @@ Bank clock schedule
 Each bank's clock pin sees the edge earlier than the flops that drive its
 inputs (``wd_in``, ``addr_in``, ``ce_in`` and ``we_in``). The lead is counted
 from the earliest of those flops to the bank's clock pin, with nominal delays
-at FF, and is 35 to 80 ps. Its bounds follow from these figures:
+at FF, and is 35 to 60 ps. Its bounds follow from these figures:
 
 .. list-table::
    :header-rows: 1
@@ -346,15 +355,18 @@ at FF, and is 35 to 80 ps. Its bounds follow from these figures:
    * - hold uncertainty, hold repair margin
      - 8 ps, 10 ps
      - the functional constraints, the flow
-   * - register-to-bank setup slack at SS
-     - 249 ps at the least
-     - release 1.0 (S7)
-   * - bank-to-register setup slack at SS
-     - 448 ps at the least
-     - release 1.0 (S7)
-   * - bank gate enable setup slack at SS
-     - 210 ps at the least
-     - release 1.0 (S7)
+   * - register-to-bank setup slack at SS, at 833 ps
+     - 128.5 ps at the least, with a lead of 97.6 ps at SS
+     - release 2.0 (R10)
+   * - bank-to-register setup slack at SS, at 833 ps
+     - over 150 ps
+     - release 2.0 (R10)
+   * - bank gate enable setup slack at SS, at 833 ps
+     - 93.6 ps at the least, with a lead of 94.0 ps at SS
+     - release 2.0 (R10)
+   * - lead at SS over lead at FF
+     - 1.9 to 2.3
+     - release 2.0 (R10)
 
 Hold at a bank input, at FF. A flop that launches at *t_L* reaches the pin
 after its clock to QN and the wire, at least *t_L* + 47 ps. The bank takes the
@@ -365,13 +377,16 @@ from each side's tree below their common point, so the nominal lead must be
 at least 33 ps. The lower bound is 35 ps. At SS the flops' clock to QN is over
 100 ps, and the lead is never short.
 
-Setup into a bank, at SS. Each ps of lead comes off the register-to-bank
-setup slack, at least 249 ps in release 1.0, and off the setup slack of the
-bank gates' enables, which come from TVALID and arrive late: at least 210 ps
-in release 1.0. A nominal lead at FF is up to about twice as long at SS, where the
-tree is slower. An upper bound of 80 ps at FF, about 160 ps at SS, leaves
-those enables at least 50 ps. The bank-to-register paths gain the lead; they
-had 448 ps, so nothing depends on that gain.
+Setup into a bank, at SS and at the fast grade's 833 ps. Each ps of lead
+comes off the register-to-bank setup slack and off the setup slack of the
+bank gates' enables, which the framing logic computes from the registered
+TVALID. Without the lead the enables would have 93.6 + 94.0 = 187.6 ps and
+the bank inputs 128.5 + 97.6 = 226 ps. To leave the enables at least 50 ps,
+the lead at SS must stay under 137 ps, which is 60 ps at FF with the largest
+ratio of 2.3 between the corners. The upper bound is 60 ps. At 1.0 GHz the
+enables have 167 ps more, and the bound of 80 ps that release 1.2 held left
+them 50 ps there. The bank-to-register paths gain the lead, and nothing
+depends on that gain.
 
 Bank-to-register hold, at SS. A bank's read data leaves its clock pin after
 at least 196 ps (218 ps with the 10% early derate) and reaches the capture
@@ -385,6 +400,12 @@ lower end of the bounds, 38 to 50 ps at FF, and starts the bank branch
 from the register tree's trunk, so that the branch shares the root and the
 first trunk net with the registers.
 
+Hold repair margin. The flow repairs hold to 10 ps of slack on its own
+estimate at global route. ``make hold_estimate`` sets that estimate against
+the sign-off timer on the worst hold ends: the flow read at most 9.0 ps more
+than sign-off at FF and 8.9 ps more at SS (run R10), so the margin covers
+the difference, with about 1 ps to spare.
+
 The bank branch
 ~~~~~~~~~~~~~~~
 
@@ -394,10 +415,14 @@ macros' clock pins, on the channel side, as ``ICGx8DC`` cells, so that each
 drives its macro's clock pin with a sharp edge. Once the register tree
 stands, the branch is built from ``BUFx12`` cells:
 
-* Trunk tap. The register tree's root drives four trunk buffers, one in
-  each quarter of the die's width. Each store takes the trunk buffer whose x
-  lies nearest the middle of its bank gates, and gets a copy of it beside it,
-  on the same input net. The copy sees the edge when the trunk buffer does.
+* Trunk tap. The trunk is every load of the root buffer that the ``clk``
+  port drives: the tree builder's second level, one buffer in each quarter
+  of the die's width, and any leaf buffer that it hangs on the root. The
+  flow finds them from the tree, and stops if the port drives more than
+  the root or the root drives anything but buffers. Each store takes the
+  trunk buffer whose x lies nearest the middle of its bank gates, and gets
+  a copy of it beside it, on the root's net. The copy sees the edge when
+  the trunk buffer does.
 * Column. The copy drives one buffer half way from it to the top of the
   core and one half way to the bottom, each driving the two gates at its end
   of the store's column.
@@ -406,10 +431,12 @@ The edge then reaches each bank clock pin through three cells, against six
 or seven to a register, but over column wires of up to 95 um, and the
 branch alone gave leads of only 9 to 13 ps at FF (run R9, at the clock
 tree stage). To reach the lead, the
-flow puts delay stages under every one of the four trunk buffers, between
-it and its loads: the first a copy of the trunk buffer, driving the loads
-that it drove, each later one in front of the last and of the same size at
-all four. A later stage is the clock buffer (``BUFx12``, ``BUFx8`` or
+flow puts delay stages under every trunk buffer, between it and its loads:
+the first a copy of the trunk buffer, driving the loads that it drove, each
+later one in front of the last and of the same size under every trunk
+buffer. Because the stages sit under every load of the root, every register
+gets them, also one whose clock gate the tree builder hangs on the root
+(the state store's write gate at the fast grade's period, run R10). A later stage is the clock buffer (``BUFx12``, ``BUFx8`` or
 ``BUFx4``) with the least delay that brings every bank to a lead of at
 least 38 ps at FF. Every register below the trunk gets the same stages, so
 the skew stays as the register tree had it; the registers' insertion
@@ -433,7 +460,11 @@ stage). Each
 leaf whose latest register sees the clock more than 5 ps before the median
 register at FF therefore gets a buffer in front of its leaf buffer, of the
 size that brings the leaf closest to the median at both corners, or, where
-every buffer overshoots, a weaker leaf buffer.
+every buffer overshoots, a weaker leaf buffer. The distance at SS is divided
+by the ratio of the median register's arrival at SS to that at FF (about
+1.9), so that a ps at SS weighs as much of the tree as a ps at FF does. A
+size that makes the leaf end after the latest register at either corner
+would widen the skew that the trim narrows, and is not taken.
 
 Resets
 ------
@@ -601,7 +632,13 @@ Clock gating
 
 Every data register group loads through a clock gate (``clock_gate``, an
 ``ICGx*`` cell with SE on ``scan_en``) whose enable is its stage valid. The
-SRAM clocks are gated by their own accesses. With clocks running and no beats,
+SRAM clocks are gated by their own accesses. The record output register's
+gate opens in every cycle in which a record waits, and TREADY selects at the
+flops whether they load. A gate's enable must settle ahead of the gate's
+clock, which comes about 120 ps before the registers' clock, and TREADY,
+550 ps into the cycle, cannot meet that at 833 ps. While the DMA stalls with
+a record waiting, the 64 output flops are therefore clocked in every cycle
+and hold their value. With clocks running and no beats,
 only the trunk above the gates, the valid and framing registers and leakage
 remain.
 
@@ -685,8 +722,9 @@ Budgets
    * - item
      - figure
    * - stage
-     - about 760 ps of logic and wire between RVT scan flops at SS, after 30 ps
-       of uncertainty, flop delay, setup and 5% derate
+     - about 600 ps of logic and wire between RVT scan flops at SS at 833 ps
+       (760 ps at 1.0 GHz), after 30 ps of uncertainty, flop delay, setup and
+       5% derate
    * - SRAM read
      - 218 ps typical, 240 ps with 10% derate
    * - pixel input
@@ -695,3 +733,12 @@ Budgets
      - 550 ps outside, registered at the pin, TREADY into load enables only
    * - ring ports
      - 4.5 ns of 10 ns
+
+The stage budget at the fast grade's 833 ps: 803 ps remain after the 30 ps
+of setup uncertainty. ``SDFHx1_ASAP7_75t_R`` at SS takes 93 ps from clock to
+QN, 98 ps with the 5% late derate, and about 34 ps of setup, which leaves
+671 ps. The derate on about 150 ps of tree below the common point costs
+15 ps and the register skew up to 20 ps, which leaves 636 ps of late-derated
+logic and wire, about 600 ps nominal. LVT and SLVT launch flops give about
+40 ps more. The same steps from 1,000 ps give the 760 ps of the first
+release.

@@ -747,13 +747,14 @@ other two. A row whose power follows the gaps has an excess near zero.
 Results
 ~~~~~~~
 
-These figures come from the release sign-off of 1.2 (run S11, e81e18d),
-whose ``make handoff`` measured the routed layout with its SPEF. Release 1.1
-(S10) gave 8.744, 4.750 and 0.706 mW of standard-cell power, 54.3% and 8.1%,
-and release 1.0 (S7) 8.904, 4.835 and 0.717 mW, 54.3% and 8.1%.
-The first run of the method (P1), with OpenROAD and Verilator, gave
-standard-cell power 1% and SRAM power 7% lower than S7 and the same ratios.
-Power is at TT, 0.7 V and 25 C, with clk at 1.0 ns and propagated clocks.
+These figures come from the release sign-off of 2.0 (run S12), whose ``make
+handoff`` measured the routed layout with its SPEF. Release 1.2 (S11) gave
+8.534, 4.652 and 0.724 mW of standard-cell power, 54.5% and 8.5%, release
+1.1 (S10) 8.744, 4.750 and 0.706 mW, 54.3% and 8.1%, and release 1.0 (S7)
+8.904, 4.835 and 0.717 mW, 54.3% and 8.1%. The first run of the method (P1),
+with OpenROAD and Verilator, gave standard-cell power 1% and SRAM power 7%
+lower than S7 and the same ratios. Power is at TT, 0.7 V and 25 C, with clk
+at 1.0 ns and propagated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -764,27 +765,36 @@ Power is at TT, 0.7 V and 25 C, with clk at 1.0 ns and propagated clocks.
      - SRAM macros, estimate (mW)
      - total (mW)
    * - ``full``
-     - 8.534
+     - 8.508
      - 100%
-     - 12.741
-     - 21.275
+     - 12.705
+     - 21.213
    * - ``half``
-     - 4.652
-     - 54.5%
-     - 6.887
-     - 11.539
+     - 4.667
+     - 54.9%
+     - 6.869
+     - 11.537
    * - ``idle``
-     - 0.724
-     - 8.5%
+     - 0.785
+     - 9.2%
      - 1.031
-     - 1.755
+     - 1.817
+   * - ``full`` at 833 ps (``full_fast``)
+     - 10.206
+     - 
+     - 15.045
+     - 25.252
 
-The mean of full load and idle is 54.2%, and the half-load run lies 0.3
+The mean of full load and idle is 54.6%, and the half-load run lies 0.2
 points above it. In the table by group no unit has an excess above 0.005 mW,
-and all groups together come to 0.024 mW. Every unit follows the gaps. In
-``idle`` the clock tree draws 0.36 mW, half of the standard-cell power. The
-hold buffers draw 0.007 mW at full load, against 0.044 mW in 1.1 and 0.460
-mW in 1.0.
+and all groups together come to 0.022 mW. Every unit follows the gaps. In
+``idle`` the clock tree draws 0.38 mW, and the trunk's delay stages, the
+leaf trims and the bank branch (the group ``other``) 0.21 mW, three quarters
+of the standard-cell power. The hold buffers
+draw 0.007 mW at full load. The fast grade's run prices the ``full`` window
+with every time scaled to 833 ps (``scripts/saif_scale``): the engine is
+synchronous, so each net toggles as often in a cycle at either period, and
+the standard cells draw 1.200 times their power at 1.0 GHz.
 
 What the ratios leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1002,40 +1012,65 @@ These were found while the block was built and checked. None fails a check
 today. Each is a place where a later change could fail one.
 
 - The power ratios rest on 20 lines of one image with one rule set (half load
-  54.3% and idle 8.1% of full load, under Power and design ratios, Results).
-  Half load lies 0.3 points above the mean of full load and idle. A clock
+  54.9% and idle 9.2% of full load in S12). Half load lies 0.2 points above
+  the mean of full load and idle. A clock
   enable that stayed high in the gaps would show as an excess in
   ``groups.rpt``, but no limit is set on that excess.
-- Hold slack at FF is +5.3 ps at sign-off (S11), the least of any corner,
-  on ``scan_in[5]`` to a scan input in ``u_rec_build``. Hold repair brings
-  each end to the flow's 10 ps margin and pads none that meet it (tool notes,
-  Running the flow); the flow read +9.3 ps on this end, the sign-off timer
-  with the extracted parasitics 4 ps less. Release 1.1 had +10.6 ps, with
-  the padding.
-- Hold repair leaves 178 hold buffers, 0.7% of the placed cells (``make
-  hold_buffers``, run S11; 568 in 1.1, 2,879 in 1.0): 94 at ports, 73 of them
-  on ``s_pix_tdata``, whose input registers are registered at the pin
-  against a port budget at the mean register arrival, and 84 between flops,
-  16 of them on scan inputs. The count must stay at 1,000 or less.
-- The bank branch hangs on copies of the register tree's trunk buffers, and
-  two delay stages under each trunk buffer give the lead (specification, The
-  bank branch). The registers therefore see the clock about 40 ps later at
-  SS than in 1.1 (mean 374.9 ps), and the bank leads at SS are +95.7 to
-  +101.0 ps, about twice the FF leads. The bank gates' enables keep +144.8 ps
-  of setup slack at SS at the least (+163.2 ps in 1.1). The flow finds the
-  trunk buffers by the names that the tree builder gives them at its second
-  level, and stops when there are none. Between registers under different
-  trunk buffers, the delay stages lie outside the common clock path, where
-  the derates cost a setup or hold path about 6 ps at SS (run R9).
-- Clock skew at the registers is 24.2 ps at SS and 16.0 ps at FF (S11),
+- Hold slack at FF is +4.2 ps at sign-off (S12), the least of any corner,
+  on ``scan_in[2]`` into ``u_row_combine``. Hold repair brings each end to
+  the flow's 10 ps margin on its estimate at global route and pads none that
+  meet it. ``make hold_estimate`` found that estimate up to 9.0 ps more
+  optimistic than sign-off at FF on the worst ends (run R10), which leaves
+  about 1 ps of the margin. A flow change that moves the estimate further
+  from sign-off can turn hold at FF negative.
+- Hold repair leaves 119 hold buffers, 0.45% of the placed cells (``make
+  hold_buffers``, run S12; 178 in 1.2, 568 in 1.1, 2,879 in 1.0): 94 at
+  ports, 71 of them on ``s_pix_tdata``, whose input registers are registered
+  at the pin against a port budget at the mean register arrival, and 25
+  between flops, 20 of them on scan inputs. The count must stay at 1,000 or
+  less.
+- The bank branch hangs on copies of the register tree's trunk buffers, the
+  loads of the root buffer, and delay stages under each trunk buffer give
+  the lead (specification, The bank branch). The registers see the clock at
+  380.7 ps at SS on the mean, and the bank leads at SS are +76.8 to
+  +98.8 ps, about twice the FF leads. At 833 ps the bank gates' enables keep
+  +93.6 ps of setup slack at SS at the least, and the upper bound of the
+  lead (60 ps at FF) rests on that figure. The flow stops when the clock
+  port drives more than the root buffer or the root drives anything but
+  buffers. Between registers under different trunk buffers, the delay
+  stages lie outside the common clock path, where the derates cost a setup
+  or hold path about 6 ps at SS (run R9).
+- Clock skew at the registers is 17.4 ps at SS and 15.0 ps at FF (S12),
   against limits of 30 and 20 ps (``make clock_skew``). The tree builder
   leaves ungated leaves early, and the flow trims them; without the trim the
   skew was 34.3 and 26.5 ps at the clock tree stage (run R9).
-- The lead of the bank clock pins (35 to 80 ps nominal at FF, specification,
+- The lead of the bank clock pins (35 to 60 ps nominal at FF, specification,
   Bank clock schedule) is checked by the flow before hold repair and by
-  ``make hold_buffers`` on the routed layout (+42.2 to +46.6 ps at FF in
-  S11). The sign-off command itself does not check it, nor the register
+  ``make hold_buffers`` on the routed layout (+39.5 to +51.2 ps at FF in
+  S12). The sign-off command itself does not check it, nor the register
   skew.
+- At the fast grade's 833 ps the least setup slack at SS is +8.5 ps, on
+  ``m_rec_tready`` into the queue pointers ``head_q`` and ``stored_q``,
+  which the pop of the output stage needs in the same cycle (S12, run R10).
+  The output flops follow at +34.6 ps. A longer TREADY wire at the top, or a
+  larger budget outside, would miss first there.
+- The register check of sign-off does not pair the window polarity
+  registers of ``u_ridge``, nor the flags and masks that read them, on the
+  netlist synthesized at 833 ps: it reports their next states as different
+  from the RTL, though their sources are the same registers as in release
+  1.2's netlist, on which the check passed. They are listed under
+  ``[[retimed]]`` in ``signoff/block.toml``, so that what they feed rests on
+  sign-off's random runs, and ``make equivalence_final`` proves the final
+  netlist equal to the RTL. The cause was not found.
+- At 833 ps the timer finds no common period of ``clk`` and ``ring_clk``
+  (STA-1010). Every path between the two clocks has a bound of its own
+  (``constraints/func.sdc``), so no check rests on how their edges line up.
+- The full-load power at 1.2 GHz prices the 1.0 GHz activity with every time
+  scaled to 833 ps, ``ring_clk`` included, whose domain draws a few uW. Of
+  the bench runs only ``workload`` runs at 833 ps, on the final netlist in
+  the fast grade's sign-off power check. The power that the output stage draws while the DMA
+  stalls with a record waiting is not measured, because the power runs keep
+  TREADY high.
 - ``idle`` is not in the sign-off bench's list, which holds twelve runs at
   most. It runs on the routed netlist in the power step only, where it must
   pass like the other two power runs, and not on the RTL.
