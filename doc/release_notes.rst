@@ -1,6 +1,107 @@
 guimbard-drc release notes
 ==========================
 
+Release 2.0
+-----------
+
+Release 2.0 of ``guimbard_drc`` is commit e03e818. It adds a fast speed grade
+with ``clk`` at 1.2 GHz (833 ps) to the same block and one layout, which is
+now built at 833 ps and signed off both at the specification's 1,000 ps and
+at the fast grade's period. Every other limit is that of release 1.2, the
+port budgets in absolute time among them. ``make signoff`` with the release
+bars, run from a clean checkout of e03e818 with an empty build folder, gave
+SIGNOFF PASS for both configurations, and every own check passed (run S12).
+Release 1.2 stays buildable from its own commit, e81e18d.
+
+What changed
+~~~~~~~~~~~~
+
+- Speed grades. ``signoff/guimbard_drc_fast.toml`` judges the layout with
+  the fast grade's locked limits, and reads the functional constraints with
+  ``CLK_PERIOD`` set to 833 ps. ``signoff/guimbard_drc.toml`` stays at
+  1.0 GHz, and the settings that both share moved to
+  ``signoff/block.toml``. The hand-off carries ``guimbard_drc_func_fast.sdc``
+  beside ``guimbard_drc_func.sdc``.
+- Constraints. The functional SDC takes the core period from ``CLK_PERIOD``
+  (1,000 ps by default) for the clock, the one-period bounds of the
+  crossings and the scan port budgets of 40%. A chain that ends in the ring
+  domain now has the bound of one core period to ``scan_out``, since at
+  833 ps the edges of the two clocks fall a few ps apart.
+- RTL. The record output register's clock gate opens whenever a record
+  waits, and TREADY selects at the flops whether they load (f4be4fe), so
+  that TREADY reaches no clock gate's enable. The port behaviour is
+  unchanged (review R2-1). A stall with a record waiting now clocks the 64
+  output flops.
+- Clock tree. The flow finds the trunk from the tree, as every load of the
+  root buffer, and no longer by the tree builder's names. The leaf trim's
+  weight between the corners is the measured ratio of the median register's
+  arrivals, and a trim may not end a leaf after the latest register.
+- Bank clock schedule. The upper bound of the lead is 60 ps at FF, derived
+  from the bank gates' enable slack at 833 ps (specification, Bank clock
+  schedule). ``make hold_buffers`` holds it.
+- Reports. ``make hold_estimate`` sets the flow's hold slack against the
+  sign-off timer on the worst hold ends, and the power step prices the
+  full-load window also at 833 ps (``full_fast.power.rpt``).
+- Model. The specification's table of shapes lists the class-0 pixels at
+  the end of a line wider than the minimum width, and a strict expected
+  failure in the model's shape tests holds the weakness. The function is
+  unchanged.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 from S11, timed at 833 ps by sign-off with 2.0's constraints;
+release 2.0 from S12. Run R10 holds the whole table, the trial's failing
+paths by class and the attempts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 2.0
+   * - setup WNS at SS, 1,000 ps and 833 ps
+     - +64.2 ps, -102.9 ps (TNS -6,113 ps)
+     - +175.5 ps, +8.5 ps (TNS 0)
+   * - hold WNS, SS and FF
+     - +28.2 ps, +5.3 ps
+     - +14.2 ps, +4.2 ps
+   * - SLVT share, routed
+     - 5.2%
+     - 10.2%
+   * - hold buffers
+     - 178: flop to flop 84, ports 94
+     - 119: flop to flop 25, ports 94
+   * - clock skew at the registers, SS and FF
+     - 24.2 ps, 16.0 ps
+     - 17.4 ps, 15.0 ps
+   * - bank lead at FF
+     - +42.2 to +46.6 ps
+     - +39.5 to +51.2 ps
+   * - full-load standard-cell power, 1.0 GHz and 1.2 GHz
+     - 8.534 mW, 10.240 mW
+     - 8.508 mW, 10.206 mW
+   * - half load and idle, of full load
+     - 54.5%, 8.5%
+     - 54.9%, 9.2%
+   * - standard-cell area, wire length
+     - 3,349.8 um2, 353,880 um
+     - 3,360.4 um2, 333,252 um
+   * - static IR drop, 1.0 GHz and 1.2 GHz workload
+     - 0.29%, not run
+     - 0.33%, 0.37%
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Nothing is pending. The register check of sign-off does not pair the ridge
+unit's window polarity registers, and the flags and masks that read them, on
+the netlist synthesized at 833 ps, though it passed on release 1.2's; they
+are listed under ``[[retimed]]`` in ``signoff/block.toml``, and the
+equivalence check proves the final netlist equal to the RTL. The cause was
+not found. The least setup slack at 833 ps is +8.5 ps, on TREADY into the
+queue pointers. The known weaknesses are in the verification guide.
+
 Release 1.2
 -----------
 

@@ -213,6 +213,18 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
      - 0 violations
      - 20,561 placed
      - 3,350, die 54,331
+   * - `R10 <r10_fast_grade.rst>`_
+     - working tree, before 6434274, f4be4fe and 2c20d7e
+     - the fast grade at 833 ps: trial of release 1.2's RTL by path class,
+       the trunk from the root buffer's loads, and TREADY off the output
+       gate's enable; 1.2's layout at 833 ps -102.9 (sign-off, SS)
+     - +8.5 at 833 ps, +175.5 at 1,000 ps (sign-off, SS)
+     - 0
+     - +4.2 (sign-off, FF)
+     - 0
+     - 0 violations
+     - 20,512 placed
+     - 3,360, die 54,331
    * - `S8 <s08_release_signoff.rst>`_
      - a962743
      - make signoff with the release bars from a clean checkout, before the
@@ -256,3 +268,14 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
      - 0 violations
      - 20,561 placed
      - 3,350, die 54,331
+   * - `S12 <s12_release_signoff.rst>`_
+     - e03e818
+     - make signoff with the release bars from a clean checkout (release
+       2.0), both grades
+     - +8.5 at 833 ps, +175.5 at 1,000 ps
+     - 0
+     - +4.2
+     - 0
+     - 0 violations
+     - 20,512 placed
+     - 3,360, die 54,331

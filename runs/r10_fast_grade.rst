@@ -7,7 +7,8 @@ specification's 1,000 ps. Every other limit stays as it was, the port budgets
 in absolute time among them. The layout flow now synthesizes and builds at
 833 ps. The figures of 2.0 below come from ``make signoff THREADS=8
 SIGNOFF_ARGS=--record`` on the working-tree build of 2c20d7e, whose DEF the
-release run S12 rebuilt byte for byte from a clean checkout.
+release run S12 rebuilt byte for byte from a clean checkout, and the IR drop
+from S12, after the workload case changed (a7f6cfb).
 
 Trial at 833 ps
 ---------------
@@ -212,7 +213,7 @@ with 2.0's functional constraints. Release 2.0 from the record run of
      - 0
    * - static IR drop, worse rail
      - 0.29%
-     - 0.34% (``VDD``)
+     - 0.33% (``VDD``, S12), 0.37% with the workload at 1.2 GHz
 
 Where 2.0 is worse. Hold at FF fell from +5.3 to +4.2 ps: the worst end is
 still a scan input, and the margin now rests on the measured difference
@@ -220,7 +221,7 @@ above. The SLVT share doubled, because setup repair at 833 ps swaps more
 cells. Idle power rose from 8.5% to 9.2% of full load: the delay stages
 now sit under every load of the root buffer, the state store's write gate
 among them, and the idle clock network draws 0.644 mW against 0.598 mW. The
-IR drop rose from 0.29% to 0.34% with the cells that setup repair upsized.
+IR drop rose from 0.29% to 0.33% with the cells that setup repair upsized.
 Full-load power at 1.2 GHz of 1.2's layout comes from its own activity
 scaled to 833 ps, as the power step now does for 2.0.
 
