@@ -125,6 +125,20 @@ non-continuation to a continuation neighbor when you go once around the ring
 north, north-east, east, south-east, south, south-west, west, north-west and
 back to north.
 
+A ridge pixel falls toward an end when some inside neighbor n of its polarity
+is wider, nw(n) > w(c), and each of the three neighbors opposite n (the
+neighbor four steps round the ring from n and the two beside that one) is
+outside, of the other polarity, or narrower, nw < w(c). Such pixels lie on the
+bisector of a convex corner and at the end of a line, where the width is
+counted to the nearby end edge and says nothing about the width across the
+line. The width classes 0, 1 and 2 skip them. Along a line, and at a neck, some
+neighbor opposite a wider one is of equal or greater width, so the test leaves
+them alone. In this test an outside neighbor counts as narrower and is never
+wider, so that a line that crosses the first or last row of a swath gets no
+width calls at its corners there. End points and junctions do not use the
+test. Release 2.0 has no such test and flags these pixels. Release 2.1 adds it
+as a functional ECO on the release 2.0 layout.
+
 A ridge pixel is flagged in these classes:
 
 .. list-table::
@@ -135,13 +149,13 @@ A ridge pixel is flagged in these classes:
      - condition on a ridge pixel
    * - 0
      - copper below minimum width
-     - q = 1 and w < min_width
+     - q = 1, w < min_width, and the ridge does not fall toward an end
    * - 1
      - copper nick
-     - q = 1 and w + nick_tol < nominal
+     - q = 1, w + nick_tol < nominal, and the ridge does not fall toward an end
    * - 2
      - space below minimum spacing
-     - q = 0 and w < min_space
+     - q = 0, w < min_space, and the ridge does not fall toward an end
    * - 3
      - open candidate (skeleton end point)
      - q = 1, k <= 3 and crossing count <= 1
@@ -179,11 +193,22 @@ point or away from a corner, the center looks like the end of a ridge.
    * - end of a line 10 pixels wide
      - 2 across the last row; 2, 4, 6, 8, 10, 10, 8, 6, 4, 2 from the fifth
        row inward
-     - the pixels at the corners of the last three rows are ridges of width 2
-       or 4, so with min_width = 6 they are flagged in class 0 though the line
-       is 10 pixels wide: 4 in the last row, 6 in the next and 2 in the third,
-       12 in all; end points along the bisector of each corner, up to the two
+     - the pixels along the bisector of each corner are ridges that fall
+       toward the end, so no width class applies to them (release 2.0 flags 12
+       of them in class 0 with min_width = 6, and 24 in class 1 with nominal
+       10 and nick_tol 1); end points along each bisector, up to the two
        middle columns of the fifth row
+   * - end of a slot 10 pixels wide in a plane
+     - as for the line, in space
+     - no class 2 (release 2.0 flags 12 pixels round the end with min_space = 6)
+   * - end of a line 4 pixels wide
+     - 2, 4, 4, 2 behind the end row
+     - class 0 in every row but the end row, whose pixels fall toward the
+       row behind it
+   * - neck 4 pixels wide in a line 10 pixels wide
+     - 2, 4, 4, 2 at the neck
+     - class 0 at the neck, whose neighbors along the line are wider on both
+       sides
    * - tee of lines 3 pixels wide
      - 
      - a junction at the middle of the bar under the stem
@@ -194,8 +219,8 @@ point or away from a corner, the center looks like the end of a ridge.
      - rising by 2 a row to 30, 15 pixels inside its edge
      - no ridge where the width is 30, except in the first row that reaches
        it; along the bisector of each convex corner every pixel is a ridge
-       and an end point, and those narrower than the minimum width are
-       flagged in class 0
+       and an end point, and falls toward the corner, so no width class
+       applies to it
 
 Records
 ~~~~~~~
