@@ -133,10 +133,12 @@ bisector of a convex corner and at the end of a line, where the width is
 counted to the nearby end edge and says nothing about the width across the
 line. The width classes 0, 1 and 2 skip them. Along a line, and at a neck, some
 neighbor opposite a wider one is of equal or greater width, so the test leaves
-them alone. In this test an outside neighbor counts as narrower and is never
-wider, so that a line that crosses the first or last row of a swath gets no
-width calls at its corners there. End points and junctions do not use the
-test. Release 2.0 has no such test and flags these pixels. Release 2.1 adds it
+them alone. An outside neighbor is never wider. It counts as narrower only
+when the wider neighbor runs along its edge, east or west of a row outside
+the swath, or north or south of a column outside the line, so that a line
+that crosses the first or last row of a swath gets no width calls at its
+corners there while a neck in that row keeps them. End points and junctions
+do not use the test. Release 2.0 has no such test and flags these pixels. Release 2.1 adds it
 as a functional ECO on the release 2.0 layout.
 
 A ridge pixel is flagged in these classes:

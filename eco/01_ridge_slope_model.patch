@@ -32,28 +32,31 @@ index 44e3bcc..cc8900f 100644
  
      def build_writes(self):
 diff --git a/model/ridge.py b/model/ridge.py
-index 3be58f4..84bb9f5 100644
+index 3be58f4..c4a0950 100644
 --- a/model/ridge.py
 +++ b/model/ridge.py
-@@ -30,6 +30,17 @@ def neighbor_planes(image, width):
+@@ -30,6 +30,20 @@ def neighbor_planes(image, width):
      return present, neighbor_width
  
  
-+def inside_planes(shape):
-+    """Whether each of the eight neighbors lies inside the image, per pixel."""
++def outside_planes(shape):
++    """Whether each of the eight neighbors lies in a row or a column outside the image, per pixel."""
 +    rows, columns = shape
-+    padded = np.zeros((rows + 2, columns + 2), dtype=bool)
-+    padded[1:-1, 1:-1] = True
-+    inside = np.empty((8, rows, columns), dtype=bool)
++    row = np.arange(rows)[:, None]
++    column = np.arange(columns)[None, :]
++    row_outside = np.empty((8, rows, columns), dtype=bool)
++    column_outside = np.empty((8, rows, columns), dtype=bool)
 +    for index, (row_step, column_step) in enumerate(NEIGHBORS):
-+        inside[index] = padded[1 + row_step:1 + row_step + rows, 1 + column_step:1 + column_step + columns]
-+    return inside
++        row_outside[index] = np.broadcast_to((row + row_step < 0) | (row + row_step >= rows), (rows, columns))
++        column_outside[index] = np.broadcast_to((column + column_step < 0) | (column + column_step >= columns),
++                                                (rows, columns))
++    return row_outside, column_outside
 +
 +
  def ridge_test(image, width):
      """Return the ridge flags, the continuation count k and the crossing count."""
      width = np.asarray(width, dtype=np.int16)
-@@ -51,14 +62,34 @@ def ridge_test(image, width):
+@@ -51,14 +65,37 @@ def ridge_test(image, width):
      return ridge, count, crossing
  
  
@@ -62,18 +65,21 @@ index 3be58f4..84bb9f5 100644
 +    """Return the pixels whose ridge falls toward a corner or a line end.
 +
 +    Such a pixel has an inside neighbor of its polarity that is wider, and each
-+    of the three neighbors opposite that one is narrower, of the other polarity
-+    or outside.
++    of the three neighbors opposite that one is narrower, of the other polarity,
++    or outside along the edge that the wider neighbor runs beside.
 +    """
 +    width = np.asarray(width, dtype=np.int16)
 +    present, neighbor_width = neighbor_planes(image, width)
-+    inside = inside_planes(width.shape)
++    row_outside, column_outside = outside_planes(width.shape)
++    inside = ~row_outside & ~column_outside
 +    wider = inside & present & (neighbor_width > width)
-+    falls = ~inside | ~present | (neighbor_width < width)
++    narrower = inside & (~present | (neighbor_width < width))
 +    slope = np.zeros(width.shape, dtype=bool)
 +    for index in range(8):
-+        slope |= (wider[index] & falls[(index + 3) % 8] & falls[(index + 4) % 8]
-+                  & falls[(index + 5) % 8])
++        along_row = index in (EAST, WEST)
++        along_column = index in (NORTH, SOUTH)
++        falls = narrower | (row_outside & ~column_outside & along_row) | (column_outside & ~row_outside & along_column)
++        slope |= (wider[index] & falls[(index + 3) % 8] & falls[(index + 4) % 8] & falls[(index + 5) % 8])
 +    return slope
 +
 +
@@ -93,7 +99,7 @@ index 3be58f4..84bb9f5 100644
      flags[4] = ridge & copper & (crossing >= 3)
      return flags
 diff --git a/tests/model/test_ridge.py b/tests/model/test_ridge.py
-index 4352af8..afd1056 100644
+index 4352af8..c3f7e64 100644
 --- a/tests/model/test_ridge.py
 +++ b/tests/model/test_ridge.py
 @@ -2,7 +2,7 @@
@@ -129,7 +135,7 @@ index 4352af8..afd1056 100644
      assert not flagged[3].any() and not flagged[4].any()
  
  
-@@ -102,6 +106,81 @@ def test_nick_sum_does_not_wrap():
+@@ -102,6 +106,95 @@ def test_nick_sum_does_not_wrap():
      assert flags(COPPER, width, nominal=31, nick_tol=31)[1] is False
  
  
@@ -186,6 +192,20 @@ index 4352af8..afd1056 100644
 +    assert slope_test(image, width)[1, 1]
 +
 +
++def test_outside_neighbor_across_the_edge_stops_the_fall():
++    # a neck pixel in the last row of a swath, wider to the north
++    image = np.ones((2, 3), dtype=bool)
++    width = window([[2, 8, 2], [2, 4, 2]])
++    assert not slope_test(image, width)[1, 1]
++
++
++def test_outside_corner_neighbor_stops_the_fall():
++    # the south-west neighbor is outside in both row and column
++    image = np.ones((2, 2), dtype=bool)
++    width = window([[2, 8], [4, 6]])
++    assert not slope_test(image, width)[1, 0]
++
++
 +def test_outside_neighbor_is_never_wider():
 +    # the middle of a line that crosses the swath edge keeps its width class
 +    image = np.ones((2, 3), dtype=bool)
@@ -212,7 +232,7 @@ index 4352af8..afd1056 100644
      pixels = np.zeros((5, 48), dtype=bool)
      pixels[0, 16] = True
 diff --git a/tests/model/test_shapes.py b/tests/model/test_shapes.py
-index 8785c02..a9095a7 100644
+index 8785c02..5951d40 100644
 --- a/tests/model/test_shapes.py
 +++ b/tests/model/test_shapes.py
 @@ -6,7 +6,7 @@ import pytest
@@ -246,7 +266,7 @@ index 8785c02..a9095a7 100644
  @pytest.fixture(scope="module")
  def drawn():
      canvas = Canvas(ROWS, SHAPES_WIDTH)
-@@ -89,27 +95,106 @@ def test_tee_of_odd_lines_is_a_junction(drawn):
+@@ -89,27 +95,146 @@ def test_tee_of_odd_lines_is_a_junction(drawn):
      assert np.argwhere(flags[4, :, ODD_TEE - 10:ODD_TEE + 16]).tolist() == [[19, 11]]
  
  
@@ -356,17 +376,57 @@ index 8785c02..a9095a7 100644
 +    assert not flags[0].any()
 +
 +
-+# The three cases below fail, and are listed in the verification plan under
++@pytest.mark.parametrize("row", [0, 29])
++def test_neck_in_the_edge_row_is_flagged(row):
++    # a neck 4 pixels wide and one row long in the first or last row of a swath
++    canvas = Canvas(30, 48)
++    canvas.vertical(20, 10)
++    canvas.rect(20, row, 3, 1, False)
++    canvas.rect(27, row, 3, 1, False)
++    flags = rule_classes(canvas.image)
++    assert flags[0, row, 23:27].tolist() == [False, True, True, False]
++
++
++@pytest.mark.parametrize("column", [0, 47])
++def test_neck_in_the_edge_column_is_flagged(column):
++    canvas = Canvas(30, 48)
++    canvas.horizontal(10, 10, 0, 48)
++    canvas.rect(column, 10, 1, 3, False)
++    canvas.rect(column, 17, 1, 3, False)
++    flags = rule_classes(canvas.image)
++    assert flags[0, 13:17, column].tolist() == [False, True, True, False]
++
++
++# The cases below fail, and are listed in the verification plan under
  # known weaknesses. From the 3x3 window alone a neighbor cannot be told to be a
  # ridge pixel itself, so widths that rise toward a branch point or away from a
 -# corner look like the end of a ridge. At the end of a wide line the pixels at
 -# the corners are ridges, and their widths, counted to the end edge, fall below
 -# the minimum width.
 +# corner look like the end of a ridge.
++
++@pytest.mark.xfail(strict=True, reason="a spur 2 rows long falls from the line to its free end")
++def test_short_spur_is_flagged():
++    # a spur 3 pixels wide and 2 long off the east edge of a line 10 pixels wide
++    canvas = Canvas(40, 48)
++    canvas.vertical(14, 10, y=5)
++    canvas.rect(24, 20, 2, 3)
++    flags = rule_classes(canvas.image)
++    assert flags[0, 19:24, 24:27].any()
++
++
++@pytest.mark.xfail(strict=True, reason="the tip of an acute corner has no wider neighbor")
++def test_acute_corner_has_no_width_calls():
++    # a 45 degree line 12 pixels wide along the row, with square ends
++    canvas = Canvas(40, 64)
++    canvas.diagonal(20, 10, 20, 12)
++    flags = rule_classes(canvas.image)
++    assert not flags[0].any()
++
  
  @pytest.mark.xfail(strict=True, reason="a crossing of odd lines gives end points and no junction")
  def test_cross_of_odd_lines_is_a_junction(drawn):
-@@ -131,7 +216,6 @@ def test_plane_corner_is_no_end_point(drawn):
+@@ -131,7 +256,6 @@ def test_plane_corner_is_no_end_point(drawn):
      assert not flags[3, PLANE_TOP:PLANE_TOP + 15, PLANE:PLANE + 15].any()
  
  

@@ -4,10 +4,20 @@
 [frozen]
 start = "build/guimbard_drc/frozen/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "FILLER_* are fill and decap cells of release 2.0 that the ECO takes out where its own cells go"
+# The ECO removes the old drivers of the 32 flag registers' D pins, which
+# the patch leaves without loads (scripts/eco_patch, cells removed).
+except = ["_27779_", "_27780_", "_27781_", "_27782_", "_27783_", "_27784_", "_27785_", "_27786_", "_27787_", "_27788_", "_27789_", "_27790_", "_27791_", "_27792_", "_27793_", "_27794_"]
+reason = "the listed gates drove the D pins of u_ridge.flag_copper and u_ridge.flag_space in release 2.0; the ECO connects those pins to its own logic and removes them, as the netlist change lists them"
 
-# ECO targets, from the ECO's plan before the stage ran
+# ECO targets, from the plan that scripts/eco_patch reports before the stage runs
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 736
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1453
