@@ -256,7 +256,7 @@ ECO_COPIED := $(ECO_ROOT)/.copied
 # Files of the copy that the ECO writes or takes over from release 2.0; the
 # copy's make must not rebuild them from a floorplan of its own.
 ECO_KEPT := $(BUILD_DIR)/synth/$(DESIGN).v $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v \
-  $(BUILD_DIR)/reports/4_scan_chains.txt
+  $(BUILD_DIR)/3_stitch.def $(BUILD_DIR)/reports/4_scan_chains.txt
 ECO_MAKE := $(MAKE) --no-print-directory -C $(ECO_ROOT) $(addprefix -o ,$(ECO_KEPT))
 
 $(DIGEST_DIR)/eco_copy: $(ECO_SOURCES) $(ECO_PATCHES) FORCE

@@ -208,3 +208,78 @@ description, the specification and the RTL, and who ran the old and the new
        high the new stage holds TDATA where the old one reloaded it.
        The locked bench passes on the RTL (``make bench``), and the sign-off
        slack at 833 ps on these loads is in run R10.
+
+Release 2.1 review
+------------------
+
+Release 2.1 adds the slope test to the ridge unit as a functional ECO
+(specification, Ridge and rule check). One reviewer, who had no part in the
+rule, had the specification's ridge section, the rule and the patched model,
+and worked the shapes of the specification's table and their own through it
+against release 2.0's model: line ends 2 to 20 pixels wide, planes, slots,
+chamfered and rounded corners, bends, narrow lines, necks, tapers, specks,
+spurs, nicks, spacing gaps, slanted and 45 degree lines, lines across the
+swath and line edges, the band boundaries, and random images. Limits were
+min_width 6, nominal 10, nick_tol 1 and min_space 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - A spur or notch one or two rows deep loses every call. A spur 3
+       pixels wide and 2 long off the edge of a line 10 pixels wide (pixel
+       (21, 24), width 4) is flagged in class 0 by release 2.0 and not at
+       all by 2.1, because the line beside it is wider and its free end
+       narrower, as at a line end. A notch 4 wide and 2 deep in a plane's
+       edge loses its class 2 calls the same way. A spur 2 wide and 2 long
+       keeps 4 calls, and a spur 2 wide and 10 long keeps 20.
+     - high
+     - None within the 3x3 window, which cannot tell a spur's base from
+       the body of a wide line. Testing the diagonal neighbors alone keeps
+       the spurs but brings back 8 class-0 calls at each end of a line 10
+       pixels wide. Listed as a known weakness in the verification plan.
+     - Strict expected failure ``test_short_spur_is_flagged`` in the
+       patched model's shape tests.
+   * - R3-2
+     - A neck 4 pixels wide and one row long in the first or last row of a
+       swath, or in the first or last column of a line across a horizontal
+       line, loses its class 0 calls, [20, 34, 14, 12, 0] in release 2.0
+       against [0, 0, 6, 12, 0] by class in the first form of the rule,
+       because every outside neighbor counted as narrower.
+     - medium
+     - An outside neighbor counts as narrower only for a wider neighbor
+       that runs along its edge, east or west of a row outside the swath,
+       north or south of a column outside the line. The neck keeps 2
+       class-0 pixels. Lines across the edges, line ends, planes and slots
+       are unchanged, and a 45 degree line 10 or 12 pixels wide across a
+       corner of the image gets one call back.
+     - ``test_neck_in_the_edge_row_is_flagged`` and
+       ``test_neck_in_the_edge_column_is_flagged`` in the patched model,
+       ``test_outside_neighbor_across_the_edge_stops_the_fall`` and
+       ``test_outside_corner_neighbor_stops_the_fall`` in its ridge tests,
+       and the locked bench on the patched RTL.
+   * - R3-3
+     - The acute convex corners where a 45 degree line meets a square end
+       keep some width calls. A 45 degree line 12 pixels wide along the row
+       with square ends keeps 10 class-0 pixels (28 in release 2.0), and a
+       45 degree trace 10 wide across a bar 6 high keeps 10 class-2 pixels
+       in the acute space wedges (44 in release 2.0). The tip is a chain of
+       width-2 pixels with no wider neighbor, and further in the widths
+       along the bisector repeat, so an equal neighbor stops the fall.
+     - low
+     - None within the 3x3 window. Listed as a known weakness.
+     - Strict expected failure ``test_acute_corner_has_no_width_calls`` in
+       the patched model's shape tests.
+
+Every other case passed: no line end, plane corner or slot end kept a width
+call, classes 3 and 4 never changed, and release 2.1 only removes calls that
+2.0 makes. On random images no region narrower than the limit everywhere
+lost all its calls (0 of 296). The reviewer ran the model's plane and record
+steps, not the whole engine with its rule fetch and queue, which the locked
+bench covers on the RTL.

@@ -1055,13 +1055,17 @@ today. Each is a place where a later change could fail one.
   The output flops follow at +34.6 ps. A longer TREADY wire at the top, or a
   larger budget outside, would miss first there.
 - The register check of sign-off does not pair the window polarity
-  registers of ``u_ridge``, nor the flags and masks that read them, on the
-  netlist synthesized at 833 ps: it reports their next states as different
-  from the RTL, though their sources are the same registers as in release
-  1.2's netlist, on which the check passed. They are listed under
-  ``[[retimed]]`` in ``signoff/block.toml``, so that what they feed rests on
-  sign-off's random runs, and ``make equivalence_final`` proves the final
-  netlist equal to the RTL. The cause was not found.
+  registers of ``u_ridge``, nor the flags that read them, on the netlists
+  synthesized at 833 ps: it reports their next states as different from the
+  RTL, though their sources are the same registers as in release 1.2's
+  netlist, on which the check passed. On release 2.0's layout they are
+  listed under ``[[retimed]]`` in its two configurations, with the record
+  masks. On the ECO's layout the check reports the same 48 window polarity,
+  3 west polarity and 64 flag registers (copper, space, end point and
+  junction) and no others, so the ECO's entry in ``signoff/eco.toml`` names
+  only those. What they feed rests on sign-off's random runs, and ``make
+  equivalence_final`` proves each final netlist equal to its RTL. The cause
+  was not found.
 - At 833 ps the timer finds no common period of ``clk`` and ``ring_clk``
   (STA-1010). Every path between the two clocks has a bound of its own
   (``constraints/func.sdc``), so no check rests on how their edges line up.
@@ -1099,16 +1103,30 @@ today. Each is a place where a later change could fail one.
   width reaches 2D. A test that tells whether a neighbor is itself a ridge
   pixel needs the widths of two more rows than the state word holds, so this
   is a change of the memory plan, not of the ridge unit.
-- The minimum-width class flags the end of a line however wide the line is,
-  for any min_width over 2 (specification, Ridge and rule check, table of
-  shapes). The widths of a line's last rows are counted to its end edge, and
-  the pixels at its corners are ridges of width 2 or 4, as at the convex
-  corners of a plane. With min_width = 6 the end of a line 10 pixels wide
-  gives 12 class-0 pixels, 4, 6 and 2 in its last three rows, and so does
-  every line 6 to 20 pixels wide in the model.
-  ``test_wide_line_end_corners_are_below_minimum_width`` holds these 12
-  pixels, and the expected failure
-  ``test_wide_line_end_is_not_below_minimum_width`` asks for none.
+- Release 2.0 flags the end of a line in the width classes however wide the
+  line is, and the convex corners of copper and space, because the widths of
+  the last rows are counted to the end edge. Release 2.1 removes these calls
+  with the slope test (specification, Ridge and rule check), and so removes
+  the calls at a spur or notch one or two rows deep too, which looks the same
+  in the 3x3 window (review R3-1): a spur 3 pixels wide and 2 long off a
+  line 10 pixels wide is not reported at all. A spur 2 wide keeps its calls
+  from 2 rows long on. ``test_short_spur_is_flagged`` in the patched model's
+  shape tests is a strict expected failure for this case.
+- The acute convex corners of 45 degree lines keep some width calls in
+  release 2.1 (review R3-3), 10 class-0 pixels at the square ends of a 45
+  degree line 12 pixels wide, against 28 in release 2.0, because the tip has
+  no wider neighbor and the widths along the bisector repeat.
+  ``test_acute_corner_has_no_width_calls`` is a strict expected failure for
+  it.
+- Release 2.1 is an ECO on release 2.0's layout, and its RTL, model and
+  tests exist only as the patches in ``eco/`` applied to a copy (``make
+  eco_copy``). A change to the files of release 2.0 that the patches touch
+  makes them fail to apply, and ``make eco_copy`` stops there.
+- The ECO's detailed route moved the wires of 111 nets besides the 1,263
+  that it touched, among them one clock leaf net,
+  ``clknet_leaf_16__06788_``, whose registers now see the clock up to 3.2 ps
+  later at SS. The register skew at SS rose from 17.4 to 19.7 ps (``make
+  clock_skew`` on the ECO's layout).
 - The long swath bench runs only in CI and ``make long_swath``, not in the
   sign-off command's bench list, which holds twelve runs at most.
 - Static IR drop is computed with ideal supplies at every M9 pin shape of each
