@@ -364,13 +364,16 @@ SIGNOFF_JOBS ?= 1
 signoff: gds handoff eco
 	@echo "signoff: $(SIGNOFF_CONFIG) and $(FAST_SIGNOFF_CONFIG), and $(ECO_CONFIGS) in the patched copy"
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff_main signoff_fast signoff_eco signoff_eco_fast
-	failed="$$(cd $(SIGNOFF_DIR) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' ')"; \
+	failed=""; \
+	for verdict in $(SIGNOFF_DIR)/*.failed; do \
+	  if [ -e "$$verdict" ]; then failed="$$failed $$(basename $$verdict .failed)"; fi; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory hold_estimate || failed="$$failed hold_estimate"; \
 	$(MAKE) --no-print-directory eco_checks || failed="$$failed eco_checks"; \
-	if [ -n "$${failed// /}" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the command and every own check passed"
 
 clean:
