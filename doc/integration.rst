@@ -156,6 +156,32 @@ M8 straps, is not in the 0.29% and comes out of the chip's share. Connect
 every M9 strap of both nets at several points along its length to keep that
 drop small.
 
+Release 2.1
+-----------
+
+Release 2.1 changes only which pixels the width classes report. A ridge that
+falls toward the end of a line or a convex corner of copper or space no
+longer gives a class 0, 1 or 2 call (specification, Ridge and rule check), so
+the result DMA receives fewer records of those classes for the same panel and
+rule sets. On the workload case's image the model gives 107 records of class
+0 where release 2.0 gives 1,004, 303 of class 1 where it gives 1,384, and 131
+of class 2 where it gives 419, and the same 1,900 of class 3 and 16 of class
+4, so 2,457 records in all against 4,723. A panel with many pads, trace ends
+and slot ends gains most. The class counts in the ring chain count the
+generated records, queued or dropped, so they fall with them, and a panel
+that overflowed the queue in 2.0 may no longer do so. Every call of 2.1 is also a
+call of 2.0.
+
+The ports, the record format, the ring fields, the clocks and resets, the
+pin places, the outline, the supply pins and the port budgets are those of
+release 2.0, and both speed grades are signed off on the ECO's layout with
+the same limits (run S14). The hand-off views of 2.1 come from the ECO's
+layout, under ``build/eco/src/build/guimbard_drc/handoff/`` after ``make
+eco``, with the same names as 2.0's. The abstract's pins and the timing
+models' arcs are unchanged, and their figures move by a few ps, because the
+ECO added 736 cells beside the ridge unit and rerouted 1,390 nets inside the
+block.
+
 Hand-off views
 --------------
 

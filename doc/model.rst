@@ -45,7 +45,9 @@ What it models
        (the thermometer form of the RTL is kept for comparison)
    * - ``ridge``
      - the 3x3 window, the ridge test, the continuation and crossing counts,
-       the five class flags and the packing into 16-bit beat masks
+       the five class flags and the packing into 16-bit beat masks; in
+       release 2.1, patched by ``eco/``, also the slope test that the width
+       classes skip
    * - ``rules``
      - rule sets, class enables and band map, and their bits in the chain
    * - ``engine``
@@ -280,6 +282,8 @@ In the ridge window an outside row repeats the center, so a pixel of row 0 or
 of the last row is a ridge pixel wherever it is wider than its inside
 neighbor. About a quarter of those rows is ridge in the substrate images,
 against 4% inside, and dense traces crossing them give three or four records
-a beat. The workload image keeps its motifs two rows away from
+a beat. In release 2.1 the slope test removes the width calls at the corners
+where a trace meets these rows, because an outside neighbor counts as
+narrower beside a wider neighbor along the edge. The workload image keeps its motifs two rows away from
 the edges of the checked swath, with six isolated traces crossing them, so
 that no record is dropped at full load.

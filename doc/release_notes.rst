@@ -1,6 +1,114 @@
 guimbard-drc release notes
 ==========================
 
+Release 2.1
+-----------
+
+Release 2.1 of ``guimbard_drc`` is commit f224e19. It stops the width
+classes from flagging the ends of lines and the convex corners of copper
+and space, which release 2.0 flags whatever the line's width, and it does so
+as a functional ECO on release 2.0's routed layout. The ports, the record
+format, the clocks, the pins, the outline and the port timing are those of
+2.0. ``make signoff`` with the release bars, run from a clean checkout of
+f224e19 with an empty build folder, rebuilt release 2.0's layout, applied
+the ECO and gave SIGNOFF PASS for all four configurations: release 2.0's
+layout at 1.0 and 1.2 GHz, and the ECO's layout at 1.0 and 1.2 GHz. Every
+own check passed on both layouts (run S14). Release 2.0 stays buildable from
+its own commit, e03e818, and from this one, whose RTL and scripts it keeps.
+
+What changed
+~~~~~~~~~~~~
+
+- Function. A ridge pixel that falls toward an end, with a wider neighbor of
+  its polarity and the three neighbors opposite that one narrower, of the
+  other polarity or outside along its edge, is no longer flagged in classes
+  0, 1 and 2 (specification, Ridge and rule check). Classes 3 and 4 do not
+  change, and 2.1 only removes calls that 2.0 makes. On the workload image
+  the records of classes 0, 1 and 2 fall from 1,004, 1,384 and 419 to 107,
+  303 and 131 (run R11).
+- ECO. The RTL, model and test changes are the patches in ``eco/``, applied
+  to a copy of the project (``make eco_copy``). ``scripts/eco_patch`` derives
+  the netlist change from release 2.0's final netlist and the patched
+  synthesis, and ``flow/eco.tcl`` places the new cells in fill beside the
+  ridge unit, moves no other cell, reroutes the touched nets and repairs
+  setup on its own cells. The ECO adds 736 cells, removes 16 and reroutes
+  1,390 nets, and changes no register, scan chain, clock gate or clock tree.
+- Sign-off. ``signoff/guimbard_drc_eco.toml`` and
+  ``signoff/guimbard_drc_eco_fast.toml`` include the same locked limits as
+  release 2.0's two configurations, with a ``[frozen]`` table whose start is
+  release 2.0's routed layout and the ECO's goals (no cell moved, at most 736
+  cells added and 1,453 nets rerouted, as the change's plan gave before the
+  stage ran). They run from the copy's root (``make eco_signoff``).
+  ``make signoff`` runs all four configurations, ``SIGNOFF_JOBS`` at a time,
+  and the own checks on both layouts. The ridge unit's ``[[retimed]]`` entry
+  moved from the shared settings into release 2.0's configurations, and the
+  ECO's entry names only the registers that the check reports on its netlist.
+- Hand-off. The views of release 2.1 are those of the copy,
+  ``build/eco/src/build/guimbard_drc/handoff/``, made from the ECO's layout
+  by the same scripts as release 2.0's.
+- CI runs the patched model's tests and the ECO configuration's design and
+  bench groups beside release 2.0's.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 from S12, release 2.1 from S14. Run R11 holds the model's
+figures on shapes and the failed attempts of the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - setup WNS at SS, 1,000 ps and 833 ps
+     - +175.5 ps, +8.5 ps
+     - +175.5 ps, +8.5 ps
+   * - setup at SS on the flag registers, 1,000 ps and 833 ps
+     - +338.2 ps, +171.2 ps
+     - +198.4 ps, +31.4 ps
+   * - hold WNS, SS and FF
+     - +14.2 ps, +4.2 ps
+     - +13.9 ps, +4.4 ps
+   * - placed cells, standard-cell area
+     - 20,512, 3,360.4 um2
+     - 21,232, 3,416.0 um2
+   * - SLVT share, routed
+     - 10.2%
+     - 9.9%
+   * - hold buffers
+     - 119
+     - 119
+   * - clock skew at the registers, SS and FF
+     - 17.4 ps, 15.0 ps
+     - 19.7 ps, 15.1 ps
+   * - bank lead at FF
+     - +39.5 to +51.2 ps
+     - +39.6 to +51.3 ps
+   * - full-load standard-cell power, 1.0 GHz and 1.2 GHz
+     - 8.508 mW, 10.206 mW
+     - 8.686 mW, 10.420 mW
+   * - half load and idle, of full load
+     - 54.9%, 9.2%
+     - 54.8%, 9.1%
+   * - wire length
+     - 333,252 um
+     - 339,768 um
+   * - records of classes 0, 1, 2 on the workload
+     - 1,004, 1,384, 419
+     - 107, 303, 131
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Nothing is pending. The rule's review left two findings without a fix in
+the 3x3 window: a spur or notch one or two rows deep loses its calls (R3-1),
+and the tip of an acute corner keeps some (R3-3). Both are strict expected
+failures in the patched model's tests and known weaknesses in the
+verification guide. The register check still does not pair 115 ridge
+registers on the ECO's netlist, whose equivalence with the patched RTL
+eqcheck proves; the cause was not found.
+
 Release 2.0
 -----------
 

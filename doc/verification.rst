@@ -1005,6 +1005,50 @@ chains) and the other failure kinds of ``scan_shift_check`` have no entry.
 ``design_ratios`` and ``reset_paths`` are planted on the final netlist only,
 not on the synthesized one that CI checks.
 
+Release 2.1 ECO
+---------------
+
+Release 2.1 exists as the patches in ``eco/``, which ``make eco_copy``
+applies to a copy of the project in ``build/eco/src``, where the patched
+model regenerates every test case. The copy is verified as a project of its
+own, with the same bench, scripts and sign-off, and its final layout is the
+ECO's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make eco_test``
+     - the patched model's tests, among them the shape tests of the slope
+       test and the review's cases (design review, Release 2.1 review)
+   * - ``make eco_bench``
+     - the locked bench on the patched RTL with the regenerated cases,
+       judged by sign-off from the copy's root (CI runs this and
+       ``eco_test``)
+   * - ``make eco_patch``
+     - the netlist change, which fails unless the patched netlist matches
+       the patched synthesis at every register, clock gate, macro and port
+       point on fresh random vectors, and unless only ridge registers change
+   * - ``make eco_signoff``
+     - both ECO configurations: bench, gate-level runs on the patched
+       synthesis and the ECO's netlist, mutants and coverage on the patched
+       RTL, equivalence, the frozen keep list, the ECO's goals and every
+       other check
+   * - ``make eco_checks``
+     - the own checks on the ECO's layout, run by the copy's make
+   * - ``make -C build/eco/src equivalence_final`` (with the ``-o`` flags
+       of ``ECO_MAKE`` in the Makefile)
+     - eqcheck on the ECO's final netlist against the patched RTL
+
+The patched RTL gives the calls that the patched model gives on every case,
+and release 2.0's RTL fails the regenerated workload case at its first
+removed call (run R11), so the bench sees the change. The shapes that the
+review worked are in the patched model's tests only; the bench's twelve runs
+are the release's cases regenerated, with no case of its own for the line
+ends. The long swath bench runs on release 2.0's RTL alone, since the ECO
+does not touch the line field.
+
 Known weaknesses
 ----------------
 

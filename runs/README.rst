@@ -225,6 +225,18 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
      - 0 violations
      - 20,512 placed
      - 3,360, die 54,331
+   * - `R11 <r11_ridge_slope_eco.rst>`_
+     - working tree, before 8e56b66 and 4a011bb
+     - the ridge slope ECO of release 2.1 on release 2.0's routed layout:
+       the first stage -503 at 833 ps (flow, SS) with the reused nets
+       unbuffered, then both ECO configurations at SIGNOFF PASS
+     - +8.5 at 833 ps, +175.5 at 1,000 ps (sign-off, SS)
+     - 0
+     - +4.4 (sign-off, FF)
+     - 0
+     - 0 violations
+     - 21,232 placed (736 added, 16 removed, 0 moved)
+     - 3,416, die 54,331
    * - `S8 <s08_release_signoff.rst>`_
      - a962743
      - make signoff with the release bars from a clean checkout, before the
@@ -279,3 +291,27 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
      - 0 violations
      - 20,512 placed
      - 3,360, die 54,331
+   * - `S13 <s13_release_signoff.rst>`_
+     - 4a011bb
+     - make signoff with the release bars from a clean checkout (release
+       2.1): all four configurations PASS, then the recipe stopped before
+       the own checks (``ls`` of no verdict file under pipefail)
+     - +8.5 at 833 ps, +175.5 at 1,000 ps, on both layouts
+     - 0
+     - +4.2 (release 2.0's layout), +4.4 (the ECO's)
+     - 0
+     - 0 violations
+     - 20,512 and 21,232 placed
+     - 3,360 and 3,416, die 54,331
+   * - `S14 <s14_release_signoff.rst>`_
+     - f224e19
+     - make signoff with the release bars from a clean checkout (release
+       2.1): release 2.0's layout and the ECO's, both grades, every own
+       check
+     - +8.5 at 833 ps, +175.5 at 1,000 ps, on both layouts
+     - 0
+     - +4.2 (release 2.0's layout), +4.4 (the ECO's)
+     - 0
+     - 0 violations
+     - 20,512 and 21,232 placed
+     - 3,360 and 3,416, die 54,331

@@ -12,7 +12,7 @@ the netlist change to release 2.0's final database. The figures of the ECO
 below come from ``make eco THREADS=8`` and both ECO configurations run by
 hand in the copy (``signoff run signoff/guimbard_drc_eco.toml --record`` and
 the same for ``guimbard_drc_eco_fast.toml``) on the working tree of 4a011bb,
-whose build the release run S13 repeated from a clean checkout. Release 2.0's
+whose build the release runs S13 and S14 repeated from a clean checkout. Release 2.0's
 figures are from S12.
 
 Rule
@@ -230,7 +230,9 @@ paths at 833 ps.
      - 54.9%, 9.2%
      - 54.8%, 9.1%
 
-The flag registers' worst setup path at 833 ps (+31.4 ps) starts at the
+The stage's report (``reports/eco.rpt``) counts the 17 buffers among the
+cells "from the patch"; the change itself adds 719. The flag registers'
+worst setup path at 833 ps (+31.4 ps) starts at the
 north inside flag of the pipeline and runs through the new buffer tree. The
 router moved the wires of 111 nets that the change did not touch, among them
 the clock leaf net ``clknet_leaf_16__06788_``, so the latest register sees
@@ -270,7 +272,36 @@ goal met::
 
 The lock is not applicable in the copy, which has no locked folder beside
 it. The ECO configurations include the same locked limits files as release
-2.0's, whose lock the main configurations compare. The register check
-reported the 115 ridge registers of release 2.0's entry minus the record
-masks and the width flags, and the ECO's ``[[retimed]]`` entry names only
-those (verification plan, Known weaknesses).
+2.0's, whose lock the main configurations compare. Without a ``[[retimed]]`` entry the register check failed on the ECO's
+netlist (``signoff run signoff/guimbard_drc_eco_fast.toml --only rtl,equiv``
+in the copy) with these lines, and ``rtl/points.txt`` listed the points by
+name (first and last of each group shown):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 50 s
+   FAIL  rtl          5 of 6 items passed, 172 s
+           fail registers: 115 of 4705 registers' next states differ from the RTL:
+             u_ridge.flag_copper[0], u_ridge.flag_copper[10], u_ridge.flag_copper[11],
+             u_ridge.flag_copper[12], u_ridge.flag_copper[13] and 110 more
+
+   differs registers u_ridge.flag_copper[0]          ... u_ridge.flag_copper[9]      (16)
+   differs registers u_ridge.flag_end_point[0]       ... u_ridge.flag_end_point[9]   (16)
+   differs registers u_ridge.flag_junction[0]        ... u_ridge.flag_junction[9]    (16)
+   differs registers u_ridge.flag_space[0]           ... u_ridge.flag_space[9]       (16)
+   differs registers u_ridge.west_polarity[0]        ... u_ridge.west_polarity[2]    (3)
+   differs registers u_ridge.window_polarity[0][0]   ... u_ridge.window_polarity[2][9] (48)
+   undecided registers u_ridge.rec_mask[17]
+   undecided registers u_ridge.rec_mask[20]
+   undecided registers u_ridge.rec_mask[22]
+   undecided registers u_ridge.rec_mask[27]
+   undecided registers u_ridge.rec_mask[30]
+   only in the final netlist: scan_lockup_7
+
+The undecided record mask bits rest on the check's random runs and did not
+fail it, and the width flags, which release 2.0's entry held, paired. The
+ECO's ``[[retimed]]`` entry (``signoff/eco.toml``) names only the six groups
+that differ, and with it the check passed (6 of 6 items). ``scan_lockup_7`` is the ring chain's
+lockup latch, which the layout adds and the RTL does not have. The cause of
+the unpaired registers is still not known (verification plan, Known
+weaknesses).
