@@ -55,14 +55,16 @@ at most 65,536 lines, so that every row has its own number in the record's
 16-bit line field. Gaps of any length are allowed between lines. The engine has
 no TREADY on its input and never stalls.
 
-While input row y of a swath arrives, the engine evaluates the distances of
-center row r = y - 15 and the ridges of row R = y - 16. The records of row R
-therefore leave during input line R + 16. Because the engine learns that a
-swath has ended only from the next TUSER, the first 16 lines of a swath finish
-the last 16 rows of the swath before it (the drain). To finish the last swath
-of a scan, you send one more swath of 16 lines of any content. After a core
-reset or a framing error there is no previous swath, and the first 16 lines of
-the next swath report nothing.
+While input row y arrives, the engine evaluates the distances of center row
+r = y - 15, the ridge test of row T = y - 16 and the classes of row D = y - 18.
+The records of row D therefore leave during input line D + 18. The rows are
+counted in the order of the accepted lines, across swath boundaries. Because
+the engine learns that a swath has ended only from the next TUSER, the first 18
+lines after a swath finish its last 18 rows (the drain). A swath of 16 or 17
+lines lets the drain of the swath before it run into the swath after it. To
+finish the last swath of a scan, you send 18 more lines of any content, for
+example a swath of 18 lines. After a core reset or a framing error there is no
+previous swath, and the first 18 lines of the next swath report nothing.
 
 Rows and columns outside
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -106,24 +108,23 @@ city < k is false, and the same holds for chess.
 Ridge and rule check
 ~~~~~~~~~~~~~~~~~~~~
 
-The ridge unit looks at the 3x3 window of width and polarity around pixel
+The ridge unit works in two steps. The ridge test of row T looks at the 3x3
+window of width and polarity and at two more pixels along the row. Its results
+are kept for four rows, and the classes of row D = T - 2 are decided from the
+ridge results of rows D - 2 to D + 2.
+
+The ridge test looks at the 3x3 window of width and polarity around pixel
 (R, x) on rows R - 1 to R + 1. An inside neighbor n is present when it has the
 polarity q of the center c, and its window width nw(n) is then w(n). An inside
 neighbor of the other polarity is not present and has nw(n) = 0. An outside
 neighbor counts as present with the center's width, nw(n) = w(c). The window
 thus repeats the center across the edges of the swath and the line, so that
-these edges make no ridge, end point or junction by themselves.
+these edges make no ridge by themselves.
 
 The center is a ridge pixel when, for at least one of the four axes (west and
 east, north and south, north-west and south-east, north-east and south-west)
 with neighbors a and b, w(c) >= nw(a), w(c) >= nw(b), and w(c) is greater than
 at least one of them.
-
-The continuation neighbors are the present neighbors with nw(n) >= w(c),
-outside neighbors included. k is their number, and the crossing count is the number of changes from a
-non-continuation to a continuation neighbor when you go once around the ring
-north, north-east, east, south-east, south, south-west, west, north-west and
-back to north.
 
 A ridge pixel falls toward an end when some inside neighbor n of its polarity
 is wider, nw(n) > w(c), and each of the three neighbors opposite n (the
@@ -137,9 +138,34 @@ them alone. An outside neighbor is never wider. It counts as narrower only
 when the wider neighbor runs along its edge, east or west of a row outside
 the swath, or north or south of a column outside the line, so that a line
 that crosses the first or last row of a swath gets no width calls at its
-corners there while a neck in that row keeps them. End points and junctions
-do not use the test. Release 2.0 has no such test and flags these pixels. Release 2.1 adds it
-as a functional ECO on the release 2.0 layout.
+corners there while a neck in that row keeps them. Release 2.0 has no such
+test and flags these pixels. Release 2.1 adds it as a functional ECO on the
+release 2.0 layout.
+
+A ridge pixel is narrow across when, along its row or along its column, its
+two neighbors are narrower, or one neighbor is narrower and the other is of
+equal width with a narrower pixel beyond it. Narrower means inside and either of
+the other polarity or of smaller width. An outside pixel repeats the center and
+is never narrower. Along the row the test reads columns x - 2 to x + 2, along
+the column rows T - 2 to T + 2. The base of a spur or notch one or two rows
+deep falls toward its free end but is narrow across, so it keeps its width
+calls. The bisector of a convex corner has a plateau of three or more equal
+pixels along both its row and its column, so it stays skipped. A ridge pixel is
+sized when it does not fall toward an end or is narrow across. The width
+classes 0, 1 and 2 apply to sized pixels only.
+
+End points and junctions are decided on the copper ridge pixels of rows
+D - 2 to D + 2. A pixel is level when it is a copper ridge pixel that does not
+fall toward an end. A copper ridge pixel is an end point when at most three of
+its eight neighbors are copper ridge pixels and these lie in one run round the
+ring. An outside neighbor counts as a copper ridge pixel here, so that a line
+that crosses an edge of the swath or the line ends nowhere there. A copper
+ridge pixel is a junction when the 16 pixels at distance 2 round it (the ring
+of the 5x5 block) hold at least three runs of level pixels. Outside the swath
+or the line, this ring repeats the nearest inside pixel of its column or row.
+The ring of radius 2 lets a ridge two pixels wide count as one branch, and the
+level pixels leave out the bisectors that run into the corners of a line end,
+which would otherwise make a junction where they meet the line's ridge.
 
 A ridge pixel is flagged in these classes:
 
@@ -151,28 +177,27 @@ A ridge pixel is flagged in these classes:
      - condition on a ridge pixel
    * - 0
      - copper below minimum width
-     - q = 1, w < min_width, and the ridge does not fall toward an end
+     - q = 1, sized, w < min_width
    * - 1
      - copper nick
-     - q = 1, w + nick_tol < nominal, and the ridge does not fall toward an end
+     - q = 1, sized, w + nick_tol < nominal
    * - 2
      - space below minimum spacing
-     - q = 0, w < min_space, and the ridge does not fall toward an end
+     - q = 0, sized, w < min_space
    * - 3
      - open candidate (skeleton end point)
-     - q = 1, k <= 3 and crossing count <= 1
+     - end point
    * - 4
      - short candidate (skeleton junction)
-     - q = 1 and crossing count >= 3
+     - junction
 
-The four limits come from the rule set that the band map gives the beat's band.
-A pixel can be in several classes. A class whose enable is clear is never
-reported.
+The four limits come from the rule set that the band map gives the beat's band,
+in the rule fields that were in force when the row's ridge test ran. A pixel can
+be in several classes. A class whose enable is clear is never reported.
 
-The table gives what these tests find on common shapes, away from the edges of
-the swath and the line. The tests see only the 3x3 window, so they cannot tell
-whether a neighbor is a ridge pixel itself. Where widths rise toward a branch
-point or away from a corner, the center looks like the end of a ridge.
+The table gives what these tests find on common shapes with min_width = 6,
+nominal = 10, nick_tol = 1 and min_space = 6, away from the edges of the swath
+and the line unless the shape says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -182,47 +207,51 @@ point or away from a corner, the center looks like the end of a ridge.
      - what is flagged
    * - line 3 pixels wide
      - 2, 4, 2
-     - the middle column is a ridge (k = 2, crossing count 2), so the width
-       classes apply to it, and no end point or junction
+     - the middle column is a ridge and is sized, so the width classes apply
+       to it, and no end point or junction
    * - line 4 pixels wide
      - 2, 4, 4, 2
-     - both middle columns are ridges (k = 5, crossing count 1) and no end
-       point or junction
-   * - end of a line 3 pixels wide
-     - 2, 2, 2 in the last row
-     - end points at both corners of the last row and at the middle of the
-       next row inward
-   * - end of a line 10 pixels wide
-     - 2 across the last row; 2, 4, 6, 8, 10, 10, 8, 6, 4, 2 from the fifth
-       row inward
-     - the pixels along the bisector of each corner are ridges that fall
-       toward the end, so no width class applies to them (release 2.0 flags 12
-       of them in class 0 with min_width = 6, and 24 in class 1 with nominal
-       10 and nick_tol 1); end points along each bisector, up to the two
-       middle columns of the fifth row
+     - both middle columns are sized ridges, and no end point or junction
+   * - end of a line 3 to 20 pixels wide
+     - 2 across the last row
+     - one end point at each corner of the last row; for lines of at least
+       min_width no width class (the bisectors fall toward the corners and
+       have plateaus along their rows and columns), and no junction
    * - end of a slot 10 pixels wide in a plane
      - as for the line, in space
-     - no class 2 (release 2.0 flags 12 pixels round the end with min_space = 6)
+     - no class 2
    * - end of a line 4 pixels wide
      - 2, 4, 4, 2 behind the end row
      - class 0 in every row but the end row, whose pixels fall toward the
        row behind it
+   * - spur 3 pixels wide and 2 long off a line 10 pixels wide
+     - 2, 4, 2 across the spur's middle row
+     - class 0 on the spur's middle row, which falls toward the free end but
+       is narrow across
+   * - notch 4 pixels wide and 2 deep in a plane's edge
+     - 2, 4, 4, 2 across the notch
+     - class 2 in the notch
    * - neck 4 pixels wide in a line 10 pixels wide
      - 2, 4, 4, 2 at the neck
      - class 0 at the neck, whose neighbors along the line are wider on both
        sides
-   * - tee of lines 3 pixels wide
-     - 
-     - a junction at the middle of the bar under the stem
-   * - crossing of lines 3 pixels wide, tee of lines 4 pixels wide
-     - 
-     - end points around the branch point and no junction
+   * - tee of lines 3 pixels wide, crossing of lines 3 pixels wide, tee of
+       lines 4 pixels wide
+     -
+     - junctions at the branch point and no end point round it
+   * - line that crosses the first or last row of a swath
+     -
+     - no end point or junction at the edge
    * - plane
      - rising by 2 a row to 30, 15 pixels inside its edge
      - no ridge where the width is 30, except in the first row that reaches
        it; along the bisector of each convex corner every pixel is a ridge
-       and an end point, and falls toward the corner, so no width class
-       applies to it
+       that falls toward the corner, so no width class applies to it, and the
+       tip is the one end point
+   * - 45 degree line 12 pixels wide with square ends
+     -
+     - class 0 at the tips of the acute corners, which are narrow across
+       their rows and columns
 
 Records
 ~~~~~~~
@@ -234,7 +263,7 @@ is queued or dropped, so the DMA sees a gap where records were lost. Each is
 counted in the counter of its class.
 
 The records of the beat sampled at clock edge n are written into the queue at
-edge n + 11. The queue holds 16 records, the one on ``m_rec_tdata`` included.
+edge n + 12. The queue holds 16 records, the one on ``m_rec_tdata`` included.
 At each edge, with m records offered and o records held before the edge, the
 first min(m, 16 - o) records are queued and the rest are dropped whole and
 counted as overflow. A pop at the same edge does not make room for them.
@@ -245,10 +274,12 @@ Rule sets
 The ring carries four rule sets (min_width, nominal, nick_tol and min_space,
 5 bits each), five class enables and a band map of 2 bits per band. Together
 they are the rule fields. The reset set R0 is all zero, so it enables no class.
+A row is checked with the rule fields in force when its ridge test ran, which
+is two lines before its records are made.
 
 The core fetches the rule fields at every swath start through its own
 handshake (see Clock domains). The fetched fields apply from the first beat of
-the swath's ridge row 0. A swath whose fetch has not finished by then keeps
+the ridge test of the swath's row 0. A swath whose fetch has not finished by then keeps
 the set in force. A fetch applies only to the swath that started it. When a
 swath starts while an earlier fetch is still running, it starts none of its
 own and keeps the set in force.
@@ -288,12 +319,13 @@ A framing error is any of these:
   lines
 
 Let beat e be the first missing or faulty beat of the broken line. The faulty
-beat is discarded. The records of beats 0 to e - 2 of the broken line's ridge
-row are reported as usual, those of beat e - 1 are cancelled, and so are the
-bank writes still in flight. When e is 0 the line before was complete, and
-only the faulty beat is lost. The error is counted. The aborted swath is never
-drained, and an abort in the first 16 lines of a swath also ends the drain of
-the swath before it. The engine then ignores beats up to the next beat with
+beat is discarded. The records of beats 0 to e - 3 of the row that the broken
+line decides (row y - 18) are reported as usual, those of beats e - 2 and
+e - 1 are cancelled, because the junction test of beat e - 2 reads widths that
+need beat e, and so are the bank writes still in flight. When e is 0 the line
+before was complete, and only the faulty beat is lost. The error is counted.
+The aborted swath is never drained, and an abort also ends every drain still
+running, of the swath before it and of the one before that. The engine then ignores beats up to the next beat with
 TUSER, which starts a new swath with no previous one.
 
 While the engine waits for TUSER after a reset or an abort, a beat without
@@ -572,8 +604,11 @@ enable is registered one cycle ahead in the unit that uses it.
      - city-block and chessboard distance over 2D - 1 columns around each pixel,
        across three beats, and the width sum
    * - ``ridge``
-     - the 3x3 window, the ridge test, the rule check by band, end points and
-       junctions
+     - the 3x3 window, the ridge, slope and across tests and the width
+       candidates by band for row T, and the classes of row D
+   * - ``ridge_store``
+     - reads the ridge results of the four rows before row T, and writes them
+       back with row T's within three cycles
    * - ``rec_build``
      - records, the 16-entry queue, the AXI4-Stream master, the counters and the
        snapshot register
@@ -588,8 +623,8 @@ Memories and their schedule
 
 Each bank is one ``fakeram7_256x256`` behind the wrapper ``sram_256x256``,
 which has its own clock gate enabled only in the cycles that the bank is read
-or written. Both groups interleave on the two low bits of the beat index: word
-c lives in bank c mod 4 at address c div 4. This is the multi-bank row memory
+or written. The three groups interleave on the two low bits of the beat index:
+word c lives in bank c mod 4 at address c div 4. This is the multi-bank row memory
 of the PCLF spatiotemporal filter for dynamic vision sensors (section III.A,
 Memory Organization), applied to beats. A bank is read again four beats
 later, so every word is written back within three cycles of its read.
@@ -607,6 +642,40 @@ later, so every word is written back within three cycles of its read.
      - SB0 to SB3
      - per pixel 16 bits: the history of beat c (width and polarity of the two
        previous rows, 12 bits) and the run state of beat c + S (4 bits)
+   * - ridge
+     - RB0 to RB3
+     - per pixel 14 bits of the ridge results of beat c (below), 224 of the
+       word's 256 bits
+
+The state word is full, so the ridge results that the classes of row D need
+from the rows before row T are kept in a third group. As the ridge test of row T
+reads it, a pixel's field holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 6
+     - copper ridge and level bits of rows T - 1, T - 2 and T - 3
+   * - 1
+     - level bit of row T - 4
+   * - 4
+     - row T - 1's sized and pending bits and its two width candidates
+   * - 2
+     - row T - 2's two width flags
+   * - 1
+     - whether the pixel two rows north of row T is narrower than row T's
+
+The ridge test of a row knows the across test along its row and the column's
+rows T - 2 to T + 1, except for the one case of a narrower north neighbor and
+an equal south neighbor. Such a pixel is pending, and the next row decides it
+from the pixel two rows south. The width candidates are the class limits
+compared with row T's rule fields: for copper, w < min_width and
+w + nick_tol < nominal, for space, w < min_space, each with its class enable.
+The width flags are a candidate of a sized pixel. Every row's field moves one
+row older at each write-back, and row D's flags, copper ridge and level bits
+then reach the decision two lines after its ridge test.
 
 The width of beat c needs v of beat c + 1, whose run state is read one beat
 later. The run state is therefore skewed by S = 3 beats, and the run states of
@@ -632,25 +701,29 @@ For the beat sampled at edge t:
      - state word captured; combine of beat c registered
    * - t + 7
      - width sum of beat c and new run state of beat c + 3 in the write register
+   * - t + 7
+     - ridge bank read of word c
    * - t + 8
-     - state write-back of word c
+     - state write-back of word c; ridge word captured
    * - t + 9
-     - ridge flags of beat c registered
+     - ridge, slope and across flags and width candidates of beat c registered
    * - t + 10
-     - class masks and record fields registered
+     - ridge write-back of word c; ridge flags of beat c + 1 registered
    * - t + 11
+     - class masks of row D and record fields of beat c registered
+   * - t + 12
      - records written into the queue
 
 In every cycle the line group reads bank c mod 4 and writes bank (c - 2) mod 4,
-and the state group reads bank c mod 4 and writes bank (c + 1) mod 4. No bank
+and the state and ridge groups read bank c mod 4 and write bank (c + 1) mod 4. No bank
 access crosses a line boundary, so for whole lines gaps of any length are safe.
 A broken line is handled by the abort, which cancels the writes still in
 flight. The wrapper holds an assertion that a bank never sees a read and a
 write in one cycle.
 
 After reset the banks hold arbitrary data. Row y - 16 is never used for row 0,
-and the history is never used for rows before the swath, so no unwritten word
-reaches an output. The simulation model of ``fakeram7_256x256`` is the
+and neither the history nor the ridge results are used for rows before the
+swath, so no unwritten word reaches an output. The simulation model of ``fakeram7_256x256`` is the
 project's own: a write replaces the word, a read returns the stored word, and
 the output is undefined after a cycle with a write.
 

@@ -7,7 +7,7 @@ import numpy as np
 
 from . import params
 from .distance import city_chess, vertical_distance
-from .ridge import beat_masks, class_flags, ridge_test
+from .ridge import Planes, beat_masks, class_flags, ridge_planes
 from .rules import RESET_FIELDS, RuleFields
 
 # Times are in tenths of a nanosecond. Core edge i is at 10i + 5 and ring edge j at
@@ -252,7 +252,9 @@ class Engine:
         mode = WAIT
         beat = 0
         swath = None
-        pending = None
+        pending = []
+        recent = []
+        ridge_fields = {}
         parity_count = 0
         active = RESET_FIELDS
         running_fetch = None
@@ -275,51 +277,57 @@ class Engine:
             return new
 
         def abort(edge):
-            nonlocal mode, swath, pending
+            nonlocal mode, swath
             self.framing_edges.append(edge)
-            pending = None
+            pending.clear()
+            recent.clear()
             if swath is not None:
                 swath.aborted = True
             swath = None
             mode = WAIT
 
         def accept(edge, word, column):
-            nonlocal pending, active
+            nonlocal active
             line = swath.complete
             if column == 0:
                 swath.lines.append(np.zeros(params.BEATS_PER_LINE, dtype=np.uint16))
+                recent.append((swath, line))
+                del recent[:-(params.RECORD_ROW_DELAY + 1)]
             swath.lines[line][column] = word
-            if pending is not None:
-                self.reports.append(pending)
-                pending = None
+            while len(pending) >= params.HELD_REPORTS:
+                self.reports.append(pending.pop(0))
 
-            owner = None
-            if line >= params.MIN_SWATH_LINES:
-                owner, row = swath, line - params.MIN_SWATH_LINES
-            elif swath.previous is not None:
-                owner = swath.previous
-                row = owner.complete - params.MIN_SWATH_LINES + line
-            if owner is None:
+            # The ridge test runs on the row of the line 16 lines back and picks the rule fields of
+            # that row. The records come from the row 18 lines back, with the fields of its ridge test.
+            if len(recent) > params.RIDGE_ROW_DELAY:
+                owner, row = recent[-1 - params.RIDGE_ROW_DELAY]
+                if row == 0 and column == 0 and owner.fetched is not None:
+                    time = core_time(edge)
+                    first, last = owner.fetch_done
+                    if last <= time:
+                        active = owner.fetched
+                    elif first <= time + 10 * params.RECORD_LATENCY:
+                        self.note("fetch", f"the rule fetch of core edge {owner.start} ends near its row 0")
+                if column == 0:
+                    ridge_fields[(owner.number, row)] = active
+            if len(recent) <= params.RECORD_ROW_DELAY:
                 return
-            if row == 0 and column == 0 and owner.fetched is not None:
-                time = core_time(edge)
-                first, last = owner.fetch_done
-                if last <= time:
-                    active = owner.fetched
-                elif first <= time + 10 * params.RECORD_LATENCY:
-                    self.note("fetch", f"the rule fetch of core edge {owner.start} ends near its row 0")
-            report = Report(edge + params.RECORD_LATENCY, owner, row, column, active)
+            owner, row = recent[-1 - params.RECORD_ROW_DELAY]
+            report = Report(edge + params.RECORD_LATENCY, owner, row, column, ridge_fields[(owner.number, row)])
             if column == params.BEATS_PER_LINE - 1:
+                self.reports.extend(pending)
                 self.reports.append(report)
+                pending.clear()
             else:
-                pending = report
+                pending.append(report)
 
         for edge in range(len(core)):
             if self.core_reset[edge]:
                 if not was_reset:
                     while self.reports and self.reports[-1].write_edge >= edge:
                         self.reports.pop()
-                    pending = None
+                    pending.clear()
+                    recent.clear()
                     swath = None
                     mode = WAIT
                     parity_count = 0
@@ -377,14 +385,14 @@ class Engine:
         vertical = vertical_distance(image, self.depth)
         city, chess = city_chess(image, vertical, self.depth)
         width = city + chess
-        ridge, count, crossing = ridge_test(image, width)
-        return image, width, ridge, count, crossing
+        return image, width, ridge_planes(image, width)
 
     def row_records(self, planes, row, fields):
-        image, width, ridge, count, crossing = planes
+        image, width, tests = planes
         min_width, nominal, nick_tol, min_space, set_index = fields.column_limits()
-        flags = class_flags(image[row], width[row], ridge[row], count[row], crossing[row],
-                            min_width, nominal, nick_tol, min_space)
+        row_tests = Planes(*(plane[row:row + 1] for plane in tests))
+        flags = class_flags(image[row:row + 1], width[row:row + 1], row_tests,
+                            min_width, nominal, nick_tol, min_space)[:, 0]
         return beat_masks(flags), set_index[::params.PIXELS_PER_BEAT]
 
     def build_writes(self):

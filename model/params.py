@@ -12,7 +12,14 @@ LINE_MASK = 0xFFFF
 DEPTH = 15
 MIN_SWATH_LINES = 16
 MAX_SWATH_LINES = 1 << 16
-RECORD_LATENCY = 11
+RECORD_LATENCY = 12
+
+# rows between the input line and the ridge test's row, and the records' row
+RIDGE_ROW_DELAY = 16
+RECORD_ROW_DELAY = 18
+
+# reports held until the beat two beats later, whose columns their tests read
+HELD_REPORTS = 2
 
 # records and queue
 CLASSES = 5

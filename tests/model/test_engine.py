@@ -89,23 +89,23 @@ def send(core, lines, **last_line):
         core.line(BLANK, tuser=index == 0, **(last_line if index == lines - 1 else {}))
 
 
-def test_gap_mid_line_cancels_the_previous_beat():
+def test_gap_mid_line_cancels_the_two_previous_beats():
     core = Core()
     start(core)
-    send(core, 18, gap_after=499)
+    send(core, 20, gap_after=499)
     gap = core.now - 1025 + 500
     core.line(BLANK)
     core.line(BLANK, tuser=True)
     engine = framed(core)
     assert engine.framing_edges == [gap]
-    assert reported(engine) == {(0, 0): (0, 1023, 1024), (0, 1): (0, 498, 499)}
+    assert reported(engine) == {(0, 0): (0, 1023, 1024), (0, 1): (0, 497, 498)}
 
 
-@pytest.mark.parametrize("tlast_beat, last_reported", [(1021, 1019), (1022, 1020), (5, 3)])
+@pytest.mark.parametrize("tlast_beat, last_reported", [(1021, 1018), (1022, 1019), (5, 2)])
 def test_early_tlast(tlast_beat, last_reported):
     core = Core()
     start(core)
-    send(core, 18, tlast_beat=tlast_beat, last_beat=tlast_beat)
+    send(core, 20, tlast_beat=tlast_beat, last_beat=tlast_beat)
     core.line(BLANK, tuser=True)
     engine = framed(core)
     assert len(engine.framing_edges) == 1
@@ -115,18 +115,18 @@ def test_early_tlast(tlast_beat, last_reported):
 def test_missing_tlast():
     core = Core()
     start(core)
-    send(core, 18, tlast_beat=None)
+    send(core, 20, tlast_beat=None)
     core.line(BLANK, tuser=True)
     engine = framed(core)
     assert len(engine.framing_edges) == 1
-    assert reported(engine)[(0, 1)] == (0, 1021, 1022)
+    assert reported(engine)[(0, 1)] == (0, 1020, 1021)
 
 
 def test_short_swath_ends_the_drain():
     core = Core()
     start(core)
     send(core, 16)
-    send(core, 3)
+    send(core, 5)
     core.line(BLANK, tuser=True)
     for _ in range(20):
         core.line(BLANK)
@@ -141,10 +141,23 @@ def test_drain_rows_follow_the_old_swath():
     core = Core()
     start(core)
     send(core, 20)
-    send(core, 17)
+    send(core, 19)
     engine = framed(core)
     rows = sorted(key for key in reported(engine))
     assert rows == [(0, row) for row in range(20)] + [(1, 0)]
+
+
+def test_drain_reaches_back_across_a_swath_of_16_lines():
+    # the last two rows of the first swath come out in the third swath's first lines
+    core = Core()
+    start(core)
+    send(core, 20)
+    send(core, 16)
+    send(core, 3)
+    engine = framed(core)
+    rows = sorted(key for key in reported(engine))
+    assert rows == [(0, row) for row in range(20)] + [(1, 0)]
+    assert [report.swath.number for report in engine.reports[-1024:]] == [1] * 1024
 
 
 def test_reset_release_accepts_from_n_plus_2():
@@ -161,14 +174,14 @@ def test_reset_release_accepts_from_n_plus_2():
 def test_reset_mid_line_drops_beats_in_flight():
     core = Core()
     start(core)
-    send(core, 16)
+    send(core, 18)
     reset_edge = core.now + 600
     core.line(BLANK, last_beat=605, tlast_beat=None, rst_low=range(600, 606))
     for _ in range(2):
         core.cycle(valid=True, tuser=True)
     core.line(BLANK, tuser=True)
     engine = framed(core)
-    assert reported(engine) == {(0, 0): (0, 590, 591)}
+    assert reported(engine) == {(0, 0): (0, 589, 590)}
     assert all(report.write_edge < reset_edge + 2 for report in engine.reports)
     assert engine.swaths[1].start == reset_edge + 8
     assert engine.swaths[1].parity == 0
@@ -183,7 +196,7 @@ def test_swath_of_the_line_field_range_drains():
     core = Core()
     start(core)
     send(core, 40)
-    send(core, 16)
+    send(core, 18)
     engine = Engine(core.stream(core.now + 40), quiet_ring(), max_swath_lines=40)
     engine.shadow_timeline()
     engine.frame()
@@ -203,7 +216,7 @@ def test_line_past_the_line_field_range_is_a_framing_error():
     assert engine.framing_edges == [line_start]
     assert len(engine.swaths) == 2
     assert engine.swaths[0].aborted
-    assert max(row for number, row in reported(engine) if number == 0) == 40 - 16 - 1
+    assert max(row for number, row in reported(engine) if number == 0) == 40 - 18 - 1
 
 
 def test_beats_while_waiting_are_not_errors():
@@ -238,7 +251,7 @@ def test_rule_fields_apply_from_row_zero():
     ring.idle_until_after_core(core.now - 8000)
     ring.shift_in(chain(SECOND))
     ring.update_now()
-    send(core, 17)
+    send(core, 19)
     engine = framed(core, ring=ring.stream(ring.now))
     fields = {(report.swath.number, report.row): report.fields for report in engine.reports}
     assert all(fields[(0, row)] == FIRST for row in range(16))

@@ -2,7 +2,8 @@
 
 import numpy as np
 
-from model.ridge import beat_masks, class_flags, ridge_test
+from model.distance import width
+from model.ridge import Planes, across_test, beat_masks, class_flags, ridge_test, skeleton_test, slope_test
 
 # 3x3 windows, center at (1, 1)
 COPPER = np.ones((3, 3), dtype=bool)
@@ -13,79 +14,54 @@ def window(rows):
 
 
 def center(image, width):
-    ridge, count, crossing = ridge_test(image, width)
-    return bool(ridge[1, 1]), int(count[1, 1]), int(crossing[1, 1])
+    return bool(ridge_test(image, width)[1, 1])
+
+
+def falls(image, width):
+    return bool(slope_test(image, width)[1, 1])
 
 
 def flags(image, width, min_width=0, nominal=0, nick_tol=0, min_space=0):
-    ridge, count, crossing = ridge_test(image, width)
-    return class_flags(image, width, ridge, count, crossing,
-                       min_width, nominal, nick_tol, min_space)[:, 1, 1].tolist()
+    ridge = ridge_test(image, width)
+    slope = slope_test(image, width)
+    end_point, junction = skeleton_test(image, ridge, slope)
+    planes = Planes(ridge, slope, across_test(image, width), end_point, junction)
+    return class_flags(image, width, planes, min_width, nominal, nick_tol, min_space)[:, 1, 1].tolist()
+
+
+def marks(rows):
+    return np.array([[character == "#" for character in row] for row in rows])
+
+
+def skeleton(rows, falling=None):
+    ridge = marks(rows)
+    slope = np.zeros_like(ridge) if falling is None else marks(falling)
+    return skeleton_test(np.ones_like(ridge), ridge, slope)
 
 
 def test_ridge_across_a_line():
-    width = window([[2, 4, 2], [2, 4, 2], [2, 4, 2]])
-    assert center(COPPER, width) == (True, 2, 2)
-    assert flags(COPPER, width) == [False] * 5
+    assert center(COPPER, window([[2, 4, 2], [2, 4, 2], [2, 4, 2]])) is True
 
 
 def test_plateau_is_not_a_ridge():
-    assert center(COPPER, window([[4] * 3] * 3))[0] is False
+    assert center(COPPER, window([[4] * 3] * 3)) is False
 
 
 def test_slope_is_not_a_ridge():
-    width = window([[4, 6, 4], [4, 4, 4], [4, 2, 4]])
-    assert center(COPPER, width)[0] is False
+    assert center(COPPER, window([[4, 6, 4], [4, 4, 4], [4, 2, 4]])) is False
 
 
 def test_opposite_polarity_neighbor_counts_as_zero():
     image = COPPER.copy()
     image[1, 0] = False
     width = window([[4, 4, 4], [30, 4, 4], [4, 4, 4]])
-    assert center(image, width)[0] is True
-    assert center(COPPER, width)[0] is False
+    assert center(image, width) is True
+    assert center(COPPER, width) is False
 
 
 def test_outside_neighbor_repeats_the_center():
     image = np.ones((2, 3), dtype=bool)
-    ridge, count, _ = ridge_test(image, window([[4, 4, 4], [4, 4, 4]]))
-    assert not ridge.any()
-    assert count[0, 1] == 8
-
-
-def test_line_into_the_swath_edge_is_no_end_point():
-    image = np.ones((2, 3), dtype=bool)
-    width = window([[2, 4, 2], [2, 4, 2]])
-    ridge, count, crossing = ridge_test(image, width)
-    assert ridge[0, 1] and ridge[1, 1]
-    assert (count[0, 1], crossing[0, 1]) == (4, 2)
-    flagged = class_flags(image, width, ridge, count, crossing, 0, 0, 0, 0)
-    assert not flagged[3].any() and not flagged[4].any()
-
-
-def test_end_point():
-    width = window([[1, 3, 1], [1, 3, 1], [1, 1, 1]])
-    assert center(COPPER, width) == (True, 1, 1)
-    assert flags(COPPER, width) == [False, False, False, True, False]
-
-
-def test_four_neighbors_in_one_run_are_not_an_end():
-    width = window([[1, 3, 3], [1, 3, 3], [1, 1, 3]])
-    assert center(COPPER, width) == (True, 4, 1)
-    assert flags(COPPER, width)[3] is False
-
-
-def test_junction():
-    width = window([[1, 2, 1], [1, 2, 1], [2, 1, 2]])
-    assert center(COPPER, width) == (True, 3, 3)
-    assert flags(COPPER, width) == [False, False, False, False, True]
-
-
-def test_space_ridge_is_never_an_end_or_junction():
-    width = window([[1, 2, 1], [1, 2, 1], [2, 1, 2]])
-    space = ~COPPER
-    assert flags(space, width, min_space=3) == [False, False, True, False, False]
-    assert flags(space, width, min_space=2) == [False, False, False, False, False]
+    assert not ridge_test(image, window([[4, 4, 4], [4, 4, 4]])).any()
 
 
 def test_limits_are_strict():
@@ -100,6 +76,224 @@ def test_limits_are_strict():
 def test_nick_sum_does_not_wrap():
     width = window([[2, 4, 2], [2, 4, 2], [2, 4, 2]])
     assert flags(COPPER, width, nominal=31, nick_tol=31)[1] is False
+
+
+def test_space_ridge_takes_the_space_class_only():
+    width = window([[2, 4, 2], [2, 4, 2], [2, 4, 2]])
+    assert flags(~COPPER, width, min_width=31, nominal=31, min_space=5) == [False, False, True, False, False]
+
+
+# slope test
+
+def test_ridge_falling_toward_a_corner_has_no_width_class():
+    # the bisector of a convex corner: wider to the south-east, narrower on
+    # the three neighbors opposite
+    width = window([[2, 2, 4], [2, 4, 4], [4, 4, 6]])
+    assert center(COPPER, width) is True
+    assert falls(COPPER, width) is True
+    assert flags(COPPER, width, min_width=6, nominal=10)[:3] == [False] * 3
+
+
+def test_ridge_along_a_line_keeps_its_width_class():
+    width = window([[2, 4, 2], [2, 4, 2], [2, 4, 2]])
+    assert falls(COPPER, width) is False
+    assert flags(COPPER, width, min_width=6)[0] is True
+
+
+def test_neck_keeps_its_width_class():
+    # wider to the north and the south: no side falls away from a wider neighbor
+    width = window([[2, 6, 4], [2, 4, 2], [4, 6, 2]])
+    assert center(COPPER, width) is True
+    assert falls(COPPER, width) is False
+    assert flags(COPPER, width, min_width=6)[0] is True
+
+
+def test_equal_neighbor_opposite_stops_the_fall():
+    assert falls(COPPER, window([[2, 4, 4], [2, 4, 4], [4, 4, 6]])) is False
+
+
+def test_other_polarity_opposite_counts_as_narrower():
+    image = COPPER.copy()
+    image[0, :] = False
+    image[1, 0] = False
+    width = window([[30, 30, 30], [30, 4, 4], [4, 4, 6]])
+    assert falls(image, width) is True
+    assert flags(image, width, min_width=6)[0] is False
+
+
+def test_wider_neighbor_of_the_other_polarity_is_no_fall():
+    image = COPPER.copy()
+    image[2, 2] = False
+    assert falls(image, window([[2, 2, 4], [2, 4, 4], [4, 4, 30]])) is False
+
+
+def test_outside_neighbor_opposite_counts_as_narrower():
+    # a line's corner pixel in the last row of a swath
+    image = np.array([[False, True, True], [False, True, True]])
+    width = window([[8, 2, 4], [8, 2, 4]])
+    assert ridge_test(image, width)[1, 1]
+    assert slope_test(image, width)[1, 1]
+
+
+def test_outside_neighbor_across_the_edge_stops_the_fall():
+    # a neck pixel in the last row of a swath, wider to the north
+    image = np.ones((2, 3), dtype=bool)
+    assert not slope_test(image, window([[2, 8, 2], [2, 4, 2]]))[1, 1]
+
+
+def test_outside_corner_neighbor_stops_the_fall():
+    # the south-west neighbor is outside in both row and column
+    image = np.ones((2, 2), dtype=bool)
+    assert not slope_test(image, window([[2, 8], [4, 6]]))[1, 0]
+
+
+def test_outside_neighbor_is_never_wider():
+    # the middle of a line that crosses the swath edge keeps its width class
+    image = np.ones((2, 3), dtype=bool)
+    assert slope_test(image, window([[2, 4, 2], [2, 4, 2]]))[:, 1].tolist() == [False, False]
+
+
+def test_space_ridge_falling_toward_a_corner_has_no_width_class():
+    width = window([[2, 2, 4], [2, 4, 4], [4, 4, 6]])
+    assert flags(~COPPER, width, min_space=6) == [False] * 5
+
+
+# across test, on rows of five pixels with the center at column 2
+
+def across_row(widths, image=None):
+    width = window([widths])
+    image = np.ones(width.shape, dtype=bool) if image is None else np.array([image])
+    return bool(across_test(image, width)[0, 2])
+
+
+def test_narrower_on_both_sides_is_across():
+    assert across_row([2, 2, 4, 2, 2]) is True
+
+
+def test_two_equal_pixels_between_narrower_ones_are_across():
+    assert across_row([2, 4, 4, 2, 2]) is True
+    assert across_row([2, 2, 4, 4, 2]) is True
+
+
+def test_longer_plateau_is_not_across():
+    assert across_row([2, 4, 4, 4, 2]) is False
+    assert across_row([4, 4, 4, 2, 2]) is False
+
+
+def test_wider_neighbor_is_not_across():
+    assert across_row([2, 2, 4, 6, 2]) is False
+
+
+def test_other_polarity_counts_as_narrower():
+    assert across_row([30, 30, 4, 30, 30], image=[False, False, True, False, False]) is True
+    assert across_row([30, 4, 4, 30, 30], image=[False, True, True, False, False]) is True
+
+
+def test_outside_pixel_is_never_narrower():
+    image = np.ones((1, 3), dtype=bool)
+    assert not across_test(image, window([[4, 4, 2]]))[0, 0]
+    assert not across_test(image, window([[2, 4, 4]]))[0, 2]
+
+
+def test_across_test_reads_the_column_too():
+    width = window([[2], [2], [4], [4], [2]])
+    assert across_test(np.ones(width.shape, dtype=bool), width)[2, 0]
+
+
+def test_falling_pixel_narrow_across_keeps_its_width_class():
+    # the middle row of a spur 3 pixels wide and 2 long off a line 10 pixels wide
+    image = np.zeros((12, 12), dtype=bool)
+    image[:, :8] = True
+    image[4:7, 8:10] = True
+    widths = width(image)
+    assert ridge_test(image, widths)[5, 8] and slope_test(image, widths)[5, 8]
+    assert across_test(image, widths)[5, 8]
+
+
+# end points and junctions, on ridge planes drawn with #
+
+def test_end_point_has_one_run_of_at_most_three():
+    end_point, _ = skeleton([".....",
+                             "..#..",
+                             "..#..",
+                             "..#..",
+                             "....."])
+    assert end_point[1, 2] and end_point[3, 2] and not end_point[2, 2]
+
+
+def test_four_neighbors_in_one_run_are_not_an_end():
+    end_point, _ = skeleton(["......",
+                             "..##..",
+                             ".####.",
+                             "......"])
+    assert not end_point[1, 2]
+    assert not end_point[2, 2]
+
+
+def test_outside_neighbor_counts_as_a_ridge_pixel():
+    end_point, _ = skeleton(["..#..",
+                             "..#..",
+                             "....."])
+    assert not end_point[0, 2]
+    assert end_point[1, 2]
+
+
+def test_junction_has_three_runs_on_the_outer_ring():
+    _, junction = skeleton([".......",
+                            "...#...",
+                            "...#...",
+                            "#######",
+                            ".......",
+                            "......."])
+    assert junction[3, 3]
+    assert not junction[3, 0] and not junction[1, 3]
+
+
+def test_two_pixel_ridges_count_once():
+    _, junction = skeleton(["...##...",
+                            "...##...",
+                            "...##...",
+                            "########",
+                            "########",
+                            "........",
+                            "........"])
+    assert junction[3, 3] and junction[3, 4]
+    assert not junction[0, 3] and not junction[4, 0]
+
+
+def test_falling_pixels_are_no_branch():
+    rows = ["#.....#",
+            ".#...#.",
+            "..#.#..",
+            "...#...",
+            "...#...",
+            "...#...",
+            "......."]
+    falling = ["#.....#",
+               ".#...#.",
+               "..#.#..",
+               ".......",
+               ".......",
+               ".......",
+               "......."]
+    assert skeleton(rows)[1][3, 3]
+    assert not skeleton(rows, falling)[1][3, 3]
+
+
+def test_outer_ring_repeats_the_edge_row():
+    # a line along the first row gives no junction where the outer ring leaves the image
+    _, junction = skeleton(["........",
+                            "########",
+                            "........",
+                            "........"])
+    assert not junction.any()
+
+
+def test_space_ridge_is_never_an_end_or_junction():
+    ridge = marks([".....", "..#..", "..#..", "#####", "....."])
+    image = np.zeros(ridge.shape, dtype=bool)
+    end_point, junction = skeleton_test(image, ridge, np.zeros_like(ridge))
+    assert not end_point.any() and not junction.any()
 
 
 def test_beat_mask_bit_order():

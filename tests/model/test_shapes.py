@@ -6,7 +6,7 @@ import pytest
 from model.distance import width
 from model.images import (CROSS, EVEN_LINE, EVEN_TEE, LINE_END, LINE_END_ROW, ODD_TEE, PLANE,
                           PLANE_TOP, SHAPES_WIDTH, Canvas, shapes)
-from model.ridge import class_flags, ridge_test
+from model.ridge import class_flags, ridge_planes
 
 ROWS = 36
 MIN_WIDTH = 6
@@ -18,11 +18,16 @@ WIDE_LINE = 8
 WIDE_END_ROW = 10
 
 
-def classes(image):
+def classes(image, min_width=MIN_WIDTH, nominal=0, nick_tol=0, min_space=0):
     widths = width(image)
-    ridge, count, crossing = ridge_test(image, widths)
-    flags = class_flags(image, widths, ridge, count, crossing, MIN_WIDTH, 0, 0, 0)
-    return image, widths, ridge, count, crossing, flags
+    planes = ridge_planes(image, widths)
+    flags = class_flags(image, widths, planes, min_width, nominal, nick_tol, min_space)
+    return image, widths, planes, flags
+
+
+def rule_classes(image):
+    """Flags with min_width 6, nominal 10, nick tolerance 1 and min_space 6."""
+    return classes(image, 6, 10, 1, 6)[3]
 
 
 @pytest.fixture(scope="module")
@@ -41,97 +46,249 @@ def wide_end():
 
 def test_even_line_has_two_ridge_columns(drawn):
     # widths across are 2, 4, 4, 2 and both middle columns tie
-    _, widths, ridge, count, crossing, flags = drawn
+    _, widths, planes, flags = drawn
     columns = slice(EVEN_LINE, EVEN_LINE + 4)
     assert widths[BODY_ROW, columns].tolist() == [2, 4, 4, 2]
-    assert ridge[BODY_ROW, columns].tolist() == [False, True, True, False]
+    assert planes.ridge[BODY_ROW, columns].tolist() == [False, True, True, False]
     assert flags[0, BODY_ROW, columns].tolist() == [False, True, True, False]
-    assert count[BODY_ROW, EVEN_LINE + 1] == 5
-    assert crossing[BODY_ROW, EVEN_LINE + 1] == 1
-    assert not flags[3:, 1:-1, columns].any()
+    assert not flags[3:, :, columns].any()
 
 
 def test_odd_line_has_one_ridge_column(drawn):
-    _, widths, ridge, count, crossing, flags = drawn
+    _, widths, planes, flags = drawn
     columns = slice(LINE_END, LINE_END + 3)
     assert widths[BODY_ROW, columns].tolist() == [2, 4, 2]
-    assert ridge[BODY_ROW, columns].tolist() == [False, True, False]
-    assert (count[BODY_ROW, LINE_END + 1], crossing[BODY_ROW, LINE_END + 1]) == (2, 2)
+    assert planes.ridge[BODY_ROW, columns].tolist() == [False, True, False]
     assert flags[0, BODY_ROW, columns].tolist() == [False, True, False]
 
 
 def test_line_end_is_an_end_point(drawn):
-    # the end row's corners see three wider or equal neighbors in one run, and
-    # the center of the next row sees only its southern neighbor
-    _, _, _, _, _, flags = drawn
+    # the end row's corners have three copper ridge neighbors in one run
+    _, _, _, flags = drawn
     columns = slice(LINE_END, LINE_END + 3)
-    ends = np.argwhere(flags[3, :, columns])
-    assert ends.tolist() == [[LINE_END_ROW, 0], [LINE_END_ROW, 2], [LINE_END_ROW + 1, 1]]
+    assert np.argwhere(flags[3, :, columns]).tolist() == [[LINE_END_ROW, 0], [LINE_END_ROW, 2]]
     assert not flags[4, :, columns].any()
 
 
+def test_lines_through_the_swath_edges_give_no_end_point(drawn):
+    _, _, _, flags = drawn
+    assert not flags[3:, [0, ROWS - 1]].any()
+
+
 def test_plane_interior_is_no_ridge(drawn):
-    image, widths, ridge, _, _, flags = drawn
+    image, widths, planes, flags = drawn
     rows = slice(PLANE_TOP + 15, ROWS - 1)
     columns = slice(PLANE + 15, SHAPES_WIDTH - 10 - 15)
     assert image[rows, columns].all()
     assert (widths[rows, columns] == 30).all()
-    assert not ridge[rows, columns].any()
+    assert not planes.ridge[rows, columns].any()
     assert not flags[:, rows, columns].any()
 
 
 def test_tee_of_odd_lines_is_a_junction(drawn):
-    # the center of the bar under the stem has wider or equal neighbors north,
-    # east and west, three runs round the ring
-    _, _, _, count, crossing, flags = drawn
-    center = (19, ODD_TEE + 1)
-    assert (count[center], crossing[center]) == (3, 3)
-    assert np.argwhere(flags[4, :, ODD_TEE - 10:ODD_TEE + 16]).tolist() == [[19, 11]]
+    # the stem's ridge meets the bar's, three runs on the ring of radius 2
+    _, _, _, flags = drawn
+    assert np.argwhere(flags[4, :, ODD_TEE - 10:ODD_TEE + 16]).tolist() == [
+        [17, 11], [18, 11], [19, 10], [19, 11], [19, 12]]
+    assert not flags[3, 12:26, ODD_TEE - 5:ODD_TEE + 8].any()
 
 
-def test_wide_line_end_corners_are_below_minimum_width(wide_end):
+def test_cross_of_odd_lines_is_a_junction(drawn):
+    _, _, _, flags = drawn
+    columns = slice(CROSS - 10, CROSS + 16)
+    assert flags[4, 8:15, columns].any()
+    assert not flags[3, 4:18, CROSS - 5:CROSS + 8].any()
+
+
+def test_tee_of_even_lines_is_a_junction(drawn):
+    # ridges two pixels wide count once on the ring of radius 2
+    _, _, _, flags = drawn
+    assert np.argwhere(flags[4, :, EVEN_TEE - 10:EVEN_TEE + 16]).tolist() == [
+        [20, 11], [20, 12], [21, 11], [21, 12]]
+    assert not flags[3, 14:28, EVEN_TEE - 5:EVEN_TEE + 9].any()
+
+
+def test_plane_corner_is_an_end_point_at_its_tip(drawn):
+    # the bisector's pixels have more than three copper ridge neighbors, the tip three
+    _, _, _, flags = drawn
+    assert np.argwhere(flags[3, :, PLANE:]).tolist() == [[PLANE_TOP, 0], [PLANE_TOP, SHAPES_WIDTH - PLANE - 11]]
+    assert not flags[4, :, PLANE:].any()
+
+
+def test_wide_line_end_corners_are_ridges_that_fall(wide_end):
     # the widths of the last rows are counted to the end edge, and the pixels
-    # at the corners are ridges of width 2 or 4; the last row of the canvas is
-    # the edge of the swath and is left out
-    _, widths, _, _, _, flags = wide_end
+    # at the corners are ridges of width 2 or 4 that fall toward the corner
+    _, widths, planes, flags = wide_end
     columns = slice(WIDE_LINE, WIDE_LINE + 10)
     assert widths[WIDE_END_ROW, columns].tolist() == [2] * 10
     assert widths[BODY_ROW, columns].tolist() == [2, 4, 6, 8, 10, 10, 8, 6, 4, 2]
-    assert flags[0, WIDE_END_ROW:WIDE_END_ROW + 3, columns].astype(int).tolist() == [
+    assert planes.ridge[WIDE_END_ROW:WIDE_END_ROW + 3, columns].astype(int).tolist() == [
         [1, 1, 0, 0, 0, 0, 0, 0, 1, 1],
         [1, 1, 1, 0, 0, 0, 0, 1, 1, 1],
-        [0, 1, 0, 0, 0, 0, 0, 0, 1, 0]]
-    assert flags[0, :-1].sum() == 12
+        [0, 1, 1, 1, 0, 0, 1, 1, 1, 0]]
+    assert not flags[0].any()
 
 
-# The four cases below fail, and are listed in the verification plan under
-# known weaknesses. From the 3x3 window alone a neighbor cannot be told to be a
-# ridge pixel itself, so widths that rise toward a branch point or away from a
-# corner look like the end of a ridge. At the end of a wide line the pixels at
-# the corners are ridges, and their widths, counted to the end edge, fall below
-# the minimum width.
-
-@pytest.mark.xfail(strict=True, reason="a crossing of odd lines gives end points and no junction")
-def test_cross_of_odd_lines_is_a_junction(drawn):
-    _, _, _, _, _, flags = drawn
-    columns = slice(CROSS - 10, CROSS + 16)
-    assert flags[4, 8:15, columns].any()
-    assert not flags[3, 8:15, CROSS - 5:CROSS + 8].any()
+def test_wide_line_end_has_one_end_point_per_corner(wide_end):
+    _, _, _, flags = wide_end
+    assert np.argwhere(flags[3]).tolist() == [[WIDE_END_ROW, WIDE_LINE], [WIDE_END_ROW, WIDE_LINE + 9]]
+    assert not flags[4].any()
 
 
-@pytest.mark.xfail(strict=True, reason="a tee of even lines gives end points and no junction")
-def test_tee_of_even_lines_is_a_junction(drawn):
-    _, _, _, _, _, flags = drawn
-    assert flags[4, 18:25, EVEN_TEE - 10:EVEN_TEE + 16].any()
+@pytest.mark.parametrize("line_width", range(6, 21))
+def test_line_end_has_no_width_calls(line_width):
+    # a line from row 10 to the last row of a 40 x 48 image
+    canvas = Canvas(40, 48)
+    canvas.vertical(19, line_width, y=10)
+    flags = rule_classes(canvas.image)
+    assert not flags[0].any()
+    assert not flags[2].any()
+    if line_width >= 9:
+        assert not flags[1].any()
 
 
-@pytest.mark.xfail(strict=True, reason="a convex corner gives an end point in every row of its bisector")
-def test_plane_corner_is_no_end_point(drawn):
-    _, _, _, _, _, flags = drawn
-    assert not flags[3, PLANE_TOP:PLANE_TOP + 15, PLANE:PLANE + 15].any()
+def test_line_of_nominal_width_end_has_no_nick():
+    canvas = Canvas(40, 48)
+    canvas.vertical(19, 10, y=10)
+    flags = rule_classes(canvas.image)
+    assert flags[:3].sum() == 0
+    assert flags[3].sum() == 2
 
 
-@pytest.mark.xfail(strict=True, reason="the corners at the end of a wide line are flagged in class 0")
+def test_slot_end_has_no_space_calls():
+    canvas = Canvas(40, 48)
+    canvas.image[:] = True
+    canvas.vertical(19, 10, y=10, value=False)
+    flags = rule_classes(canvas.image)
+    assert not flags[:3].any()
+
+
+def test_plane_corner_has_no_width_calls(drawn):
+    _, _, planes, flags = drawn
+    corner = (slice(PLANE_TOP, PLANE_TOP + 15), slice(PLANE, PLANE + 15))
+    assert planes.ridge[corner].any()
+    assert not flags[0][corner].any()
+
+
+def test_narrow_line_is_flagged_along_its_length():
+    # the end row, of width 2, falls toward the row of width 4 behind it
+    canvas = Canvas(40, 48)
+    canvas.vertical(19, 4, y=10)
+    flags = rule_classes(canvas.image)
+    assert not flags[0, 10].any()
+    assert flags[0, 11:, 19:23].any(axis=1).all()
+
+
+def test_neck_below_minimum_width_is_flagged():
+    # a line 10 pixels wide cut to 4 over rows 18 to 21
+    canvas = Canvas(40, 48)
+    canvas.vertical(14, 10, y=5)
+    canvas.rect(14, 18, 3, 4, False)
+    canvas.rect(21, 18, 3, 4, False)
+    flags = rule_classes(canvas.image)
+    assert flags[0, 18:22, 17:21].any(axis=1).all()
+    assert not flags[0, :16].any() and not flags[0, 24:].any()
+
+
+@pytest.mark.parametrize("size, flagged", [(2, 4), (3, 1)])
+def test_isolated_speck_is_flagged(size, flagged):
+    # the 3 x 3 speck keeps its center, of width 4; its border falls toward it
+    canvas = Canvas(40, 48)
+    canvas.rect(10, 10, size, size)
+    flags = rule_classes(canvas.image)
+    assert flags[0].sum() == flagged
+
+
+def test_spur_off_a_wide_line_is_flagged():
+    # a spur 2 pixels wide and 10 long off the east edge of a line 10 pixels wide
+    canvas = Canvas(40, 48)
+    canvas.vertical(14, 10, y=5)
+    canvas.rect(24, 20, 10, 2)
+    flags = rule_classes(canvas.image)
+    assert flags[0, 20:22, 25:34].any(axis=0).all()
+
+
+def test_nick_at_minimum_width_flags_nothing():
+    # one pixel out of the edge of a line 10 pixels wide
+    canvas = Canvas(40, 48)
+    canvas.vertical(14, 10, y=5)
+    canvas.rect(23, 20, 1, 1, False)
+    flags = classes(canvas.image, 6, 0, 0, 0)[3]
+    assert not flags[0].any()
+
+
+@pytest.mark.parametrize("row", [0, 29])
+def test_neck_in_the_edge_row_is_flagged(row):
+    # a neck 4 pixels wide and one row long in the first or last row of a swath
+    canvas = Canvas(30, 48)
+    canvas.vertical(20, 10)
+    canvas.rect(20, row, 3, 1, False)
+    canvas.rect(27, row, 3, 1, False)
+    flags = rule_classes(canvas.image)
+    assert flags[0, row, 23:27].tolist() == [False, True, True, False]
+
+
+@pytest.mark.parametrize("column", [0, 47])
+def test_neck_in_the_edge_column_is_flagged(column):
+    canvas = Canvas(30, 48)
+    canvas.horizontal(10, 10, 0, 48)
+    canvas.rect(column, 10, 1, 3, False)
+    canvas.rect(column, 17, 1, 3, False)
+    flags = rule_classes(canvas.image)
+    assert flags[0, 13:17, column].tolist() == [False, True, True, False]
+
+
+def test_short_spur_is_flagged():
+    # a spur 3 pixels wide and 2 long off the east edge of a line 10 pixels wide
+    # falls from the line, but its middle row is narrow across its column
+    canvas = Canvas(40, 48)
+    canvas.vertical(14, 10, y=5)
+    canvas.rect(24, 20, 2, 3)
+    flags = rule_classes(canvas.image)
+    assert flags[0, 19:24, 24:27].any()
+
+
+def test_short_notch_is_flagged():
+    # a notch 4 pixels wide and 2 deep in the top edge of a plane
+    canvas = Canvas(40, 64)
+    canvas.rect(0, 10, 64, 30)
+    canvas.rect(30, 10, 4, 2, False)
+    flags = rule_classes(canvas.image)
+    assert flags[2, 9:12, 30:34].any()
+    assert not flags[0].any()
+
+
+@pytest.mark.parametrize("line_width", range(3, 21))
+def test_line_end_has_at_most_one_end_point_per_corner(line_width):
+    canvas = Canvas(40, 48)
+    canvas.vertical(19, line_width, y=10)
+    flags = rule_classes(canvas.image)
+    assert np.argwhere(flags[3]).tolist() == [[10, 19], [10, 19 + line_width - 1]]
+    assert not flags[4].any()
+
+
+def test_slot_end_has_no_end_point():
+    canvas = Canvas(40, 48)
+    canvas.image[:] = True
+    canvas.vertical(19, 10, y=10, value=False)
+    flags = rule_classes(canvas.image)
+    assert not flags[:3].any()
+    assert not flags[3, 11:].any() and not flags[4].any()
+
+
+# The case below fails, and is listed in the verification plan under known
+# weaknesses. The tip of an acute corner is narrow across its row and column,
+# so the across test keeps width calls there that the slope test would skip.
+
+@pytest.mark.xfail(strict=True, reason="the tip of an acute corner is narrow across its row")
+def test_acute_corner_has_no_width_calls():
+    # a 45 degree line 12 pixels wide along the row, with square ends
+    canvas = Canvas(40, 64)
+    canvas.diagonal(20, 10, 20, 12)
+    flags = rule_classes(canvas.image)
+    assert not flags[0].any()
+
+
 def test_wide_line_end_is_not_below_minimum_width(wide_end):
-    _, _, _, _, _, flags = wide_end
+    _, _, _, flags = wide_end
     assert not flags[0, :-1].any()
