@@ -107,7 +107,7 @@ and the tip of an acute corner keeps some (R3-3). Both are strict expected
 failures in the patched model's tests and known weaknesses in the
 verification guide. The register check still does not pair 115 ridge
 registers on the ECO's netlist, whose equivalence with the patched RTL
-eqcheck proves; the cause was not found.
+the equivalence check proves; the cause was not found.
 
 Release 2.0
 -----------

@@ -1039,7 +1039,7 @@ ECO's.
      - the own checks on the ECO's layout, run by the copy's make
    * - ``make -C build/eco/src equivalence_final`` (with the ``-o`` flags
        of ``ECO_MAKE`` in the Makefile)
-     - eqcheck on the ECO's final netlist against the patched RTL
+     - the equivalence check of the ECO's final netlist against the patched RTL
 
 The patched RTL gives the calls that the patched model gives on every case,
 and release 2.0's RTL fails the regenerated workload case at its first

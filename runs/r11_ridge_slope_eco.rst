@@ -144,8 +144,8 @@ the old netlist. A new net whose function equals an old net's reuses that
 net (512 reused, 262 of them through an inverter), and the rest are copied
 (457 gates). The 16 gates that drove the flag registers' D pins are then
 dead and removed. The patched netlist matches the new one at all 7,011
-register, clock gate, macro and port points on fresh vectors, and eqcheck
-proves the ECO's final netlist equal to the patched RTL (``make
+register, clock gate, macro and port points on fresh vectors, and the
+equivalence check proves the ECO's final netlist equal to the patched RTL (``make
 equivalence_final`` in the copy). Before the stage runs, the change's report
 gives the plan that the ECO's goals take: 736 cells added, of which 17
 buffers (below), and at most 1,453 nets rerouted, the 1,263 nets that the

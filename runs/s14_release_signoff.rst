@@ -104,5 +104,5 @@ runs the patched RTL, and the scan shift, reset path and design ratio checks
 read the ECO's final netlist. The ECO's final netlist was proved equal to
 the patched RTL by ``make equivalence_final`` in the copy on the working-tree
 build of 4a011bb, whose netlist S14 rebuilt byte for byte; the release run
-itself does not run eqcheck. CI passed on a clean clone of f224e19 with an
+itself does not run the equivalence check. CI passed on a clean clone of f224e19 with an
 empty home folder in 16 min 25 s, beside this run.
