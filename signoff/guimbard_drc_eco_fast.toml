@@ -1,18 +1,0 @@
-# Release 2.1 ECO at 1.2 GHz
-# Run from the root of the patched copy (make eco_signoff), where the design
-# is the patched RTL, files.synth its synthesis, and the final layout the ECO's.
-include = ["signoff/guimbard_drc_fast.limits.toml", "signoff/block.toml", "signoff/eco.toml"]
-
-# the workload's activity at the fast grade's clock
-[power]
-workload = "test=workload +period_ns=0.833"
-
-# modes, the functional one at the fast grade's period in ps
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-vars = { CLK_PERIOD = "833" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
