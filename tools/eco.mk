@@ -1,21 +1,17 @@
-# ECO stage of release 2.1
+# ECO stage on the routed layout
 
-# The stage reads release 2.0's final database and the netlist change, and
-# writes the ECO's final database, DEF and netlist into the patched copy's
-# build folder. It takes over release 2.0's scan chain report and stitched
-# DEF, since the ECO touches no chain, and keeps release 2.0's final DEF as
-# the start that sign-off compares with, and its final netlist for the fault
-# that the netlist change's check must catch.
-$(DIGEST_DIR)/eco_layout: $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(STITCH_DEF) $(SCAN_CHAINS) $(ECO_PATCH_FILE) $(SDC_FILES) \
-  $(call stage_scripts,eco) FORCE
-	$(call update_digest,$(PNR_VERSION) $(STAGE_ENV))
+# The stage reads the final database and the change file ECO_CHANGE, and
+# writes the ECO's final database, DEF and netlist into ECO_BUILD, with the
+# final DEF and netlist that it started from under frozen/ for sign-off's
+# comparison.
+$(DIGEST_DIR)/eco_layout: $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(ECO_CHANGE) $(SDC_FILES) $(call stage_scripts,eco) FORCE
+	@if [ -z "$(ECO_CHANGE)" ]; then echo "eco: set ECO_CHANGE to a change file (scripts/eco_patch writes one)"; exit 1; fi
+	$(call update_digest,$(PNR_VERSION) $(STAGE_ENV) $(ECO_CHANGE))
 
 $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v &: $(DIGEST_DIR)/eco_layout
-	@echo "eco: $(ECO_BUILD)/6_final.odb from $(FINAL_DB)"
+	@echo "eco: $(ECO_BUILD)/6_final.odb from $(FINAL_DB) and $(ECO_CHANGE)"
 	@mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/frozen $(ECO_BUILD)/logs
-	cp $(SCAN_CHAINS) $(ECO_BUILD)/reports/4_scan_chains.txt
-	cp $(STITCH_DEF) $(ECO_BUILD)/3_stitch.def
 	cp $(FINAL_DEF) $(ECO_BUILD)/frozen/6_final.def
 	cp $(FINAL_NETLIST) $(ECO_BUILD)/frozen/6_final.v
-	ECO_START=$(FINAL_DB) ECO_PATCH=$(ECO_PATCH_FILE) BUILD_DIR=$(ECO_BUILD) $(STAGE_ENV) $(PNR) flow/eco.tcl \
+	ECO_START=$(FINAL_DB) ECO_PATCH=$(ECO_CHANGE) BUILD_DIR=$(ECO_BUILD) $(STAGE_ENV) $(PNR) flow/eco.tcl \
 	  2>&1 | tee $(ECO_BUILD)/logs/6_eco.log
