@@ -78,8 +78,8 @@ Using the block
 2. Send swaths of 16 to 65,536 lines. Every line is 1,024 consecutive beats.
    Split a longer scan into swaths, because a line past 65,536 is a framing
    error.
-3. After the last swath of a scan, send a flush swath of 16 lines of any
-   content, so that the last 16 rows are checked.
+3. After the last swath of a scan, send a flush swath of 18 lines of any
+   content, so that the last 18 rows are checked.
 4. Keep ``m_rec_tready`` high as much as you can. Records that do not fit in
    the 16-entry queue are dropped, counted, and show as a gap in the sequence
    numbers.

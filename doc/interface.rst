@@ -282,8 +282,10 @@ Where requests meet
        is taken. With ``scan_mode`` high a capture is taken from edge n
    * - TUSER meeting a drain
      - a TUSER before the current swath has 16 lines is a framing error: the
-       new swath is aborted with the drain of the old one; from 16 lines on it
-       starts a new swath, whose first 16 lines drain the old one
+       new swath is aborted with every drain still running; from 16 lines on it
+       starts a new swath, and the next 18 lines drain the old one's last 18
+       rows, which reach into the swath after the new one when the new one has
+       16 or 17 lines
    * - TUSER while a rule fetch is still running
      - no new fetch; the new swath keeps the set in force
    * - rule fetch finishing after the swath's first checked row

@@ -156,16 +156,28 @@ classes 0, 1 and 2 apply to sized pixels only.
 
 End points and junctions are decided on the copper ridge pixels of rows
 D - 2 to D + 2. A pixel is level when it is a copper ridge pixel that does not
-fall toward an end. A copper ridge pixel is an end point when at most three of
-its eight neighbors are copper ridge pixels and these lie in one run round the
-ring. An outside neighbor counts as a copper ridge pixel here, so that a line
-that crosses an edge of the swath or the line ends nowhere there. A copper
-ridge pixel is a junction when the 16 pixels at distance 2 round it (the ring
-of the 5x5 block) hold at least three runs of level pixels. Outside the swath
+fall toward an end.
+
+A copper ridge pixel passes the tip test when its continuation neighbors, the
+present neighbors with nw(n) >= w(c), outside ones included, are at most three
+and lie in one run round the ring north, north-east, east, south-east, south,
+south-west, west, north-west. It is an end point when it passes the tip test
+and at most three of its eight neighbors are copper ridge pixels, in one run
+round the ring. An outside neighbor counts as a copper ridge pixel here, so
+that a line that crosses an edge of the swath or the line ends nowhere there.
+The tip test keeps out the single ridge pixels that the steps of a slanted
+edge leave, and the neighbor test keeps out the pixels along a bisector and
+round a branch point, whose ridge neighbors lie on two sides.
+
+A copper ridge pixel is a junction when the 16 pixels at distance 2 round it
+(the ring of the 5x5 block) hold at least three runs of level pixels, once
+every unset ring pixel between two set ones is taken as set. Outside the swath
 or the line, this ring repeats the nearest inside pixel of its column or row.
-The ring of radius 2 lets a ridge two pixels wide count as one branch, and the
-level pixels leave out the bisectors that run into the corners of a line end,
-which would otherwise make a junction where they meet the line's ridge.
+The ring of radius 2 lets a ridge two pixels wide count as one branch, and
+the closed gaps let two parallel ridges two pixels apart, such as the edges of
+the saturated plateau of a line wider than 2D, count as one. The level pixels
+leave out the bisectors that run into the corners of a line end, which would
+otherwise make a junction where they meet the line's ridge.
 
 A ridge pixel is flagged in these classes:
 
@@ -644,8 +656,7 @@ later, so every word is written back within three cycles of its read.
        previous rows, 12 bits) and the run state of beat c + S (4 bits)
    * - ridge
      - RB0 to RB3
-     - per pixel 14 bits of the ridge results of beat c (below), 224 of the
-       word's 256 bits
+     - per pixel 16 bits of the ridge results of beat c (below)
 
 The state word is full, so the ridge results that the classes of row D need
 from the rows before row T are kept in a third group. As the ridge test of row T
@@ -660,6 +671,8 @@ reads it, a pixel's field holds:
      - copper ridge and level bits of rows T - 1, T - 2 and T - 3
    * - 1
      - level bit of row T - 4
+   * - 2
+     - tip bits of rows T - 1 and T - 2
    * - 4
      - row T - 1's sized and pending bits and its two width candidates
    * - 2
@@ -674,8 +687,11 @@ from the pixel two rows south. The width candidates are the class limits
 compared with row T's rule fields: for copper, w < min_width and
 w + nick_tol < nominal, for space, w < min_space, each with its class enable.
 The width flags are a candidate of a sized pixel. Every row's field moves one
-row older at each write-back, and row D's flags, copper ridge and level bits
-then reach the decision two lines after its ridge test.
+row older at each write-back, and row D's flags, tip, copper ridge and level
+bits then reach the decision two lines after its ridge test. The class
+enables and the band map in force at the ridge tests of rows T - 1 and T - 2
+are held in two line registers of 37 bits, so that the decision and the
+record of row D use row D's rule fields when the active set has changed since.
 
 The width of beat c needs v of beat c + 1, whose run state is read one beat
 later. The run state is therefore skewed by S = 3 beats, and the run states of
@@ -768,9 +784,9 @@ The outline is a rectangle, width 1.6 times height, at 48% utilization (cells,
 taps and macros over the core), with no keep-out regions. Macro halos are the
 only blockages.
 
-The eight banks sit in four columns of two, flush with the north and south
+The twelve banks sit in six columns of two, flush with the north and south
 edges, in data-flow order from the west: the two line columns, the two state
-columns, then the east region. Within each group the two columns face each
+columns, the two ridge columns, then the east region. Within each group the two columns face each
 other across a vertical channel. The west column is mirrored (FN north, S
 south) so that its pins face east, and the east column is N north and FS
 south. Facing macros then have each data pin at the same height, and the read
@@ -788,8 +804,11 @@ rows.
      - line capture and write registers, ``col_dist``
    * - state channel
      - state capture and write registers, ``run_state``, ``row_combine``
+   * - ridge channel
+     - ridge capture and write registers, the window and the ridge test of
+       ``ridge``
    * - east region
-     - ``ridge``, ``rec_build``, the record pins and output stage on the east
+     - the class decision of ``ridge``, ``rec_build``, the record pins and output stage on the east
        edge, ``ring_regs`` under the ring pins on the north edge
 
 Pins: pixels west, records east, ring north, clocks, resets and scan south.

@@ -159,21 +159,44 @@ def runs(bits):
     return count
 
 
-def skeleton_test(image, ridge, slope):
+def tip_test(image, width):
+    """Return the pixels whose wider or equal neighbors lie in one run of at most three.
+
+    These are the continuation neighbors: present, with a width at least the
+    center's, outside ones included. Release 2.0 took such a ridge pixel as an
+    end point.
+    """
+    width = np.asarray(width, dtype=np.int16)
+    present, neighbor_width = neighbor_planes(image, width)
+    continuation = present & (neighbor_width >= width)
+    return (continuation.sum(axis=0) <= 3) & (runs(continuation) <= 1)
+
+
+def close_gaps(bits):
+    """Set every ring bit whose two ring neighbors are set."""
+    closed = bits.copy()
+    for index in range(len(bits)):
+        closed[index] |= bits[index - 1] & bits[(index + 1) % len(bits)]
+    return closed
+
+
+def skeleton_test(image, ridge, slope, tip):
     """Return the end points and junctions of the copper ridges.
 
-    An end point is a copper ridge pixel with at most three copper ridge
-    neighbors, all in one run round the ring, where an outside neighbor counts
-    as one. A junction is a copper ridge pixel whose ring of radius 2 holds at
-    least three runs of copper ridge pixels that do not fall toward an end, so
-    that a branch two pixels wide counts once and the bisectors of a line end
-    count as no branch. Outside, that ring repeats the nearest inside pixel.
+    An end point is a copper ridge pixel that passes the tip test and has at
+    most three copper ridge neighbors, all in one run round the ring, where an
+    outside neighbor counts as one. A junction is a copper ridge pixel whose
+    ring of radius 2 holds at least three runs of copper ridge pixels that do
+    not fall toward an end, once each gap of one pixel between two of them is
+    closed. A branch two pixels wide and two parallel ridges two pixels apart
+    then count once, and the bisectors of a line end count as no branch.
+    Outside, that ring repeats the nearest inside pixel.
     """
     copper_ridge = np.asarray(ridge, dtype=bool) & np.asarray(image, dtype=bool)
     level = copper_ridge & ~np.asarray(slope, dtype=bool)
     inner = ring_bits(copper_ridge, NEIGHBORS, outside=True)
-    end_point = copper_ridge & (runs(inner) <= 1) & (inner.sum(axis=0) <= 3)
-    junction = copper_ridge & (runs(ring_bits(level, OUTER_RING)) >= 3)
+    end_point = copper_ridge & np.asarray(tip, dtype=bool) & (runs(inner) <= 1) & (inner.sum(axis=0) <= 3)
+    junction = copper_ridge & (runs(close_gaps(ring_bits(level, OUTER_RING))) >= 3)
     return end_point, junction
 
 
@@ -185,7 +208,7 @@ def ridge_planes(image, width):
     ridge = ridge_test(image, width)
     slope = slope_test(image, width)
     across = across_test(image, width)
-    end_point, junction = skeleton_test(image, ridge, slope)
+    end_point, junction = skeleton_test(image, ridge, slope, tip_test(image, width))
     return Planes(ridge, slope, across, end_point, junction)
 
 

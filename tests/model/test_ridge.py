@@ -3,7 +3,8 @@
 import numpy as np
 
 from model.distance import width
-from model.ridge import Planes, across_test, beat_masks, class_flags, ridge_test, skeleton_test, slope_test
+from model.ridge import (Planes, across_test, beat_masks, class_flags, ridge_test, skeleton_test, slope_test,
+                         tip_test)
 
 # 3x3 windows, center at (1, 1)
 COPPER = np.ones((3, 3), dtype=bool)
@@ -24,7 +25,7 @@ def falls(image, width):
 def flags(image, width, min_width=0, nominal=0, nick_tol=0, min_space=0):
     ridge = ridge_test(image, width)
     slope = slope_test(image, width)
-    end_point, junction = skeleton_test(image, ridge, slope)
+    end_point, junction = skeleton_test(image, ridge, slope, tip_test(image, width))
     planes = Planes(ridge, slope, across_test(image, width), end_point, junction)
     return class_flags(image, width, planes, min_width, nominal, nick_tol, min_space)[:, 1, 1].tolist()
 
@@ -34,9 +35,10 @@ def marks(rows):
 
 
 def skeleton(rows, falling=None):
+    # every pixel passes the tip test here
     ridge = marks(rows)
     slope = np.zeros_like(ridge) if falling is None else marks(falling)
-    return skeleton_test(np.ones_like(ridge), ridge, slope)
+    return skeleton_test(np.ones_like(ridge), ridge, slope, np.ones_like(ridge))
 
 
 def test_ridge_across_a_line():
@@ -292,8 +294,31 @@ def test_outer_ring_repeats_the_edge_row():
 def test_space_ridge_is_never_an_end_or_junction():
     ridge = marks([".....", "..#..", "..#..", "#####", "....."])
     image = np.zeros(ridge.shape, dtype=bool)
-    end_point, junction = skeleton_test(image, ridge, np.zeros_like(ridge))
+    end_point, junction = skeleton_test(image, ridge, np.zeros_like(ridge), np.ones_like(ridge))
     assert not end_point.any() and not junction.any()
+
+
+def test_tip_test_takes_one_run_of_at_most_three_wider_neighbors():
+    assert tip_test(COPPER, window([[1, 3, 1], [1, 3, 1], [1, 1, 1]]))[1, 1]
+    assert not tip_test(COPPER, window([[1, 3, 3], [1, 3, 3], [1, 1, 3]]))[1, 1]
+    assert not tip_test(COPPER, window([[1, 3, 1], [1, 3, 1], [1, 3, 1]]))[1, 1]
+
+
+def test_end_point_needs_the_tip_test():
+    ridge = marks(["...", ".#.", "..."])
+    image = np.ones(ridge.shape, dtype=bool)
+    end_point, _ = skeleton_test(image, ridge, np.zeros_like(ridge), np.zeros_like(ridge))
+    assert not end_point.any()
+
+
+def test_parallel_ridges_two_apart_count_once():
+    # the edges of the saturated plateau of a line 31 pixels wide
+    _, junction = skeleton(["..#.#..",
+                            "..#.#..",
+                            "..#.#..",
+                            "..#.#..",
+                            "..#.#.."])
+    assert not junction.any()
 
 
 def test_beat_mask_bit_order():

@@ -89,7 +89,7 @@ def test_tee_of_odd_lines_is_a_junction(drawn):
     # the stem's ridge meets the bar's, three runs on the ring of radius 2
     _, _, _, flags = drawn
     assert np.argwhere(flags[4, :, ODD_TEE - 10:ODD_TEE + 16]).tolist() == [
-        [17, 11], [18, 11], [19, 10], [19, 11], [19, 12]]
+        [18, 11], [19, 10], [19, 11], [19, 12]]
     assert not flags[3, 12:26, ODD_TEE - 5:ODD_TEE + 8].any()
 
 
@@ -276,6 +276,39 @@ def test_slot_end_has_no_end_point():
     assert not flags[3, 11:].any() and not flags[4].any()
 
 
+def slanted_trace(trace_width, angle, rows=96, columns=160):
+    row, column = np.mgrid[0:rows, 0:columns]
+    turn = np.radians(angle)
+    across = -(column - columns / 2) * np.sin(turn) + (row - rows / 2) * np.cos(turn)
+    return np.abs(across) < trace_width / 2
+
+
+@pytest.mark.parametrize("angle", [10, 20, 30, 40, 50, 60, 70, 80])
+@pytest.mark.parametrize("trace_width", [6, 8, 10])
+def test_slanted_trace_has_no_end_point_or_junction(trace_width, angle):
+    # the steps of the edges leave single ridge pixels that the tip test rejects
+    flags = rule_classes(slanted_trace(trace_width, angle))
+    assert not flags[3:, 16:-16, 16:-16].any()
+
+
+def test_line_wider_than_the_saturated_width_has_no_junction():
+    # widths across the middle read 28, 30, 30, 30, 28, with ridges at both 30s at the ends
+    canvas = Canvas(40, 120)
+    canvas.vertical(30, 31)
+    assert not rule_classes(canvas.image)[4].any()
+
+
+@pytest.mark.parametrize("line_width", [3, 6, 10, 12, 14, 20])
+def test_bend_gives_one_end_point_and_no_junction(line_width):
+    # a right-angle bend: the outer corner's tip is an end point
+    canvas = Canvas(72, 72)
+    canvas.rect(20, 0, line_width, 32 + line_width)
+    canvas.rect(20, 32, 52, line_width)
+    flags = rule_classes(canvas.image)
+    assert flags[3, 4:-4, 4:-4].sum() == 1
+    assert not flags[4, 4:-4, 4:-4].any()
+
+
 # The case below fails, and is listed in the verification plan under known
 # weaknesses. The tip of an acute corner is narrow across its row and column,
 # so the across test keeps width calls there that the slope test would skip.
@@ -292,3 +325,12 @@ def test_acute_corner_has_no_width_calls():
 def test_wide_line_end_is_not_below_minimum_width(wide_end):
     _, _, _, flags = wide_end
     assert not flags[0, :-1].any()
+
+
+@pytest.mark.xfail(strict=True, reason="the plateau edges inside a wide bend make three runs")
+@pytest.mark.parametrize("line_width", [13, 16])
+def test_wide_bend_has_no_junction(line_width):
+    canvas = Canvas(72, 72)
+    canvas.rect(20, 0, line_width, 32 + line_width)
+    canvas.rect(20, 32, 52, line_width)
+    assert not rule_classes(canvas.image)[4, 4:-4, 4:-4].any()
