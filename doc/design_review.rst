@@ -283,3 +283,122 @@ call, classes 3 and 4 never changed, and release 2.1 only removes calls that
 lost all its calls (0 of 296). The reviewer ran the model's plane and record
 steps, not the whole engine with its rule fetch and queue, which the locked
 bench covers on the RTL.
+
+Release 3.0 review
+------------------
+
+Release 3.0 moves the slope test into the RTL, adds the across test and
+decides end points and junctions from the ridge results of five rows, kept in
+a third bank group (specification, Ridge and rule check, Memories and their
+schedule). One reviewer, who had no part in the plan, had the requirements,
+the changed sections of the specification and the model, and worked through
+them the shapes of the specification's table and their own (spurs, notches,
+line and slot ends in four orientations and near the swath edges, bends,
+tees, crossings and bridges of lines 2 to 12 wide, slanted traces from 10 to
+80 degrees, lines up to 31 pixels wide), the bank schedule of all three
+groups with line gaps of 0 to 5 cycles, aborts, drains across swaths of 16
+lines, the record queue on the workload and overflow cases, the outline with
+twelve macros, and trial syntheses of the new logic at 833 ps. Limits were
+min_width 6, nominal 10, nick_tol 1 and min_space 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - Twelve macros of 2,793 um2 fill 33,516 um2, so at 48% utilization
+       and width 1.6 times height the die grows to about 78,200 to 79,500
+       um2, 44% to 46% over the die-area goal of 54,332 um2 that release 2.x
+       fixed at RTL freeze. Keeping that outline gives 69.3% utilization.
+       The requirements name eight macros, and over 4,000 data wires become
+       about 5,900.
+     - high
+     - None within eight banks. The ridge results that the classes need
+       take 16 bits a pixel, and the state word is full. The outline is
+       derived again from 48% (specification, Size and outline), and the
+       die-area goal is listed as pending with the new figure until it is
+       agreed.
+     - ``signoff/pending`` (``die_area_um2``), ``scripts/check_floorplan``
+       on the new outline.
+   * - R4-2
+     - Slanted traces give end points along their whole length: a trace 10
+       wide at 30 degrees gives 240 end-point pixels where release 2.1
+       gives none, 1,711 over traces 6, 8 and 10 wide at 10 to 80 degrees.
+       A field of traces 8 wide at 30 degrees on a 16-pixel pitch gives
+       1.48 records a beat and drops 11,760 of 36,350. The steps of the
+       edges leave single ridge pixels with no ridge neighbor.
+     - high
+     - End points must also pass release 2.0's tip test on the
+       continuation neighbors. The traces give none, and every shape of
+       the specification's table keeps its result.
+     - ``test_slanted_trace_has_no_end_point_or_junction`` (24 traces),
+       ``test_end_point_needs_the_tip_test``.
+   * - R4-3
+     - A line 31 pixels wide (2D + 1) gives two junction pixels in every
+       row, because the two ridges at the edges of its saturated plateau
+       make three runs on the ring of radius 2. Right-angle bends of lines
+       11 and 13 to 20 wide give 4 to 14 junction pixels, 98 over widths 2
+       to 20, and a slot end 12 rows below the first row of a swath gives
+       2 in row 0.
+     - medium
+     - Every unset pixel between two set ones on the ring is set before the
+       runs are counted. The line 31 wide gives none, and bends give 8
+       pixels over widths 2 to 20, at widths 13 and 16. The slot end near
+       the first row keeps its 2. Crossings of lines 3 wide with lines 5 to
+       10 wide lose their junction (12 of 49 crossings of widths 2 to 10
+       keep one, none in release 2.1).
+     - ``test_line_wider_than_the_saturated_width_has_no_junction``,
+       ``test_parallel_ridges_two_apart_count_once``,
+       ``test_bend_gives_one_end_point_and_no_junction``; strict expected
+       failures ``test_wide_bend_has_no_junction`` and
+       ``test_slot_end_near_the_first_row_has_no_junction``.
+   * - R4-4
+     - The across test brings back width calls at the square ends of lines
+       that are not aligned with the rows: traces 7 to 12 wide at 15 to 75
+       degrees keep 5 to 11 class-0 pixels at each end where release 2.1
+       keeps 0 to 2, and an end with a one-row step keeps 2 to 4.
+     - medium
+     - None found that keeps the short spur and notch. Limiting the test to
+       pixels that fall along a row or column loses the notch. Listed as a
+       known weakness with the acute corner of R3-3.
+     - Strict expected failures ``test_slanted_line_end_has_no_width_calls``
+       and ``test_acute_corner_has_no_width_calls``.
+   * - R4-5
+     - The decision of row D needs the class enables and band map of row
+       D's ridge test, but the plan kept only its width candidates. In the
+       bands case the rows whose ridge test ran under the first fields and
+       whose decision runs under the second would lose 8 class-3 records,
+       gain class 4 and carry the wrong rule set index.
+     - medium
+     - Two line registers of 37 bits keep the enables and band map of the
+       ridge tests of rows T - 1 and T - 2 for the decision and the record.
+     - The ``bands`` and ``random`` runs of the testbench.
+   * - R4-6
+     - Junctions are missed where lines wider than 4 cross or are bridged:
+       crossings of lines 5 to 12 wide and bars 1 to 6 rows high between
+       lines 8 and 10 wide give none, because the arms widen toward the
+       branch point and fall. Every right-angle bend gives one end point
+       at its outer corner.
+     - medium
+     - None in this release. Release 2.1 gives no junction at any of these
+       crossings either. Listed as a known weakness; the bend's end point
+       is the corner's tip, as for a plane corner.
+     - ``test_bend_gives_one_end_point_and_no_junction``.
+   * - R4-7
+     - The workload case sends 25 lines and a flush of 16, shorter than the
+       drain of 18, so its records stop at row 22 and rows 23 and 24, where
+       the narrow column meets the swath's last row, go unchecked.
+     - low
+     - The case flushes with at least 18 lines.
+     - The ``workload`` run of the testbench.
+   * - R4-8
+     - The specification's opening and its size and outline still describe
+       eight macros and release 2.x's outline.
+     - low
+     - Rewritten with the new outline.
+     - This document set.

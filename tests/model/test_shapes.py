@@ -334,3 +334,24 @@ def test_wide_bend_has_no_junction(line_width):
     canvas.rect(20, 0, line_width, 32 + line_width)
     canvas.rect(20, 32, 52, line_width)
     assert not rule_classes(canvas.image)[4, 4:-4, 4:-4].any()
+
+
+@pytest.mark.xfail(strict=True, reason="the plane's saturated rows reach the first row of the swath")
+def test_slot_end_near_the_first_row_has_no_junction():
+    # a slot 10 pixels wide ending 12 rows below the first row of a swath
+    canvas = Canvas(64, 48)
+    canvas.image[:] = True
+    canvas.vertical(19, 10, y=12, value=False)
+    assert not rule_classes(canvas.image)[4].any()
+
+
+@pytest.mark.xfail(strict=True, reason="the corners of a slanted square end are narrow across their rows")
+def test_slanted_line_end_has_no_width_calls():
+    # a trace 10 pixels wide at 30 degrees with a square end
+    rows, columns = 96, 160
+    row, column = np.mgrid[0:rows, 0:columns]
+    turn = np.radians(30)
+    across = -(column - columns / 2) * np.sin(turn) + (row - rows / 2) * np.cos(turn)
+    along = (column - columns / 2) * np.cos(turn) + (row - rows / 2) * np.sin(turn)
+    flags = rule_classes((np.abs(across) < 5) & (along > 0))
+    assert not flags[0].any()
