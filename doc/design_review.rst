@@ -349,9 +349,10 @@ min_width 6, nominal 10, nick_tol 1 and min_space 6.
      - Every unset pixel between two set ones on the ring is set before the
        runs are counted. The line 31 wide gives none, and bends give 8
        pixels over widths 2 to 20, at widths 13 and 16. The slot end near
-       the first row keeps its 2. Crossings of lines 3 wide with lines 5 to
-       10 wide lose their junction (12 of 49 crossings of widths 2 to 10
-       keep one, none in release 2.1).
+       the first row keeps its 2. Fewer crossings keep a junction: of the 49
+       crossings of lines 2 to 10 wide, 12 keep one (a line 2 or 3 wide
+       across one 2 to 5 wide, or 4 or 5 wide across one 2 or 3 wide)
+       against 31 before the change and none in release 2.1.
      - ``test_line_wider_than_the_saturated_width_has_no_junction``,
        ``test_parallel_ridges_two_apart_count_once``,
        ``test_bend_gives_one_end_point_and_no_junction``; strict expected
