@@ -1139,38 +1139,24 @@ today. Each is a place where a later change could fail one.
   ``shift`` mode of static timing alone.
 - The crossing from the ring chain's last flop to ``scan_out`` is listed as
   static and is not verified by the crossings check.
-- The end-point and junction classes misclassify three of the shapes checked
-  by hand (the specification's table of shapes, and the expected failures in
-  ``tests/model/test_shapes.py``). A crossing of 3-pixel lines and a tee of
-  4-pixel lines give end points around the branch point and no junction, and
-  every pixel on the bisector of a convex corner is an end point until the
-  width reaches 2D. A test that tells whether a neighbor is itself a ridge
-  pixel needs the widths of two more rows than the state word holds, so this
-  is a change of the memory plan, not of the ridge unit.
-- Release 2.0 flags the end of a line in the width classes however wide the
-  line is, and the convex corners of copper and space, because the widths of
-  the last rows are counted to the end edge. Release 2.1 removes these calls
-  with the slope test (specification, Ridge and rule check), and so removes
-  the calls at a spur or notch one or two rows deep too, which looks the same
-  in the 3x3 window (review R3-1): a spur 3 pixels wide and 2 long off a
-  line 10 pixels wide is not reported at all. A spur 2 wide keeps its calls
-  from 2 rows long on. ``test_short_spur_is_flagged`` in the patched model's
-  shape tests is a strict expected failure for this case.
-- The acute convex corners of 45 degree lines keep some width calls in
-  release 2.1 (review R3-3), 10 class-0 pixels at the square ends of a 45
-  degree line 12 pixels wide, against 28 in release 2.0, because the tip has
-  no wider neighbor and the widths along the bisector repeat.
-  ``test_acute_corner_has_no_width_calls`` is a strict expected failure for
-  it.
-- Release 2.1 is an ECO on release 2.0's layout, and its RTL, model and
-  tests exist only as the patches in ``eco/`` applied to a copy (``make
-  eco_copy``). A change to the files of release 2.0 that the patches touch
-  makes them fail to apply, and ``make eco_copy`` stops there.
-- The ECO's detailed route moved the wires of 111 nets besides the 1,263
-  that it touched, among them one clock leaf net,
-  ``clknet_leaf_16__06788_``, whose registers now see the clock up to 3.2 ps
-  later at SS. The register skew at SS rose from 17.4 to 19.7 ps (``make
-  clock_skew`` on the ECO's layout).
+- Junctions are found where lines up to about 5 pixels wide meet, but not
+  where wider lines cross or are bridged, because their arms widen toward the
+  branch point and fall, and the ring of radius 2 sees no level pixel there
+  (review R4-6). Of the 49 crossings of lines 2 to 10 wide, 12 give a
+  junction, none in release 2.1. Right-angle bends of lines 13 and 16 pixels
+  wide give 4 junction pixels each, and a slot end 12 rows below the first
+  row of a swath gives 2 in that row (review R4-3). Every bend gives one end
+  point, at the tip of its outer corner. ``test_wide_bend_has_no_junction``
+  and ``test_slot_end_near_the_first_row_has_no_junction`` are strict
+  expected failures.
+- The across test keeps the width calls at the base of a spur or notch one
+  or two rows deep, which release 2.1 lost (review R3-1), and so also keeps
+  some at corners that are narrow across their rows: 16 class-0 pixels at
+  the square ends of a 45 degree line 12 pixels wide (10 in release 2.1, 28
+  in release 2.0, review R3-3), and 5 to 11 at each square end of traces 7
+  to 12 wide at 15 to 75 degrees (review R4-4).
+  ``test_acute_corner_has_no_width_calls`` and
+  ``test_slanted_line_end_has_no_width_calls`` are strict expected failures.
 - The long swath bench runs only in CI and ``make long_swath``, not in the
   sign-off command's bench list, which holds twelve runs at most.
 - Static IR drop is computed with ideal supplies at every M9 pin shape of each
