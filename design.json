@@ -12,7 +12,9 @@
     "rtl/state_store.sv",
     "rtl/run_state.sv",
     "rtl/row_combine.sv",
+    "rtl/ridge_store.sv",
     "rtl/ridge.sv",
+    "rtl/ridge_decide.sv",
     "rtl/rule_fetch.sv",
     "rtl/rec_build.sv",
     "rtl/ring_regs.sv",

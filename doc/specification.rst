@@ -616,8 +616,11 @@ enable is registered one cycle ahead in the unit that uses it.
      - city-block and chessboard distance over 2D - 1 columns around each pixel,
        across three beats, and the width sum
    * - ``ridge``
-     - the 3x3 window, the ridge, slope and across tests and the width
-       candidates by band for row T, and the classes of row D
+     - the 3x3 window, the ridge, slope, across and tip tests and the width
+       candidates by band for row T
+   * - ``ridge_decide``
+     - end points, junctions and width flags of row D, the class masks and
+       the record fields
    * - ``ridge_store``
      - reads the ridge results of the four rows before row T, and writes them
        back with row T's within three cycles
@@ -688,10 +691,13 @@ compared with row T's rule fields: for copper, w < min_width and
 w + nick_tol < nominal, for space, w < min_space, each with its class enable.
 The width flags are a candidate of a sized pixel. Every row's field moves one
 row older at each write-back, and row D's flags, tip, copper ridge and level
-bits then reach the decision two lines after its ridge test. The class
-enables and the band map in force at the ridge tests of rows T - 1 and T - 2
-are held in two line registers of 37 bits, so that the decision and the
-record of row D use row D's rule fields when the active set has changed since.
+bits then reach the decision two lines after its ridge test. The band map
+and the enables of classes 3 and 4 in force at a row's ridge test go with
+the row through three line registers of 34 bits, one for each of rows T - 1,
+T - 2 and D, so that the decision and the record of row D use row D's rule
+fields when the active set has changed since. The third is needed because the
+active set can change a few cycles before the last beats of the row before it
+are decided. The enables of classes 0 to 2 are already in the candidates.
 
 The width of beat c needs v of beat c + 1, whose run state is read one beat
 later. The run state is therefore skewed by S = 3 beats, and the run states of
@@ -716,17 +722,19 @@ For the beat sampled at edge t:
    * - t + 6
      - state word captured; combine of beat c registered
    * - t + 7
-     - width sum of beat c and new run state of beat c + 3 in the write register
-   * - t + 7
-     - ridge bank read of word c
+     - width sum of beat c and new run state of beat c + 3 in the write
+       register; ridge bank read of word c
    * - t + 8
-     - state write-back of word c; ridge word captured
+     - state write-back of word c; ridge word and band limits of beat c
+       captured
    * - t + 9
-     - ridge, slope and across flags and width candidates of beat c registered
+     - ridge, slope, across and tip results and width candidates of row T in
+       the ridge write register
    * - t + 10
-     - ridge write-back of word c; ridge flags of beat c + 1 registered
+     - ridge write-back of word c
    * - t + 11
-     - class masks of row D and record fields of beat c registered
+     - row D decided from beats c - 1 to c + 1, class masks and record
+       fields of beat c registered
    * - t + 12
      - records written into the queue
 

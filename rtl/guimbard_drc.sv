@@ -75,60 +75,86 @@ module guimbard_drc
   logic                    stage5_valid;
   logic [1:0]              stage5_bank;
   logic                    stage6_valid;
+  logic [BEAT_BITS-1:0]    stage6_beat;
   logic                    stage7_valid;
   logic [BEAT_BITS-1:0]    stage7_beat;
   logic                    stage7_state_write;
   logic                    stage8_valid;
   logic                    stage8_north_inside;
   logic                    stage8_south_inside;
+  logic                    stage8_decided_north_inside;
+  logic                    stage8_decided_north_far_inside;
+  logic                    stage8_decided_south_inside;
+  logic                    stage8_decided_south_far_inside;
   logic                    stage9_valid;
   logic [BEAT_BITS-1:0]    stage9_beat;
-  logic                    stage9_record_ok;
-  logic                    stage9_parity;
-  logic [LINE_BITS-1:0]    stage9_line;
+  logic                    stage9_first_beat;
+  logic                    stage9_ridge_write;
+  logic                    stage9_decided_north_inside;
+  logic                    stage9_decided_north_far_inside;
+  logic                    stage9_decided_south_inside;
+  logic                    stage9_decided_south_far_inside;
+  logic                    stage10_valid;
+  logic [BEAT_BITS-1:0]    stage10_beat;
+  logic                    stage10_record_ok;
+  logic                    stage10_parity;
+  logic [LINE_BITS-1:0]    stage10_line;
   logic                    fetch_start;
   logic                    apply;
   logic                    framing_error;
 
   pix_in u_pix_in (
-    .clk                 (clk),
-    .rst                 (rst),
-    .scan_en             (scan_en),
-    .s_pix_tdata         (s_pix_tdata),
-    .s_pix_tvalid        (s_pix_tvalid),
-    .s_pix_tuser         (s_pix_tuser),
-    .s_pix_tlast         (s_pix_tlast),
-    .line_read           (line_read),
-    .line_read_beat      (line_read_beat),
-    .stage1_valid        (stage1_valid),
-    .stage1_bank         (stage1_bank),
-    .stage1_pixels       (stage1_pixels),
-    .stage2_valid        (stage2_valid),
-    .stage2_beat         (stage2_beat),
-    .stage2_rows_below   (stage2_rows_below),
-    .stage2_line_write   (stage2_line_write),
-    .stage3_valid        (stage3_valid),
-    .stage3_beat         (stage3_beat),
-    .stage3_first_row    (stage3_first_row),
-    .stage4_valid        (stage4_valid),
-    .stage4_beat         (stage4_beat),
-    .stage5_valid        (stage5_valid),
-    .stage5_bank         (stage5_bank),
-    .stage6_valid        (stage6_valid),
-    .stage7_valid        (stage7_valid),
-    .stage7_beat         (stage7_beat),
-    .stage7_state_write  (stage7_state_write),
-    .stage8_valid        (stage8_valid),
-    .stage8_north_inside (stage8_north_inside),
-    .stage8_south_inside (stage8_south_inside),
-    .stage9_valid        (stage9_valid),
-    .stage9_beat         (stage9_beat),
-    .stage9_record_ok    (stage9_record_ok),
-    .stage9_parity       (stage9_parity),
-    .stage9_line         (stage9_line),
-    .fetch_start         (fetch_start),
-    .apply               (apply),
-    .framing_error       (framing_error)
+    .clk                             (clk),
+    .rst                             (rst),
+    .scan_en                         (scan_en),
+    .s_pix_tdata                     (s_pix_tdata),
+    .s_pix_tvalid                    (s_pix_tvalid),
+    .s_pix_tuser                     (s_pix_tuser),
+    .s_pix_tlast                     (s_pix_tlast),
+    .line_read                       (line_read),
+    .line_read_beat                  (line_read_beat),
+    .stage1_valid                    (stage1_valid),
+    .stage1_bank                     (stage1_bank),
+    .stage1_pixels                   (stage1_pixels),
+    .stage2_valid                    (stage2_valid),
+    .stage2_beat                     (stage2_beat),
+    .stage2_rows_below               (stage2_rows_below),
+    .stage2_line_write               (stage2_line_write),
+    .stage3_valid                    (stage3_valid),
+    .stage3_beat                     (stage3_beat),
+    .stage3_first_row                (stage3_first_row),
+    .stage4_valid                    (stage4_valid),
+    .stage4_beat                     (stage4_beat),
+    .stage5_valid                    (stage5_valid),
+    .stage5_bank                     (stage5_bank),
+    .stage6_valid                    (stage6_valid),
+    .stage6_beat                     (stage6_beat),
+    .stage7_valid                    (stage7_valid),
+    .stage7_beat                     (stage7_beat),
+    .stage7_state_write              (stage7_state_write),
+    .stage8_valid                    (stage8_valid),
+    .stage8_north_inside             (stage8_north_inside),
+    .stage8_south_inside             (stage8_south_inside),
+    .stage8_decided_north_inside     (stage8_decided_north_inside),
+    .stage8_decided_north_far_inside (stage8_decided_north_far_inside),
+    .stage8_decided_south_inside     (stage8_decided_south_inside),
+    .stage8_decided_south_far_inside (stage8_decided_south_far_inside),
+    .stage9_valid                    (stage9_valid),
+    .stage9_beat                     (stage9_beat),
+    .stage9_first_beat               (stage9_first_beat),
+    .stage9_ridge_write              (stage9_ridge_write),
+    .stage9_decided_north_inside     (stage9_decided_north_inside),
+    .stage9_decided_north_far_inside (stage9_decided_north_far_inside),
+    .stage9_decided_south_inside     (stage9_decided_south_inside),
+    .stage9_decided_south_far_inside (stage9_decided_south_far_inside),
+    .stage10_valid                   (stage10_valid),
+    .stage10_beat                    (stage10_beat),
+    .stage10_record_ok               (stage10_record_ok),
+    .stage10_parity                  (stage10_parity),
+    .stage10_line                    (stage10_line),
+    .fetch_start                     (fetch_start),
+    .apply                           (apply),
+    .framing_error                   (framing_error)
   );
 
   // Line banks
@@ -242,42 +268,150 @@ module guimbard_drc
     .stage7_south_polarity  (stage7_south_polarity)
   );
 
-  // Ridge test and rule check
-  logic [RULE_BITS-1:0]         active_rules;
-  logic                         rec_valid;
-  logic [CLASSES*P-1:0]         rec_mask;
-  logic [BEAT_BITS-1:0]         rec_beat;
-  logic [LINE_BITS-1:0]         rec_line;
-  logic                         rec_parity;
-  logic [1:0]                   rec_rule_set;
+  // Ridge banks
+  logic [P-1:0]      stage8_oldest_copper_ridge;
+  logic [P-1:0]      stage8_oldest_level;
+  logic [P-1:0]      stage8_oldest_tip;
+  logic [4:1][1:0]   stage8_lead_level;
+  logic [3:1]        stage8_lead_copper_ridge;
+  logic [P-1:0]      stage8_sized;
+  logic [P-1:0]      stage8_pending;
+  logic [P-1:0]      stage8_candidate_a;
+  logic [P-1:0]      stage8_candidate_b;
+  logic [P-1:0]      stage8_final_a;
+  logic [P-1:0]      stage8_final_b;
+  logic [P-1:0]      stage8_north_narrow;
+  logic [P-1:0]      stage8_new_copper_ridge;
+  logic [P-1:0]      stage8_new_level;
+  logic [P-1:0]      stage8_new_tip;
+  logic [P-1:0]      stage8_new_sized;
+  logic [P-1:0]      stage8_new_pending;
+  logic [P-1:0]      stage8_new_candidate_a;
+  logic [P-1:0]      stage8_new_candidate_b;
+  logic [P-1:0]      stage8_new_final_a;
+  logic [P-1:0]      stage8_new_final_b;
+  logic [P-1:0]      stage8_new_north_narrow;
+  logic [2:1][P-1:0] stage9_copper_ridge;
+  logic [3:0][P-1:0] stage9_level;
+
+  ridge_store u_ridge_store (
+    .clk                        (clk),
+    .rst                        (rst),
+    .scan_en                    (scan_en),
+    .stage6_valid               (stage6_valid),
+    .stage6_beat                (stage6_beat),
+    .stage7_valid               (stage7_valid),
+    .stage7_bank                (stage7_beat[1:0]),
+    .stage8_oldest_copper_ridge (stage8_oldest_copper_ridge),
+    .stage8_oldest_level        (stage8_oldest_level),
+    .stage8_oldest_tip          (stage8_oldest_tip),
+    .stage8_lead_level          (stage8_lead_level),
+    .stage8_lead_copper_ridge   (stage8_lead_copper_ridge),
+    .stage8_sized               (stage8_sized),
+    .stage8_pending             (stage8_pending),
+    .stage8_candidate_a         (stage8_candidate_a),
+    .stage8_candidate_b         (stage8_candidate_b),
+    .stage8_final_a             (stage8_final_a),
+    .stage8_final_b             (stage8_final_b),
+    .stage8_north_narrow        (stage8_north_narrow),
+    .stage8_valid               (stage8_valid),
+    .stage8_new_copper_ridge    (stage8_new_copper_ridge),
+    .stage8_new_level           (stage8_new_level),
+    .stage8_new_tip             (stage8_new_tip),
+    .stage8_new_sized           (stage8_new_sized),
+    .stage8_new_pending         (stage8_new_pending),
+    .stage8_new_candidate_a     (stage8_new_candidate_a),
+    .stage8_new_candidate_b     (stage8_new_candidate_b),
+    .stage8_new_final_a         (stage8_new_final_a),
+    .stage8_new_final_b         (stage8_new_final_b),
+    .stage8_new_north_narrow    (stage8_new_north_narrow),
+    .stage9_beat                (stage9_beat),
+    .stage9_ridge_write         (stage9_ridge_write),
+    .stage9_copper_ridge        (stage9_copper_ridge),
+    .stage9_level               (stage9_level)
+  );
+
+  // Ridge row tests
+  logic [RULE_BITS-1:0] active_rules;
 
   ridge u_ridge (
-    .clk                    (clk),
-    .rst                    (rst),
-    .scan_en                (scan_en),
-    .stage7_valid           (stage7_valid),
-    .stage7_beat            (stage7_beat),
-    .stage7_north_width     (stage7_north_width),
-    .stage7_north_polarity  (stage7_north_polarity),
-    .stage7_middle_width    (stage7_middle_width),
-    .stage7_middle_polarity (stage7_middle_polarity),
-    .stage7_south_width     (stage7_south_width),
-    .stage7_south_polarity  (stage7_south_polarity),
-    .stage8_valid           (stage8_valid),
-    .stage8_north_inside    (stage8_north_inside),
-    .stage8_south_inside    (stage8_south_inside),
-    .stage9_valid           (stage9_valid),
-    .stage9_beat            (stage9_beat),
-    .stage9_record_ok       (stage9_record_ok),
-    .stage9_parity          (stage9_parity),
-    .stage9_line            (stage9_line),
-    .active_rules           (active_rules),
-    .rec_valid              (rec_valid),
-    .rec_mask               (rec_mask),
-    .rec_beat               (rec_beat),
-    .rec_line               (rec_line),
-    .rec_parity             (rec_parity),
-    .rec_rule_set           (rec_rule_set)
+    .clk                     (clk),
+    .rst                     (rst),
+    .scan_en                 (scan_en),
+    .stage7_valid            (stage7_valid),
+    .stage7_beat             (stage7_beat),
+    .stage7_north_width      (stage7_north_width),
+    .stage7_north_polarity   (stage7_north_polarity),
+    .stage7_middle_width     (stage7_middle_width),
+    .stage7_middle_polarity  (stage7_middle_polarity),
+    .stage7_south_width      (stage7_south_width),
+    .stage7_south_polarity   (stage7_south_polarity),
+    .active_rules            (active_rules),
+    .stage8_north_inside     (stage8_north_inside),
+    .stage8_south_inside     (stage8_south_inside),
+    .stage8_sized            (stage8_sized),
+    .stage8_pending          (stage8_pending),
+    .stage8_candidate_a      (stage8_candidate_a),
+    .stage8_candidate_b      (stage8_candidate_b),
+    .stage8_north_narrow     (stage8_north_narrow),
+    .stage8_new_copper_ridge (stage8_new_copper_ridge),
+    .stage8_new_level        (stage8_new_level),
+    .stage8_new_tip          (stage8_new_tip),
+    .stage8_new_sized        (stage8_new_sized),
+    .stage8_new_pending      (stage8_new_pending),
+    .stage8_new_candidate_a  (stage8_new_candidate_a),
+    .stage8_new_candidate_b  (stage8_new_candidate_b),
+    .stage8_new_final_a      (stage8_new_final_a),
+    .stage8_new_final_b      (stage8_new_final_b),
+    .stage8_new_north_narrow (stage8_new_north_narrow)
+  );
+
+  // Decided row classes
+  logic                 rec_valid;
+  logic [CLASSES*P-1:0] rec_mask;
+  logic [BEAT_BITS-1:0] rec_beat;
+  logic [LINE_BITS-1:0] rec_line;
+  logic                 rec_parity;
+  logic [1:0]           rec_rule_set;
+
+  ridge_decide u_ridge_decide (
+    .clk                             (clk),
+    .rst                             (rst),
+    .scan_en                         (scan_en),
+    .stage8_valid                    (stage8_valid),
+    .stage8_oldest_level             (stage8_oldest_level),
+    .stage8_oldest_copper_ridge      (stage8_oldest_copper_ridge),
+    .stage8_oldest_tip               (stage8_oldest_tip),
+    .stage8_lead_level               (stage8_lead_level),
+    .stage8_lead_copper_ridge        (stage8_lead_copper_ridge),
+    .stage8_lead_new_level           (stage8_new_level[1:0]),
+    .stage8_decided_north_inside     (stage8_decided_north_inside),
+    .stage8_decided_north_far_inside (stage8_decided_north_far_inside),
+    .stage8_decided_south_inside     (stage8_decided_south_inside),
+    .stage8_decided_south_far_inside (stage8_decided_south_far_inside),
+    .stage8_final_a                  (stage8_final_a),
+    .stage8_final_b                  (stage8_final_b),
+    .stage9_valid                    (stage9_valid),
+    .stage9_beat                     (stage9_beat),
+    .stage9_first_beat               (stage9_first_beat),
+    .stage9_decided_north_inside     (stage9_decided_north_inside),
+    .stage9_decided_north_far_inside (stage9_decided_north_far_inside),
+    .stage9_decided_south_inside     (stage9_decided_south_inside),
+    .stage9_decided_south_far_inside (stage9_decided_south_far_inside),
+    .stage9_copper_ridge             (stage9_copper_ridge),
+    .stage9_level                    (stage9_level),
+    .active_rules                    (active_rules),
+    .stage10_valid                   (stage10_valid),
+    .stage10_beat                    (stage10_beat),
+    .stage10_record_ok               (stage10_record_ok),
+    .stage10_parity                  (stage10_parity),
+    .stage10_line                    (stage10_line),
+    .rec_valid                       (rec_valid),
+    .rec_mask                        (rec_mask),
+    .rec_beat                        (rec_beat),
+    .rec_line                        (rec_line),
+    .rec_parity                      (rec_parity),
+    .rec_rule_set                    (rec_rule_set)
   );
 
   // Rule fetch, core side

@@ -17,6 +17,10 @@ package guimbard_drc_pkg;
   localparam int RUN_SKEW = 3;
   localparam int MIN_SWATH_LINES = 16;
 
+  // rows between the input line and the ridge row, and the decided row
+  localparam int RIDGE_ROW_DELAY = 16;
+  localparam int RECORD_ROW_DELAY = 18;
+
   // record classes
   localparam int CLASSES = 5;
   localparam int CLASS_MIN_WIDTH = 0;
@@ -37,5 +41,18 @@ package guimbard_drc_pkg;
   localparam int COUNTERS = 7;
   localparam int STATUS_BITS = COUNTERS * COUNTER_BITS;
   localparam int CHAIN_BITS = RULE_BITS + STATUS_BITS + 1;
+
+  // Find at most three set bits of a ring of eight, all in one run
+  // Each start of a run is tried in turn, which keeps the test a few gates deep.
+  function automatic logic one_short_run(input logic [7:0] ring);
+    logic found;
+    found = (ring == '0);
+    for (int n = 0; n < 8; n++) begin
+      found = found | (!ring[(n + 7) % 8] & ring[n] & (ring[(n + 1) % 8] | !ring[(n + 2) % 8])
+                       & !ring[(n + 3) % 8] & !ring[(n + 4) % 8] & !ring[(n + 5) % 8]
+                       & !ring[(n + 6) % 8]);
+    end
+    return found;
+  endfunction
 
 endpackage
