@@ -164,3 +164,26 @@ proc pick_delay_buffer {stages condition} {
     }
   }
 }
+
+# Distance of a lead at FF from the aim, in ps, 0 inside it.
+proc aim_distance {lead} {
+  lassign $::bank_clock_lead_aim low high
+  return [expr {max(0.0, $low - $lead, $lead - $high)}]
+}
+
+# Size a delay stage in front of a bank gate to the clock buffer that brings
+# the bank's lead nearest the aim, and return that distance.
+proc size_bank_stage {stage bank} {
+  set best ""
+  foreach master $::bank_delay_buffers {
+    $stage swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set distance [aim_distance [bank_lead $bank FF]]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $master $distance]
+    }
+  }
+  $stage swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  estimate_parasitics -placement
+  return [lindex $best 1]
+}

@@ -154,10 +154,18 @@ dict for {ram gate} $gate_of {
   }
 }
 set core_top [expr {double([$core yMax]) / $dbu}]
+foreach store [dict keys $pins_x] {
+  if {$store ni $bank_stores} {
+    error "bank clocks: $store is no known store"
+  }
+}
 
 # each store's banks: a copy of the trunk buffer nearest its column, on the
 # same input net, then one buffer up and one down the column
-foreach store {u_line_store u_state_store} {
+foreach store $bank_stores {
+  if {![dict exists $pins_x $store]} {
+    continue
+  }
   set pins [dict get $pins_x $store]
   set column_x [expr {([tcl::mathfunc::min {*}$pins] + [tcl::mathfunc::max {*}$pins]) / 2}]
   set tap ""
@@ -213,15 +221,29 @@ while {[lindex [lead_range $banks] 0] < $aim_low} {
 }
 puts "Bank clocks: $stage delay stages under each trunk buffer"
 
-# slow each bank that leads by more than the aim, until none changes
+# slow each bank that leads by more than the aim, a stage at a time while a
+# stage brings its lead nearer the aim, until none changes
 set local 0
 for {set pass 0} {$pass < 3} {incr pass} {
   set added 0
   foreach bank $banks {
     lassign $bank ram gate_name launch
     while {[bank_lead $bank FF] > $aim_high} {
-      set stage_net [insert_clock_buffer bank_clk_delay_$local [lindex $bank_delay_buffers 0] [[$block findInst $gate_name] findITerm CLK]]
-      pick_delay_buffer [[$stage_net getFirstOutput] getInst] {[bank_lead $bank FF] <= $aim_high}
+      set before [aim_distance [bank_lead $bank FF]]
+      set gate_clock [[$block findInst $gate_name] findITerm CLK]
+      set stage_net [insert_clock_buffer bank_clk_delay_$local [lindex $bank_delay_buffers 0] $gate_clock]
+      set stage [[$stage_net getFirstOutput] getInst]
+      if {[size_bank_stage $stage $bank] >= $before} {
+        # take the stage out again: a lead just over the aim lies nearer it
+        # than any stage leaves it
+        set upstream [[$stage findITerm A] getNet]
+        $gate_clock disconnect
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $stage_net
+        $gate_clock connect $upstream
+        estimate_parasitics -placement
+        break
+      }
       incr local
       incr added
     }

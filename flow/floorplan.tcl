@@ -39,19 +39,53 @@ foreach inst [$block getInsts] {
     set scan_area [expr {$scan_area + $twin_area - $area}]
   }
 }
-if {[llength $macros] != 8} {
-  error "expected 8 macros, found [llength $macros]"
+
+# sort the banks by store and index
+foreach inst $macros {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] ne $macro_master ||
+      ![regexp {^([^.]+)\.\D*(\d+)} $name -> store index] ||
+      $store ni $bank_stores || $index > 3 || [info exists bank($store,$index)]} {
+    error "macro $name is no bank of its own in a known store"
+  }
+  set bank($store,$index) $inst
+}
+set stores {}
+foreach store $bank_stores {
+  set count [llength [array names bank $store,*]]
+  if {$count == 4} {
+    lappend stores $store
+  } elseif {$count > 0} {
+    error "store $store holds $count banks, not 4"
+  }
+}
+puts "Floorplan: [llength $macros] banks in [llength $stores] stores, west to east: $stores"
+
+# count the spare groups of the regions that the plan holds
+set spare_groups 0
+foreach {region where members count} $spare_regions {
+  if {$where in {west east} || $where in $stores} {
+    incr spare_groups $count
+  }
+}
+set spare_area 0.0
+set spare_cells 0
+foreach {master count} [concat $spare_group [list $tie_low_master 1 $tie_high_master 1]] {
+  set spare_master [$db findMaster $master]
+  set spare_area [expr {$spare_area + $spare_groups * $count * [$spare_master getWidth] * [$spare_master getHeight] / double($dbu * $dbu)}]
+  incr spare_cells [expr {$spare_groups * $count}]
 }
 
 # size the core
 # The scan swap is counted from the netlist, and cell_growth covers the
-# repairs up to placement.
+# repairs up to placement. The taps take a share of the core itself.
 set growth [expr {(1.0 + $scan_area / $cell_area) * $cell_growth}]
-set target_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
-puts [format "Floorplan: %d cells, %.1f um2, scan swap +%.1f um2, growth %.3f" \
-  $cell_count $cell_area $scan_area $growth]
-puts [format "Floorplan: %d macros, %.1f um2, core target %.1f um2 at %.0f%%" \
-  [llength $macros] $macro_area $target_area [expr {100 * $utilization}]]
+set target_area [expr {($cell_area * $growth + $spare_area + $macro_area) / ($utilization - $tap_share)}]
+puts [format "Floorplan: %d cells, %.1f um2, scan swap +%.1f um2, growth %.3f, %.1f um2 at placement" \
+  $cell_count $cell_area $scan_area $growth [expr {$cell_area * $growth}]]
+puts [format "Floorplan: %d spare groups, %d cells, %.1f um2" $spare_groups $spare_cells $spare_area]
+puts [format "Floorplan: %d macros, %.1f um2, taps %.2f%% of the core, core target %.1f um2 at %.0f%%" \
+  [llength $macros] $macro_area [expr {100 * $tap_share}] $target_area [expr {100 * $utilization}]]
 if {$core_height eq ""} {
   set core_height [expr {sqrt($target_area / $aspect_ratio)}]
 }
@@ -124,21 +158,10 @@ puts [format "Floorplan: core %.3f x %.3f um (%d rows), width/height %.3f, gap b
   [expr {$core_w / double($dbu)}] [expr {$core_h / double($dbu)}] $rows \
   [expr {double($core_w) / $core_h}] [expr {($core_h - 2 * $macro_height) / double($dbu)}]]
 
-# sort the banks by group and index
-foreach inst $macros {
-  set name [$inst getName]
-  if {[[$inst getMaster] getName] ne $macro_master ||
-      ![regexp {(line|state)_store\D*(\d+)} $name -> group index] ||
-      [info exists bank($group,$index)]} {
-    error "macro $name is no line or state bank of its own"
-  }
-  set bank($group,$index) $inst
-}
-
 # place the banks
-# Four columns in data-flow order from the west: the line group, then the
-# state group. In each group the west column is mirrored so that both face
-# the channel between them. Even banks go north.
+# Two columns a store, in data-flow order from the west. In each store the
+# west column is mirrored so that both face the channel between them. Even
+# banks go north.
 set channel [expr {round($macro_channel * $dbu / $site_width) * $site_width}]
 set back_gap [expr {round($macro_back_gap * $dbu / $site_width) * $site_width}]
 set halo_x [expr {round($macro_halo_x * $dbu)}]
@@ -146,7 +169,7 @@ set halo_y [expr {round($macro_halo_y * $dbu)}]
 set north_y [expr {$core_ury - $macro_height}]
 set south_y $core_lly
 set x $core_llx
-foreach group {line state} {
+foreach store $stores {
   set column(west) $x
   set column(east) [expr {$x + $macro_width + $channel}]
   foreach {index side y orient} [list \
@@ -154,7 +177,7 @@ foreach group {line state} {
       1 west $south_y R180 \
       2 east $north_y R0 \
       3 east $south_y MX] {
-    set inst $bank($group,$index)
+    set inst $bank($store,$index)
     $inst setOrient $orient
     $inst setLocation $column($side) $y
     $inst setPlacementStatus FIRM
@@ -194,7 +217,7 @@ foreach inst [$block getInsts] {
 }
 set core_um2 [expr {double($core_w) * $core_h / ($dbu * $dbu)}]
 puts [format "Floorplan: %d taps, %.1f um2, projected utilization %.1f%%" $tap_count $tap_area \
-  [expr {100 * ($cell_area * $growth + $tap_area + $macro_area) / $core_um2}]]
+  [expr {100 * ($cell_area * $growth + $spare_area + $tap_area + $macro_area) / $core_um2}]]
 
 # place the pins by side
 source flow/pin_regions.tcl
@@ -239,6 +262,36 @@ pdngen
 # check the grid
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
+
+# count the vias onto each macro's M4 supply pins
+foreach inst $macros {
+  set box [$inst getBBox]
+  set counts {}
+  foreach net_name {VDD VSS} {
+    set count 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M4" &&
+            [$sbox xMin] >= [$box xMin] && [$sbox xMax] <= [$box xMax] &&
+            [$sbox yMin] >= [$box yMin] && [$sbox yMax] <= [$box yMax]} {
+          incr count
+        }
+      }
+    }
+    if {$count == 0} {
+      error "no strap reaches the $net_name pins of [$inst getName]"
+    }
+    lappend counts $net_name $count
+  }
+  puts [format "Floorplan: %-40s M4 supply vias %s %d, %s %d" [$inst getName] {*}$counts]
+}
 
 write_db $build_dir/2_floorplan.odb
 write_def $build_dir/2_floorplan.def

@@ -60,6 +60,9 @@ place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
 # place the cells for timing
 global_placement -timing_driven -density $place_density
 
+# add the spare groups beside their units
+source flow/spares.tcl
+
 # repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

@@ -58,20 +58,26 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 set tap_master TAPCELL_ASAP7_75t_R
 set tie_low_master TIELOx1_ASAP7_75t_R
 set tie_low_port L
+set tie_high_master TIEHIx1_ASAP7_75t_R
 
 # outline
 # The core was sized from the netlist, as the standard cells times their
-# growth up to placement plus the macros, at the target utilization. It is
-# frozen at RTL freeze to the size that this gave. Clear the two values
-# below to size it from the netlist again.
+# growth up to placement, the spare cells, the taps and the macros, at the
+# target utilization. It is frozen at RTL freeze to the size that this gave.
+# Clear the two values below to size it from the netlist again.
 set utilization 0.48
 set aspect_ratio 1.6
 set cell_growth [env_or CELL_GROWTH 1.05]
-set core_width [env_or CORE_WIDTH 292.032]
-set core_height [env_or CORE_HEIGHT 182.520]
+set tap_share 0.0031
+set core_width [env_or CORE_WIDTH 354.240]
+set core_height [env_or CORE_HEIGHT 221.400]
 set core_margin 1.08
 
 # macros
+# Each store holds four banks in two facing columns. The stores stand in
+# data-flow order from the west, and the floorplan places those that the
+# netlist holds.
+set bank_stores {u_line_store u_state_store u_ridge_store}
 set macro_halo_x 2.16
 set macro_halo_y 2.16
 set macro_channel 30.0
@@ -110,6 +116,31 @@ set supply_cut_pitch {M6 0.078 M8 0.114}
 # placement
 set place_density [env_or PLACE_DENSITY 0.45]
 set scan_tie_fanout 32
+
+# spare cells
+# A group holds the gates of a small metal-only fix, and a fix of up to 30
+# gates draws on two neighbouring groups. The regions run west to east: the
+# west end of the gap between the bank rows, a store's channel, or the east
+# region. Each region's groups go among the placed cells of its units there.
+set spare_group {
+  INVx1_ASAP7_75t_R   4
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R  2
+  AO22x1_ASAP7_75t_R  1
+  OA22x2_ASAP7_75t_R  1
+  AOI22x1_ASAP7_75t_R 1
+  OAI22x1_ASAP7_75t_R 1
+  XOR2x1_ASAP7_75t_R  1
+  XNOR2x1_ASAP7_75t_R 1
+  BUFx2_ASAP7_75t_R   2
+}
+set spare_regions {
+  pixel_input   west          {u_pix_in}                                2
+  line_channel  u_line_store  {u_line_store u_col_dist}                 2
+  state_channel u_state_store {u_state_store u_run_state u_row_combine} 3
+  ridge_channel u_ridge_store {u_ridge_store u_ridge}                   2
+  east_region   east          {u_ridge_decide u_rec_build}              4
+}
 
 # scan chains
 set scan_chains 8

@@ -102,11 +102,17 @@ foreach register [lsort [array names ungated]] {
 }
 
 # count the standard cells by threshold flavour
+# Spare cells count like any other cell, because they leak at their own
+# threshold flavour. Their number is given apart.
 array set flavour {R 0 L 0 SL 0 other 0}
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
   }
   set signal_pins 0
   foreach mterm [$master getMTerms] {
@@ -126,3 +132,4 @@ foreach inst [$block getInsts] {
 foreach vt {R L SL other} {
   puts "RESULT cells_$vt $flavour($vt)"
 }
+puts "RESULT spare_cells $spares"
