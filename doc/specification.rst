@@ -7,7 +7,7 @@ AOI image processor. It takes one binarized camera line of 16,384 pixels every
 polarity, finds the ridges of copper and space, checks their widths against a
 rule set chosen by column band, and streams one 48-bit record per beat and
 violation class to the result DMA. The block is hardened flat on ASAP7 as one
-level, ``guimbard_drc``, with eight 256x256 single-port SRAM macros.
+level, ``guimbard_drc``, with twelve 256x256 single-port SRAM macros.
 
 This document is the function, the microarchitecture and the physical plan.
 The ports, the ring fields, the record and the outcome of every collision are
@@ -487,8 +487,10 @@ drives its macro's clock pin with a sharp edge. Once the register tree
 stands, the branch is built from ``BUFx12`` cells:
 
 * Trunk tap. The trunk is every load of the root buffer that the ``clk``
-  port drives: the tree builder's second level, one buffer in each quarter
-  of the die's width, and any leaf buffer that it hangs on the root. The
+  port drives: the tree builder's second level, and any leaf buffer that it
+  hangs on the root. Release 2.x had one buffer in each quarter of the die's
+  width. On release 3.0's outline the tree builder puts a single buffer
+  under the root, and all three stores tap it. The
   flow finds them from the tree, and stops if the port drives more than
   the root or the root drives anything but buffers. Each store takes the
   trunk buffer whose x lies nearest the middle of its bank gates, and gets
@@ -827,18 +829,100 @@ sized for about 4.8 mW a macro (its Liberty power plus the specified 2.0 mW).
 Size and outline
 ~~~~~~~~~~~~~~~~
 
-Synthesis at D = 15 gives 18,218 cells: 4,680 flops, 59 clock gates, 13,471
-logic cells, buffers and inverters, and the eight macros, with 2,717 um2 of standard
-cells. That is well under the estimate of 50,000 placed cells and under the
-30,000 that a count of this plan first gave. D stays at 15, the top of its
-range, and the planned size is about 20,000 placed cells, taps included.
-Nothing is added to reach a size.
+Synthesis at D = 15 gives 22,384 standard cells: 5,548 flops, 69 clock gates,
+4,483 inverters, 8 buffers and 12,276 logic cells, with 3,268.2 um2, and the
+twelve macros. That is well under the estimate of 50,000 placed cells. D stays
+at 15, the top of its range. Nothing is added to reach a size.
 
-The provisional outline follows from the placed area: the core is 292.032 x
-182.520 um (53,302 um2) inside a die of 294.192 x 184.680 um, and the cells,
-taps and macros fill 48.3% of it. The gap between the macro rows is 14.5 um,
-so the logic lives in the two channels, the gap and the east region, which is
-94.7 um wide. The outline is fixed at RTL freeze from the placed cell area.
+The outline follows from the netlist. The scan flops add 404.4 um2 and repair
+is allowed 5%, so the cells take (3,268.2 + 404.4) x 1.05 = 3,856.3 um2 at
+placement. The spare cells add 21.8 um2 and the macros 12 x 2,793 = 33,516.0
+um2, and the taps take 0.31% of the core, as in release 2.x. At 48%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core area
+     - (3,856.3 + 21.8 + 33,516.0) / (0.48 - 0.0031) = 78,411 um2
+   * - core height
+     - sqrt(78,411 / 1.6) = 221.37 um, taken as 820 rows of 0.270 um
+       (221.400 um), which keeps the north macros' M4 pins on their tracks
+   * - core width
+     - 1.6 x 221.400 = 354.240 um
+   * - core, die
+     - 354.240 x 221.400 um (78,428.7 um2) inside a die of 356.400 x 223.560
+       um (79,677 um2)
+
+The gap between the macro rows is 53.4 um, the channels 30 um and the east
+region 56.0 um wide. Release 2.x had eight macros in a core of 292.032 x
+182.520 um (die 54,331 um2), with a gap of 14.5 um and an east region 94.7 um
+wide. The outline is fixed at RTL freeze.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare gates so that a later fix can be made in the metal
+layers alone. Such a fix rewires the logic of one unit and adds a few gates,
+rarely more than about 30: an inverted or swapped condition, a missing term,
+a gate in front of a register or an output. A group therefore holds 16 gates
+of the drives that the netlist uses most, with a tie cell for their inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - use
+   * - 4 ``INVx1``, 2 ``BUFx2``
+     - inversions, buffering
+   * - 2 ``NAND2x1``, 2 ``NOR2x1``
+     - simple terms
+   * - one each of ``AO22x1``, ``OA22x2``, ``AOI22x1``, ``OAI22x1``
+     - muxes and two-level terms
+   * - ``XOR2x1``, ``XNOR2x1``
+     - compares and parity
+   * - ``TIELOx1``, ``TIEHIx1``
+     - every input of the group tied low; an open constant one for a fix
+
+A fix of up to 30 gates draws on two neighbouring groups, so every region
+gets at least two, and the regions with the most logic more. The groups
+stand among the placed cells of the units that a fix would touch, by the
+data flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - units
+     - groups
+   * - west end of the gap
+     - ``pix_in``
+     - 2
+   * - line channel
+     - ``line_store``, ``col_dist``
+     - 2
+   * - state channel
+     - ``state_store``, ``run_state``, ``row_combine``
+     - 3
+   * - ridge channel
+     - ``ridge_store``, ``ridge``
+     - 2
+   * - east region
+     - ``ridge_decide``, ``rec_build``
+     - 4
+
+That is 13 groups, 208 gates and 26 tie cells, 234 cells of 21.8 um2. Spares
+hold no flops, because an unclocked flop is an unconstrained endpoint and a
+clocked one would load the tree. The stage after global placement finds each
+region from the macros and the units' placed cells, cuts those cells by y
+into one slice per group and puts a group at each slice's median point. Every
+spare cell and its tie net is marked so that repair, resizing and buffering
+never touch it. The outputs stay open. The flow reports the count in the
+placement log and in ``reports/3_spares.rpt``, and ``scripts/design_ratios``
+prints it. The spares hold no flop, so the gated-flop share and the scan
+chains do not see them. They are RVT cells and count among the cells of the
+SLVT share, which they lower by about 0.1 points.
 
 Budgets
 ~~~~~~~
