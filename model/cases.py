@@ -3,13 +3,15 @@
 import argparse
 import sys
 import time
+from dataclasses import dataclass
 from pathlib import Path
 
 import numpy as np
 
 from . import params
 from .engine import core_time, first_ring_edge_after, ring_time, run
-from .images import Canvas, blobs, pack, shapes, substrate
+from . import images
+from .images import Canvas, blobs, checked_shapes, edge_lines, narrow_beats, pack, shapes, substrate
 from .rules import RuleFields, RuleSet
 from .stimulus import Core, Ring
 
@@ -28,9 +30,20 @@ FETCH_RESET_BEAT = 30
 FETCH_RESET_END = 36
 GAP_BEAT = 499
 TUSER_BEAT = 700
+SHORT_TLAST_BEAT = 1022
 SHAPES_COLUMN = 1100
 PAUSED_SHIFT_REST = 192
+PAUSED_RESET = 1700
+RESET_SHIFT_BITS = 40
 POWER_LINES = 20
+
+# rows of the swaths, where the records of a row leave 18 lines after it
+DELAY = params.RECORD_ROW_DELAY
+WORKLOAD_ROWS = 22
+DRAIN_TAIL = 9
+
+# The checked shapes lie in band 9, which takes rule set 1 in the workload and the first bands set.
+CHECKED_COLUMN = 9 * params.BEATS_PER_BAND * params.PIXELS_PER_BEAT + 100
 
 # rule fields of the cases
 WORKLOAD_FIELDS = RuleFields(
@@ -59,6 +72,7 @@ RING_THIRD = RuleFields(
     band_map=RING_SECOND.band_map,
 )
 RING_MARKS = (
+    (0x0a5a0001, 0x0a5a0002, 0x0a5a0003, 0x0a5a0004, 0x0a5a0005, 0x0a5a0006, 0x0a5a0007),
     (0x0b6b0001, 0x0b6b0002, 0x0b6b0003, 0x0b6b0004, 0x0b6b0005, 0x0b6b0006, 0x0b6b0007),
     (0x0c7c0001, 0x0c7c0002, 0x0c7c0003, 0x0c7c0004, 0x0c7c0005, 0x0c7c0006, 0x0c7c0007),
 )
@@ -72,7 +86,7 @@ def chain_vector(fields, counters=(0,) * params.COUNTERS, fresh=0):
 
 
 class Scenario:
-    def __init__(self, name, fields, seed):
+    def __init__(self, name, fields, seed, load=True):
         self.name = name
         self.fields = fields
         self.rng = np.random.default_rng(seed)
@@ -81,13 +95,15 @@ class Scenario:
         self.updates = []
         self.free_updates = []
         self.no_overflow = False
+        self.claims = []
 
         # reset both sides, then load and commit the first rule fields
         self.core.reset(8)
         self.ring.reset(8)
         self.ring.idle(4)
-        self.ring.shift_in(chain_vector(fields))
-        self.commit()
+        if load:
+            self.ring.shift_in(chain_vector(fields))
+            self.commit()
 
     def commit(self):
         self.ring.update_now()
@@ -98,11 +114,11 @@ class Scenario:
         clear = ring_time(self.updates[-1]) + clearance
         self.core.idle_until(-(-(clear - 5) // 10))
 
-    def swath(self, words, gaps=None, **last_line):
-        """Send rows as one swath. Keyword arguments change its last line."""
+    def swath(self, words, gaps=None, first=True, **last_line):
+        """Send rows as one swath, or go on with the current one. Keyword arguments change its last line."""
         for index, row in enumerate(words):
             options = last_line if index == len(words) - 1 else {}
-            self.core.line(row, tuser=index == 0, **options)
+            self.core.line(row, tuser=first and index == 0, **options)
             if gaps is not None:
                 self.core.idle(int(gaps[index]))
 
@@ -149,6 +165,145 @@ def check_scan_mode(scenario, core):
             raise RuntimeError(f"{scenario.name}: scan_mode changes at core edge {edge} near a ring reset")
 
 
+# shapes that a case claims to hold
+
+@dataclass
+class ShapeClaim:
+    parity: int
+    rows: int
+    fields: RuleFields
+    edges: bool = False
+
+
+def record_flags(words, parity, rows):
+    """Flags of the five classes in the first rows of the swaths of one parity, from their records."""
+    flags = np.zeros((params.CLASSES, rows, params.LINE_PIXELS), dtype=bool)
+    bits = np.arange(params.PIXELS_PER_BEAT)
+    for word in words:
+        line = word >> 26 & params.LINE_MASK
+        if word >> 47 & 1 != parity or line >= rows:
+            continue
+        column = (word >> 16 & 0x3FF) * params.PIXELS_PER_BEAT
+        flags[word >> 42 & 7, line, column + bits] |= (word & params.LINE_MASK) >> bits & 1 == 1
+    return flags
+
+
+def sized_classes(width, limits, enables):
+    """Width classes that a copper ridge of this width falls in."""
+    classes = set()
+    if width < limits.min_width:
+        classes.add(0)
+    if width + limits.nick_tol < limits.nominal:
+        classes.add(1)
+    return {number for number in classes if enables >> number & 1}
+
+
+def check_claim(claim, flags):
+    """Return what the records fail to show of the checked shapes."""
+    band = CHECKED_COLUMN // (params.PIXELS_PER_BEAT * params.BEATS_PER_BAND)
+    limits = claim.fields.sets[claim.fields.band_map[band]]
+    enables = claim.fields.enables
+    rows = claim.rows
+    misses = []
+
+    def area(number, top, bottom, left, right, x0=CHECKED_COLUMN):
+        return flags[number, max(0, top):min(rows, bottom), x0 + left:x0 + right]
+
+    def expect(condition, text):
+        if not condition:
+            misses.append(text)
+
+    def flagged(number, *window):
+        return not enables >> number & 1 or area(number, *window).any()
+
+    def clear(number, *window):
+        return not enables >> number & 1 or not area(number, *window).any()
+
+    def only_tips(top, bottom, left, right, tips):
+        found = {(int(row) + max(0, top), int(column) + left) for row, column in np.argwhere(area(3, top, bottom, left, right))}
+        return not enables >> 3 & 1 or found <= set(tips)
+
+    # line ends, at most one end point per corner at the tip, and no width call where the line is wide enough
+    for x, width in images.line_ends():
+        tips = ((images.END_ROW, x), (images.END_ROW, x + width - 1))
+        expect(only_tips(0, rows, x - 1, x + width + 1, tips), f"end points off the tips of the line end {width} wide")
+        for number in {0, 1} - sized_classes(width + width % 2, limits, enables):
+            expect(clear(number, 0, rows, x, x + width), f"class {number} on the line {width} wide")
+
+    # convex corners of the plane, and the notch in its edge
+    plane, top = images.CORNER_PLANE, images.CORNER_ROW
+    last = plane + images.CORNER_PLANE_WIDTH - 1
+    for left, tip in ((plane, plane), (last - 14, last)):
+        expect(only_tips(top, top + 15, left, left + 15, [(top, tip)]), f"end points off the corner at column {tip}")
+        for number in (0, 1):
+            expect(clear(number, top, top + 15, left, left + 15), f"class {number} in the corner at column {tip}")
+    if images.NOTCH_WIDTH < limits.min_space:
+        expect(flagged(2, top - 2, top + images.NOTCH_DEPTH, images.NOTCH, images.NOTCH + images.NOTCH_WIDTH),
+               "no class 2 at the notch")
+
+    # spurs off the line 10 pixels wide
+    spur = images.SPUR_LINE
+    if limits.min_width > 4:
+        expect(flagged(0, images.SPUR_ROW, images.SPUR_ROW + 3, spur + 6, spur + 12), "no class 0 at the short spur")
+    for number in sized_classes(2, limits, enables):
+        long_spur = area(number, images.LONG_SPUR_ROW, images.LONG_SPUR_ROW + 2, spur - images.LONG_SPUR + 1, spur)
+        expect(long_spur.any(axis=0).all(), f"class {number} missing along the long spur")
+
+    # branch points, each a junction with no end point round it
+    for name, row, column, size in (("crossing", images.CROSS_ROW, images.CROSS_LINE, 3),
+                                    ("tee", images.TEE_ROW, images.TEE_STEM, 4)):
+        expect(flagged(4, row, row + size, column, column + size), f"no junction at the {name}")
+        expect(clear(3, row - 4, row + size + 4, column - 4, column + size + 4), f"end points round the {name}")
+
+    # narrow line, necks and specks
+    for number in sized_classes(2, limits, enables):
+        narrow = area(number, 0, rows, images.NARROW_LINE, images.NARROW_LINE + 2)
+        expect(narrow.any(axis=1).all(), f"class {number} missing in a row of the narrow line")
+    for row, height, width in ((images.NECK_ROW, 3, 4), (images.THIN_NECK_ROW, 2, 2)):
+        left = images.NECK_LINE + 5 - width // 2
+        for number in sized_classes(width, limits, enables):
+            neck = area(number, row, row + height, left, left + width)
+            expect(neck.any(axis=1).all(), f"class {number} missing in a row of the neck {width} wide")
+    for x, y, size in images.SPECKS:
+        if size > 1:
+            for number in sized_classes(2 * size - 2, limits, enables):
+                expect(flagged(number, y, y + size, x, x + size), f"class {number} missing at the speck {size} wide")
+
+    # a nick 4 deep in a line 8 wide, and one of a pixel in a line 10 wide
+    nick = images.NICK_LINE
+    for number in sized_classes(4, limits, enables):
+        expect(flagged(number, images.DEEP_NICK_ROW, images.DEEP_NICK_ROW + 2, nick, nick + 4),
+               f"no class {number} at the deep nick")
+    nick = images.SMALL_NICK_LINE
+    for number in {0, 1} - sized_classes(9, limits, enables):
+        expect(clear(number, images.NICK_ROW - 2, images.NICK_ROW + 3, nick, nick + 10),
+               f"class {number} at the nick of one pixel")
+
+    # necks in the first and last rows, where the line crosses the swath's edges
+    neck = images.EDGE_NECK_LINE
+    for number in sized_classes(4, limits, enables):
+        for row in (0, rows - 1):
+            expect(flagged(number, row, row + 1, neck + 3, neck + 7), f"no class {number} at the neck in row {row}")
+
+    # lines that run off the first and last columns
+    if claim.edges:
+        for x in (0, params.LINE_PIXELS - 1):
+            edge_limits = claim.fields.sets[claim.fields.band_map[x // (params.PIXELS_PER_BEAT * params.BEATS_PER_BAND)]]
+            expect(clear(3, 0, rows, x, x + 1, 0), f"end point in column {x}")
+            for width, row in ((4, images.EDGE_LINE_ROW + 1), (4, images.EDGE_NECK_ROW + 4)):
+                for number in sized_classes(width, edge_limits, enables):
+                    expect(flagged(number, row, row + 1, x, x + 1, 0), f"no class {number} in column {x} at row {row}")
+    return misses
+
+
+def check_claims(scenario, result):
+    words = result.records + result.dropped
+    for claim in scenario.claims:
+        misses = check_claim(claim, record_flags(words, claim.parity, claim.rows))
+        if misses:
+            raise RuntimeError(f"{scenario.name}: the records lack shapes: " + ", ".join(misses))
+
+
 def simulate(scenario):
     ring_cycles, cycles = scenario.finish()
 
@@ -176,16 +331,27 @@ def simulate(scenario):
         raise RuntimeError(f"{scenario.name}: records are not drained")
     if scenario.no_overflow and result.dropped:
         raise RuntimeError(f"{scenario.name}: {len(result.dropped)} records are dropped")
+    check_claims(scenario, result)
     return core, ring, result
 
 
 # cases
 
+def place_checked(image, rows=slice(None)):
+    """Draw the checked shapes at CHECKED_COLUMN in the given rows, which must be one swath's."""
+    block = image[rows, CHECKED_COLUMN:CHECKED_COLUMN + images.CHECKED_WIDTH]
+    block[:] = checked_shapes(block.shape[0])
+
+
 def workload_image():
-    """25 checked rows with clear edge rows, then 16 rows of flush content."""
+    """22 checked rows with clear edge rows and the checked shapes, then 18 rows of flush content."""
     rng = np.random.default_rng(6)
-    checked = substrate(25, rng, narrow_column=40, margin=2, crossings=6)
-    return np.vstack([pack(checked), pack(substrate(16, rng))])
+    checked = substrate(WORKLOAD_ROWS, rng, narrow_column=40, margin=2, crossings=6)
+    place_checked(checked)
+    canvas = Canvas(WORKLOAD_ROWS)
+    canvas.image = checked
+    edge_lines(canvas)
+    return np.vstack([pack(checked), pack(substrate(DELAY, rng))])
 
 
 def case_workload():
@@ -193,8 +359,9 @@ def case_workload():
     s.no_overflow = True
     words = workload_image()
     s.clear_fetch(FAST_GRADE_CLEARANCE)
-    s.swath(words[:25])
-    s.swath(words[25:41])
+    s.swath(words[:WORKLOAD_ROWS])
+    s.swath(words[WORKLOAD_ROWS:])
+    s.claims.append(ShapeClaim(0, WORKLOAD_ROWS, WORKLOAD_FIELDS, edges=True))
     return s
 
 
@@ -228,23 +395,31 @@ def case_idle():
     return s
 
 
-def wide_trace(images, swath, column, width=WIDE_TRACE):
+def wide_trace(swaths, swath, column, width=WIDE_TRACE):
     """A copper trace through every row of one swath, with space around it in every swath.
 
     The next swath has space below the trace, which the down distance of the drained
     rows must not see. In a swath of 16 lines, rows 6 and 7 would see it at 10 rows.
+    Which pixels of a beat show that in their classes depends on the trace's width and
+    offset in the beat, so the first swath has four traces, which cover every pixel.
     """
-    for image in images:
+    for image in swaths:
         image[:, column - WIDE_CLEARANCE:column + width + WIDE_CLEARANCE] = False
-    images[swath][:, column:column + width] = True
+    swaths[swath][:, column:column + width] = True
 
 
 def case_drain():
     s = Scenario("drain", WORKLOAD_FIELDS, 104)
-    images = [substrate(16, s.rng, narrow_column=1000, margin=2, crossings=6) for _ in range(3)]
-    wide_trace(images, 0, 6000)
-    wide_trace(images, 1, 9000)
-    words = np.vstack([pack(image) for image in images])
+    swaths = [substrate(16, s.rng, narrow_column=1000, margin=2, crossings=6) for _ in range(3)]
+    for column, width in ((5802, 25), (5901, 25), (6000, WIDE_TRACE), (6100, WIDE_TRACE)):
+        wide_trace(swaths, 0, column, width)
+    wide_trace(swaths, 1, 9000)
+
+    # Lines 3 and 4 wide in band 9 end at the bottom of the first swath with space below.
+    # Their last row keeps its class 0 only while the down distance ignores the next swath.
+    wide_trace(swaths, 0, CHECKED_COLUMN, width=3)
+    wide_trace(swaths, 0, CHECKED_COLUMN + 50, width=4)
+    words = np.vstack([pack(image) for image in swaths])
     s.clear_fetch()
     first = s.core.now
     s.swath(words[:16])
@@ -252,7 +427,9 @@ def case_drain():
     s.swath(words[16:32])
     s.core.idle(100)
     third = s.core.now
-    s.swath(words[32:48])
+
+    # The first two lines of the third swath carry the last two rows of the first.
+    s.swath(words[32:32 + DRAIN_TAIL])
 
     # Hold the ring in reset from before the second TUSER to after the third. The second
     # swath's fetch then ends after its row 0 and is dropped, and the third starts none,
@@ -264,29 +441,39 @@ def case_drain():
     return s
 
 
+def framed_words(rows, rng, narrow_column, beats):
+    """Substrate with narrow lines in the beats around a framing error."""
+    canvas = Canvas(rows)
+    canvas.image = substrate(rows, rng, narrow_column=narrow_column)
+    narrow_beats(canvas, beats)
+    return pack(canvas.image)
+
+
 def case_framing_gap():
     s = Scenario("framing_gap", WORKLOAD_FIELDS, 105)
-    words = pack(substrate(40, s.rng, narrow_column=3000))
+    words = framed_words(42, s.rng, 3000, range(GAP_BEAT - 4, GAP_BEAT + 4))
     s.clear_fetch()
 
     # TUSER on the third line of a draining swath ends the drain
     s.swath(words[:16])
     s.swath(words[16:18])
-    s.core.line(words[18], tuser=True)
+    s.core.line(words[18], tuser=True, last_beat=63)
 
-    # one idle cycle after beat 499 while the next swath drains
-    s.swath(words[19:35])
-    s.swath(words[35:37], gap_after=499)
+    # One idle cycle after beat 499 of the second line of the next swath, which carries
+    # row 1 of the swath before it. Beats 498 and 499 of that row are cancelled.
+    s.swath(words[19:19 + DELAY])
+    s.swath(words[37:39], gap_after=GAP_BEAT)
 
     # TLAST missing on beat 1023, then a good swath
-    s.swath(words[37:39], tlast_beat=None)
-    s.swath(words[39:40])
+    s.swath(words[39:41], tlast_beat=None)
+    s.swath(words[41:42])
     return s
 
 
 def case_framing_short():
     s = Scenario("framing_short", WORKLOAD_FIELDS, 106)
-    words = pack(substrate(35, s.rng, narrow_column=5000))
+    beats = list(range(SHORT_TLAST_BEAT - 5, BEATS)) + list(range(TUSER_BEAT - 5, TUSER_BEAT + 3))
+    words = framed_words(39, s.rng, 5000, beats)
     s.clear_fetch()
 
     # TLAST on beat 1021 and on beat 1022, each followed at once by TUSER
@@ -296,29 +483,32 @@ def case_framing_short():
     # later, while the cancelled state writes would still meet the first reads
     s.swath(words[:1], tlast_beat=1021, last_beat=1021)
     s.core.idle(1)
-    s.swath(words[:1], tlast_beat=1022, last_beat=1022)
+    s.swath(words[:1], tlast_beat=SHORT_TLAST_BEAT, last_beat=SHORT_TLAST_BEAT)
     s.core.idle(2)
-    s.swath(words[1:18], tlast_beat=1022, last_beat=1022)
+
+    # TLAST on beat 1022 of the line that carries row 0, whose beats 1020 and 1021 are cancelled
+    s.swath(words[1:DELAY + 2], tlast_beat=SHORT_TLAST_BEAT, last_beat=SHORT_TLAST_BEAT)
 
     # TUSER on beat 700 of the line that carries row 0
-    s.swath(words[18:35], tuser_beat=TUSER_BEAT, last_beat=TUSER_BEAT)
+    s.swath(words[DELAY + 2:2 * DELAY + 3], tuser_beat=TUSER_BEAT, last_beat=TUSER_BEAT)
     return s
 
 
 def case_core_reset():
     s = Scenario("core_reset", WORKLOAD_FIELDS, 107)
-    words = pack(substrate(36, s.rng, narrow_column=7000))
+    beats = list(range(580, 612, 2)) + [0, 1, 2, BEATS - 2, BEATS - 1]
+    words = framed_words(2 * DELAY + 4, s.rng, 7000, beats)
     s.clear_fetch()
-    s.swath(words[:16])
+    s.swath(words[:DELAY])
 
     # reset for six beats of the line that carries row 0
     reset_start = s.core.now + 600
-    s.core.line(words[16], last_beat=605, tlast_beat=None, rst_low=range(600, 606))
+    s.core.line(words[DELAY], last_beat=605, tlast_beat=None, rst_low=range(600, 606))
     s.core.tready_low(reset_start, reset_start + 1)
 
     # TUSER beats at n and n + 1 are ignored, the one at n + 2 starts a swath
     for _ in range(2):
-        s.core.cycle(words[17][0], valid=True, tuser=True)
+        s.core.cycle(words[DELAY + 1][0], valid=True, tuser=True)
 
     # Reset again in scan_mode while that swath's rule fetch is still in the ring. The
     # core leaves reset at n this time, and its first beat starts the swath that is
@@ -327,19 +517,22 @@ def case_core_reset():
     for beat in range(FETCH_RESET_END):
         if beat == SCAN_MODE_BEAT:
             s.core.scan_mode(True)
-        s.core.cycle(words[17][beat], valid=True, tuser=beat == 0,
+        s.core.cycle(words[DELAY + 1][beat], valid=True, tuser=beat == 0,
                      rst_n=beat < FETCH_RESET_BEAT)
     s.core.tready_low(fetch_start + FETCH_RESET_BEAT, fetch_start + FETCH_RESET_BEAT + 1)
-    s.swath(words[17:36], gap_after=GAP_BEAT)
+
+    # Rows 0 and 1 whole, and nothing of row 2, whose line breaks after beat 0. The
+    # cancel of two beats must spare beat 1023 of row 1.
+    s.swath(words[DELAY + 1:2 * DELAY + 4], gap_after=0)
     s.core.scan_mode(False)
     return s
 
 
 def case_reset_gap():
     s = Scenario("reset_gap", WORKLOAD_FIELDS, 108)
-    words = pack(substrate(34, s.rng, narrow_column=9000))
+    words = pack(substrate(2 * DELAY + 2, s.rng, narrow_column=9000))
     s.clear_fetch()
-    s.swath(words[:17])
+    s.swath(words[:DELAY + 1])
     ready_low = s.core.now - BEATS + 200
 
     # read the full queue's counters, then reset the core in the gap
@@ -355,11 +548,11 @@ def case_reset_gap():
     s.core.tready_low(ready_low, reset_start + 1)
     s.core.idle(200)
 
-    # the next swath reports nothing for 16 lines, so its counters read zero
+    # the next swath reports nothing for 18 lines, so its counters read zero
     second_start = s.core.now
-    s.swath(words[17:34])
+    s.swath(words[DELAY + 1:])
     s.ring.idle(2)
-    if ring_time(s.ring.now + 12) > core_time(second_start + 16 * BEATS):
+    if ring_time(s.ring.now + 12) > core_time(second_start + DELAY * BEATS):
         raise RuntimeError("reset_gap: the second capture meets the first records")
     s.status_read(chain_vector(WORKLOAD_FIELDS))
 
@@ -379,66 +572,69 @@ def case_reset_gap():
 
 
 def case_ring():
-    s = Scenario("ring", WORKLOAD_FIELDS, 109)
-    words = pack(substrate(34, s.rng, narrow_column=11000))
-    s.clear_fetch()
-    first = s.core.now
+    s = Scenario("ring", RING_SECOND, 109, load=False)
+    words = pack(substrate(16 + DELAY + 1, s.rng, narrow_column=11000))
 
-    # ring reset in the middle of a shift, then a shift at n + 2
-    s.ring.idle_until_after_core(first + 600)
-    second = chain_vector(RING_SECOND)
-    s.ring.shift_in(second >> 192, bits=150)
+    # Reset the ring in the middle of a shift, then shift at n + 2 on. The read gets the
+    # cleared chain, and the marked chain that replaces it gives the first swath's set.
+    marked = chain_vector(RING_SECOND, RING_MARKS[0], fresh=1)
+    s.ring.shift_in(marked >> (params.CHAIN_BITS - RESET_SHIFT_BITS), bits=RESET_SHIFT_BITS)
     for _ in range(6):
         s.ring.cycle(sin=1, shift=True, rst_n=False)
     for _ in range(2):
         s.ring.cycle(sin=1, shift=True)
-    s.ring.shift_in(second, read=True)
+    s.ring.shift_in(marked, read=True)
     s.commit()
-
-    # capture while row 0 leaves, and shift a marked status back in
-    s.swath(words[:17])
-    marked = chain_vector(RING_SECOND, (0x0a5a0001, 0x0a5a0002, 0x0a5a0003, 0x0a5a0004,
-                                        0x0a5a0005, 0x0a5a0006, 0x0a5a0007), fresh=1)
-    s.ring.idle_until_after_core(s.core.now - 600)
-    s.status_read(marked)
 
     # capture while the core is held in reset past the first shift
     s.core.idle_until(core_edge_after_ring(s.ring.now) + 30)
     reset_start = s.core.now
     s.core.reset(300)
     s.ring.idle_until_after_core(reset_start + 20)
-    s.status_read(chain_vector(RING_THIRD, RING_MARKS[0], fresh=1))
+    s.status_read(chain_vector(RING_THIRD, RING_MARKS[1], fresh=1))
 
     # Capture while the core is held in reset, then shift the chain in two bursts. The
     # core leaves reset and answers in the pause between them, which must load nothing,
     # because new bits already lie in the status fields then.
     s.core.idle_until(core_edge_after_ring(s.ring.now) + 30)
     reset_start = s.core.now
-    s.core.reset(2000)
+    s.core.reset(PAUSED_RESET)
     s.ring.idle_until_after_core(reset_start + 20)
     s.ring.capture_now()
     s.ring.idle(9)
-    paused = chain_vector(RING_THIRD, RING_MARKS[0], fresh=1)
+    paused = chain_vector(RING_THIRD, RING_MARKS[1], fresh=1)
     s.ring.shift_in(paused >> PAUSED_SHIFT_REST, bits=params.CHAIN_BITS - PAUSED_SHIFT_REST)
-    s.ring.idle_until_after_core(reset_start + 2080)
+    if ring_time(s.ring.now) > core_time(reset_start + PAUSED_RESET):
+        raise RuntimeError("ring: the core leaves reset before the pause")
+    s.ring.idle_until_after_core(reset_start + PAUSED_RESET + 80)
     s.ring.shift_in(paused, bits=PAUSED_SHIFT_REST)
 
-    # Commit during the next swath's fetch. The old and new fields differ only in set 3,
+    # The first swath starts in the pause. Its rows are reported during the second.
+    s.core.idle(4)
+    s.clear_fetch()
+    s.swath(words[:16])
+
+    # Commit during the second swath's fetch. The old and new fields differ only in set 3,
     # which no band uses, so either outcome gives the same records.
-    s.core.idle_until(core_edge_after_ring(s.ring.now) + 20)
     tuser = s.core.now
     s.ring.idle_until_after_core(tuser)
     s.commit()
     s.free_updates.append(s.updates[-1])
-    s.swath(words[17:34])
+    scan_line = 14
+    s.swath(words[16:16 + scan_line])
+    scan_start = s.core.now
+    s.core.scan_mode(True)
+    s.swath(words[16 + scan_line:], first=False)
     s.fields = RING_THIRD
 
     # A shift right after a capture comes before the acknowledge, so the marks stay and
-    # the fresh bit reads clear. A second capture while the handshake runs starts nothing
-    # and leaves the load of the first alone.
+    # the fresh bit reads clear. Two captures in a row while records leave start one
+    # snapshot, which the second leaves alone.
     s.ring.idle_until_after_core(tuser + 1000)
-    s.early_read(chain_vector(RING_THIRD, RING_MARKS[1], fresh=1))
+    s.early_read(chain_vector(RING_THIRD, RING_MARKS[2], fresh=1))
     s.ring.idle(20)
+    if ring_time(s.ring.now) < core_time(tuser + 2 * BEATS):
+        raise RuntimeError("ring: the double capture comes before the first records")
     s.status_read(chain_vector(RING_THIRD), captures=2)
 
     # Reset the ring while the core takes that swath, with a capture at the last edge
@@ -455,15 +651,10 @@ def case_ring():
     s.ring.reset(6)
     s.ring.idle(2)
     s.status_read(chain_vector(RING_THIRD))
-    if ring_time(s.ring.now) > core_time(s.core.now):
-        raise RuntimeError("ring: the ring resets come after the last line")
 
     # In scan_mode the ring leaves reset at the first edge that sees ring_rst_n high,
-    # and a capture there loads the counters.
-    s.ring.idle_until_after_core(s.core.now)
-    s.core.idle_until(core_edge_after_ring(s.ring.now) + 20)
-    s.core.scan_mode(True)
-    s.ring.idle_until_after_core(s.core.now + 50)
+    # and a capture there loads the counters while records still leave.
+    s.ring.idle_until_after_core(scan_start + 50)
     s.ring.reset(6)
     s.status_read(chain_vector(RING_THIRD))
     s.core.idle_until(core_edge_after_ring(s.ring.now) + 50)
@@ -473,9 +664,12 @@ def case_ring():
 
 def case_bands():
     s = Scenario("bands", BANDS_FIRST, 110)
-    canvas = Canvas(36)
-    canvas.image = substrate(36, s.rng)
+    rows = 16 + WORKLOAD_ROWS
+    canvas = Canvas(rows)
+    canvas.image = substrate(rows, s.rng)
     shapes(canvas, SHAPES_COLUMN)
+    place_checked(canvas.image, slice(0, 16))
+    place_checked(canvas.image, slice(16, rows))
     words = pack(canvas.image)
     s.clear_fetch()
     first = s.core.now
@@ -485,8 +679,9 @@ def case_bands():
     s.ring.idle_until_after_core(first + 800)
     s.ring.shift_in(chain_vector(BANDS_SECOND))
     s.commit()
-    s.swath(words[16:36])
+    s.swath(words[16:])
     s.fields = BANDS_SECOND
+    s.claims.append(ShapeClaim(0, 16, BANDS_FIRST))
     return s
 
 

@@ -142,6 +142,122 @@ def shapes(canvas, x0):
     canvas.rect(x0 + PLANE, PLANE_TOP, SHAPES_WIDTH - PLANE - 10, canvas.rows - PLANE_TOP)
 
 
+# columns of each checked shape from the start of its block, rows from the block's top
+CHECKED_WIDTH = 735
+END_WIDTHS = tuple(range(3, 21))
+END_FIRST = 10
+END_GAP = 9
+END_ROW = 3
+CORNER_PLANE = 390
+CORNER_PLANE_WIDTH = 60
+CORNER_ROW = 4
+NOTCH = 418
+NOTCH_WIDTH = 4
+NOTCH_DEPTH = 2
+SPUR_LINE = 470
+SPUR_ROW = 6
+LONG_SPUR_ROW = 11
+LONG_SPUR = 10
+CROSS_LINE = 515
+CROSS_ROW = 7
+TEE_STEM = 560
+TEE_ROW = 8
+NARROW_LINE = 590
+NECK_LINE = 605
+NECK_ROW = 6
+THIN_NECK_ROW = 12
+SPECKS = ((630, 4, 1), (640, 4, 2), (650, 4, 3), (630, 11, 2), (640, 11, 3))
+NICK_LINE = 665
+DEEP_NICK_ROW = 8
+EDGE_NECK_LINE = 690
+SMALL_NICK_LINE = 715
+NICK_ROW = 5
+
+
+def line_ends():
+    """Left column and width of each line end in a checked block."""
+    x = END_FIRST
+    for width in END_WIDTHS:
+        yield x, width
+        x += width + END_GAP
+
+
+def checked_shapes(rows):
+    """Shapes whose classes were worked out by hand, in a block of rows x CHECKED_WIDTH.
+
+    The lines run to the last row, and the block's first and last rows are
+    meant to be the edges of a swath.
+    """
+    canvas = Canvas(rows, CHECKED_WIDTH)
+
+    # line ends 3 to 20 pixels wide, and a plane with two convex corners and a notch
+    for x, width in line_ends():
+        canvas.vertical(x, width, y=END_ROW)
+    canvas.rect(CORNER_PLANE, CORNER_ROW, CORNER_PLANE_WIDTH, rows)
+    canvas.rect(NOTCH, CORNER_ROW, NOTCH_WIDTH, NOTCH_DEPTH, False)
+
+    # a line 10 pixels wide with a spur 3 wide and 2 long east, and one 2 wide and 10 long west
+    canvas.vertical(SPUR_LINE, 10)
+    canvas.rect(SPUR_LINE + 10, SPUR_ROW, 2, 3)
+    canvas.rect(SPUR_LINE - LONG_SPUR, LONG_SPUR_ROW, LONG_SPUR, 2)
+
+    # crossing of 3-pixel lines and tee of 4-pixel lines
+    canvas.vertical(CROSS_LINE, 3)
+    canvas.horizontal(CROSS_ROW, 3, CROSS_LINE - 12, 27)
+    canvas.vertical(TEE_STEM, 4, height=TEE_ROW + 4)
+    canvas.horizontal(TEE_ROW, 4, TEE_STEM - 13, 30)
+
+    # a line 2 pixels wide, and a line 10 wide with necks of 4 and 2 pixels
+    canvas.vertical(NARROW_LINE, 2)
+    canvas.vertical(NECK_LINE, 10)
+    canvas.rect(NECK_LINE, NECK_ROW, 3, 3, False)
+    canvas.rect(NECK_LINE + 7, NECK_ROW, 3, 3, False)
+    canvas.rect(NECK_LINE, THIN_NECK_ROW, 4, 2, False)
+    canvas.rect(NECK_LINE + 6, THIN_NECK_ROW, 4, 2, False)
+
+    # specks, a line 8 wide with a nick 4 deep, and a line 10 wide with a nick of one pixel
+    for x, y, size in SPECKS:
+        canvas.rect(x, y, size, size)
+    canvas.vertical(NICK_LINE, 8)
+    canvas.rect(NICK_LINE + 4, DEEP_NICK_ROW, 4, 2, False)
+    canvas.vertical(SMALL_NICK_LINE, 10)
+    canvas.rect(SMALL_NICK_LINE + 9, NICK_ROW, 1, 1, False)
+
+    # necks 4 pixels wide in the first and last rows
+    canvas.vertical(EDGE_NECK_LINE, 10)
+    for y in (0, rows - 1):
+        canvas.rect(EDGE_NECK_LINE, y, 3, 1, False)
+        canvas.rect(EDGE_NECK_LINE + 7, y, 3, 1, False)
+    return canvas.image
+
+
+# rows of the lines that cross the first and last columns of a line
+EDGE_NECK_ROW = 2
+EDGE_LINE_ROW = 13
+EDGE_CLEARANCE = 40
+
+
+def edge_lines(canvas):
+    """Lines that run off the first and last columns, one of them with a neck in the edge column."""
+    last = canvas.columns - 1
+    for x in (0, canvas.columns - EDGE_CLEARANCE):
+        canvas.rect(x, 0, EDGE_CLEARANCE, canvas.rows, False)
+    canvas.horizontal(EDGE_LINE_ROW, 3, 0, 24)
+    canvas.horizontal(EDGE_LINE_ROW, 3, last - 23, 24)
+    for x in (0, last):
+        canvas.horizontal(EDGE_NECK_ROW, 10, min(x, last - 23), 24)
+        canvas.rect(x, EDGE_NECK_ROW, 1, 3, False)
+        canvas.rect(x, EDGE_NECK_ROW + 7, 1, 3, False)
+
+
+def narrow_beats(canvas, beats):
+    """A line 2 pixels wide through every row in each given beat."""
+    for beat in beats:
+        x = beat * params.PIXELS_PER_BEAT
+        canvas.rect(x, 0, params.PIXELS_PER_BEAT, canvas.rows, False)
+        canvas.vertical(x + 7, 2)
+
+
 def substrate(rows, rng, narrow_column=None, margin=0, crossings=0):
     """Motifs in rows margin to rows - margin, a few traces across every row."""
     inner = Canvas(rows - 2 * margin)

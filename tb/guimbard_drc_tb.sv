@@ -92,6 +92,7 @@ module guimbard_drc_tb;
 
   // record checks
   int records_checked = 0;
+  int class_records [CLASSES];
   bit core_reset_seen = 1'b0;
   logic [2:0] rst_n_history = 3'b111;
   logic scan_mode_last = 1'b0;
@@ -336,6 +337,7 @@ module guimbard_drc_tb;
           return;
         end
         note_row(data, cycle);
+        if (int'(data[44:42]) < CLASSES) class_records[data[44:42]]++;
         records_checked++;
       end
     end
@@ -501,6 +503,8 @@ module guimbard_drc_tb;
       return;
     end
     $display("%0d records and %0d status reads checked", records_checked, status_checked);
+    $display("records by class: %0d below minimum width, %0d nicks, %0d below minimum space, %0d end points, %0d junctions",
+             class_records[0], class_records[1], class_records[2], class_records[3], class_records[4]);
 
     if (test_name == "workload") begin
       if (rows_spanned < 1) begin
