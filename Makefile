@@ -32,6 +32,7 @@ STITCH_DEF := $(BUILD_DIR)/3_stitch.def
 CTS_DB := $(BUILD_DIR)/4_cts.odb
 CTS_DEF := $(BUILD_DIR)/4_cts.def
 ROUTE_DB := $(BUILD_DIR)/5_route.odb
+ROUTED_DB := $(BUILD_DIR)/6_routed.odb
 FINAL_DB := $(BUILD_DIR)/6_final.odb
 FINAL_DEF := $(BUILD_DIR)/6_final.def
 FINAL_NETLIST := $(BUILD_DIR)/6_final.v
@@ -236,6 +237,13 @@ $(BUILD_DIR)/handoff/power/%.rpt: $(POWER_DIR)/reports/%.rpt
 power_ratios: $(POWER_FILES)
 	@echo "power_ratios: idle and half against full load on $(FINAL_DEF)"
 	scripts/power_ratios -step judge -out $(POWER_DIR)
+
+# closing ECO of the routed layout
+# The route stage writes 6_routed.odb, and the ECO stage applies the committed
+# change file for the last timing violations to make 6_final.odb. The file
+# names instances and nets of the routed database that the flow makes at 8
+# threads, and the stage stops on any name that it does not find.
+CLOSE_CHANGE := flow/close.eco
 
 # ECO on the routed layout. A change file (ECO_CHANGE) lists the cells to add
 # and remove and the pins to connect; scripts/eco_patch derives one from the

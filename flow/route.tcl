@@ -74,11 +74,11 @@ global_connect
 check_placement -verbose
 report_stage_area route
 
-# The extraction below drops the router's patches, so the final database is
-# written first.
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
+# The extraction below drops the router's patches, so the routed database is
+# written first. The closing ECO makes the final database from it.
+write_db $build_dir/6_routed.odb
+write_def $build_dir/6_routed.def
+write_verilog $build_dir/6_routed.v
 
 # time the extracted wires at both corners
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
