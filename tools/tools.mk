@@ -68,9 +68,17 @@ $(CTS_DB) $(CTS_DEF) $(SCAN_CHAINS) &: $(DIGEST_DIR)/cts
 $(DIGEST_DIR)/route: $(CTS_DB) $(SDC_FILES) $(call stage_scripts,route) FORCE
 	$(call update_digest,$(PNR_VERSION) $(STAGE_ENV))
 
-$(ROUTE_DB) $(BUILD_DIR)/5_route.def $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(DIGEST_DIR)/route
-	@echo "route: $(FINAL_DB)"
+$(ROUTE_DB) $(BUILD_DIR)/5_route.def $(ROUTED_DB) $(BUILD_DIR)/6_routed.def $(BUILD_DIR)/6_routed.v &: $(DIGEST_DIR)/route
+	@echo "route: $(ROUTED_DB)"
 	$(STAGE_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
+
+# closing ECO: the committed change file on the routed database
+$(DIGEST_DIR)/close: $(ROUTED_DB) $(CLOSE_CHANGE) $(SDC_FILES) $(call stage_scripts,eco) FORCE
+	$(call update_digest,$(PNR_VERSION) $(STAGE_ENV))
+
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(DIGEST_DIR)/close
+	@echo "close: $(FINAL_DB) from $(ROUTED_DB) and $(CLOSE_CHANGE)"
+	ECO_START=$(ROUTED_DB) ECO_PATCH=$(CLOSE_CHANGE) $(STAGE_ENV) $(PNR) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/6_close.log
 
 # equivalence references from the RTL, the second without the scan outputs
 $(DIGEST_DIR)/reference: design.json $(RTL_FILES) FORCE
