@@ -42,6 +42,11 @@ DELAY = params.RECORD_ROW_DELAY
 WORKLOAD_ROWS = 22
 DRAIN_TAIL = 9
 
+# The first bands swath is 18 rows, the height of the tip shapes.
+BANDS_ROWS = 18
+TIP_COLUMN = 12 * params.BEATS_PER_BAND * params.PIXELS_PER_BEAT - 24
+SLOT_COLUMN = 13 * params.BEATS_PER_BAND * params.PIXELS_PER_BEAT
+
 # The checked shapes lie in band 9, which takes rule set 1 in the workload and the first bands set.
 CHECKED_COLUMN = 9 * params.BEATS_PER_BAND * params.PIXELS_PER_BEAT + 100
 
@@ -52,9 +57,9 @@ WORKLOAD_FIELDS = RuleFields(
     band_map=(0, 1, 2, 3, 0, 2, 1, 3, 0, 1, 2, 3, 2, 0, 3, 1),
 )
 BANDS_FIRST = RuleFields(
-    sets=(RuleSet(5, 8, 2, 4), RuleSet(7, 12, 3, 6), RuleSet(3, 6, 1, 8), RuleSet(9, 14, 4, 3)),
+    sets=(RuleSet(5, 8, 2, 4), RuleSet(7, 12, 3, 6), RuleSet(3, 6, 1, 8), RuleSet(31, 9, 3, 1)),
     enables=0b01101,
-    band_map=(0, 1, 2, 3, 3, 2, 1, 0, 1, 1, 0, 0, 2, 3, 2, 3),
+    band_map=(0, 1, 2, 0, 2, 2, 1, 0, 1, 1, 0, 0, 2, 3, 3, 3),
 )
 BANDS_SECOND = RuleFields(
     sets=(RuleSet(6, 10, 1, 5), RuleSet(4, 7, 2, 7), RuleSet(8, 13, 3, 4), RuleSet(3, 9, 4, 9)),
@@ -489,6 +494,14 @@ def case_framing_short():
     # TLAST on beat 1022 of the line that carries row 0, whose beats 1020 and 1021 are cancelled
     s.swath(words[1:DELAY + 2], tlast_beat=SHORT_TLAST_BEAT, last_beat=SHORT_TLAST_BEAT)
 
+    # TUSER on beats 0 and 1 starts a fetch and aborts, with the ring held in reset, and the
+    # next swath starts in that fetch. The fetch ends with the cleared set after the ring
+    # leaves reset, owned by no swath, so the swath's own apply must keep the first set.
+    s.ring.idle_until_after_core(s.core.now - 300)
+    tuser = s.core.now
+    s.core.line(words[DELAY + 2], tuser=True, tuser_beat=1, last_beat=1)
+    s.ring.reset_until_after_core(tuser + 2000)
+
     # TUSER on beat 700 of the line that carries row 0
     s.swath(words[DELAY + 2:2 * DELAY + 3], tuser_beat=TUSER_BEAT, last_beat=TUSER_BEAT)
     return s
@@ -664,24 +677,33 @@ def case_ring():
 
 def case_bands():
     s = Scenario("bands", BANDS_FIRST, 110)
-    rows = 16 + WORKLOAD_ROWS
+    rows = BANDS_ROWS + WORKLOAD_ROWS
     canvas = Canvas(rows)
     canvas.image = substrate(rows, s.rng)
     shapes(canvas, SHAPES_COLUMN)
-    place_checked(canvas.image, slice(0, 16))
-    place_checked(canvas.image, slice(16, rows))
+    place_checked(canvas.image, slice(0, BANDS_ROWS))
+    place_checked(canvas.image, slice(BANDS_ROWS, rows))
+
+    # Clear bands 12 to 15 of the first swath for the tip shapes and the slot sweep. Bands
+    # 13 to 15 take a set that flags every sized copper ridge and no space, so that the
+    # walls between the slots give at most one record a beat.
+    first_swath = Canvas(BANDS_ROWS)
+    first_swath.image = canvas.image[:BANDS_ROWS]
+    first_swath.rect(TIP_COLUMN - 40, 0, params.LINE_PIXELS, BANDS_ROWS, False)
+    images.tip_shapes(first_swath, TIP_COLUMN)
+    images.slot_sweep(first_swath, SLOT_COLUMN, params.LINE_PIXELS)
     words = pack(canvas.image)
     s.clear_fetch()
     first = s.core.now
-    s.swath(words[:16])
+    s.swath(words[:BANDS_ROWS])
 
     # commit the second fields while the first swath runs
     s.ring.idle_until_after_core(first + 800)
     s.ring.shift_in(chain_vector(BANDS_SECOND))
     s.commit()
-    s.swath(words[16:])
+    s.swath(words[BANDS_ROWS:])
     s.fields = BANDS_SECOND
-    s.claims.append(ShapeClaim(0, 16, BANDS_FIRST))
+    s.claims.append(ShapeClaim(0, BANDS_ROWS, BANDS_FIRST))
     return s
 
 

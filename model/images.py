@@ -290,3 +290,56 @@ def blobs(rows, rng, count, columns=params.LINE_PIXELS):
         height = int(rng.integers(1, 10))
         canvas.rect(int(rng.integers(0, columns)), int(rng.integers(-4, rows)), width, height)
     return canvas.image
+
+
+# A line end whose last pixel touches a wider body at one corner, so that its end point
+# rests on the tip test alone. Row 12, column 10 is that pixel, and row 17 must be the
+# last row of the swath.
+TIP_SHAPE = (
+    "......................",
+    "#########.............",
+    "##########............",
+    "##########............",
+    "###...................",
+    "###...................",
+    "###.............###...",
+    "###.........##..###...",
+    "###.........##..######",
+    "............##..######",
+    "............##########",
+    "............##########",
+    "###########.##########",
+    "#..........#########..",
+    "####################..",
+    "#..........#########..",
+    "...........#########..",
+    "...........#########..",
+)
+TIP_ROW = 12
+TIP_COLUMN = 10
+TIP_PITCH = 62
+
+
+def tip_shapes(canvas, x0):
+    """The tip shape with its tip at every pixel of a beat."""
+    shape = np.array([[pixel == "#" for pixel in row] for row in TIP_SHAPE])
+    x = x0
+    for offset in range(params.PIXELS_PER_BEAT):
+        left = (x // params.PIXELS_PER_BEAT + 1) * params.PIXELS_PER_BEAT + offset - TIP_COLUMN
+        canvas.image[:shape.shape[0], left:left + shape.shape[1]] = shape
+        x += TIP_PITCH
+    return x
+
+
+def slot_sweep(canvas, x0, x1, widths=range(2, 13, 2), wall=10):
+    """Copper from x0 to x1 with vertical slots of each width, one starting at every pixel of a beat."""
+    canvas.rect(x0, 0, x1 - x0, canvas.rows)
+    x = x0 + wall
+    for width in widths:
+        for offset in range(params.PIXELS_PER_BEAT):
+            start = (x - offset + params.PIXELS_PER_BEAT - 1) // params.PIXELS_PER_BEAT * params.PIXELS_PER_BEAT + offset
+            if start + width + wall > x1:
+                raise ValueError("the slots do not fit")
+            canvas.rect(start, 0, width, canvas.rows, False)
+            x = start + width + wall
+    return x
