@@ -98,73 +98,113 @@ Runs
 ~~~~
 
 Every case starts with both resets, loads and commits a rule set over the ring,
-and ends with a counter snapshot that is read back over the ring.
+and ends with a counter snapshot that is read back over the ring. The records
+of a row leave 18 lines after the row arrives, so most runs follow a checked
+swath with another that drains it. The test case description (Runs, Sweeps)
+lists what each case holds row by row. The counts below are from
+``tb/run_bench`` on 4878885, and every case is shorter than 50,000 core cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - what it exercises
+     - core cycles
+     - records
+     - status reads
    * - ``workload``
-     - sustained input, a swath of 25 lines and a flush swath of 16 lines with
-       every class enabled; gives the throughput figure and the activity for
-       power
+     - sustained input, a swath of 22 lines with the checked shapes and a
+       flush swath of 18 lines, every class enabled. It gives the throughput
+       figure and the activity for power
+     - 49,593
+     - 1,456
+     - 1
    * - ``full``
-     - the first 20 lines of the workload image as one swath, sustained; the
+     - the first 20 lines of the workload image as one sustained swath, the
        full-load power run
+     - 28,113
+     - 42
+     - 1
    * - ``half``
-     - the lines of ``full``, each followed by an equal gap; the half-load
-       power run
+     - the lines of ``full``, each followed by a gap of one line, the
+       half-load power run
+     - 48,593
+     - 42
+     - 1
    * - ``idle``
-     - clocks running with no beats; the idle power run, run at gate level by
-       the power step only, because the sign-off bench allows twelve runs
+     - clocks with no beats, the idle power run. It runs at gate level in the
+       power step only, because the sign-off bench allows twelve runs
+     - 30,163
+     - 0
+     - 1
    * - ``drain``
-     - two swaths back to back, a gap and a flush swath, so that the last 16
-       rows of each swath are reported during the next one. A wide trace ends
-       at the bottom of each drained swath above space in the next, and the
-       ring is held in reset across the second and third TUSER, so the second
-       swath's fetch ends too late and the third starts none
+     - swaths of 16 and 16 lines, a gap and 9 lines of a third, so that the
+       last rows of each swath are reported during the next one. Wide traces
+       end at the bottom of the drained swaths above space in the next, and
+       the ring is held in reset across the second and third TUSER, so the
+       second swath's fetch ends too late and the third starts none
+     - 49,713
+     - 1,455
+     - 1
    * - ``framing_gap``
-     - TUSER on the third line of a draining swath, a gap after beat 499 and a
-       missing TLAST, each followed by a good swath
+     - TUSER on the third line of a draining swath, a gap after beat 499 and
+       a missing TLAST, each followed by a good swath
+     - 49,683
+     - 205
+     - 1
    * - ``framing_short``
-     - TLAST on beats 1,021 and 1,022, followed by TUSER at once or one or two
-       cycles later, and TUSER on beat 700 of the line that carries row 0
+     - TLAST on beats 1,021 and 1,022, followed by TUSER at once or one or
+       two cycles later, and TUSER on beat 700 of the line that carries row
+       0. The last swath starts right after a line with TUSER on beats 0 and
+       1 while the ring is in reset, so its fetch belongs to the aborted line
+       and its apply must keep the set in force
+     - 49,293
+     - 135
+     - 1
    * - ``core_reset``
-     - a six-cycle core reset in the line that carries row 0, and TUSER beats
-       at the two edges before the core leaves reset and at the edge where it
-       does. A second reset in ``scan_mode`` then cuts that swath's rule fetch,
-       TUSER comes at the first edge with ``rst_n`` high, and the line that
-       carries row 2 has a gap after beat 499
+     - a six-cycle core reset in the line that carries row 0, and TUSER
+       beats at the two edges before the core leaves reset and at the edge
+       where it does. A second reset in ``scan_mode`` then cuts that swath's
+       rule fetch, TUSER comes at the first edge with ``rst_n`` high, and the
+       checked swath ends with a gap after beat 0
+     - 48,213
+     - 322
+     - 1
    * - ``reset_gap``
      - a ten-cycle core reset in a gap while the queue is full and TREADY is
-       low, with counter reads before and after. TREADY rises one edge after
-       ``rst_n`` falls, so the held record and the next one leave at the edge
-       before the reset acts and at the edge where it acts. The queue then
-       fills again and a second reset comes in ``scan_mode``, with TREADY
-       rising one edge before ``rst_n`` falls, so the two records leave at the
-       edge before and at the edge where ``rst_n`` is first seen low
+       low, with counter reads before and after. A second reset comes in
+       ``scan_mode`` with the queue full again
+     - 47,653
+     - 61 (52 dropped)
+     - 3
    * - ``ring``
-     - a ring reset in the middle of a shift, a capture while records leave, a
-       capture while the core is in reset, a capture in a core reset followed
-       by 150 shifts, a pause in which the core leaves reset and answers, and
-       192 more shifts, ``ring_update`` meeting a rule fetch, a read that
-       starts right after its capture, and two captures in a row. Two more
-       ring resets come while the core takes lines, one with a capture at
-       its last edge in reset and one with a capture at the first edge out
-       of reset. A third comes in ``scan_mode`` while the core is idle, with
-       a capture at the first edge that sees ``ring_rst_n`` high
+     - a ring reset in the middle of a shift, captures while the core is in
+       reset, one of them followed by a paused shift, ``ring_update`` meeting
+       a rule fetch, a read right after its capture, two captures in a row,
+       and three ring resets while the core takes lines, the last in
+       ``scan_mode``
+     - 48,773
+     - 810
+     - 8
    * - ``bands``
-     - four rule sets spread over the bands, a second set committed while
-       the first swath runs, and in band 1 lines of odd and even width, a line
-       end, two tees, a crossing and a plane (the shapes of the model's
-       ``shapes``)
+     - four rule sets over the bands, a second set committed while the first
+       swath runs, the model's shapes, the checked shapes and the two sweeps
+       (tip shape and slots at every pixel of a beat)
+     - 48,593
+     - 3,283
+     - 1
    * - ``overflow``
-     - dense violations with TREADY held low for long stretches, so that whole
-       beats of records are dropped, and two counter reads while the counters
-       move in every cycle
+     - dense violations with TREADY held low for long stretches, so that
+       whole beats of records are dropped, and two counter reads while the
+       counters move in every cycle
+     - 46,543
+     - 6,750 (25,398 dropped)
+     - 3
    * - ``random``
      - random rule fields, random gaps between lines and random TREADY
+     - 47,053
+     - 3,622 (927 dropped)
+     - 1
 
 Resets
 ~~~~~~
@@ -200,7 +240,8 @@ under Checks, that a design with the wrong behaviour fails first.
    * - ``ring_rst_n``
      - ``ring``: the reset in the middle of a shift and two more come while
        the core takes a swath, whose records keep the fetched set.
-       ``drain``: the ring held in reset across two TUSER beats (record
+       ``drain`` and ``framing_short``: the ring held in reset across two
+       TUSER beats, so that a fetch ends late or belongs to no swath (record
        content)
      - ``ring``: a reset in the middle of a shift, and shifts at n and n + 1
        that must not reach the chain (status reads, rule fields)
@@ -208,8 +249,10 @@ under Checks, that a design with the wrong behaviour fails first.
        counters (status reads, ``fresh bit is 1, expected 0`` and
        ``fresh bit is 0, expected 1``)
    * - ``ring_rst_n`` in ``scan_mode``
-     - ``ring``: one reset while the core is idle
-     - not tested
+     - ``ring``: the core goes on taking the second swath across the reset
+       (record content)
+     - ``ring``: the reset comes while the core takes lines and the first
+       swath's records leave (record content, status reads)
      - ``ring``: a capture at the first edge that sees ``ring_rst_n`` high
        loads the counters (status reads, ``fresh bit is 0, expected 1``)
 
@@ -217,7 +260,9 @@ Edge n is the first edge that sees the reset port at its new level. Each of
 these tests was seen to fail on a modified copy of the design. The first four
 modifications below pass the other ten runs, and also ``ring`` and
 ``reset_gap`` with these tests taken out. The last one already fails at the
-first reset of ``reset_gap``.
+first reset of ``reset_gap``. The messages are from the cases of 47fb126, and
+the cycle numbers differ in today's cases, which were not run on these
+copies.
 
 .. list-table::
    :header-rows: 1
@@ -279,10 +324,16 @@ What the bench does not check
 - ``scan_en`` and ``scan_in`` stay low, ``scan_mode`` is high only around
   resets in ``core_reset``, ``reset_gap`` and ``ring``, and ``scan_out`` is
   not read.
-- The cases are generated for a 1.0 ns core clock. Another ``+period_ns``
-  moves the ring edges against the core edges, and the expected records and
-  counter bounds may no longer hold.
-- Swaths longer than 16 to 36 lines are left to the long swath bench below.
+- The cases are generated for a 1.0 ns core clock, and ``workload`` also for
+  0.833 ns. Another ``+period_ns`` moves the ring edges against the core
+  edges, and the expected records and counter bounds may no longer hold.
+- Swaths longer than 22 lines are left to the long swath bench below.
+- A record shows a width only through the limits of its band. A fault that
+  moves one pixel's width by one at one distance, and leaves it a sized
+  ridge, shows only where a case puts such a ridge at that pixel with a limit
+  between the two widths. The sweeps in ``bands`` flag every copper ridge of
+  their walls (min_width 31), so they show a changed ridge but not a changed
+  width below 31. Two such mutants survive (Mutants and coverage).
 
 Long swaths
 ~~~~~~~~~~~
@@ -330,19 +381,43 @@ Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
-runs all twelve runs on each. In S4 the runs catch 28 of the first draw and
-16 of the 20 control mutants, and they reach every line and branch of the
-RTL.
+runs all twelve runs on each. A draw passes with 26 of the 30 and 14 of the 20
+caught. The draw follows the seed, so a second seed finds other weak spots in
+the cases. The table gives the draws that ``signoff run
+signoff/guimbard_drc.toml --only design,bench,mutants,coverage`` made on the
+cases of 4878885, without a seed and with ``--seed 2``. In both runs the
+twelve runs reached all 742 lines and 173 branches that the coverage check
+counts.
 
-Three of the survivors lie in the line counter of ``pix_in`` that ends a
-swath after 65,536 lines: its clock gate enable stuck at 0, bit 8 of its
-increment stuck at 0, and the gate enabled on every accepted beat. Only a
-swath of 65,536 lines shows them, and one takes about 67 million cycles, far
-beyond the 40 s that the sign-off runs may take together. ``make long_swath``
-fails on each of the three (run T1, S4).
+.. list-table::
+   :header-rows: 1
 
-The other three control mutants that survive change nothing at the ports, so
-no run can catch them.
+   * - seed
+     - all modules
+     - control logic
+     - survivors
+   * - default
+     - 28 of 30
+     - 16 of 20
+     - three in the line counter, three that change no output
+   * - 2
+     - 26 of 30 (23 on 09a4b60)
+     - 19 of 20 (two proved equivalent and replaced)
+     - two that change no output, two city comparisons, and
+       ``rtl/pix_in.sv:144`` (``!error`` stuck at 1 in ``swath_start``)
+
+On 09a4b60 the second seed also left a discarded rule fetch, a ring term of
+the tip test and a term of the chessboard distance. ``framing_short`` and the
+sweeps of ``bands`` (test case description, Sweeps) now catch all three.
+
+Three of the survivors of the first draw lie in the line counter of
+``pix_in`` that ends a swath after 65,536 lines: its clock gate enable stuck
+at 0, bit 8 of its increment stuck at 0, and the gate enabled on every accepted
+beat. Only a swath of 65,536 lines shows them, and one takes about 67 million
+cycles, far beyond the 40 s that the sign-off runs may take together. ``make
+long_swath`` fails on each of the three (run T1, S4).
+
+The survivors below change nothing at the ports, so no run can catch them.
 
 .. list-table::
    :header-rows: 1
@@ -350,27 +425,44 @@ no run can catch them.
    * - mutant
      - why the ports never show it
    * - ``rtl/state_store.sv:122``, the clock gate of the state write register
-       enabled in every cycle
+       enabled in every cycle (default seed)
      - The extra loads come only in cycles without a beat in stage 6. The bank
        write and the ridge window read the register only in the cycle after a
        stage 6 beat, and by then it holds that beat.
-   * - ``rtl/pix_in.sv:114``, ``swath_start`` decoded without ``in_valid``
+   * - ``rtl/pix_in.sv:134``, ``swath_start`` decoded without ``in_valid``
        (listed under the ``error = in_line`` branch, whose condition it
-       shares)
+       shares, default seed)
      - ``swath_start`` acts on the framing state and the fetch only together
        with an accepted beat. The header registers load it without a beat
        only in reset, and the first beat 0 after the reset replaces it before
        any stage uses it.
-   * - ``rtl/pix_in.sv:363``, state bank writes without the valid and cancel
-       bits of stage 7
-     - After an abort or a core reset, the idle cycles write the held word of
-       the last beat back, and a write can take the place of one of the first
-       reads of the next line. That line is row 0 of a new swath, whose history
-       and run state are never used, and its own write-back replaces the word
-       before it is read again. The bank assertion in ``sram_256x256`` catches
-       this mutant in every run of the bench itself, but the sign-off mutant
-       runs leave assertions out. ``framing_short`` has the collision that the
-       assertion looks for (TLAST on beat 1,021, one idle cycle, then TUSER).
+   * - ``rtl/ridge_store.sv:83``, bank 0 of the ridge store read in every
+       cycle (default seed), and ``rtl/line_store.sv:32``, bank 0 of the line
+       store read on every accepted beat (seed 2)
+     - The extra reads only change the read port of bank 0 in cycles whose
+       word no stage captures. A captured word is always read in the cycle
+       before, and an extra read that meets a write of the same bank becomes
+       that write, which the bank does in any case.
+   * - ``rtl/clock_gate.sv:10``, the clock of the gate of record slot 3
+       inverted (seed 2)
+     - The slot then loads at the falling edge before the rising edge at which
+       it would load. Its enable and data come from registers alone, never
+       from ``m_rec_tready``, so both already hold the values of that rising
+       edge. The head slot is never written while it holds a record, so no
+       read sees the half cycle early.
+
+The two city comparisons of the second draw act at one pixel and one
+distance. One ignores a vertical distance of 8 in pixel 14 of a beat when it
+sets city < 12 for pixel 11, and the other takes distances 5 and 6 in pixel 13
+as below the threshold city < 8 of pixel 10. No case puts a sized ridge at
+such a pixel with its width decided by that column alone. A probe case showed
+how to catch both: copper from the first row whose bottom edge steps up from
+the last row to row 6 or row 8, with the step at every pixel of a beat, under
+min_width 31. Both mutants fail on it at row 0. The cases do not hold it yet.
+
+``rtl/pix_in.sv:144`` lets a TUSER start a swath in the cycle of a framing
+error. It survives every run, ``framing_short``'s TUSER on beat 1 among them,
+and the cases were not searched for a beat that shows it.
 
 Scan shift, clock skew and hold buffers
 ---------------------------------------
