@@ -385,9 +385,9 @@ runs all twelve runs on each. A draw passes with 26 of the 30 and 14 of the 20
 caught. The draw follows the seed, so a second seed finds other weak spots in
 the cases. The table gives the draws that ``signoff run
 signoff/guimbard_drc.toml --only design,bench,mutants,coverage`` made on the
-cases of 4878885, without a seed and with ``--seed 2``. In both runs the
-twelve runs reached all 742 lines and 173 branches that the coverage check
-counts.
+cases of 4878885, without a seed and with ``--seed 2`` and ``--seed 3``. In
+each of them the twelve runs reached all 742 lines and 173 branches that the
+coverage check counts.
 
 .. list-table::
    :header-rows: 1
@@ -405,6 +405,14 @@ counts.
      - 19 of 20 (two proved equivalent and replaced)
      - two that change no output, two city comparisons, and
        ``rtl/pix_in.sv:144`` (``!error`` stuck at 1 in ``swath_start``)
+   * - 3
+     - 28 of 30
+     - 15 of 20 (one proved equivalent and replaced)
+     - not yet examined: ``rtl/line_store.sv:46`` (capture gate always
+       enabled), ``rtl/row_combine.sv:120`` (one ``city_hit`` stuck at 1),
+       ``rtl/rule_fetch.sv:60`` (``window_q`` reset to 4),
+       ``rtl/state_store.sv:94``, ``rtl/pix_in.sv:187`` (two in
+       ``swath_full``) and ``rtl/row_combine.sv:48``
 
 On 09a4b60 the second seed also left a discarded rule fetch, a ring term of
 the tip test and a term of the chessboard distance. ``framing_short`` and the
