@@ -67,6 +67,13 @@ all: place
 ci: test bench long_swath synth reset_paths_synth floorplan place stitch check_floorplan early \
   equivalence_stitch design_ratios_synth
 
+# closing ECO of the routed layout, set before the stage rules that read it
+# The route stage writes 6_routed.odb, and the ECO stage applies the committed
+# change file for the last timing violations to make 6_final.odb. The file
+# names instances and nets of the routed database that the flow makes at 8
+# threads, and the stage stops on any name that it does not find.
+CLOSE_CHANGE := flow/close.eco
+
 include tools/tools.mk
 
 synth: $(SYNTH_NETLIST)
@@ -237,13 +244,6 @@ $(BUILD_DIR)/handoff/power/%.rpt: $(POWER_DIR)/reports/%.rpt
 power_ratios: $(POWER_FILES)
 	@echo "power_ratios: idle and half against full load on $(FINAL_DEF)"
 	scripts/power_ratios -step judge -out $(POWER_DIR)
-
-# closing ECO of the routed layout
-# The route stage writes 6_routed.odb, and the ECO stage applies the committed
-# change file for the last timing violations to make 6_final.odb. The file
-# names instances and nets of the routed database that the flow makes at 8
-# threads, and the stage stops on any name that it does not find.
-CLOSE_CHANGE := flow/close.eco
 
 # ECO on the routed layout. A change file (ECO_CHANGE) lists the cells to add
 # and remove and the pins to connect; scripts/eco_patch derives one from the
