@@ -246,8 +246,9 @@ builder 0.005 mW less, because fewer records leave.
 Picture
 -------
 
-``doc/eco_cells.png`` shows the macros and the ECO's 736 cells alone. It is
-drawn from the ECO's DEF by ``flow/eco_image.tcl``::
+``doc/eco_cells.png`` of f224e19 shows the macros and the ECO's 736 cells
+alone. It is drawn from the ECO's DEF by that commit's
+``flow/eco_image.tcl``::
 
    QT_QPA_PLATFORM=offscreen BUILD_DIR=build/eco/src/build/guimbard_drc \
      openroad -exit -no_init -no_splash flow/eco_image.tcl
