@@ -6,81 +6,78 @@ AOI image processor. It takes a binarized camera line of 16,384 pixels every
 polarity, finds the ridges of copper and space, checks their widths against
 rule sets chosen by column band, and streams one 48-bit record per beat and
 violation class to the result DMA. It is hardened flat on ASAP7 as one level,
-`guimbard_drc`, with eight 256x256 SRAM macros.
+`guimbard_drc`, with twelve 256x256 SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-Release 2.1 is commit f224e19, and it is **signed off** at both speed grades:
-`make signoff` with the release bars (`SIGNOFF_ARGS=--release`), run from a
-clean checkout of that commit with an empty build folder, rebuilt release
-2.0's layout, applied the ECO of release 2.1 to it, and gave SIGNOFF PASS for
-all four configurations, `signoff/guimbard_drc.toml` (1.0 GHz) and
-`signoff/guimbard_drc_fast.toml` (1.2 GHz, the fast grade) on release 2.0's
-layout and `signoff/guimbard_drc_eco.toml` and
-`signoff/guimbard_drc_eco_fast.toml` on the ECO's, and every own check
-passed on both layouts (run S14). Only documents changed after that commit.
-Release 2.1 stops the width classes from
-flagging the ends of lines and the convex corners of copper and space,
-which release 2.0 flags whatever the line's width (specification, Ridge and
-rule check). It is a functional ECO on release 2.0's routed layout: the RTL,
-model and test changes are the patches in `eco/`, which make applies to a
-copy of the project in `build/eco/src`, and `flow/eco.tcl` adds 736 cells
-beside the ridge unit, removes 16 and moves none (run R11). Ports, pins,
-outline, clocks and port timing are those of release 2.0, which stays
-buildable from e03e818 and from this commit. Release 1.2 (e81e18d, run S11),
-release 1.1 (797a7ab, run S10) and release 1.0 (8d7f569, run S7) stay
+Release 3.0 is the next base layout of the block, at commit 3bfd1f3. It is
+**not signed off**: the die-area goal of 54,332 um2, which release 2.x fixed
+at its RTL freeze, is listed as pending in `signoff/pending`, because the
+four banks that release 3.0 adds make the outline at 48% utilization 79,677
+um2 (specification, Size and outline). The release run with the release bars
+waits for that goal to be agreed again. `make signoff`, run in the working
+build of 3bfd1f3 (run S15), gave SIGNOFF OPEN for both configurations,
+`signoff/guimbard_drc.toml` (1.0 GHz) and `signoff/guimbard_drc_fast.toml`
+(1.2 GHz), with the die-area goal as the only open item and every other
+check at PASS, and every own check passed.
+
+Release 3.0 moves the slope test of release 2.1 into the RTL, keeps the width
+calls of a short spur or notch (review R3-1), and decides end points and
+junctions from which neighbors are ridge pixels, from five rows of ridge
+results kept in the new banks (specification, Ridge and rule check). Records
+now come from input row y - 18, so a scan is flushed with 18 lines. The
+layout carries 234 spare cells in 13 groups for later fixes in the metal
+layers (specification, Spare cells), and a scripted ECO on the routed
+database closes the two timing misses of the first routed layout and
+buffers two scan inputs that had under 1 ps of hold (runs R12 and S15). Releases 2.1 and 2.0
+stay buildable from f224e19, release 2.1 as the ECO that `make eco` in that
+commit's tree applies to release 2.0's layout. Release 1.2 (e81e18d, run
+S11), release 1.1 (797a7ab, run S10) and release 1.0 (8d7f569, run S7) stay
 buildable from their commits. The release notes
-([doc/release_notes.rst](doc/release_notes.rst)) list the views, what
-changed, what was run and what stays open, and the verification guide
+([doc/release_notes.rst](doc/release_notes.rst)) list what changed and what
+stays open, and the verification guide
 ([doc/verification.rst](doc/verification.rst)) lists the known weaknesses.
 
-A picture of the macros and the ECO's cells alone, in the channel beside the
-ridge unit, is [doc/eco_cells.png](doc/eco_cells.png) (`flow/eco_image.tcl`,
-from the ECO's DEF).
-
-RTL freeze: the RTL was frozen at 75d678a, and the outline at 7a6316e (die
-294.192 x 184.680 um). A later RTL change needs a reason from a report, a
-review or a failing test, named in its commit. The RTL changed twice since:
-at e34971b, for the second review's cases DR-12 and DR-13, and at f4be4fe,
-for the timing report at 833 ps that review R2-1 names
-([doc/design_review.rst](doc/design_review.rst)); the outline stayed.
-Release 2.1 changes the ridge unit only in the patched copy, as an ECO with
-its own review (R3-1 to R3-3).
+RTL freeze: release 3.0's RTL was frozen at b065ba2 and its outline at
+8560c76 (die 356.400 x 223.560 um). A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-The figures are those of release 2.1, the ECO's layout, from the release run
-S14 of f224e19. Release 2.0's layout, signed off in the same run, keeps the
-figures of S12 (release notes, Release 2.1).
+The figures are those of release 3.0's layout, from run S15 on the build of
+3bfd1f3 (`make signoff SIGNOFF_ARGS=--record`, not a release run). Release
+2.1's figures are those of S14 (f224e19), kept in the release notes.
 
 | target | specification | 1.0 GHz grade | 1.2 GHz grade | run, commit |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz; 1.2 GHz in the fast grade; slack >= 0 | +175.5 ps (SS), +250.3 ps (TT), +287.5 ps (FF) | +8.5 ps (SS), +83.3 ps (TT), +120.5 ps (FF) | S14, f224e19 |
-| hold | >= 0 at SS and FF | +13.9 ps (SS), +4.4 ps (FF) | +13.9 ps (SS), +4.4 ps (FF) | S14, f224e19 |
-| scan shift mode | 100 MHz | setup +4.27 ns, hold +4.4 ps | the same mode | S14, f224e19 |
-| sign-off verdict | SIGNOFF PASS at the release bars | PASS, 13 of 13 faults caught | PASS, 13 of 13 faults caught | S14, f224e19 |
-| ECO | no cell moved; cells added and nets rerouted within the plan (736, 1,453) | 0 moved, 736 added, 16 removed, 1,390 nets rerouted | the same layout | S14, f224e19 |
-| width calls at line ends and corners | none (release 2.1) | workload records of classes 0, 1, 2: 107, 303, 131 (1,004, 1,384, 419 in release 2.0) | the same function | S14, f224e19 |
-| hold buffers | at most 1,000 (`make hold_buffers`) | 119, 0.44% of the 26,958 placed cells and taps | the same layout | S14, f224e19 |
-| SRAM clock lead | 35 to 60 ps before the earliest flop that drives each bank, at FF (`make hold_buffers`) | +39.6 to +51.3 ps | the same layout; bank gate enables keep +93.6 ps at SS | S14, f224e19 |
-| throughput | one line per 1,024 cycles | 1,024 cycles (`bench_line_cycles`), 1,024 ns a line | 1,024 cycles, 853 ns a line | S14, f224e19 |
-| bench | all runs pass on RTL and netlists | 12 of 12, gate simulation 24 of 24 | the same runs | S14, f224e19 |
-| swaths of 65,536 lines | line numbers never wrap | `make long_swath`: both scenarios pass on release 2.0's RTL, whose line field the ECO does not touch | not clock-dependent | CI, f224e19 |
-| coverage | 90% of lines and branches | 100%, 100% | the same bench | S14, f224e19 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 80% | the same bench | S14, f224e19 |
-| own checks on bad inputs | each seen failing | 13 of 13 planted faults caught | 13 of 13 | S14, f224e19 |
-| cells | planned 20,000, at most 1.5 times the locked 100,000 | 18,546 synthesized (patched RTL), 21,232 placed | the same layout | S14, f224e19 |
-| utilization | 48% | 48.64% routed | the same layout | S14, f224e19 |
-| outline | width 1.6 x height, die area at most 54,332 um2 | core 292.032 x 182.520 um, die 294.192 x 184.680 um, 54,331.4 um2 | the same layout | S14, f224e19 |
-| SLVT share | at most 32% of cells | 5.0% synthesized, 9.9% routed | the same layout | S14, f224e19 |
-| flops behind clock gates | at least 90% | 98.0% (4,605 of 4,697) | the same layout | S14, f224e19 |
-| static IR drop | 3% per rail, 2.0 mW added per SRAM | 0.33% (workload at 1.0 GHz) | 0.37% (workload at 1.2 GHz) | S14, f224e19 |
-| full-load power | reported | 21.39 mW: 8.69 mW standard cells (clock network 1.97), 12.71 mW SRAMs (estimate) | 25.47 mW: 10.42 mW standard cells (clock network 2.37), 15.05 mW SRAMs (estimate) | S14, f224e19 |
-| half-load power | at most 60% of full load (standard cells), 1.0 GHz activity | 54.8% (4.76 mW; 11.63 mW with SRAMs, estimate) | judged at 1.0 GHz | S14, f224e19 |
-| idle power | at most 15% of full load (standard cells), 1.0 GHz activity | 9.1% (0.79 mW; 1.82 mW with SRAMs, estimate) | judged at 1.0 GHz | S14, f224e19 |
-| scan | 8 chains within 10% | 8 chains of 587 to 588 flops, ordered by clock leaf, each shifts in exactly its length | the same layout | S14, f224e19 |
-| clock skew | clk at the registers at most 30 ps at SS and 20 ps at FF (`make clock_skew`) | clk 19.7 ps (SS) and 15.1 ps (FF), ring_clk 11.8 ps (SS) | the same layout | S14, f224e19 |
-| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | the same layout | S14, f224e19 |
+| core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz; 1.2 GHz in the fast grade; slack >= 0 | +176.0 ps (SS), +236.6 ps (TT), +272.3 ps (FF) | +9.0 ps (SS), +69.6 ps (TT), +105.3 ps (FF) | S15, 3bfd1f3 |
+| hold | >= 0 at SS and FF | +7.5 ps (SS), +6.2 ps (FF) | +7.5 ps (SS), +6.2 ps (FF) | S15, 3bfd1f3 |
+| scan shift mode | 100 MHz | setup +4.26 ns, hold +5.1 ps (FF) | the same mode | S15, 3bfd1f3 |
+| sign-off verdict | SIGNOFF PASS at the release bars | OPEN: die-area goal pending, every other check PASS, 12 of 12 faults caught (normal bars; no release run) | OPEN, the same | S15, 3bfd1f3 |
+| die-area goal | at most 54,332 um2 (release 2.x outline) | 79,677 um2: pending in `signoff/pending` | the same layout | S15, 3bfd1f3 |
+| records per class on the workload image | reported (release 3.0) | 318, 418, 168, 502, 50 (1,456); release 2.1 gives 314, 397, 155, 1,939, 12 (2,817) on the same image (model, run R12) | the same function | R12 and S15, 3bfd1f3 |
+| closing ECO | last violations fixed on the routed database | 3 cells added, 1 removed, 0 moved, 7 nets rerouted (`flow/close.eco`) | the same layout | S15, 3bfd1f3 |
+| spare cells | groups beside the units, counted by the flow | 234 (208 gates, 26 ties) in 13 groups, all unused and tied | the same layout | S15, 3bfd1f3 |
+| hold buffers | at most 1,000 (`make hold_buffers`) | 584, 1.70% of the 34,440 placed cells, fill and taps; the closing ECO adds 3 | the same layout | S15, 3bfd1f3 |
+| SRAM clock lead | 35 to 60 ps before the earliest flop that drives each bank, at FF (`make hold_buffers`) | +44.0 to +59.0 ps | the same layout; bank gate enables keep +86.7 ps at SS | S15, 3bfd1f3 |
+| throughput | one line per 1,024 cycles | 1,024 cycles (`bench_line_cycles`), 1,024 ns a line | 1,024 cycles, 853 ns a line | S15, 3bfd1f3 |
+| bench | all runs pass on RTL and netlists | 12 of 12, gate simulation 24 of 24 | the same runs | S15, 3bfd1f3 |
+| swaths of 65,536 lines | line numbers never wrap | `make long_swath`: both scenarios pass | not clock-dependent | CI, 1b05932 |
+| coverage | 90% of lines and branches | 100%, 100% | the same bench | S15, 3bfd1f3 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 80% | the same bench | S15, 3bfd1f3 |
+| own checks on bad inputs | each seen failing | 12 of 12 planted faults caught | 12 of 12 | S15, 3bfd1f3 |
+| cells | planned 20,000, at most 1.5 times the locked 100,000 | 22,384 synthesized, 26,081 placed | the same layout | S15, 3bfd1f3 |
+| utilization | 48% | 48.27% routed | the same layout | S15, 3bfd1f3 |
+| outline | width 1.6 x height | core 354.240 x 221.400 um, die 356.400 x 223.560 um | the same layout | S15, 3bfd1f3 |
+| SLVT share | at most 32% of cells | 5.2% synthesized, 6.9% routed | the same layout | S15, 3bfd1f3 |
+| flops behind clock gates | at least 90% | 98.2% (5,446 of 5,548) | the same layout | S15, 3bfd1f3 |
+| static IR drop | 3% per rail, 2.0 mW added per SRAM | 0.31% (workload at 1.0 GHz) | 0.37% (workload at 1.2 GHz) | S15, 3bfd1f3 |
+| full-load power | reported | 32.51 mW: 12.77 mW standard cells (clock network 2.73), 19.75 mW SRAMs (estimate) | 38.71 mW: 15.32 mW standard cells (clock network 3.28), 23.39 mW SRAMs (estimate) | S15, 3bfd1f3 |
+| half-load power | at most 60% of full load (standard cells), 1.0 GHz activity | 54.3% (6.93 mW; 17.58 mW with SRAMs, estimate) | judged at 1.0 GHz | S15, 3bfd1f3 |
+| idle power | at most 15% of full load (standard cells), 1.0 GHz activity | 7.9% (1.00 mW; 2.55 mW with SRAMs, estimate) | judged at 1.0 GHz | S15, 3bfd1f3 |
+| scan | 8 chains within 10% | 8 chains of 693 to 694 flops, ordered by clock leaf, each shifts in exactly its length | the same layout | S15, 3bfd1f3 |
+| clock skew | clk at the registers at most 30 ps at SS and 20 ps at FF (`make clock_skew`) | clk 22.7 ps (SS) and 19.9 ps (FF), ring_clk 4.4 ps (SS) | the same layout | S15, 3bfd1f3 |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | the same layout | S15, 3bfd1f3 |
 
 Power is at TT with the extracted parasitics, over a window of each run: the
 20 lines of `full`, the same lines with a gap after each in `half`, and 20,480
@@ -98,36 +95,34 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's tests, the sign-off bench with mutants and
-coverage, the patched model's tests and the sign-off bench on the patched
-copy of release 2.1 (`make eco_test`, `make eco_bench`), the long swath bench, synthesis and the reset path check of its
-netlist, the floorplan, placement and scan stitching, the floorplan and scan
-check, the early sign-off runs of both grades on the stitched layout, the equivalence check of
-the stitched netlist against the RTL, and the gated-flop and SLVT count of the
-synthesized netlist.
-Each stage reruns only when the content of its inputs changes. `build/` holds
-all results; make it a link to a folder outside the checkout.
+coverage, the long swath bench, synthesis and the reset path check of its
+netlist, the floorplan, placement with the spare cells and scan stitching,
+the floorplan and scan check, the early sign-off runs of both grades on the
+stitched layout, the equivalence check of the stitched netlist against the
+RTL, and the gated-flop and SLVT count of the synthesized netlist. Each stage
+reruns only when the content of its inputs changes. `build/` holds all
+results; make it a link to a folder outside the checkout.
 
-`make signoff` rebuilds release 2.0's layout to GDS and the hand-off views,
-builds the ECO of release 2.1 on it (`make eco`), then runs the whole
-sign-off command for both grades on both layouts (`signoff/guimbard_drc.toml`
-at 1.0 GHz and `signoff/guimbard_drc_fast.toml` at 1.2 GHz, and
-`signoff/guimbard_drc_eco.toml` and `signoff/guimbard_drc_eco_fast.toml` from
-the patched copy's root), `SIGNOFF_JOBS` configurations at a time, every own
-check on both layouts (`check_floorplan_final`, `scan_shift`, `xprop`,
-`reset_paths`, `clock_skew`, `hold_buffers`, `design_ratios` and
-`power_ratios`; `make eco_checks` for the ECO's) and the hold estimate
-report (`make hold_estimate`), which sets the flow's hold slack against the
-sign-off timer's. `SIGNOFF_ARGS=--release` applies the release bars, under
-which the planted faults of the slow checks run too, and
-`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make handoff` writes the
+`make signoff` rebuilds the layout to GDS and the hand-off views, runs the
+whole sign-off command for both grades (`signoff/guimbard_drc.toml` at 1.0
+GHz and `signoff/guimbard_drc_fast.toml` at 1.2 GHz), `SIGNOFF_JOBS`
+configurations at a time, every own check (`check_floorplan_final`,
+`scan_shift`, `xprop`, `reset_paths`, `clock_skew`, `hold_buffers`,
+`design_ratios` and `power_ratios`) and the hold estimate report (`make
+hold_estimate`), which sets the flow's hold slack against the sign-off
+timer's. `SIGNOFF_ARGS=--release` applies the release bars, under which the
+planted faults of the slow checks run too, and `SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`. `make route` ends with the closing ECO (`flow/close.eco`
+on `6_routed.odb`), and `make eco ECO_CHANGE=FILE` runs the same ECO stage
+with another change file on the final database. `make handoff` writes the
 views, the activity files and the power reports into
 `build/guimbard_drc/handoff/`. Other targets: `make test`, `make bench`,
 `make synth`, `make floorplan`, `make place`, `make stitch`, `make cts`,
 `make route`, `make gds`, `make early`, `make check_layout`,
-`make check_views`, `make long_swath`, `make eco_copy`, `make eco_patch`,
-`make eco_signoff`, `make hold_buffers` (hold buffers by
-class, at most 1,000, and the bounds of the SRAM clock lead) and the `equivalence` targets. `tb/run_bench` runs the bench directly in Verilator, and
-`python3 -m model.cases` regenerates the bench cases from the model.
+`make check_views`, `make long_swath`, `make hold_buffers` (hold buffers by
+class, at most 1,000, and the bounds of the SRAM clock lead) and the
+`equivalence` targets. `tb/run_bench` runs the bench directly in Verilator,
+and `python3 -m model.cases` regenerates the bench cases from the model.
 
 ## Tools
 
@@ -147,9 +142,8 @@ packages. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 | `model/` | Python reference model and the case generator |
 | `tests/` | model tests, the generated bench cases, the power harness and the fault scripts |
 | `constraints/` | SDC for the `func` and `shift` modes; `func` takes the core period from `CLK_PERIOD` |
-| `flow/` | floorplan, power grid, placement, scan stitching, clock tree, routing, GDS, hand-off and ECO stages |
-| `eco/` | patches of release 2.1 to the RTL, the model and its tests, which make applies to a copy |
+| `flow/` | floorplan, power grid, placement, spare cells, scan stitching, clock tree, routing, closing ECO, GDS, hand-off and ECO stages |
 | `tools/` | tool layer: synthesis script, make include, equivalence job, versions |
-| `scripts/` | the project's own checks, and the ECO's netlist change |
-| `signoff/` | sign-off configurations of both grades for release 2.0's layout and the ECO's, their shared settings and the locked limits |
+| `scripts/` | the project's own checks, and the netlist change for an ECO |
+| `signoff/` | sign-off configurations of both grades, their shared settings, the locked limits and the pending list |
 | `runs/` | run table and records |
