@@ -124,16 +124,16 @@ horizontal straps on Pad that cross the block.
      - 10.8 um
      - x = 3.78 um
      - x = 6.38 um
-     - 27
-     - y = 1.071 to 183.609 um
+     - 33
+     - y = 1.071 to 222.489 um
    * - M8
      - horizontal
      - 1.6 um
      - 10.8 um
      - y = 3.78 um
      - y = 6.38 um
-     - 17
-     - x = 2.98 to 285.38 um (``VSS``), 4.18 to 287.98 um (``VDD``)
+     - 21
+     - x = 2.98 to 350.18 um (``VSS``), 4.18 to 352.78 um (``VDD``)
 
 Positions are strap centers from the lower-left corner of the die, which is
 the origin of the LEF. The core starts 1.08 um inside the die, and the first
@@ -143,18 +143,59 @@ space between them. M8 is covered by the obstructions of the LEF and is given
 for your model of the grid only.
 
 The specification allows a static IR drop of 3% per rail, shared between the
-levels of the hierarchy. The block's own drop is 0.29% of the supply on the
-worse rail (2.03 mV, ``VSS``), with the specified 2.0 mW added to each SRAM,
-as the release sign-off of 1.2 measured it (run S11, e81e18d; 0.31% in
-release 1.1, 0.27% in 1.0). Your grid may therefore drop at most 2.71% of the
-supply up to the block's M9 pins.
+levels of the hierarchy. The block's own drop in release 3.0 is 0.31% of the
+supply on the worse rail (2.18 mV, ``VDD``) with the workload at 1.0 GHz, and
+0.37% (2.60 mV) at 1.2 GHz, with the specified 2.0 mW added to each SRAM
+(run S15, 3bfd1f3; 0.33% and 0.37% in release 2.1). Your grid may therefore
+drop at most 2.63% of the supply up to the block's M9 pins at the fast
+grade, and 2.69% at 1.0 GHz.
 
 Note that sign-off feeds each rail with an ideal supply over all of its M9 pin
 shapes, that is over the whole length of each strap (verification guide,
 Known weaknesses). The drop along the M9 straps, from your vias to the block's
-M8 straps, is not in the 0.29% and comes out of the chip's share. Connect
+M8 straps, is not in the block's figure and comes out of the chip's share. Connect
 every M9 strap of both nets at several points along its length to keep that
 drop small.
+
+Release 3.0
+-----------
+
+Release 3.0 changes which pixels the classes report, when the records
+leave, and the block's outline.
+
+- Records per class. A short spur or notch keeps its width calls (release
+  2.1 lost them), and end points and junctions are decided from which
+  neighbors are ridge pixels, so class 3 falls and class 4 rises
+  (specification, Ridge and rule check). On the workload image of release
+  3.0 the model gives 318, 418, 168, 502 and 50 records of classes 0 to 4,
+  1,456 in all, where release 2.1 gives 314, 397, 155, 1,939 and 12, 2,817
+  in all. On release 2.1's workload image the figures are 110, 312, 137, 461
+  and 52 (1,072) against 107, 303, 131, 1,900 and 16 (2,457) (run R12).
+  The class counters of the ring chain follow the generated records.
+- Order and latency. The records of a beat still leave in class order and
+  the records of a row in beat order. They come from input row y - 18
+  instead of y - 16, so the records of row D leave during input line D + 18,
+  and a beat's records enter the queue at edge n + 12 instead of n + 11.
+  The flush at the end of a scan is now 18 lines of any content, and the
+  first 18 lines after a reset or an abort report nothing.
+- Broken lines. When beat e of a line is the first missing or faulty one,
+  the records of beats e - 2 and e - 1 of the row that it decides are
+  cancelled (only e - 1 in release 2.x), and an abort ends every drain still
+  running, of the swath before it and of the one before that.
+- Outline and macros. The block holds twelve ``fakeram7_256x256`` banks in
+  six columns of two and measures 356.400 x 223.560 um (79,677 um2) instead
+  of 294.192 x 184.680 um (54,331 um2). The pins stay on the same edges in
+  the same order, and the supply straps keep their widths and pitch, with
+  the counts and extents of the table under Supply pins. The die-area goal
+  of 54,332 um2 is pending until it is agreed again for this outline.
+- Spare cells. 234 spare cells in 13 groups lie among the units' cells
+  (specification, Spare cells). They change no port and draw only leakage.
+
+The ports, the record format, the ring fields, the clocks and resets, the
+port budgets and the hand-off views' names are those of release 2.x.
+``make handoff`` writes release 3.0's views as it did release 2.x's, but
+they are not handed off before the release run, which waits for the
+die-area goal.
 
 Release 2.1
 -----------
@@ -177,7 +218,7 @@ pin places, the outline, the supply pins and the port budgets are those of
 release 2.0, and both speed grades are signed off on the ECO's layout with
 the same limits (run S14). The hand-off views of 2.1 come from the ECO's
 layout, under ``build/eco/src/build/guimbard_drc/handoff/`` after ``make
-eco``, with the same names as 2.0's. The abstract's pins and the timing
+eco`` in the tree of f224e19, with the same names as 2.0's. The abstract's pins and the timing
 models' arcs are unchanged, and their figures move by a few ps, because the
 ECO added 736 cells beside the ridge unit and rerouted 1,390 nets inside the
 block.

@@ -1,6 +1,123 @@
 guimbard-drc release notes
 ==========================
 
+Release 3.0 (not released)
+--------------------------
+
+Release 3.0 of ``guimbard_drc`` is the next base layout of the block, at
+commit 3bfd1f3. It is not released and not signed off: the die-area goal of
+54,332 um2, fixed at release 2.x's RTL freeze, is pending
+(``signoff/pending``), because the four banks that release 3.0 adds make the
+outline at 48% utilization 79,677 um2 (specification, Size and outline). The
+run with the release bars from a clean checkout, and the hand-off of
+release 3.0's views, wait for that goal to be agreed again. ``make signoff``
+on the build of 3bfd1f3 gave SIGNOFF OPEN for both configurations with the
+die-area goal as the only open item, every other check at PASS, and every
+own check passed (run S15). Releases 2.1 and 2.0 stay buildable from
+f224e19.
+
+What changed
+~~~~~~~~~~~~
+
+- Function. A falling ridge pixel keeps its width calls when it is narrow
+  across its row or column, so a spur or notch one or two rows deep is
+  flagged again (review R3-1) while a line end, a plane corner and a slot
+  end keep none. End points need the tip test and at most three copper
+  ridge neighbors in one run, and junctions need three runs of non-falling
+  copper ridge pixels on the ring of radius 2 (specification, Ridge and rule
+  check). The slope test of release 2.1 is part of the RTL, the model and
+  the tests, and ``eco/`` left the tree.
+- Records. The classes are decided for row y - 18, so records of row D
+  leave during input line D + 18, a beat's records enter the queue at edge
+  n + 12 instead of n + 11, and a scan ends with a flush of 18 lines. A
+  broken line cancels the records of beats e - 2 and e - 1, and an abort
+  ends every drain still running (interface, integration notes).
+- Memories. Four more ``fakeram7_256x256`` banks (``ridge_store``) hold 16
+  bits a pixel of ridge results of earlier rows, word c in bank c mod 4,
+  read at t + 7 and written back at t + 10 (specification, Memories and
+  their schedule). ``ridge_decide`` is a new unit, and the bank branch
+  clocks twelve banks.
+- Floorplan. Twelve banks in six columns of two, in data-flow order, and a
+  core of 354.240 x 221.400 um derived again from 48% utilization and width
+  1.6 times height. RTL freeze at b065ba2, outline freeze at 8560c76.
+- Spare cells. 234 cells in 13 groups of 16 gates and 2 tie cells among the
+  units' cells (``flow/spares.tcl``, specification, Spare cells), untouched
+  by repair, reported by the flow and the floorplan check.
+- Flow. ``make route`` writes ``6_routed.odb`` and ends with the closing ECO
+  stage, which applies ``flow/close.eco`` to make ``6_final.odb``; ``make
+  eco ECO_CHANGE=FILE`` runs the same stage with another change file on the
+  final database. The copy, patches and configurations that served release
+  2.1's ECO left the tree.
+- Sign-off. ``[[retimed]]`` in both configurations lists the ridge
+  registers that the register check does not pair on this netlist.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 from S14, release 3.0 from S15. Run R12 holds the model's
+figures on shapes, the memory plan's cost and the failed attempts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 3.0
+   * - setup WNS at SS, 1,000 ps and 833 ps
+     - +175.5 ps, +8.5 ps
+     - +176.0 ps, +9.0 ps
+   * - hold WNS, SS and FF
+     - +13.9 ps, +4.4 ps
+     - +7.5 ps, +5.1 ps
+   * - synthesized and placed cells
+     - 18,546, 21,232
+     - 22,384, 26,081 (234 spare)
+   * - macros, die
+     - 8, 294.192 x 184.680 um (54,331 um2)
+     - 12, 356.400 x 223.560 um (79,677 um2)
+   * - SLVT share, routed
+     - 9.9%
+     - 6.9%
+   * - hold buffers
+     - 119
+     - 584, and 3 of the closing ECO
+   * - clock skew at the registers, SS and FF
+     - 19.7 ps, 15.1 ps
+     - 22.7 ps, 19.9 ps
+   * - bank lead at FF
+     - +39.6 to +51.3 ps
+     - +44.0 to +59.0 ps
+   * - full-load standard-cell power, 1.0 GHz and 1.2 GHz
+     - 8.686 mW, 10.420 mW
+     - 12.767 mW, 15.319 mW
+   * - half load and idle, of full load
+     - 54.8%, 9.1%
+     - 54.3%, 7.9%
+   * - static IR drop, 1.0 GHz and 1.2 GHz workload
+     - 0.33%, 0.37%
+     - 0.31%, 0.37%
+   * - wire length
+     - 339,768 um
+     - 546,499 um
+   * - records of classes 0 to 4 on release 3.0's workload image
+     - 314, 397, 155, 1,939, 12
+     - 318, 418, 168, 502, 50
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The die-area goal (pending, above); the release run and the release of
+  3.0 wait for it.
+- The register check does not pair some ridge registers; they are listed
+  under ``[[retimed]]``, and the equivalence check proves the final netlist
+  equal to the RTL. The cause was not found.
+- Wide crossings and bends, slanted line ends and acute corners keep the
+  misclassifications that the review of release 3.0 found (R4-3, R4-4,
+  R4-6); they are strict expected failures in the model's tests and known
+  weaknesses in the verification guide.
+- The register skew at FF (19.9 ps of 20) and the line banks' lead (up to
+  59.0 ps of 60) lie close to their limits.
+
 Release 2.1
 -----------
 

@@ -629,8 +629,9 @@ lead at SS is reported only. It also fails when a run of the layout tool
 fails, a row does not parse, a corner is missing, or a bank's lead can't be
 computed because the bank has no clock arrival or no launching flop. Each
 failure is printed on a line of its own that begins with ``hold_buffers
-FAIL:``, and the report ends with the limits and the verdict. S11 gave 178
-hold buffers and leads of +42.2 to +46.6 ps at FF (run R9 has the table by
+FAIL:``, and the report ends with the limits and the verdict. S15 gave 584
+hold buffers and leads of +44.0 to +59.0 ps at FF on release 3.0's layout,
+and S11 gave 178 and +42.2 to +46.6 ps on release 1.2's (run R9 has the table by
 class against release 1.1, and R8 that of 1.1 against 1.0). The fault entries ``hold_buffers_over_limit``
 and ``hold_buffers_bank_lead`` take the layout past each limit (Own checks
 on bad inputs).
@@ -847,10 +848,11 @@ other two. A row whose power follows the gaps has an excess near zero.
 Results
 ~~~~~~~
 
-These figures come from the release sign-off of 2.0 (run S12), whose ``make
-handoff`` measured the routed layout with its SPEF. Release 1.2 (S11) gave
-8.534, 4.652 and 0.724 mW of standard-cell power, 54.5% and 8.5%, release
-1.1 (S10) 8.744, 4.750 and 0.706 mW, 54.3% and 8.1%, and release 1.0 (S7)
+These figures come from release 3.0's sign-off run S15 (3bfd1f3), whose
+``make handoff`` measured the routed layout with its SPEF. Release 2.0 (S12)
+gave 8.508, 4.667 and 0.785 mW of standard-cell power, 54.9% and 9.2%,
+release 1.2 (S11) 8.534, 4.652 and 0.724 mW, 54.5% and 8.5%, release 1.1
+(S10) 8.744, 4.750 and 0.706 mW, 54.3% and 8.1%, and release 1.0 (S7)
 8.904, 4.835 and 0.717 mW, 54.3% and 8.1%. The first run of the method (P1),
 with OpenROAD and Verilator, gave standard-cell power 1% and SRAM power 7%
 lower than S7 and the same ratios. Power is at TT, 0.7 V and 25 C, with clk
@@ -865,33 +867,33 @@ at 1.0 ns and propagated clocks.
      - SRAM macros, estimate (mW)
      - total (mW)
    * - ``full``
-     - 8.508
+     - 12.767
      - 100%
-     - 12.705
-     - 21.213
+     - 19.745
+     - 32.512
    * - ``half``
-     - 4.667
-     - 54.9%
-     - 6.869
-     - 11.537
+     - 6.926
+     - 54.3%
+     - 10.649
+     - 17.575
    * - ``idle``
-     - 0.785
-     - 9.2%
-     - 1.031
-     - 1.817
+     - 1.003
+     - 7.9%
+     - 1.547
+     - 2.550
    * - ``full`` at 833 ps (``full_fast``)
-     - 10.206
+     - 15.319
      - 
-     - 15.045
-     - 25.252
+     - 23.394
+     - 38.713
 
-The mean of full load and idle is 54.6%, and the half-load run lies 0.2
-points above it. In the table by group no unit has an excess above 0.005 mW,
-and all groups together come to 0.022 mW. Every unit follows the gaps. In
-``idle`` the clock tree draws 0.38 mW, and the trunk's delay stages, the
-leaf trims and the bank branch (the group ``other``) 0.21 mW, three quarters
-of the standard-cell power. The hold buffers
-draw 0.007 mW at full load. The fast grade's run prices the ``full`` window
+The mean of full load and idle is 53.9%, and the half-load run lies 0.3
+points above it. In the table by group no unit has an excess above 0.008 mW
+(``u_ridge_decide``), and all groups together come to 0.044 mW. Every unit
+follows the gaps. In ``idle`` the clock tree draws 0.53 mW, and the trunk's
+delay stages, the leaf trims and the bank branch (the group ``other``)
+0.25 mW, four fifths of the standard-cell power. The hold buffers draw
+0.093 mW at full load. The fast grade's run prices the ``full`` window
 with every time scaled to 833 ps (``scripts/saif_scale``): the engine is
 synchronous, so each net toggles as often in a cycle at either period, and
 the standard cells draw 1.200 times their power at 1.0 GHz.
@@ -1105,49 +1107,24 @@ chains) and the other failure kinds of ``scan_shift_check`` have no entry.
 ``design_ratios`` and ``reset_paths`` are planted on the final netlist only,
 not on the synthesized one that CI checks.
 
-Release 2.1 ECO
----------------
+ECO stages
+----------
 
-Release 2.1 exists as the patches in ``eco/``, which ``make eco_copy``
-applies to a copy of the project in ``build/eco/src``, where the patched
-model regenerates every test case. The copy is verified as a project of its
-own, with the same bench, scripts and sign-off, and its final layout is the
-ECO's.
+The closing ECO of ``make route`` applies ``flow/close.eco`` to
+``6_routed.odb`` and writes ``6_final.odb``, from which every view and
+every check of the layout start, so sign-off, the own checks and ``make
+equivalence_final`` judge the layout after the ECO. The stage stops on any
+instance, net or pin of the change file that the routed database does not
+hold, and its report (``reports/eco.rpt``) gives the cells added, removed and
+moved, the nets rerouted, the router's markers and the slack of both modes
+at SS and FF before and after. ``make eco ECO_CHANGE=FILE`` runs the same
+stage on ``6_final.odb`` into ``build/guimbard_drc/eco``, with the start's
+DEF and netlist kept under ``frozen/`` for a configuration that compares
+them. No such configuration is in the tree, and no change file besides the
+closing one has been run on release 3.0's layout.
 
-.. list-table::
-   :header-rows: 1
-
-   * - command
-     - what it does
-   * - ``make eco_test``
-     - the patched model's tests, among them the shape tests of the slope
-       test and the review's cases (design review, Release 2.1 review)
-   * - ``make eco_bench``
-     - the locked bench on the patched RTL with the regenerated cases,
-       judged by sign-off from the copy's root (CI runs this and
-       ``eco_test``)
-   * - ``make eco_patch``
-     - the netlist change, which fails unless the patched netlist matches
-       the patched synthesis at every register, clock gate, macro and port
-       point on fresh random vectors, and unless only ridge registers change
-   * - ``make eco_signoff``
-     - both ECO configurations: bench, gate-level runs on the patched
-       synthesis and the ECO's netlist, mutants and coverage on the patched
-       RTL, equivalence, the frozen keep list, the ECO's goals and every
-       other check
-   * - ``make eco_checks``
-     - the own checks on the ECO's layout, run by the copy's make
-   * - ``make -C build/eco/src equivalence_final`` (with the ``-o`` flags
-       of ``ECO_MAKE`` in the Makefile)
-     - the equivalence check of the ECO's final netlist against the patched RTL
-
-The patched RTL gives the calls that the patched model gives on every case,
-and release 2.0's RTL fails the regenerated workload case at its first
-removed call (run R11), so the bench sees the change. The shapes that the
-review worked are in the patched model's tests only; the bench's twelve runs
-are the release's cases regenerated, with no case of its own for the line
-ends. The long swath bench runs on release 2.0's RTL alone, since the ECO
-does not touch the line field.
+Release 2.1's ECO, its copy of the project, its patches and its two
+configurations stay in f224e19, with this guide's section on them.
 
 Known weaknesses
 ----------------
@@ -1156,60 +1133,67 @@ These were found while the block was built and checked. None fails a check
 today. Each is a place where a later change could fail one.
 
 - The power ratios rest on 20 lines of one image with one rule set (half load
-  54.9% and idle 9.2% of full load in S12). Half load lies 0.2 points above
+  54.3% and idle 7.9% of full load in S15). Half load lies 0.3 points above
   the mean of full load and idle. A clock
   enable that stayed high in the gaps would show as an excess in
   ``groups.rpt``, but no limit is set on that excess.
-- Hold slack at FF is +4.2 ps at sign-off (S12), the least of any corner,
-  on ``scan_in[2]`` into ``u_row_combine``. Hold repair brings each end to
-  the flow's 10 ps margin on its estimate at global route and pads none that
-  meet it. ``make hold_estimate`` found that estimate up to 9.0 ps more
-  optimistic than sign-off at FF on the worst ends (run R10), which leaves
-  about 1 ps of the margin. A flow change that moves the estimate further
-  from sign-off can turn hold at FF negative.
-- Hold repair leaves 119 hold buffers, 0.45% of the placed cells (``make
-  hold_buffers``, run S12; 178 in 1.2, 568 in 1.1, 2,879 in 1.0): 94 at
-  ports, 71 of them on ``s_pix_tdata``, whose input registers are registered
-  at the pin against a port budget at the mean register arrival, and 25
-  between flops, 20 of them on scan inputs. The count must stay at 1,000 or
-  less.
+- Hold slack at FF is +6.2 ps in the functional mode and +5.1 ps in scan
+  shift at sign-off (S15), on ``scan_in[6]`` into
+  ``u_rec_build.gen_slot[11].entry_q[55]`` and on ``rst_n`` into the first
+  stage of the core reset synchronizer. Hold repair brings each end to the
+  flow's 10 ps margin on its estimate at global route and pads none that
+  meet it. On release 3.0's layout that estimate was up to 13.0 ps more
+  optimistic than sign-off at FF (``make hold_estimate`` before the last
+  closing change, run S15), more than the margin, and three scan inputs of functional
+  registers came out at -2.3 to +0.8 ps, which the closing ECO buffers
+  (``flow/close.eco``, runs R12 and S15). A flow change that moves the
+  estimate further from sign-off can turn hold at FF negative again, and
+  the change file names instances of the routed database at 8 threads.
+- Hold repair leaves 584 hold buffers, 1.70% of the 34,440 placed cells,
+  fill and taps (``make hold_buffers``, run S15; 119 in release 2.0): 442
+  between flops and 142 at ports. The closing ECO adds 3 more, which the
+  count does not see, since it counts repair's buffers by name. The count
+  must stay at 1,000 or less.
 - The bank branch hangs on copies of the register tree's trunk buffers, the
   loads of the root buffer, and delay stages under each trunk buffer give
   the lead (specification, The bank branch). The registers see the clock at
-  380.7 ps at SS on the mean, and the bank leads at SS are +76.8 to
-  +98.8 ps, about twice the FF leads. At 833 ps the bank gates' enables keep
-  +93.6 ps of setup slack at SS at the least, and the upper bound of the
-  lead (60 ps at FF) rests on that figure. The flow stops when the clock
+  481.4 ps at SS on the mean, and the bank leads at SS are +99.0 to
+  +158.7 ps, about twice the FF leads (S15). At 833 ps the bank gates'
+  enables keep +86.7 ps of setup slack at SS at the least, less than the
+  +93.6 ps of release 2.0 on which the specification derived the upper
+  bound of the lead (60 ps at FF). The flow stops when the clock
   port drives more than the root buffer or the root drives anything but
   buffers. Between registers under different trunk buffers, the delay
   stages lie outside the common clock path, where the derates cost a setup
   or hold path about 6 ps at SS (run R9).
-- Clock skew at the registers is 17.4 ps at SS and 15.0 ps at FF (S12),
-  against limits of 30 and 20 ps (``make clock_skew``). The tree builder
+- Clock skew at the registers is 22.7 ps at SS and 19.9 ps at FF (S15),
+  against limits of 30 and 20 ps (``make clock_skew``), so the FF figure has
+  0.1 ps to spare. The tree builder
   leaves ungated leaves early, and the flow trims them; without the trim the
   skew was 34.3 and 26.5 ps at the clock tree stage (run R9).
 - The lead of the bank clock pins (35 to 60 ps nominal at FF, specification,
   Bank clock schedule) is checked by the flow before hold repair and by
-  ``make hold_buffers`` on the routed layout (+39.5 to +51.2 ps at FF in
-  S12). The sign-off command itself does not check it, nor the register
+  ``make hold_buffers`` on the routed layout (+44.0 to +59.0 ps at FF in
+  S15; the four line banks +54.9 to +59.0 ps, 1.0 ps inside the upper
+  bound). The sign-off command itself does not check it, nor the register
   skew.
-- At the fast grade's 833 ps the least setup slack at SS is +8.5 ps, on
-  ``m_rec_tready`` into the queue pointers ``head_q`` and ``stored_q``,
-  which the pop of the output stage needs in the same cycle (S12, run R10).
-  The output flops follow at +34.6 ps. A longer TREADY wire at the top, or a
+- At the fast grade's 833 ps the least setup slack at SS is +9.0 ps, on
+  ``m_rec_tready`` into the queue pointers ``stored_q``, which the pop of
+  the output stage needs in the same cycle (S15; +8.5 ps in release 2.0,
+  run R10). The output flops follow at +17.9 ps. On release 3.0's first
+  routed layout this path missed by 16.9 ps through a hold buffer, which
+  the closing ECO takes out (run R12). A longer TREADY wire at the top, or a
   larger budget outside, would miss first there.
-- The register check of sign-off does not pair the window polarity
-  registers of ``u_ridge``, nor the flags that read them, on the netlists
-  synthesized at 833 ps: it reports their next states as different from the
-  RTL, though their sources are the same registers as in release 1.2's
-  netlist, on which the check passed. On release 2.0's layout they are
-  listed under ``[[retimed]]`` in its two configurations, with the record
-  masks. On the ECO's layout the check reports the same 48 window polarity,
-  3 west polarity and 64 flag registers (copper, space, end point and
-  junction) and no others, so the ECO's entry in ``signoff/eco.toml`` names
-  only those. What they feed rests on sign-off's random runs, and ``make
-  equivalence_final`` proves each final netlist equal to its RTL. The cause
-  was not found.
+- The register check of sign-off does not pair some ridge registers on
+  release 3.0's final netlist: the window polarity registers of
+  ``u_ridge`` (``window_polarity``, ``west_polarity``,
+  ``west_far_polarity``), the written bits of ``u_ridge_store`` and the east
+  level bits of ``u_ridge_decide``. It reports their next states as
+  different from the RTL. They are listed under ``[[retimed]]`` in both
+  configurations. What they feed rests on sign-off's random runs and the
+  bench, and ``make equivalence_final`` proves the final netlist equal to
+  the RTL. The cause was not found; in release 2.x the check reported the
+  window polarity registers of ``u_ridge`` in the same way.
 - At 833 ps the timer finds no common period of ``clk`` and ``ring_clk``
   (STA-1010). Every path between the two clocks has a bound of its own
   (``constraints/func.sdc``), so no check rests on how their edges line up.
@@ -1222,8 +1206,6 @@ today. Each is a place where a later change could fail one.
 - ``idle`` is not in the sign-off bench's list, which holds twelve runs at
   most. It runs on the routed netlist in the power step only, where it must
   pass like the other two power runs, and not on the RTL.
-- A ring reset in ``scan_mode`` in the middle of traffic is not tested (table
-  under Resets).
 - ``rule_fetch`` assigns an ``apply`` that comes within 31 cycles of a fetch
   start to the swath before that start. This holds because the pipeline puts
   ``apply`` about 7 cycles after the start of the next swath when a swath has
