@@ -237,6 +237,19 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
      - 0 violations
      - 21,232 placed (736 added, 16 removed, 0 moved)
      - 3,416, die 54,331
+   * - `R12 <r12_ridge_rows.rst>`_
+     - working tree, before b065ba2, 8560c76, 8506bfd and 3bfd1f3
+     - release 3.0: rule and model, the ridge rows in four new banks, the
+       twelve-bank floorplan with spare cells, routed at 833 ps; the first
+       routed layout -16.9 at 833 ps and -2.3 hold at FF (sign-off), then
+       the closing ECO
+     - +9.0 at 833 ps, +176.0 at 1,000 ps (sign-off, SS)
+     - 0
+     - +5.1 (sign-off, shift at FF)
+     - 10 (global route after repair; detailed route cleared them)
+     - 0 violations
+     - 26,081 placed (234 spare)
+     - 4,096, die 79,677
    * - `S8 <s08_release_signoff.rst>`_
      - a962743
      - make signoff with the release bars from a clean checkout, before the
@@ -315,3 +328,14 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
      - 0 violations
      - 20,512 and 21,232 placed
      - 3,360 and 3,416, die 54,331
+   * - `S15 <s15_signoff.rst>`_
+     - 3bfd1f3, working tree with document changes
+     - make signoff with --record on release 3.0's layout, both grades,
+       every own check: SIGNOFF OPEN on the pending die-area goal alone
+     - +9.0 at 833 ps, +176.0 at 1,000 ps
+     - 0
+     - +5.1
+     - 10, the layout of R12
+     - 0 violations
+     - 26,081 placed
+     - 4,096, die 79,677
