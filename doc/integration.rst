@@ -39,8 +39,10 @@ Clocks and resets
        two-flop synchronizer, two edges after the block sees it
 
 One layout serves both speed grades. It was built at the fast grade's
-833 ps and signed off at 833 ps and at 1,000 ps, so you can run it at either
-clock or anywhere between, with the same port budgets. At 1.2 GHz a line of
+833 ps and judged by sign-off at 833 ps and at 1,000 ps (release 2.x signed
+off at both; release 3.0 passes every check at both but the pending
+die-area goal), so you can run it at either clock or anywhere between, with
+the same port budgets. At 1.2 GHz a line of
 1,024 beats takes 853 ns instead of 1,024 ns, and the binarizer and the
 result DMA must keep up with that rate. Time the block with
 ``guimbard_drc_func_fast.sdc`` when you clock it at 1.2 GHz and with
