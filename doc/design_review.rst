@@ -376,8 +376,12 @@ min_width 6, nominal 10, nick_tol 1 and min_space 6.
        whose decision runs under the second would lose 8 class-3 records,
        gain class 4 and carry the wrong rule set index.
      - medium
-     - Two line registers of 37 bits keep the enables and band map of the
-       ridge tests of rows T - 1 and T - 2 for the decision and the record.
+     - Line registers keep the enables of classes 3 and 4 and the band map
+       of each row's ridge test for its decision and record. As built in
+       b065ba2 they are three registers of 34 bits, for rows T - 1, T - 2
+       and D, since the active set can change a few cycles before the last
+       beats of the row before are decided (specification, Memories and
+       their schedule).
      - The ``bands`` and ``random`` runs of the testbench.
    * - R4-6
      - Junctions are missed where lines wider than 4 cross or are bridged:
