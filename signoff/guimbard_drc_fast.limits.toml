@@ -92,7 +92,8 @@ load_ff = 4.0
 figure = "bench_line_cycles"
 max = 1024
 
-# outline fixed at RTL freeze: die 294.192 x 184.680 um, from 48% utilization
+# outline fixed at release 3.0's RTL freeze: die 356.400 x 223.560 um, from 48% utilization
+# with twelve fakeram7_256x256 banks (release 2.x, eight banks: 294.192 x 184.680 um)
 [[goal]]
 figure = "die_area_um2"
-max = 54332
+max = 79677
