@@ -184,9 +184,12 @@ module ridge_decide
     east_inside <= (stage9_beat != LAST_BEAT);
   end
 
-  // Keep the band map and the skeleton enables of rows T - 1 and T - 2
+  // Keep the band map and the skeleton enables in three line registers, for rows T - 1, T - 2
+  // and D
   // The fields of a row are those of its ridge test, two lines before its decision, while the
-  // active set may switch in between at a swath's ridge row 0.
+  // active set may switch in between at a swath's ridge row 0. The third register is needed
+  // because the active set can change a few cycles before the last beats of the row before
+  // it are decided.
   logic [MAP_BITS+1:0] newer_fields;
   logic [MAP_BITS+1:0] older_fields;
   logic [MAP_BITS+1:0] decided_fields;
