@@ -71,7 +71,8 @@ ci: test bench long_swath synth reset_paths_synth floorplan place stitch check_f
 # The route stage writes 6_routed.odb, and the ECO stage applies the committed
 # change file for the last timing violations to make 6_final.odb. The file
 # names instances and nets of the routed database that the flow makes at 8
-# threads, and the stage stops on any name that it does not find.
+# threads, and the stage stops on any name that it does not find, and on any
+# expect line of the file that the database does not meet.
 CLOSE_CHANGE := flow/close.eco
 
 include tools/tools.mk
@@ -246,9 +247,10 @@ power_ratios: $(POWER_FILES)
 	scripts/power_ratios -step judge -out $(POWER_DIR)
 
 # ECO on the routed layout. A change file (ECO_CHANGE) lists the cells to add
-# and remove and the pins to connect; scripts/eco_patch derives one from the
-# final netlist and a new synthesis. The stage reads the final database and
-# writes the ECO's database, DEF and netlist into ECO_BUILD.
+# and remove and the pins to connect, with expect lines that tie each name the
+# flow generated to a pin, cell or input port; scripts/eco_patch derives one
+# from the final netlist and a new synthesis. The stage reads the final
+# database and writes the ECO's database, DEF and netlist into ECO_BUILD.
 ECO_CHANGE ?=
 ECO_BUILD := $(BUILD_DIR)/eco
 ECO_LIBERTY := $(wildcard $(LIB_DIR)/*_SS_nldm_*.lib*) $(LIB_DIR)/fakeram7_256x256.lib

@@ -1115,7 +1115,22 @@ The closing ECO of ``make route`` applies ``flow/close.eco`` to
 every check of the layout start, so sign-off, the own checks and ``make
 equivalence_final`` judge the layout after the ECO. The stage stops on any
 instance, net or pin of the change file that the routed database does not
-hold, and its report (``reports/eco.rpt``) gives the cells added, removed and
+hold. Names that the flow generated (a letter prefix and a number, such as
+``net2570``, ``_17744_`` or ``hold3676``) mean the intended objects only on
+the database that the file was written for, so the file ties each one by
+expect lines: ``expect net NET INST PIN`` (the net is on that pin),
+``expect cell INST MASTER``, ``expect link INST PIN INST2 PIN2`` (both pins
+on one net) and ``expect fanin NET PORT CELLS`` (the input port reaches the
+net through at most that many combinational cells). The stage checks them
+all on the start database before any edit, and stops on one that fails or on
+a generated name that no expect line ties. ``flow/close.eco`` ties its five
+such names with ten lines; the stage was run by hand on copies of it with a
+name pointing at the wrong net, with a wrong input port and with the lines
+of ``hold3676`` left out, and stopped on each (run S16). No committed test
+of the stage exists. ``scripts/eco_patch`` writes an ``expect net`` line for
+each generated old net that it connects and an ``expect cell`` line for each
+generated cell that it removes; that change was not run, since no functional
+ECO is made on release 3.0's layout. Its report (``reports/eco.rpt``) gives the cells added, removed and
 moved, the nets rerouted, the router's markers and the slack of both modes
 at SS and FF before and after. ``make eco ECO_CHANGE=FILE`` runs the same
 stage on ``6_final.odb`` into ``build/guimbard_drc/eco``, with the start's
@@ -1148,7 +1163,8 @@ today. Each is a place where a later change could fail one.
   registers came out at -2.3 to +0.8 ps, which the closing ECO buffers
   (``flow/close.eco``, runs R12 and S15). A flow change that moves the
   estimate further from sign-off can turn hold at FF negative again, and
-  the change file names instances of the routed database at 8 threads.
+  the change file names instances of the routed database at 8 threads; its
+  expect lines stop the stage if those names come to mean other objects.
 - Hold repair leaves 584 hold buffers, 1.70% of the 34,440 placed cells,
   fill and taps (``make hold_buffers``, run S15; 119 in release 2.0): 442
   between flops and 142 at ports. The closing ECO adds 3 more, which the

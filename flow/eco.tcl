@@ -102,9 +102,17 @@ proc print_figures {label figures} {
 
 # read the patch
 # Lines are split on blanks by hand, because the names hold brackets and
-# backslashes that a Tcl list would take apart.
+# backslashes that a Tcl list would take apart. An expect line ties a name
+# of the start database to what the patch means by it:
+#   expect net NET INST PIN         NET is on pin INST/PIN
+#   expect cell INST MASTER         INST is a MASTER
+#   expect link INST PIN INST2 PIN2 both pins are on one net
+#   expect fanin NET PORT CELLS     input PORT reaches NET through at most
+#                                   CELLS combinational cells
 set arity {net 2 cell 3 disconnect 3 connect 4 remove 2}
+set expect_arity {net 5 cell 4 link 6 fanin 5}
 set operations {net {} cell {} disconnect {} connect {} remove {}}
+set expectations {}
 set fh [open $eco_patch]
 set line_number 0
 foreach line [split [read $fh] \n] {
@@ -115,12 +123,162 @@ foreach line [split [read $fh] \n] {
   }
   set words [regexp -all -inline {\S+} $line]
   set kind [lindex $words 0]
+  if {$kind eq "expect"} {
+    set form [lindex $words 1]
+    if {![dict exists $expect_arity $form] || [llength $words] != [dict get $expect_arity $form]} {
+      error "patch line $line_number cannot be read: $line"
+    }
+    lappend expectations [list $line_number {*}[lrange $words 1 end]]
+    continue
+  }
   if {![dict exists $arity $kind] || [llength $words] != [dict get $arity $kind]} {
     error "patch line $line_number cannot be read: $line"
   }
   dict lappend operations $kind [list $line_number {*}[lrange $words 1 end]]
 }
 close $fh
+
+# Input ports whose nets reach a net through at most a number of
+# combinational cells, as a list of port and cell count.
+proc fanin_ports {net limit} {
+  set frontier [list $net]
+  set seen [dict create]
+  set found {}
+  for {set depth 0} {$depth <= $limit && $frontier ne ""} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          lappend found [list [$bterm getName] $depth]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || [[$inst getMaster] isSequential] || [dict exists $seen $inst]} {
+          continue
+        }
+        dict set seen $inst 1
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# Names on a pin's net, as INST/PIN, for the messages.
+proc net_pins {net} {
+  set names [lmap bterm [$net getBTerms] {string cat "port " [$bterm getName]}]
+  foreach iterm [$net getITerms] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [join [lrange $names 0 5] {, }][expr {[llength $names] > 6 ? ", ..." : ""}]
+}
+
+# Check every expect line on the start database, before any edit. The
+# messages say what the name is instead.
+proc expect_inst {line name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "patch line $line: expect: no instance $name in the start database"
+  }
+  return $inst
+}
+proc expect_net {line name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    error "patch line $line: expect: no net $name in the start database"
+  }
+  return $net
+}
+proc expect_pin_net {line inst_name pin_name} {
+  set iterm [[expect_inst $line $inst_name] findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "patch line $line: expect: $inst_name has no pin $pin_name"
+  }
+  if {[$iterm getNet] eq "NULL"} {
+    error "patch line $line: expect: $inst_name/$pin_name is not connected"
+  }
+  return [$iterm getNet]
+}
+set tied [dict create]
+foreach expectation $expectations {
+  set args [lassign $expectation line form]
+  switch $form {
+    net {
+      lassign $args net_name inst_name pin_name
+      set net [expect_net $line $net_name]
+      set pin_net [expect_pin_net $line $inst_name $pin_name]
+      if {$pin_net ne $net} {
+        error "patch line $line: expect: net $net_name is not on $inst_name/$pin_name, which is on\
+          [$pin_net getName]; $net_name connects [net_pins $net]"
+      }
+      dict set tied $net_name 1
+      dict set tied $inst_name 1
+    }
+    cell {
+      lassign $args inst_name master_name
+      set master [[expect_inst $line $inst_name] getMaster]
+      if {[$master getName] ne $master_name} {
+        error "patch line $line: expect: $inst_name is a [$master getName], not a $master_name"
+      }
+      dict set tied $inst_name 1
+    }
+    link {
+      lassign $args inst_name pin_name other_name other_pin
+      set net [expect_pin_net $line $inst_name $pin_name]
+      set other_net [expect_pin_net $line $other_name $other_pin]
+      if {$net ne $other_net} {
+        error "patch line $line: expect: $inst_name/$pin_name is on [$net getName] and\
+          $other_name/$other_pin on [$other_net getName], not on one net"
+      }
+      dict set tied $inst_name 1
+      dict set tied $other_name 1
+    }
+    fanin {
+      lassign $args net_name port_name limit
+      if {![string is integer -strict $limit] || $limit < 0} {
+        error "patch line $line: expect: $limit is no cell count"
+      }
+      set net [expect_net $line $net_name]
+      set reached [fanin_ports $net $limit]
+      if {[lsearch -exact -index 0 $reached $port_name] < 0} {
+        set found [lmap entry $reached {format "%s (%d cells)" {*}$entry}]
+        error "patch line $line: expect: input $port_name does not reach net $net_name through $limit\
+          cells or fewer; [expr {$found eq "" ? "no input does" : "it is reached from [join $found {, }]"}]"
+      }
+      dict set tied $net_name 1
+    }
+  }
+}
+
+# Stop on a name of the start database that the flow generated, a letter
+# prefix and a number, which no expect line ties. Such a name means the
+# intended object only on the database that the patch was written for.
+set patch_names [dict create]
+foreach kind {net cell} {
+  foreach op [dict get $operations $kind] {
+    dict set patch_names [lindex $op 1] 1
+  }
+}
+foreach op [concat [dict get $operations disconnect] [dict get $operations connect] [dict get $operations remove]] {
+  set words [lassign $op line]
+  set names [list [lindex $words 0]]
+  if {[llength $words] == 3} {
+    lappend names [lindex $words 2]
+  }
+  foreach name $names {
+    if {[regexp {^[A-Za-z]*_?[0-9]+_?$} $name] && ![dict exists $patch_names $name] &&
+        ![dict exists $tied $name]} {
+      error "patch line $line: $name is a name that the flow generated, and no expect line ties it"
+    }
+  }
+}
+puts "ECO: [llength $expectations] expect lines hold on the start database, [dict size $tied] names tied"
 
 # time the start layout
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
