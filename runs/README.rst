@@ -339,3 +339,15 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
      - 0 violations
      - 26,081 placed
      - 4,096, die 79,677
+   * - `S16 <s16_release_signoff.rst>`_
+     - b05e7aa
+     - make signoff with the release bars from a clean checkout (release
+       3.0), both grades, every own check: SIGNOFF PASS for both, the
+       layout and views of S15 byte for byte
+     - +9.0 at 833 ps, +176.0 at 1,000 ps
+     - 0
+     - +5.1
+     - 10, the layout of R12
+     - 0 violations
+     - 26,081 placed
+     - 4,096, die 79,677
