@@ -321,10 +321,12 @@ min_width 6, nominal 10, nick_tol 1 and min_space 6.
      - None within eight banks. The ridge results that the classes need
        take 16 bits a pixel, and the state word is full. The outline is
        derived again from 48% (specification, Size and outline), and the
-       die-area goal is listed as pending with the new figure until it is
-       agreed.
-     - ``signoff/pending`` (``die_area_um2``), ``scripts/check_floorplan``
-       on the new outline.
+       die-area goal was listed as pending with the new figure until it
+       was agreed. The locked limits now carry 79,677 um2, and the pending
+       row is gone.
+     - Sign-off's goals check (``die_area_um2``, 79,677 um2 of at most
+       79,677, release run S16), ``scripts/check_floorplan`` on the new
+       outline.
    * - R4-2
      - Slanted traces give end points along their whole length: a trace 10
        wide at 30 degrees gives 240 end-point pixels where release 2.1

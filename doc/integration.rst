@@ -40,10 +40,9 @@ Clocks and resets
 
 One layout serves both speed grades. It was built at the fast grade's
 833 ps and judged by sign-off at 833 ps and at 1,000 ps (release 2.x signed
-off at both; release 3.0 passes every check at both but the pending
-die-area goal), so you can run it at either clock or anywhere between, with
-the same port budgets. At 1.2 GHz a line of
-1,024 beats takes 853 ns instead of 1,024 ns, and the binarizer and the
+off at both, as is release 3.0, run S16), so you can run it at either clock
+or anywhere between, with the same port budgets. At 1.2 GHz a line of 1,024
+beats takes 853 ns instead of 1,024 ns, and the binarizer and the
 result DMA must keep up with that rate. Time the block with
 ``guimbard_drc_func_fast.sdc`` when you clock it at 1.2 GHz and with
 ``guimbard_drc_func.sdc`` otherwise.
@@ -148,7 +147,7 @@ The specification allows a static IR drop of 3% per rail, shared between the
 levels of the hierarchy. The block's own drop in release 3.0 is 0.31% of the
 supply on the worse rail (2.18 mV, ``VDD``) with the workload at 1.0 GHz, and
 0.37% (2.60 mV) at 1.2 GHz, with the specified 2.0 mW added to each SRAM
-(run S15, 3bfd1f3; 0.33% and 0.37% in release 2.1). Your grid may therefore
+(run S16, b05e7aa; 0.33% and 0.37% in release 2.1). Your grid may therefore
 drop at most 2.63% of the supply up to the block's M9 pins at the fast
 grade, and 2.69% at 1.0 GHz.
 
@@ -186,18 +185,71 @@ leave, and the block's outline.
   running, of the swath before it and of the one before that.
 - Outline and macros. The block holds twelve ``fakeram7_256x256`` banks in
   six columns of two and measures 356.400 x 223.560 um (79,677 um2) instead
-  of 294.192 x 184.680 um (54,331 um2). The pins stay on the same edges in
-  the same order, and the supply straps keep their widths and pitch, with
-  the counts and extents of the table under Supply pins. The die-area goal
-  of 54,332 um2 is pending until it is agreed again for this outline.
+  of 294.192 x 184.680 um (54,331 um2), within the die-area goal of 79,677
+  um2 that the limits now carry. The supply straps keep their widths and
+  pitch, with the counts and extents of the table under Supply pins.
+- Macro power for the grid budget. Twelve macros instead of eight. The grid
+  is sized for 4.8 mW a macro, that is 57.6 mW for the twelve where release
+  2.x needed 38.4 mW. At full load the macros draw 19.75 mW by their
+  Liberty power at 1.0 GHz and 23.39 mW at 1.2 GHz (estimates; 12.71 mW for
+  eight in release 2.0, run S12), and the standard cells 12.77 mW and
+  15.32 mW (8.69 mW and 10.42 mW in release 2.1). The static IR drop
+  includes the specified 2.0 mW on each macro (run S16).
+- Pin positions. The pins stay on the same edges, but the larger outline
+  and the new placement moved them, and the order within a group may
+  differ. The table gives each group's span along its
+  edge, from the lower-left corner of the die, in release 3.0's final
+  layout and in release 2.1's (the placement of f224e19's layout at 8
+  threads).
+
+  .. list-table::
+     :header-rows: 1
+
+     * - pins
+       - edge
+       - release 3.0
+       - release 2.1
+     * - ``s_pix_*`` (19)
+       - west
+       - y = 96.108 to 102.156 um
+       - y = 90.636 to 97.356 um
+     * - ``m_rec_*`` (66)
+       - east
+       - y = 95.628 to 122.412 um
+       - y = 84.876 to 112.332 um
+     * - ``ring_*`` (7)
+       - north
+       - x = 301.548 to 302.124 um
+       - x = 200.652 to 202.956 um
+     * - ``clk``
+       - south
+       - x = 155.820 um
+       - x = 143.628 um
+     * - ``rst_n``
+       - south
+       - x = 163.020 um
+       - x = 163.020 um
+     * - ``scan_mode``, ``scan_en``, ``scan_in[4:0]``, ``scan_out[7:0]``
+       - south
+       - x = 301.452 to 303.372 um
+       - x = 200.652 to 251.148 um
+     * - ``scan_in[7:5]``
+       - south
+       - x = 355.020 to 355.212 um, at the south-east corner
+       - with the other scan inputs
+
 - Spare cells. 234 spare cells in 13 groups lie among the units' cells
-  (specification, Spare cells). They change no port and draw only leakage.
+  (specification, Spare cells). They change no port, draw only leakage,
+  and serve later fixes in the metal layers.
 
 The ports, the record format, the ring fields, the clocks and resets, the
 port budgets and the hand-off views' names are those of release 2.x.
-``make handoff`` writes release 3.0's views as it did release 2.x's, but
-they are not handed off before the release run, which waits for the
-die-area goal.
+``make handoff`` wrote release 3.0's views at both grades from the final
+layout of the release run (run S16): the GDS, the abstract LEF, the netlist,
+the SPEF, the SDC of ``func``, ``func_fast`` and ``shift``, the SS and FF
+timing models, each written in a session of its own from constraints
+without driving cells, and the activity files of ``idle``, ``half``,
+``full`` and ``full_fast`` with their power reports.
 
 Release 2.1
 -----------

@@ -848,8 +848,9 @@ other two. A row whose power follows the gaps has an excess near zero.
 Results
 ~~~~~~~
 
-These figures come from release 3.0's sign-off run S15 (3bfd1f3), whose
-``make handoff`` measured the routed layout with its SPEF. Release 2.0 (S12)
+These figures come from release 3.0's release run S16 (b05e7aa), whose
+``make handoff`` measured the routed layout with its SPEF; its power reports
+are byte for byte those of run S15 (3bfd1f3). Release 2.0 (S12)
 gave 8.508, 4.667 and 0.785 mW of standard-cell power, 54.9% and 9.2%,
 release 1.2 (S11) 8.534, 4.652 and 0.724 mW, 54.5% and 8.5%, release 1.1
 (S10) 8.744, 4.750 and 0.706 mW, 54.3% and 8.1%, and release 1.0 (S7)
@@ -1145,7 +1146,9 @@ Known weaknesses
 ----------------
 
 These were found while the block was built and checked. None fails a check
-today. Each is a place where a later change could fail one.
+today. Each is a place where a later change could fail one. The figures
+named from run S15 are equal in the release run S16, which rebuilt the same
+layout.
 
 - The power ratios rest on 20 lines of one image with one rule set (half load
   54.3% and idle 7.9% of full load in S15). Half load lies 0.3 points above

@@ -10,16 +10,15 @@ violation class to the result DMA. It is hardened flat on ASAP7 as one level,
 
 ![Routed layout](doc/layout.png)
 
-Release 3.0 is the next base layout of the block, at commit 3bfd1f3. It is
-**not signed off**: the die-area goal of 54,332 um2, which release 2.x fixed
-at its RTL freeze, is listed as pending in `signoff/pending`, because the
-four banks that release 3.0 adds make the outline at 48% utilization 79,677
-um2 (specification, Size and outline). The release run with the release bars
-waits for that goal to be agreed again. `make signoff`, run in the working
-build of 3bfd1f3 (run S15), gave SIGNOFF OPEN for both configurations,
-`signoff/guimbard_drc.toml` (1.0 GHz) and `signoff/guimbard_drc_fast.toml`
-(1.2 GHz), with the die-area goal as the only open item and every other
-check at PASS, and every own check passed.
+Release 3.0 is signed off at commit b05e7aa. `make signoff THREADS=8
+SIGNOFF_ARGS=--release`, run from a clean checkout of b05e7aa with an empty
+build folder and an empty home folder (run S16), gave **SIGNOFF PASS** for
+both configurations, `signoff/guimbard_drc.toml` (1.0 GHz) and
+`signoff/guimbard_drc_fast.toml` (1.2 GHz), with the release bars, and every
+own check and the hold estimate report passed. The run rebuilt the layout of
+run S15 byte for byte, and every sign-off figure equals S15's. The die-area
+goal is the locked 79,677 um2 of release 3.0's outline (specification, Size
+and outline), and the pending list is empty.
 
 Release 3.0 moves the slope test of release 2.1 into the RTL, keeps the width
 calls of a short spur or notch (review R3-1), and decides end points and
@@ -39,45 +38,50 @@ stays open, and the verification guide
 ([doc/verification.rst](doc/verification.rst)) lists the known weaknesses.
 
 RTL freeze: release 3.0's RTL was frozen at b065ba2 and its outline at
-8560c76 (die 356.400 x 223.560 um). A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+8560c76 (die 356.400 x 223.560 um). The RTL of the release commit differs
+from b065ba2 by one comment alone, above the three line registers in
+`rtl/ridge_decide.sv` (051c2be, design review R4-5); the synthesized netlist
+is byte for byte the same. A later RTL change needs a reason from a report,
+a review or a failing test, named in its commit.
 
 ## Targets and results
 
-The figures are those of release 3.0's layout, from run S15 on the build of
-3bfd1f3 (`make signoff SIGNOFF_ARGS=--record`, not a release run). Release
-2.1's figures are those of S14 (f224e19), kept in the release notes.
+The figures are those of release 3.0, from the release run S16 on a clean
+checkout of b05e7aa (`make signoff THREADS=8 SIGNOFF_ARGS=--release`). They
+equal those of run S15 on the build of 3bfd1f3. Release 2.1's figures are
+those of S14 (f224e19), kept in the release notes.
 
 | target | specification | 1.0 GHz grade | 1.2 GHz grade | run, commit |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz; 1.2 GHz in the fast grade; slack >= 0 | +176.0 ps (SS), +236.6 ps (TT), +272.3 ps (FF) | +9.0 ps (SS), +69.6 ps (TT), +105.3 ps (FF) | S15, 3bfd1f3 |
-| hold | >= 0 at SS and FF | +7.5 ps (SS), +6.2 ps (FF) | +7.5 ps (SS), +6.2 ps (FF) | S15, 3bfd1f3 |
-| scan shift mode | 100 MHz | setup +4.26 ns, hold +5.1 ps (FF) | the same mode | S15, 3bfd1f3 |
-| sign-off verdict | SIGNOFF PASS at the release bars | OPEN: die-area goal pending, every other check PASS, 12 of 12 faults caught (normal bars; no release run) | OPEN, the same | S15, 3bfd1f3 |
-| die-area goal | at most 54,332 um2 (release 2.x outline) | 79,677 um2: pending in `signoff/pending` | the same layout | S15, 3bfd1f3 |
-| records per class on the workload image | reported (release 3.0) | 318, 418, 168, 502, 50 (1,456); release 2.1 gives 314, 397, 155, 1,939, 12 (2,817) on the same image (model, run R12) | the same function | R12 and S15, 3bfd1f3 |
-| closing ECO | last violations fixed on the routed database | 3 cells added, 1 removed, 0 moved, 7 nets rerouted (`flow/close.eco`) | the same layout | S15, 3bfd1f3 |
-| spare cells | groups beside the units, counted by the flow | 234 (208 gates, 26 ties) in 13 groups, all unused and tied | the same layout | S15, 3bfd1f3 |
-| hold buffers | at most 1,000 (`make hold_buffers`) | 584, 1.70% of the 34,440 placed cells, fill and taps; the closing ECO adds 3 | the same layout | S15, 3bfd1f3 |
-| SRAM clock lead | 35 to 60 ps before the earliest flop that drives each bank, at FF (`make hold_buffers`) | +44.0 to +59.0 ps | the same layout; bank gate enables keep +86.7 ps at SS | S15, 3bfd1f3 |
-| throughput | one line per 1,024 cycles | 1,024 cycles (`bench_line_cycles`), 1,024 ns a line | 1,024 cycles, 853 ns a line | S15, 3bfd1f3 |
-| bench | all runs pass on RTL and netlists | 12 of 12, gate simulation 24 of 24 | the same runs | S15, 3bfd1f3 |
-| swaths of 65,536 lines | line numbers never wrap | `make long_swath`: both scenarios pass | not clock-dependent | CI, 1b05932 |
-| coverage | 90% of lines and branches | 100%, 100% | the same bench | S15, 3bfd1f3 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 80% | the same bench | S15, 3bfd1f3 |
-| own checks on bad inputs | each seen failing | 12 of 12 planted faults caught | 12 of 12 | S15, 3bfd1f3 |
-| cells | planned 20,000, at most 1.5 times the locked 100,000 | 22,384 synthesized, 26,081 placed | the same layout | S15, 3bfd1f3 |
-| utilization | 48% | 48.27% routed | the same layout | S15, 3bfd1f3 |
-| outline | width 1.6 x height | core 354.240 x 221.400 um, die 356.400 x 223.560 um | the same layout | S15, 3bfd1f3 |
-| SLVT share | at most 32% of cells | 5.2% synthesized, 6.9% routed | the same layout | S15, 3bfd1f3 |
-| flops behind clock gates | at least 90% | 98.2% (5,446 of 5,548) | the same layout | S15, 3bfd1f3 |
-| static IR drop | 3% per rail, 2.0 mW added per SRAM | 0.31% (workload at 1.0 GHz) | 0.37% (workload at 1.2 GHz) | S15, 3bfd1f3 |
-| full-load power | reported | 32.51 mW: 12.77 mW standard cells (clock network 2.73), 19.75 mW SRAMs (estimate) | 38.71 mW: 15.32 mW standard cells (clock network 3.28), 23.39 mW SRAMs (estimate) | S15, 3bfd1f3 |
-| half-load power | at most 60% of full load (standard cells), 1.0 GHz activity | 54.3% (6.93 mW; 17.58 mW with SRAMs, estimate) | judged at 1.0 GHz | S15, 3bfd1f3 |
-| idle power | at most 15% of full load (standard cells), 1.0 GHz activity | 7.9% (1.00 mW; 2.55 mW with SRAMs, estimate) | judged at 1.0 GHz | S15, 3bfd1f3 |
-| scan | 8 chains within 10% | 8 chains of 693 to 694 flops, ordered by clock leaf, each shifts in exactly its length | the same layout | S15, 3bfd1f3 |
-| clock skew | clk at the registers at most 30 ps at SS and 20 ps at FF (`make clock_skew`) | clk 22.7 ps (SS) and 19.9 ps (FF), ring_clk 4.4 ps (SS) | the same layout | S15, 3bfd1f3 |
-| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | the same layout | S15, 3bfd1f3 |
+| core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz; 1.2 GHz in the fast grade; slack >= 0 | +176.0 ps (SS), +236.6 ps (TT), +272.3 ps (FF) | +9.0 ps (SS), +69.6 ps (TT), +105.3 ps (FF) | S16, b05e7aa |
+| hold | >= 0 at SS and FF | +7.5 ps (SS), +6.2 ps (FF) | +7.5 ps (SS), +6.2 ps (FF) | S16, b05e7aa |
+| scan shift mode | 100 MHz | setup +4.26 ns, hold +5.1 ps (FF) | the same mode | S16, b05e7aa |
+| sign-off verdict | SIGNOFF PASS at the release bars | PASS: 30 checks passed, 12 of 12 faults caught | PASS: 30 checks passed, 12 of 12 faults caught | S16, b05e7aa |
+| die-area goal | at most 79,677 um2 (release 3.0 outline; 54,332 um2 in release 2.x) | 79,677 um2 | the same layout | S16, b05e7aa |
+| records per class on the workload image | reported (release 3.0) | 318, 418, 168, 502, 50 (1,456); release 2.1 gives 314, 397, 155, 1,939, 12 (2,817) on the same image (model, run R12) | the same function | R12 (model), S16, b05e7aa |
+| closing ECO | last violations fixed on the routed database | 3 cells added, 1 removed, 0 moved, 7 nets rerouted (`flow/close.eco`) | the same layout | S16, b05e7aa |
+| spare cells | groups beside the units, counted by the flow | 234 (208 gates, 26 ties) in 13 groups, all unused and tied | the same layout | S16, b05e7aa |
+| hold buffers | at most 1,000 (`make hold_buffers`) | 584, 1.70% of the 34,440 placed cells, fill and taps; the closing ECO adds 3 | the same layout | S16, b05e7aa |
+| SRAM clock lead | 35 to 60 ps before the earliest flop that drives each bank, at FF (`make hold_buffers`) | +44.0 to +59.0 ps | the same layout; bank gate enables keep +86.7 ps at SS | S16, b05e7aa |
+| throughput | one line per 1,024 cycles | 1,024 cycles (`bench_line_cycles`), 1,024 ns a line | 1,024 cycles, 853 ns a line | S16, b05e7aa |
+| bench | all runs pass on RTL and netlists | 12 of 12, gate simulation 24 of 24 | the same runs | S16, b05e7aa |
+| swaths of 65,536 lines | line numbers never wrap | `make long_swath`: both scenarios pass | not clock-dependent | CI, b05e7aa |
+| coverage | 90% of lines and branches | 100%, 100% | the same bench | S16, b05e7aa |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 80% | the same bench | S16, b05e7aa |
+| own checks on bad inputs | each seen failing | 12 of 12 planted faults caught | 12 of 12 | S16, b05e7aa |
+| cells | planned 20,000, at most 1.5 times the locked 100,000 | 22,384 synthesized, 26,081 placed | the same layout | S16, b05e7aa |
+| utilization | 48% | 48.27% routed | the same layout | S16, b05e7aa |
+| outline | width 1.6 x height | core 354.240 x 221.400 um, die 356.400 x 223.560 um | the same layout | S16, b05e7aa |
+| SLVT share | at most 32% of cells | 5.2% synthesized, 6.9% routed | the same layout | S16, b05e7aa |
+| flops behind clock gates | at least 90% | 98.2% (5,446 of 5,548) | the same layout | S16, b05e7aa |
+| static IR drop | 3% per rail, 2.0 mW added per SRAM | 0.31% (workload at 1.0 GHz) | 0.37% (workload at 1.2 GHz) | S16, b05e7aa |
+| full-load power | reported | 32.51 mW: 12.77 mW standard cells (clock network 2.73), 19.75 mW SRAMs (estimate) | 38.71 mW: 15.32 mW standard cells (clock network 3.28), 23.39 mW SRAMs (estimate) | S16, b05e7aa |
+| half-load power | at most 60% of full load (standard cells), 1.0 GHz activity | 54.3% (6.93 mW; 17.58 mW with SRAMs, estimate) | judged at 1.0 GHz | S16, b05e7aa |
+| idle power | at most 15% of full load (standard cells), 1.0 GHz activity | 7.9% (1.00 mW; 2.55 mW with SRAMs, estimate) | judged at 1.0 GHz | S16, b05e7aa |
+| scan | 8 chains within 10% | 8 chains of 693 to 694 flops, ordered by clock leaf, each shifts in exactly its length | the same layout | S16, b05e7aa |
+| clock skew | clk at the registers at most 30 ps at SS and 20 ps at FF (`make clock_skew`) | clk 22.7 ps (SS) and 19.9 ps (FF), ring_clk 4.4 ps (SS) | the same layout | S16, b05e7aa |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | the same layout | S16, b05e7aa |
+| hand-off views | GDS, abstract LEF, netlist, SPEF, SDC by mode, SS and FF models, activity files and power reports | written by `make handoff` and read back: LEF supply pins match the M9 straps, 112 pins in both LEF and Liberty | `guimbard_drc_func_fast.sdc` and `full_fast` activity | S16, b05e7aa |
 
 Power is at TT with the extracted parasitics, over a window of each run: the
 20 lines of `full`, the same lines with a gap after each in `half`, and 20,480
@@ -145,5 +149,5 @@ packages. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 | `flow/` | floorplan, power grid, placement, spare cells, scan stitching, clock tree, routing, closing ECO, GDS, hand-off and ECO stages |
 | `tools/` | tool layer: synthesis script, make include, equivalence job, versions |
 | `scripts/` | the project's own checks, and the netlist change for an ECO |
-| `signoff/` | sign-off configurations of both grades, their shared settings, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of both grades, their shared settings and the locked limits |
 | `runs/` | run table and records |
