@@ -250,6 +250,17 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
      - 0 violations
      - 26,081 placed (234 spare)
      - 4,096, die 79,677
+   * - `R13 <r13_edge_junctions.rst>`_
+     - working tree, before the commit that holds the record
+     - model only: candidate rules for a metal-only fix of release 3.0's
+       listed misses; none qualifies, so no ECO was made
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - `S8 <s08_release_signoff.rst>`_
      - a962743
      - make signoff with the release bars from a clean checkout, before the

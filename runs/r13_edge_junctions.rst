@@ -1,0 +1,222 @@
+R13: candidates for a metal-only fix of release 3.0
+====================================================
+
+Release 3.0 carries 234 spare cells in 13 groups so that a functional miss
+can be fixed in the metal layers alone (specification, Spare cells). Such a
+fix must be combinational, add no flop, memory, pipeline stage, port or
+record field, fit in about 30 gates of the masters that the groups hold, and
+call no true feature less. This run looked for one among the listed misses
+that a failing test names. None qualifies, so no rule, RTL change or ECO
+was made, and release 3.0 stays as signed off at b05e7aa.
+
+The figures come from ``scripts/edge_junction_study`` at the commit that
+holds this record. It runs the model's tests with each candidate rule in
+place of the release 3.0 rule, on the hand-checked shapes and on 24 random
+images of 60 rows (``substrate`` with ``blobs``, seeds 0 to 23, the first
+4,096 columns). Each image is cut into swaths of rows 4 to 21, 22 to 39 and
+40 to 55. A junction in the three rows at each swath edge counts as true
+when the whole image, with no edge there, has one within 2 pixels.
+
+Candidates
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 30 18
+
+   * - miss
+     - cause
+     - change and gate estimate
+     - outcome
+   * - Slot end 12 rows below the first row: 2 junction pixels in row 0
+       (review R4-3)
+     - The ridge test ties a first-row pixel with the row outside, so the
+       first row is a ridge wherever the width falls toward the slot. The
+       ring of radius 2 repeats that row outside the swath, and the slope
+       pixels beside the crossing plateau edge split it, so three runs are
+       seen.
+     - Rules A to D below, 17 to about 72 gates.
+     - Every rule that drops the 2 pixels also drops the junction of a stem
+       into a bar along the edge rows. Not a fix.
+   * - The same slot end 12 rows above the last row: 2 pixels in the last
+       row (found in this run)
+     - As above, mirrored.
+     - As above.
+     - Listed as a strict expected failure.
+   * - Right-angle bends of lines 13 and 16 wide: 4 junction pixels each
+       (review R4-3)
+     - The plateau edge running to the inner corner is level, so the ring
+       holds three runs: both arms and that edge. Its bits match those of a
+       true tee.
+     - Telling the edge apart needs the widths or slopes of pixels two steps
+       out, which the ridge banks do not hold. New bank bits, not spares.
+     - Not a fix.
+   * - Square ends of slanted traces (review R4-4) and acute corners (review
+       R3-3): width calls at the corners
+     - The corner pixels fall, but they are narrow across their row or
+       column, so the across test keeps their calls.
+     - Rule E drops the across term at a tip, 16 to 32 gates in ``ridge``.
+       Rule F drops it where a diagonal neighbor is wider and the three
+       opposite fall, which needs the four diagonal terms of the slope test
+       apart, more than 60 gates.
+     - Neither clears a corner, and each loses a call that review R3-1
+       added. Not a fix.
+
+Slot end near a swath edge
+--------------------------
+
+At the slot end's junction pixel (row 0, column 5 of the test image), the
+ring bits are set at positions 1, 4 to 6 and 11. Position 1 is the plateau
+edge at column 4, repeated above the swath, position 11 is the same edge two
+rows down, and positions 4 to 6 are the first row's own ridge east of the
+center. A stem 5 pixels wide that meets a bar 2 rows high along the first
+row gives the same bits, with the stem in place of the plateau edge and the
+bar's ridge in place of the first row's. The whole image has a junction
+where such a stem meets a plane beyond the edge, so that call is true, while
+the slot end's is not. The level and copper ridge bits that the decision
+reads cannot tell the two apart, and only the widths can: near 30 in the
+plane beside the slot, 4 to 8 in the bar.
+
+The rules tried, each in the junction test alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - rule
+     - change
+     - cost in the RTL
+   * - A
+     - Slope pixels of the first and last rows count as level.
+     - One NAND2 of the row's two inside flags and one AO22 or OA22 a pixel
+       on ``stage8_new_level`` in ``ridge``, 17 gates.
+   * - B
+     - For a center in an edge row, the outside ring position in its own
+       column counts as set.
+     - ``ridge_decide`` holds no flag for the decided row's edge at the
+       beat being decided. The stage-9 flags run one beat ahead and can
+       belong to the next row at a row's last beat. Needs a new flop, and
+       32 OR gates.
+   * - C
+     - For a center in an edge row, the ring row two rows outside is empty.
+     - Ring rows 0 and 4 and their two east lead bits gated by the far and
+       near inside flags, 36 AND gates and 2 shared, about 50 with the
+       masters that the groups hold.
+   * - C1
+     - As C, in the first row only.
+     - 18 AND gates and 1 shared.
+   * - D
+     - Every outside row of the ring is empty.
+     - Ring rows 0, 1, 3 and 4, about 72 AND gates.
+
+``scripts/edge_junction_study``, hand-checked shapes (junction pixels, with
+"wrong" where the count is not the right one):
+
+.. code-block:: text
+
+   slot end at row 0: release 3.0 0, A 0, B 0, C 0, C1 0, D 0
+   slot end at row 1: release 3.0 0, A 0, B 0, C 0, C1 0, D 0
+   slot end at row 2: release 3.0 0, A 0, B 0, C 0, C1 0, D 0
+   slot end at row 12: release 3.0 2 (wrong), A 0, B 0, C 0, C1 0, D 0
+   slot end 12 rows above the last row: release 3.0 2 (wrong), A 0, B 0, C 0, C1 2 (wrong), D 0
+   stem into a bar in the first two rows: release 3.0 2, A 0 (wrong), B 0 (wrong), C 0 (wrong), C1 0 (wrong), D 0 (wrong)
+   stem into a bar in the last two rows: release 3.0 2, A 0 (wrong), B 0 (wrong), C 0 (wrong), C1 2, D 0 (wrong)
+
+Random images, junctions in the three rows at each swath edge, against the
+315 junction pixels that the whole images have in those rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - swath calls
+     - with no whole-image call near
+     - whole-image calls found
+     - lost against release 3.0
+     - gained
+   * - release 3.0
+     - 105
+     - 25
+     - 85
+     - 0
+     - 0
+   * - A
+     - 76
+     - 15
+     - 65
+     - 20
+     - 0
+   * - B
+     - 85
+     - 14
+     - 79
+     - 6
+     - 0
+   * - C
+     - 111
+     - 23
+     - 103
+     - 7
+     - 25
+   * - C1
+     - 115
+     - 24
+     - 105
+     - 3
+     - 23
+   * - D
+     - 137
+     - 38
+     - 123
+     - 11
+     - 49
+
+Every rule loses true calls that release 3.0 makes. C and C1 find more of
+the whole image's junctions than release 3.0 does, because an empty row
+outside lets a branch along the edge count as its own run, but they lose the
+stem into a bar in the first row. Rule A keeps the workload image's records
+at 318, 418, 168, 502 and 50, because that image has clear edge rows, and
+changes four committed bench cases (``framing_gap``, ``overflow``,
+``random`` and ``ring``).
+
+Width calls at corners
+----------------------
+
+``scripts/edge_junction_study``, width calls of class 0 (copper) or 2
+(space) on the shapes of review R3-1, R3-3 and R4-4:
+
+.. code-block:: text
+
+   acute corner, 45 degree line 12 wide: release 3.0 16 (wrong), E 12 (wrong), F 12 (wrong)
+   square end of a trace 10 wide at 30 degrees: release 3.0 9 (wrong), E 2 (wrong), F 4 (wrong)
+   short spur 3 wide and 2 long: release 3.0 2, E 0 (wrong), F 2
+   short notch 4 wide and 2 deep: release 3.0 4, E 2, F 0 (wrong)
+
+With either rule, the model tests ``test_short_spur_is_flagged`` (E) or
+``test_short_notch_is_flagged`` (F) fail, and both strict expected failures
+still fail.
+
+Tests added
+-----------
+
+The model tests now hold the shapes that a later fix at the swath edges must
+keep: a slot end at rows 0, 1 and 2 with no junction, a stem into a bar
+along the first and along the last two rows with its two junction pixels,
+and a line end 2 rows high along each edge with its end point. The slot end
+12 rows above the last row is a strict expected failure beside the one at
+the first row. Rule A makes both stem tests fail, and a line 3 rows high
+makes the end-point test fail.
+
+A line 3 pixels wide through the first row with a branch 3 wide along rows
+0 to 2 gives no junction. Repeated above the swath, the branch is a bar 6
+rows high, so this is the miss of review R4-6 at an edge.
+
+Not run
+-------
+
+No rule was written into the specification or the model, so there was no
+review of one, no RTL or netlist change, no ECO stage and no sign-off of an
+ECO layout. The spare cells stay unused and tied. The random images stand in
+for real substrate content at swath edges, and a call counts as true by the
+whole image's result within 2 pixels, which is the model's own rule and not
+an independent truth.
