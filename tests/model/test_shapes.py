@@ -345,6 +345,53 @@ def test_slot_end_near_the_first_row_has_no_junction():
     assert not rule_classes(canvas.image)[4].any()
 
 
+@pytest.mark.parametrize("row", [0, 1, 2])
+def test_slot_end_in_the_first_rows_has_no_junction(row):
+    canvas = Canvas(64, 48)
+    canvas.image[:] = True
+    canvas.vertical(19, 10, y=row, value=False)
+    assert not rule_classes(canvas.image)[4].any()
+
+
+@pytest.mark.xfail(strict=True, reason="the plane's saturated rows reach the last row of the swath")
+def test_slot_end_near_the_last_row_has_no_junction():
+    # a slot 10 pixels wide ending 12 rows above the last row of a swath
+    canvas = Canvas(64, 48)
+    canvas.image[:] = True
+    canvas.vertical(19, 10, y=0, height=52, value=False)
+    assert not rule_classes(canvas.image)[4].any()
+
+
+# A stem that meets a bar along the first or last rows is a junction. Its ring
+# bits there match those of the slot end above, so a rule that drops the slot
+# end's junction pixels drops these too (runs/r13_edge_junctions.rst).
+
+@pytest.mark.parametrize("edge", ["first", "last"])
+def test_stem_into_a_bar_in_the_edge_rows_is_a_junction(edge):
+    # a bar 2 rows high and 32 long, and a stem 5 wide and 20 long at columns 22 to 26
+    canvas = Canvas(30, 48)
+    if edge == "first":
+        canvas.rect(8, 0, 32, 2)
+        canvas.vertical(22, 5, y=2, height=20)
+        row = 0
+    else:
+        canvas.rect(8, 28, 32, 2)
+        canvas.vertical(22, 5, y=8, height=20)
+        row = 29
+    flags = rule_classes(canvas.image)
+    assert np.argwhere(flags[4]).tolist() == [[row, 23], [row, 25]]
+
+
+@pytest.mark.parametrize("edge", ["first", "last"])
+def test_line_end_in_the_edge_rows_is_an_end_point(edge):
+    # a line 2 rows high along the edge, ending at column 24
+    canvas = Canvas(30, 48)
+    canvas.rect(0, 0 if edge == "first" else 28, 25, 2)
+    flags = rule_classes(canvas.image)
+    assert np.argwhere(flags[3]).tolist() == [[1 if edge == "first" else 28, 24]]
+    assert not flags[4].any()
+
+
 @pytest.mark.xfail(strict=True, reason="the corners of a slanted square end are narrow across their rows")
 def test_slanted_line_end_has_no_width_calls():
     # a trace 10 pixels wide at 30 degrees with a square end
