@@ -354,12 +354,21 @@ min_width 6, nominal 10, nick_tol 1 and min_space 6.
        the first row keeps its 2. Fewer crossings keep a junction: of the 49
        crossings of lines 2 to 10 wide, 12 keep one (a line 2 or 3 wide
        across one 2 to 5 wide, or 4 or 5 wide across one 2 or 3 wide)
-       against 31 before the change and none in release 2.1.
+       against 31 before the change and none in release 2.1. Run R13
+       looked for a metal-only fix of the slot end and the bends and found
+       none. Every rule that drops the slot end's 2 pixels also drops the
+       junction of a stem into a bar along the edge rows, whose ring bits
+       are the same. The same slot end 12 rows above the last row gives 2
+       in the last row.
      - ``test_line_wider_than_the_saturated_width_has_no_junction``,
        ``test_parallel_ridges_two_apart_count_once``,
-       ``test_bend_gives_one_end_point_and_no_junction``; strict expected
-       failures ``test_wide_bend_has_no_junction`` and
-       ``test_slot_end_near_the_first_row_has_no_junction``.
+       ``test_bend_gives_one_end_point_and_no_junction``,
+       ``test_slot_end_in_the_first_rows_has_no_junction``,
+       ``test_stem_into_a_bar_in_the_edge_rows_is_a_junction``,
+       ``test_line_end_in_the_edge_rows_is_an_end_point``; strict expected
+       failures ``test_wide_bend_has_no_junction``,
+       ``test_slot_end_near_the_first_row_has_no_junction`` and
+       ``test_slot_end_near_the_last_row_has_no_junction``.
    * - R4-4
      - The across test brings back width calls at the square ends of lines
        that are not aligned with the rows: traces 7 to 12 wide at 15 to 75
@@ -368,7 +377,10 @@ min_width 6, nominal 10, nick_tol 1 and min_space 6.
      - medium
      - None found that keeps the short spur and notch. Limiting the test to
        pixels that fall along a row or column loses the notch. Listed as a
-       known weakness with the acute corner of R3-3.
+       known weakness with the acute corner of R3-3. Run R13 tried two more
+       rules, no across term at a tip and none where a diagonal neighbor is
+       wider. Neither clears a corner, and they lose the spur and the notch
+       of R3-1.
      - Strict expected failures ``test_slanted_line_end_has_no_width_calls``
        and ``test_acute_corner_has_no_width_calls``.
    * - R4-5

@@ -1246,10 +1246,18 @@ layout.
   (review R4-6). Of the 49 crossings of lines 2 to 10 wide, 12 give a
   junction, none in release 2.1. Right-angle bends of lines 13 and 16 pixels
   wide give 4 junction pixels each, and a slot end 12 rows below the first
-  row of a swath gives 2 in that row (review R4-3). Every bend gives one end
-  point, at the tip of its outer corner. ``test_wide_bend_has_no_junction``
-  and ``test_slot_end_near_the_first_row_has_no_junction`` are strict
-  expected failures.
+  row of a swath gives 2 in that row (review R4-3), as does the same slot end
+  12 rows above the last row. Every bend gives one end point, at the tip of
+  its outer corner. ``test_wide_bend_has_no_junction``,
+  ``test_slot_end_near_the_first_row_has_no_junction`` and
+  ``test_slot_end_near_the_last_row_has_no_junction`` are strict expected
+  failures. No metal-only fix was found for them (run R13). The slot end's
+  ring bits match those of a stem that meets a bar along the edge rows,
+  which is a true junction and has tests of its own, and the bend's third
+  run needs widths that the ridge banks do not hold. A line 3 pixels wide
+  through the first row with a branch 3 wide along rows 0 to 2 gives no
+  junction, because the branch, repeated above the swath, is a bar 6 rows
+  high (review R4-6).
 - The across test keeps the width calls at the base of a spur or notch one
   or two rows deep, which release 2.1 lost (review R3-1), and so also keeps
   some at corners that are narrow across their rows: 16 class-0 pixels at
