@@ -196,9 +196,10 @@ clock_skew: $(FINAL_DEF) $(FINAL_SPEF)
 
 # hold buffers by what they protect, at most 1,000, and the SRAM clock lead within its bounds, with the
 # bank gates' enable slack at the fast grade's period, which binds the upper bound
-hold_buffers: $(FINAL_DEF) $(FINAL_SPEF)
-	@echo "hold_buffers: hold buffers by class, at most 1,000, and SRAM clock lead of $(FINAL_DEF)"
-	CLK_PERIOD=$(FAST_CLK_PERIOD) scripts/hold_buffers -def $(FINAL_DEF) -spef $(FINAL_SPEF) -out $(REPORT_DIR)/hold_buffers.rpt
+hold_buffers: $(FINAL_DEF) $(FINAL_SPEF) $(CLOSE_CHANGE)
+	@echo "hold_buffers: hold buffers by source and class, at most 1,000, and SRAM clock lead of $(FINAL_DEF)"
+	CLK_PERIOD=$(FAST_CLK_PERIOD) scripts/hold_buffers -def $(FINAL_DEF) -spef $(FINAL_SPEF) -eco $(CLOSE_CHANGE) \
+	  -out $(REPORT_DIR)/hold_buffers.rpt
 
 # the flow's hold slack at global route and on the final layout against the fast grade's sign-off,
 # on the worst hold ends of func, for the margin of hold repair

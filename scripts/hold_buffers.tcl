@@ -186,14 +186,182 @@ proc pin_name {pin} {
   return [regsub {\[\d+\]$} [get_property $pin lib_pin_name] ""]
 }
 
-# classify every hold buffer
+# Loads of a net: the input pins of instances and the output ports.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend loads $bterm
+    }
+  }
+  return $loads
+}
+
+# Next spare inverter in series, when it is the only load of the output.
+proc next_inverter {inst} {
+  set net [[signal_pin $inst output] getNet]
+  set loads [net_loads $net]
+  if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+    return ""
+  }
+  set load [[lindex $loads 0] getInst]
+  if {[dict exists $::used_spares $load] && [dict get $::used_spares $load] eq "inverter"} {
+    return $load
+  }
+  return ""
+}
+
+# find and classify every hold buffer
 if {$::env(HOLD_BUFFERS_CLASSIFY)} {
-  set hold_count 0
+  set def_name [file tail $::env(HOLD_BUFFERS_DEF)]
+
+  # repair's buffers and those of the ECO stage's own repair
+  # flow/eco.tcl names the buffers of its repair rounds eco_hold_<N>_, which
+  # no change file lists.
+  set sources [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![regexp {^hold\d+$} $name]} {
+    if {[regexp {^hold\d+$} $name]} {
+      dict set sources $name repair
+    } elseif {[regexp {^eco_hold_\d+_} $name]} {
+      dict set sources $name eco
+    }
+  }
+
+  # the change files' buffers
+  # Every cell line of a change file whose master is a buffer in the
+  # libraries is taken as a hold buffer of the ECO. The DEF must hold each
+  # and lack every cell that the files remove, or it is not the layout after
+  # the change.
+  foreach cell $::env(HOLD_BUFFERS_ECO_CELLS) {
+    lassign $cell name master where
+    if {[$block findInst $name] eq "NULL"} {
+      error "$where adds $name, which $def_name lacks"
+    }
+    set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$lib_cell eq ""} {
+      error "$where: $master is in no library"
+    }
+    if {[$lib_cell is_buffer]} {
+      dict set sources $name eco
+    }
+  }
+  foreach removal $::env(HOLD_BUFFERS_ECO_REMOVED) {
+    lassign $removal name where
+    if {[$block findInst $name] ne "NULL"} {
+      error "$where removes $name, which $def_name still holds"
+    }
+  }
+
+  # sort the spare buffers and inverters that have a load
+  # flow/spares.tcl names a spare spare_<region>_<group>_<index>, ties its
+  # inputs low and leaves its output open, so a load on the output means that a
+  # change put it to use.
+  set spare_region_names [lmap {region where members count} $spare_regions {set region}]
+  set used_spares [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(.+)_\d+_\d+$} [$inst getName] -> region] || $region ni $spare_region_names} {
       continue
     }
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $spare_group $master_name]} {
+      continue
+    }
+    set lib_cell [lindex [get_lib_cells -quiet */$master_name] 0]
+    if {$lib_cell eq ""} {
+      error "spare [$inst getName]: $master_name is in no library"
+    }
+    if {[$lib_cell is_buffer]} {
+      set spare_kind buffer
+    } elseif {[$lib_cell is_inverter]} {
+      set spare_kind inverter
+    } else {
+      continue
+    }
+    set output [signal_pin $inst output]
+    if {$output ne "" && [$output getNet] ne "NULL" && [llength [net_loads [$output getNet]]] > 0} {
+      dict set used_spares $inst $spare_kind
+    }
+  }
+
+  # pair the spare inverters, from the head of each series
+  set units {}
+  dict for {inst spare_kind} $used_spares {
+    if {$spare_kind eq "buffer"} {
+      lappend units [list $inst ""]
+      continue
+    }
+    set input_net [[signal_pin $inst input] getNet]
+    set driver [expr {$input_net eq "NULL" ? "NULL" : [$input_net getFirstOutput]}]
+    if {$driver ne "NULL" && [dict exists $used_spares [$driver getInst]] &&
+        [dict get $used_spares [$driver getInst]] eq "inverter"} {
+      continue
+    }
+    for {set first $inst} {$first ne ""} {} {
+      set second [next_inverter $first]
+      if {$second eq ""} {
+        break
+      }
+      lappend units [list $first $second]
+      set first [next_inverter $second]
+    }
+  }
+
+  # A spare counts only where every pin that it feeds, through buffers and
+  # inverters, is a register, SRAM or port pin. Others went to slew or logic
+  # fixes.
+  set hold_names [dict keys $sources]
+  set spare_units {}
+  foreach unit $units {
+    lassign $unit first second
+    set last [expr {$second eq "" ? $first : $second}]
+    set end_kinds [lsort -unique [lmap end [chain_ends [[signal_pin $last output] getNet]] {lindex $end 0}]]
+    set held [expr {[llength $end_kinds] > 0}]
+    foreach kind $end_kinds {
+      if {$kind ni {register sram port}} {
+        set held 0
+      }
+    }
+    if {$held} {
+      lappend spare_units $unit
+      lappend hold_names [$first getName]
+      if {$second ne ""} {
+        lappend hold_names [$second getName]
+      }
+    }
+  }
+  set counted [dict create]
+  foreach name $hold_names {
+    dict set counted $name 1
+  }
+  dict for {inst spare_kind} $used_spares {
+    if {![dict exists $counted [$inst getName]]} {
+      puts $rows [join [list SPARE [$inst getName] [[$inst getMaster] getName]] \t]
+    }
+  }
+
+  # classify every hold buffer
+  set hold_buffers {}
+  foreach name [lsort -dictionary [dict keys $sources]] {
+    lappend hold_buffers [list [$block findInst $name] [dict get $sources $name] $name]
+  }
+  foreach unit $spare_units {
+    lassign $unit first second
+    set label [$first getName]
+    if {$second ne ""} {
+      append label + [$second getName]
+    }
+    lappend hold_buffers [list $first spare $label]
+  }
+  set hold_count 0
+  foreach hold_buffer $hold_buffers {
+    lassign $hold_buffer inst source label
+    set name [$inst getName]
     incr hold_count
     if {[instance_kind $inst] ne "buffer"} {
       error "$name ([[$inst getMaster] getName]) is not a buffer"
@@ -250,13 +418,13 @@ if {$::env(HOLD_BUFFERS_CLASSIFY)} {
     # a chain begins where the input is not driven by another hold buffer
     set head 1
     foreach iterm [$input_net getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^hold\d+$} [[$iterm getInst] getName]]} {
+      if {[$iterm isOutputSignal] && [dict exists $counted [[$iterm getInst] getName]]} {
         set head 0
       }
     }
-    puts $rows [join [list BUFFER $name [[$inst getMaster] getName] $class $decided $start_name $end_pin $head] \t]
+    puts $rows [join [list BUFFER $source $label [[$inst getMaster] getName] $class $decided $start_name $end_pin $head] \t]
   }
-  puts "hold_buffers: $hold_count hold buffers classified"
+  puts "hold_buffers: $hold_count hold buffers classified, [llength $spare_units] of them spares"
 
   # count the placed cells without fill and macros
   set cell_count 0
