@@ -262,40 +262,56 @@ include tools/eco.mk
 eco: $(ECO_BUILD)/6_final.odb
 
 # each sign-off run writes its verdict, so that one that fails stops no other
+# The verdict file holds the command's own last SIGNOFF line, since OPEN and
+# PARTIAL exit 0 like PASS.
 define signoff_run
 	@mkdir -p $(SIGNOFF_DIR)
-	@rm -f $(SIGNOFF_DIR)/$(1).failed
-	($(2)) || touch $(SIGNOFF_DIR)/$(1).failed
+	@rm -f $(SIGNOFF_DIR)/$(1).failed $(SIGNOFF_DIR)/$(1).verdict
+	($(2)) 2>&1 | tee $(SIGNOFF_DIR)/$(1).log || touch $(SIGNOFF_DIR)/$(1).failed
+	grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_DIR)/$(1).log | tail -n 1 > $(SIGNOFF_DIR)/$(1).verdict \
+	  || echo "SIGNOFF (no verdict line in $(SIGNOFF_DIR)/$(1).log)" > $(SIGNOFF_DIR)/$(1).verdict
 endef
 
 .PHONY: signoff_main signoff_fast
 
 signoff_main:
-	$(call signoff_run,$@,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$(DESIGN) -j $(THREADS))
+	$(call signoff_run,$@,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$(DESIGN) -j $(SIGNOFF_THREADS))
 
 signoff_fast:
-	$(call signoff_run,$@,signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$(DESIGN)_fast -j $(THREADS))
+	$(call signoff_run,$@,signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$(DESIGN)_fast -j $(SIGNOFF_THREADS))
 
 # the whole sign-off: the command at both grades, then every own check, each
 # run even if one fails
 # SIGNOFF_JOBS runs that many sign-off configurations side by side, each with
-# THREADS threads. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change
-# that moves the figures.
+# SIGNOFF_THREADS threads (THREADS unless set). SIGNOFF_ARGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 1
+SIGNOFF_THREADS ?= $(THREADS)
 signoff: gds handoff
 	@echo "signoff: $(SIGNOFF_CONFIG) and $(FAST_SIGNOFF_CONFIG)"
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff_main signoff_fast
 	failed=""; \
-	for verdict in $(SIGNOFF_DIR)/*.failed; do \
-	  if [ -e "$$verdict" ]; then failed="$$failed $$(basename $$verdict .failed)"; fi; \
+	verdicts=""; \
+	open=""; \
+	for run in signoff_main signoff_fast; do \
+	  verdict=$$(cat "$(SIGNOFF_DIR)/$$run.verdict" 2>/dev/null || echo "SIGNOFF (no verdict file for $$run)"); \
+	  echo "signoff: $$run: $$verdict"; \
+	  verdicts="$$verdicts$${verdicts:+, }$${verdict%%:*}"; \
+	  if [ -e "$(SIGNOFF_DIR)/$$run.failed" ]; then failed="$$failed $$run"; continue; fi; \
+	  case "$$verdict" in \
+	    "SIGNOFF PASS "*) ;; \
+	    "SIGNOFF OPEN "* | "SIGNOFF PARTIAL "*) open="$$open $$run";; \
+	    *) failed="$$failed $$run";; \
+	  esac; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory hold_estimate || failed="$$failed hold_estimate"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the command and every own check passed"
+	if [ -n "$$failed" ]; then echo "signoff: $$verdicts; failed:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "signoff: $$verdicts; not signed off:$$open; every own check passed"; exit 0; fi; \
+	echo "signoff: $$verdicts; the command and every own check passed"
 
 clean:
 	rm -rf $(BUILD_DIR) $(SIGNOFF_DIR)/$(DESIGN).bench $(SIGNOFF_DIR)/$(DESIGN).early $(SIGNOFF_DIR)/$(DESIGN)_fast.early \
