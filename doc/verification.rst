@@ -1203,16 +1203,22 @@ layout.
   routed layout this path missed by 16.9 ps through a hold buffer, which
   the closing ECO takes out (run R12). A longer TREADY wire at the top, or a
   larger budget outside, would miss first there.
-- The register check of sign-off does not pair some ridge registers on
-  release 3.0's final netlist: the window polarity registers of
-  ``u_ridge`` (``window_polarity``, ``west_polarity``,
-  ``west_far_polarity``), the written bits of ``u_ridge_store`` and the east
-  level bits of ``u_ridge_decide``. It reports their next states as
-  different from the RTL. They are listed under ``[[retimed]]`` in both
-  configurations. What they feed rests on sign-off's random runs and the
-  bench, and ``make equivalence_final`` proves the final netlist equal to
-  the RTL. The cause was not found; in release 2.x the check reported the
-  window polarity registers of ``u_ridge`` in the same way.
+- The register check of sign-off reads each row of the unpacked
+  ``window_polarity [ROWS][P]`` of ``u_ridge`` as one word whose bit k is
+  pixel 15 - k, while synthesis names each flop by its element. Paired by
+  name, every netlist flop of the window then meets the mirrored pixel, and
+  the check reports those 48 registers and the 166 that read them
+  (``west_polarity``, ``west_far_polarity``, the written bits of
+  ``u_ridge_store`` and two east level bits of ``u_ridge_decide``) as
+  different from the RTL. Replaying the check's own counterexample in
+  simulation gave the same next state on the RTL and the final netlist once
+  the pixels were matched by element. The ``[[retimed]]`` entry of both
+  configurations therefore lists ``u_ridge.window_polarity*`` alone, which
+  the check pairs by behaviour, and it then proves all 5,560 registers with
+  no random runs (run S17). ``window_width`` is read the same way, but its
+  names never match the netlist's, so the check pairs it by behaviour
+  unasked. A new unpacked array whose names do match would be reported in
+  the same way.
 - At 833 ps the timer finds no common period of ``clk`` and ``ring_clk``
   (STA-1010). Every path between the two clocks has a bound of its own
   (``constraints/func.sdc``), so no check rests on how their edges line up.

@@ -12,12 +12,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# registers of the ridge unit that the register check does not pair
-# On the final netlist of release 3.0 the check finds the next states of the window polarity
-# registers, of the ridge bank's write register and of two decision registers different from the
-# RTL, as it did for the window polarity registers from release 2.0 on. The equivalence check
-# proves the final netlist equal to the RTL (make equivalence_final), and sign-off proves every
-# output and macro input equal.
+# ridge window registers, paired by behaviour
+# The register check reads each row of the unpacked window_polarity [ROWS][P] as one word whose
+# bit k is pixel 15 - k, while synthesis names each flop by its element, so by name it pairs
+# every netlist flop with the mirrored pixel and reports them and the 166 registers that read
+# them as different. Listed, they are paired by behaviour, and every register is proved.
 [[retimed]]
-registers = ["u_ridge.window_polarity*", "u_ridge.west_polarity*", "u_ridge.west_far_polarity*", "u_ridge_store.written*", "u_ridge_decide.east_level*"]
-reason = "the register check does not pair these ridge registers on the final netlist; the equivalence check proves the final netlist equal to the RTL (make equivalence_final)"
+registers = ["u_ridge.window_polarity*"]
+reason = "the register check reads window_polarity[r] as one word with pixel 15 - k in bit k, so by name it would pair each netlist flop with the mirrored pixel; listed, the flops are paired by behaviour and all 5,560 registers are proved"
