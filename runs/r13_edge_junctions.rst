@@ -10,9 +10,9 @@ that a failing test names. None qualifies, so no rule, RTL change or ECO
 was made, and release 3.0 stays as signed off at b05e7aa.
 
 The figures come from ``scripts/edge_junction_study`` at the commit that
-holds this record. It runs the model's tests with each candidate rule in
-place of the release 3.0 rule, on the hand-checked shapes and on 24 random
-images of 60 rows (``substrate`` with ``blobs``, seeds 0 to 23, the first
+holds this record. It computes the junctions, or the width calls, of each
+candidate rule beside those of the release 3.0 rule, on the hand-checked
+shapes and on 24 random images of 60 rows (``substrate`` with ``blobs``, seeds 0 to 23, the first
 4,096 columns). Each image is cut into swaths of rows 4 to 21, 22 to 39 and
 40 to 55. A junction in the three rows at each swath edge counts as true
 when the whole image, with no edge there, has one within 2 pixels.
@@ -174,10 +174,11 @@ Random images, junctions in the three rows at each swath edge, against the
 Every rule loses true calls that release 3.0 makes. C and C1 find more of
 the whole image's junctions than release 3.0 does, because an empty row
 outside lets a branch along the edge count as its own run, but they lose the
-stem into a bar in the first row. Rule A keeps the workload image's records
-at 318, 418, 168, 502 and 50, because that image has clear edge rows, and
-changes four committed bench cases (``framing_gap``, ``overflow``,
-``random`` and ``ring``).
+stem into a bar in the first row. With rule A in the model, both slot-end
+expected failures pass, both stem tests fail, and the committed cases of four
+bench runs (``framing_gap``, ``overflow``, ``random`` and ``ring``) no longer
+match the generator. The other model tests pass. The workload image keeps
+its records at 318, 418, 168, 502 and 50, because it has clear edge rows.
 
 Width calls at corners
 ----------------------
@@ -192,9 +193,10 @@ Width calls at corners
    short spur 3 wide and 2 long: release 3.0 2, E 0 (wrong), F 2
    short notch 4 wide and 2 deep: release 3.0 4, E 2, F 0 (wrong)
 
-With either rule, the model tests ``test_short_spur_is_flagged`` (E) or
-``test_short_notch_is_flagged`` (F) fail, and both strict expected failures
-still fail.
+The model's tests were also run by hand with rules A, E and F patched into
+the model. With rule E ``test_short_spur_is_flagged`` fails, with rule F
+``test_short_notch_is_flagged`` fails, and with either the two corner tests
+still fail as expected.
 
 Tests added
 -----------
