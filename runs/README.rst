@@ -362,3 +362,16 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
      - 0 violations
      - 26,081 placed
      - 4,096, die 79,677
+   * - `S17 <s17_signoff_after_r13.rst>`_
+     - 3e03fa9
+     - make signoff with the release bars from a clean checkout after run
+       R13, both grades, every own check: SIGNOFF PASS for both, the layout
+       and views of S16 byte for byte, 587 hold buffers counted by source;
+       and a run with a pending row that ends SIGNOFF OPEN
+     - +9.0 at 833 ps, +176.0 at 1,000 ps
+     - 0
+     - +5.1
+     - 10, the layout of R12
+     - 0 violations
+     - 26,081 placed
+     - 4,096, die 79,677
