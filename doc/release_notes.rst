@@ -1,6 +1,42 @@
 guimbard-drc release notes
 ==========================
 
+After release 3.0
+-----------------
+
+No release 3.1 was made. A fix in the metal layers alone, built from
+release 3.0's spare cells, was looked for among the listed misses that a
+failing test names (run R13), and none qualifies. The slot end near a swath
+edge gives the same ring bits as a stem that meets a bar along the edge
+rows, which is a true junction, so every rule that drops the slot end's
+junction pixels drops that one too. The bends' third run needs widths that
+the ridge banks do not hold, and two rules for the width calls at slanted
+ends and acute corners cleared neither and lost the calls of review R3-1.
+Release 3.0 stays as released at b05e7aa, and the spare cells stay unused.
+
+The tree after it changes no RTL, constraint or layout script:
+
+- ``make signoff`` ends with each configuration's verdict as the command
+  printed it, and says that everything passed only when both are SIGNOFF
+  PASS and every own check passed. A run with an open goal now ends with
+  "not signed off" (run S17).
+- ``make hold_buffers`` counts the buffers that the closing ECO adds, and
+  any spare used as a hold buffer, beside repair's: 587 in all, 584 from
+  repair and 3 from the ECO.
+- The ``[[retimed]]`` entry of both configurations lists only
+  ``u_ridge.window_polarity*``, with its cause. The register check reads
+  each row of that unpacked array as one word in mirrored pixel order, so by
+  name it paired every flop with the wrong pixel. With the narrower entry it
+  proves all 5,560 registers.
+- The model's tests hold the junctions and end points at the swath edges
+  that a later fix must keep, and the slot end 12 rows above the last row is
+  a new strict expected failure beside the one near the first row.
+
+Run S17, ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a clean
+checkout of 3e03fa9, rebuilt release 3.0's layout and hand-off views byte
+for byte and gave SIGNOFF PASS for both configurations, 30 checks each, with
+every own check passed.
+
 Release 3.0
 -----------
 

@@ -611,9 +611,14 @@ Hold buffers
 ``scripts/hold_buffers`` (``make hold_buffers``, and an own check of ``make
 signoff``) reads the routed DEF with the hand-off SPEF in the layout tool,
 once at FF and once at SS, with ``scan_en`` free as in the layout stages. It
-counts the instances that the hold repair names ``hold<N>`` and sorts each
-by what it protects: SRAM input pins, flops fed by SRAM outputs, flop to flop
-(by end pin, data or scan input) and ports. A buffer is traced through
+counts every buffer added for hold: the instances that the hold repair names
+``hold<N>``, the buffers that the change files of the closing ECO add
+(``-eco``, ``flow/close.eco`` from make), less any that a change removes,
+and every spare ``BUFx2``, or pair of spare ``INVx1``, whose output now
+drives registers, SRAMs or ports. The report gives the count of each source
+and the total, and sorts every buffer by what it protects: SRAM input pins,
+flops fed by SRAM outputs, flop to flop (by end pin, data or scan input) and
+ports. A buffer is traced through
 buffers and inverters to the pins that it feeds and back to its start; where
 logic stops the trace, the worst hold path through it at FF decides. It also
 gives the nominal clock arrival at the registers and SRAM clock pins, the
@@ -621,16 +626,20 @@ lead of each SRAM clock pin over the earliest and the mean flop that drives
 its inputs, and the setup slack of each bank clock gate's enable with the
 constraints' derates.
 
-It fails above 1,000 hold buffers (``-limit`` sets another count for a
-reading), and when the lead of any bank clock pin at FF lies outside
+It fails above 1,000 hold buffers in total (``-limit`` sets another count
+for a reading), and when the lead of any bank clock pin at FF lies outside
 ``bank_clock_lead_min`` and ``bank_clock_lead_max`` of ``flow/settings.tcl``
 (the bounds of the specification, Bank clock schedule). The
 lead at SS is reported only. It also fails when a run of the layout tool
 fails, a row does not parse, a corner is missing, or a bank's lead can't be
-computed because the bank has no clock arrival or no launching flop. Each
+computed because the bank has no clock arrival or no launching flop. A
+change file that is missing, empty or holds a line that does not parse fails
+it, and so does a DEF that lacks a cell that a change file adds or keeps one
+that it removes, because that DEF is not the layout after the ECO. Each
 failure is printed on a line of its own that begins with ``hold_buffers
-FAIL:``, and the report ends with the limits and the verdict. S15 gave 584
-hold buffers and leads of +44.0 to +59.0 ps at FF on release 3.0's layout,
+FAIL:``, and the report ends with the limits and the verdict. S17 gave 587
+hold buffers (584 from repair, 3 from the closing ECO and no spares) and
+leads of +44.0 to +59.0 ps at FF on release 3.0's layout,
 and S11 gave 178 and +42.2 to +46.6 ps on release 1.2's (run R9 has the table by
 class against release 1.1, and R8 that of 1.1 against 1.0). The fault entries ``hold_buffers_over_limit``
 and ``hold_buffers_bank_lead`` take the layout past each limit (Own checks
@@ -645,9 +654,9 @@ What these scripts do not check
 - Two flops that exchange places in one chain give the same shift result. Only
   the link check of the chain file finds them.
 - The skew figures are not compared with the tree builder's own report.
-- ``hold_buffers`` knows a hold buffer by its name only. A buffer that the
-  hold repair put in under another name, or a delay in a cell that a repair
-  sized up for hold, is not counted.
+- ``hold_buffers`` knows a repair buffer by its name and an ECO buffer by
+  its change file. A buffer that a repair put in under another name, or a
+  delay in a cell that a repair sized up for hold, is not counted.
 
 Power and design ratios
 -----------------------
@@ -1037,6 +1046,18 @@ build of 6752f3c (routed DEF, final netlist, chain file, stitched DEF and
 hand-off SPEF), and each check passed on the clean copy. The messages of the
 table are from those runs.
 
+The change-file inputs of ``hold_buffers`` were tried by hand with the
+script of 2353a26 on the working build of release 3.0's layout, with the
+report written outside the build. The clean layout
+passed with 587 buffers, and each bad input failed: ``-limit 586`` (``587
+hold buffers, over the limit of 586``), a change file with a line cut short
+(``line 37 of ... does not parse``), a missing and an empty change file,
+a second change file that adds a cell the DEF lacks, and the routed DEF from
+before the closing ECO (``flow/close.eco line 11 adds eco_hold_scan_in_6,
+which 6_routed.def lacks``). A copy of the final DEF with a spare buffer and
+a spare inverter pair wired in front of flop data pins counted 589, and a
+spare buffer in front of a gate input was listed as used for another fix.
+
 The two clock entries were tried by hand on copies of the routed DEF and
 hand-off SPEF of release 1.1 (797a7ab). ``hold_buffers`` passed on the clean
 copy with leads of +37.1 to +59.7 ps at FF and failed on the planted one.
@@ -1147,8 +1168,8 @@ Known weaknesses
 
 These were found while the block was built and checked. None fails a check
 today. Each is a place where a later change could fail one. The figures
-named from run S15 are equal in the release run S16, which rebuilt the same
-layout.
+named from run S15 are equal in the release run S16 and in run S17 (3e03fa9),
+which rebuilt the same layout.
 
 - The power ratios rest on 20 lines of one image with one rule set (half load
   54.3% and idle 7.9% of full load in S15). Half load lies 0.3 points above
@@ -1168,11 +1189,10 @@ layout.
   estimate further from sign-off can turn hold at FF negative again, and
   the change file names instances of the routed database at 8 threads; its
   expect lines stop the stage if those names come to mean other objects.
-- Hold repair leaves 584 hold buffers, 1.70% of the 34,440 placed cells,
-  fill and taps (``make hold_buffers``, run S15; 119 in release 2.0): 442
-  between flops and 142 at ports. The closing ECO adds 3 more, which the
-  count does not see, since it counts repair's buffers by name. The count
-  must stay at 1,000 or less.
+- The layout holds 587 hold buffers, 1.70% of the 34,440 placed cells and
+  taps (``make hold_buffers``, run S17; 119 in release 2.0): 584 from
+  hold repair and 3 from the closing ECO, 442 between flops and 145 at
+  ports. No spare cell is used. The count must stay at 1,000 or less.
 - The bank branch hangs on copies of the register tree's trunk buffers, the
   loads of the root buffer, and delay stages under each trunk buffer give
   the lead (specification, The bank branch). The registers see the clock at

@@ -37,6 +37,20 @@ buildable from their commits. The release notes
 stays open, and the verification guide
 ([doc/verification.rst](doc/verification.rst)) lists the known weaknesses.
 
+No release 3.1 was made. Run R13 looked for a metal-only fix, built from
+the spare cells, of each listed miss that a failing test names, and found
+none that the spares can make without losing a true call: the slot end's
+junction pixels near a swath edge have the same ring bits as the true
+junction of a stem into a bar along the edge rows, the wide bends' third run
+needs widths that the banks do not hold, and the width calls at slanted
+ends and acute corners resisted two gate-level rules. The tree after release
+3.0 changes no RTL, constraint or layout script. `make signoff` now ends with
+each configuration's verdict, `make hold_buffers` counts the closing ECO's
+buffers too, and the `[[retimed]]` entry lists only the ridge window
+registers, with its cause. Run S17, the same release sign-off on a clean
+checkout of 3e03fa9, rebuilt release 3.0's layout byte for byte and gave
+SIGNOFF PASS for both configurations, with every own check passed.
+
 RTL freeze: release 3.0's RTL was frozen at b065ba2 and its outline at
 8560c76 (die 356.400 x 223.560 um). The RTL of the release commit differs
 from b065ba2 by one comment alone, above the three line registers in
@@ -48,7 +62,8 @@ a review or a failing test, named in its commit.
 
 The figures are those of release 3.0, from the release run S16 on a clean
 checkout of b05e7aa (`make signoff THREADS=8 SIGNOFF_ARGS=--release`). They
-equal those of run S15 on the build of 3bfd1f3. Release 2.1's figures are
+equal those of run S15 on the build of 3bfd1f3, and those of run S17 on a
+clean checkout of 3e03fa9, which also gives the hold buffer count by source. Release 2.1's figures are
 those of S14 (f224e19), kept in the release notes.
 
 | target | specification | 1.0 GHz grade | 1.2 GHz grade | run, commit |
@@ -56,12 +71,12 @@ those of S14 (f224e19), kept in the release notes.
 | core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz; 1.2 GHz in the fast grade; slack >= 0 | +176.0 ps (SS), +236.6 ps (TT), +272.3 ps (FF) | +9.0 ps (SS), +69.6 ps (TT), +105.3 ps (FF) | S16, b05e7aa |
 | hold | >= 0 at SS and FF | +7.5 ps (SS), +6.2 ps (FF) | +7.5 ps (SS), +6.2 ps (FF) | S16, b05e7aa |
 | scan shift mode | 100 MHz | setup +4.26 ns, hold +5.1 ps (FF) | the same mode | S16, b05e7aa |
-| sign-off verdict | SIGNOFF PASS at the release bars | PASS: 30 checks passed, 12 of 12 faults caught | PASS: 30 checks passed, 12 of 12 faults caught | S16, b05e7aa |
+| sign-off verdict | SIGNOFF PASS at the release bars | PASS: 30 checks passed, 12 of 12 faults caught | PASS: 30 checks passed, 12 of 12 faults caught | S16, b05e7aa; S17, 3e03fa9 |
 | die-area goal | at most 79,677 um2 (release 3.0 outline; 54,332 um2 in release 2.x) | 79,677 um2 | the same layout | S16, b05e7aa |
 | records per class on the workload image | reported (release 3.0) | 318, 418, 168, 502, 50 (1,456); release 2.1 gives 314, 397, 155, 1,939, 12 (2,817) on the same image (model, run R12) | the same function | R12 (model), S16, b05e7aa |
 | closing ECO | last violations fixed on the routed database | 3 cells added, 1 removed, 0 moved, 7 nets rerouted (`flow/close.eco`) | the same layout | S16, b05e7aa |
-| spare cells | groups beside the units, counted by the flow | 234 (208 gates, 26 ties) in 13 groups, all unused and tied | the same layout | S16, b05e7aa |
-| hold buffers | at most 1,000 (`make hold_buffers`) | 584, 1.70% of the 34,440 placed cells, fill and taps; the closing ECO adds 3 | the same layout | S16, b05e7aa |
+| spare cells | groups beside the units, counted by the flow | 234 (208 gates, 26 ties) in 13 groups, all unused and tied; no fix found for them (run R13) | the same layout | S16, b05e7aa; S17, 3e03fa9 |
+| hold buffers | at most 1,000 (`make hold_buffers`) | 587, 1.70% of the 34,440 placed cells and taps: 584 from hold repair, 3 from the closing ECO, no spares | the same layout | S17, 3e03fa9 |
 | SRAM clock lead | 35 to 60 ps before the earliest flop that drives each bank, at FF (`make hold_buffers`) | +44.0 to +59.0 ps | the same layout; bank gate enables keep +86.7 ps at SS | S16, b05e7aa |
 | throughput | one line per 1,024 cycles | 1,024 cycles (`bench_line_cycles`), 1,024 ns a line | 1,024 cycles, 853 ns a line | S16, b05e7aa |
 | bench | all runs pass on RTL and netlists | 12 of 12, gate simulation 24 of 24 | the same runs | S16, b05e7aa |
@@ -116,7 +131,12 @@ configurations at a time, every own check (`check_floorplan_final`,
 hold_estimate`), which sets the flow's hold slack against the sign-off
 timer's. `SIGNOFF_ARGS=--release` applies the release bars, under which the
 planted faults of the slow checks run too, and `SIGNOFF_ARGS=--record` renews
-`runs/signoff.csv`. `make route` ends with the closing ECO (`flow/close.eco`
+`runs/signoff.csv`. `SIGNOFF_THREADS` gives the command its own thread count
+(`THREADS` unless set). The last line gives each configuration's verdict as
+the command printed it, and says "the command and every own check passed"
+only when both are SIGNOFF PASS and every own check passed. A SIGNOFF OPEN
+or PARTIAL verdict ends with "not signed off" and exit status 0, and a
+failed run or own check with "failed" and exit status 1. `make route` ends with the closing ECO (`flow/close.eco`
 on `6_routed.odb`), and `make eco ECO_CHANGE=FILE` runs the same ECO stage
 with another change file on the final database. `make handoff` writes the
 views, the activity files and the power reports into
@@ -124,7 +144,8 @@ views, the activity files and the power reports into
 `make synth`, `make floorplan`, `make place`, `make stitch`, `make cts`,
 `make route`, `make gds`, `make early`, `make check_layout`,
 `make check_views`, `make long_swath`, `make hold_buffers` (hold buffers by
-class, at most 1,000, and the bounds of the SRAM clock lead) and the
+source and class, at most 1,000 in total, and the bounds of the SRAM clock
+lead) and the
 `equivalence` targets. `tb/run_bench` runs the bench directly in Verilator,
 and `python3 -m model.cases` regenerates the bench cases from the model.
 
