@@ -354,12 +354,13 @@ min_width 6, nominal 10, nick_tol 1 and min_space 6.
        the first row keeps its 2. Fewer crossings keep a junction: of the 49
        crossings of lines 2 to 10 wide, 12 keep one (a line 2 or 3 wide
        across one 2 to 5 wide, or 4 or 5 wide across one 2 or 3 wide)
-       against 31 before the change and none in release 2.1. Run R13
-       looked for a metal-only fix of the slot end and the bends and found
-       none. Every rule that drops the slot end's 2 pixels also drops the
-       junction of a stem into a bar along the edge rows, whose ring bits
-       are the same. The same slot end 12 rows above the last row gives 2
-       in the last row.
+       against 31 before the change and none in release 2.1. The same
+       slot end 12 rows above the last row gives 2 in the last row. Run
+       R13 found a metal-only fix for both slot ends, release 3.1's rule
+       that a ridge pixel of a swath's first or last row at least 16 wide
+       is not level. The rules that act on the ring bits alone also drop
+       the junction of a stem into a bar along the edge rows, whose ring
+       bits are the same. No such fix was found for the bends.
      - ``test_line_wider_than_the_saturated_width_has_no_junction``,
        ``test_parallel_ridges_two_apart_count_once``,
        ``test_bend_gives_one_end_point_and_no_junction``,

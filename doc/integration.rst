@@ -240,10 +240,7 @@ leave, and the block's outline.
 
 - Spare cells. 234 spare cells in 13 groups lie among the units' cells
   (specification, Spare cells). They change no port, draw only leakage,
-  and serve later fixes in the metal layers. None is used: no listed miss
-  of release 3.0 could be fixed from them without losing a true call (run
-  R13), so all 13 groups keep their 16 gates and 2 tie cells for the next
-  fix.
+  and serve later fixes in the metal layers. Release 3.0 uses none.
 
 The ports, the record format, the ring fields, the clocks and resets, the
 port budgets and the hand-off views' names are those of release 2.x.

@@ -4,17 +4,18 @@ guimbard-drc release notes
 After release 3.0
 -----------------
 
-No release 3.1 was made. A fix in the metal layers alone, built from
-release 3.0's spare cells, was looked for among the listed misses that a
-failing test names (run R13), and none qualifies. The slot end near a swath
-edge gives the same ring bits as a stem that meets a bar along the edge
-rows, which is a true junction, so every rule that drops the slot end's
-junction pixels drops that one too. The bends' third run needs widths that
-the ridge banks do not hold, and two rules for the width calls at slanted
-ends and acute corners cleared neither and lost the calls of review R3-1.
-Release 3.0 stays as released at b05e7aa, and the spare cells stay unused.
+Release 3.1 is being made as a metal-only ECO of release 3.0's layout from
+its spare cells. Run R13 looked among the listed misses that a failing test
+names and found one fix that qualifies: a ridge pixel of a swath's first or
+last row at least 16 wide takes no part in junctions. The slot end near a
+swath edge gives the same ring bits as a stem that meets a bar along the
+edge rows, which is a true junction, and only the width tells them apart.
+The bends' third run needs widths that the ridge banks do not hold, and two
+rules for the width calls at slanted ends and acute corners cleared neither
+and lost the calls of review R3-1. Release 3.0 stays as released at b05e7aa.
 
-The tree after it changes no RTL, constraint or layout script:
+Beside the fix in ``eco/``, the tree after release 3.0 changes no RTL,
+constraint or layout script:
 
 - ``make signoff`` ends with each configuration's verdict as the command
   printed it, and says that everything passed only when both are SIGNOFF

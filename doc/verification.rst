@@ -1277,10 +1277,12 @@ which rebuilt the same layout.
   its outer corner. ``test_wide_bend_has_no_junction``,
   ``test_slot_end_near_the_first_row_has_no_junction`` and
   ``test_slot_end_near_the_last_row_has_no_junction`` are strict expected
-  failures. No metal-only fix was found for them (run R13). The slot end's
-  ring bits match those of a stem that meets a bar along the edge rows,
-  which is a true junction and has tests of its own, and the bend's third
-  run needs widths that the ridge banks do not hold. A line 3 pixels wide
+  failures in release 3.0. Release 3.1's rule, that a ridge pixel of the
+  first or last row at least 16 wide is not level, fixes both slot ends
+  (run R13). The slot end's ring bits match those of a stem that meets a bar
+  along the edge rows, which is a true junction and has tests of its own,
+  so only the width tells them apart. The bend's third run needs widths that
+  the ridge banks do not hold, and no metal-only fix was found for it. A line 3 pixels wide
   through the first row with a branch 3 wide along rows 0 to 2 gives no
   junction, because the branch, repeated above the swath, is a bar 6 rows
   high (review R4-6).

@@ -6,8 +6,10 @@ can be fixed in the metal layers alone (specification, Spare cells). Such a
 fix must be combinational, add no flop, memory, pipeline stage, port or
 record field, fit in about 30 gates of the masters that the groups hold, and
 call no true feature less. This run looked for one among the listed misses
-that a failing test names. None qualifies, so no rule, RTL change or ECO
-was made, and release 3.0 stays as signed off at b05e7aa.
+that a failing test names. One qualifies: the junction pixels of a slot end
+near a swath's first or last row go with rule G below, one gate a pixel.
+It is release 3.1's fix (run R14). The other misses need more than the
+spares.
 
 The figures come from ``scripts/edge_junction_study`` at the commit that
 holds this record. It computes the junctions, or the width calls, of each
@@ -35,14 +37,15 @@ Candidates
        ring of radius 2 repeats that row outside the swath, and the slope
        pixels beside the crossing plateau edge split it, so three runs are
        seen.
-     - Rules A to D below, 17 to about 72 gates.
-     - Every rule that drops the 2 pixels also drops the junction of a stem
-       into a bar along the edge rows. Not a fix.
+     - Rules A to D and G below, 17 to about 72 gates.
+     - Rules A to D also drop the junction of a stem into a bar along the
+       edge rows. Rule G keeps it, loses and gains no edge junction on the
+       random images, and costs 16 or 17 gates. Chosen.
    * - The same slot end 12 rows above the last row: 2 pixels in the last
        row (found in this run)
      - As above, mirrored.
      - As above.
-     - Listed as a strict expected failure.
+     - Fixed by rule G too.
    * - Right-angle bends of lines 13 and 16 wide: 4 junction pixels each
        (review R4-3)
      - The plateau edge running to the inner corner is level, so the ring
@@ -74,8 +77,10 @@ row gives the same bits, with the stem in place of the plateau edge and the
 bar's ridge in place of the first row's. The whole image has a junction
 where such a stem meets a plane beyond the edge, so that call is true, while
 the slot end's is not. The level and copper ridge bits that the decision
-reads cannot tell the two apart, and only the widths can: near 30 in the
-plane beside the slot, 4 to 8 in the bar.
+reads cannot tell the two apart, and only the widths can: 24 to 30 along
+the plane beside the slot, 2 to 8 along the bar. Rules A to D act on those
+bits alone. Rule G acts where the level bit is made, in ``ridge``, which
+still has the width.
 
 The rules tried, each in the junction test alone:
 
@@ -108,19 +113,24 @@ The rules tried, each in the junction test alone:
    * - D
      - Every outside row of the ring is empty.
      - Ring rows 0, 1, 3 and 4, about 72 AND gates.
+   * - G
+     - A ridge pixel of the first or last row at least 16 wide is not level.
+     - One AO22 or OA22 a pixel on ``stage8_new_level`` in ``ridge``, with
+       the level bit, the row's two inside flags and the width's top bit,
+       and one shared gate for the flags, 17 gates.
 
 ``scripts/edge_junction_study``, hand-checked shapes (junction pixels, with
 "wrong" where the count is not the right one):
 
 .. code-block:: text
 
-   slot end at row 0: release 3.0 0, A 0, B 0, C 0, C1 0, D 0
-   slot end at row 1: release 3.0 0, A 0, B 0, C 0, C1 0, D 0
-   slot end at row 2: release 3.0 0, A 0, B 0, C 0, C1 0, D 0
-   slot end at row 12: release 3.0 2 (wrong), A 0, B 0, C 0, C1 0, D 0
-   slot end 12 rows above the last row: release 3.0 2 (wrong), A 0, B 0, C 0, C1 2 (wrong), D 0
-   stem into a bar in the first two rows: release 3.0 2, A 0 (wrong), B 0 (wrong), C 0 (wrong), C1 0 (wrong), D 0 (wrong)
-   stem into a bar in the last two rows: release 3.0 2, A 0 (wrong), B 0 (wrong), C 0 (wrong), C1 2, D 0 (wrong)
+   slot end at row 0: release 3.0 0, A 0, B 0, C 0, C1 0, D 0, G 0
+   slot end at row 1: release 3.0 0, A 0, B 0, C 0, C1 0, D 0, G 0
+   slot end at row 2: release 3.0 0, A 0, B 0, C 0, C1 0, D 0, G 0
+   slot end at row 12: release 3.0 2 (wrong), A 0, B 0, C 0, C1 0, D 0, G 0
+   slot end 12 rows above the last row: release 3.0 2 (wrong), A 0, B 0, C 0, C1 2 (wrong), D 0, G 0
+   stem into a bar in the first two rows: release 3.0 2, A 0 (wrong), B 0 (wrong), C 0 (wrong), C1 0 (wrong), D 0 (wrong), G 2
+   stem into a bar in the last two rows: release 3.0 2, A 0 (wrong), B 0 (wrong), C 0 (wrong), C1 2, D 0 (wrong), G 2
 
 Random images, junctions in the three rows at each swath edge, against the
 315 junction pixels that the whole images have in those rows:
@@ -170,15 +180,29 @@ Random images, junctions in the three rows at each swath edge, against the
      - 123
      - 11
      - 49
+   * - G
+     - 105
+     - 25
+     - 85
+     - 0
+     - 0
 
-Every rule loses true calls that release 3.0 makes. C and C1 find more of
+Rules A to D lose true calls that release 3.0 makes. C and C1 find more of
 the whole image's junctions than release 3.0 does, because an empty row
 outside lets a branch along the edge count as its own run, but they lose the
-stem into a bar in the first row. With rule A in the model, both slot-end
-expected failures pass, both stem tests fail, and the committed cases of four
-bench runs (``framing_gap``, ``overflow``, ``random`` and ``ring``) no longer
-match the generator. The other model tests pass. The workload image keeps
-its records at 318, 418, 168, 502 and 50, because it has clear edge rows.
+stem into a bar in the first row. Rule G gives release 3.0's calls at every
+edge of the random images, where no ridge along an edge row is 16 wide, and
+drops the slot end's. With rule A in the model, both slot-end expected
+failures pass, both stem tests fail, and the committed cases of four bench
+runs (``framing_gap``, ``overflow``, ``random`` and ``ring``) no longer
+match the generator. With rule G every model test passes, the slot-end
+expected failures among them, and only the ``workload`` case changes: the
+plane with a notch in the checked shapes loses 6 junction pixels in the last
+two rows, where the notch's bisectors meet the plateau that the plane's
+width reaches in row 20 (50 junction records become 46). Those are false
+calls of the kind of review R4-3, since a plane with a notch has no branch
+point. Drawn 26 rows high, the same plane keeps them in rows 20 and 21,
+away from the edge, which the rule does not touch.
 
 Width calls at corners
 ----------------------
@@ -201,13 +225,13 @@ still fail as expected.
 Tests added
 -----------
 
-The model tests now hold the shapes that a later fix at the swath edges must
-keep: a slot end at rows 0, 1 and 2 with no junction, a stem into a bar
-along the first and along the last two rows with its two junction pixels,
-and a line end 2 rows high along each edge with its end point. The slot end
-12 rows above the last row is a strict expected failure beside the one at
-the first row. Rule A makes both stem tests fail, and a line 3 rows high
-makes the end-point test fail.
+The model tests now hold the shapes that a fix at the swath edges must keep:
+a slot end at rows 0, 1 and 2 with no junction, a stem into a bar along the
+first and along the last two rows with its two junction pixels, and a line
+end 2 rows high along each edge with its end point. The slot end 12 rows
+above the last row is a strict expected failure beside the one at the first
+row, and release 3.1's patch turns both into passing tests. Rule A makes both
+stem tests fail, and a line 3 rows high makes the end-point test fail.
 
 A line 3 pixels wide through the first row with a branch 3 wide along rows
 0 to 2 gives no junction. Repeated above the swath, the branch is a bar 6
@@ -216,9 +240,8 @@ rows high, so this is the miss of review R4-6 at an edge.
 Not run
 -------
 
-No rule was written into the specification or the model, so there was no
-review of one, no RTL or netlist change, no ECO stage and no sign-off of an
-ECO layout. The spare cells stay unused and tied. The random images stand in
-for real substrate content at swath edges, and a call counts as true by the
-whole image's result within 2 pixels, which is the model's own rule and not
-an independent truth.
+The random images stand in for real substrate content at swath edges, and a
+call counts as true by the whole image's result within 2 pixels, which is
+the model's own rule and not an independent truth. Rules A to F were not
+written into the RTL. Rule G's specification, model, RTL, review and ECO are
+in run R14.

@@ -1,8 +1,8 @@
 S17: sign-off of release 3.0's layout after run R13
 ====================================================
 
-Run R13 found no metal-only fix, so the tree after release 3.0 changes no
-RTL, constraint or layout script. It changes how ``make signoff`` reports
+The tree after release 3.0 changes no RTL, constraint or layout script of
+release 3.0. It changes how ``make signoff`` reports
 its verdicts (5ed1897), what ``make hold_buffers`` counts (2353a26), the
 ``[[retimed]]`` entry of both configurations (3e03fa9), the model's tests
 and the documents. This run checks that the tree still signs off release
@@ -95,4 +95,5 @@ Not run
 -------
 
 ``make equivalence_final`` was not run; the netlist is byte for byte that
-of S16. No ECO layout was built, because run R13 found no fix to make.
+of S16. The run was made before release 3.1's patches were in the tree, so
+no ECO layout was built.

@@ -37,19 +37,18 @@ buildable from their commits. The release notes
 stays open, and the verification guide
 ([doc/verification.rst](doc/verification.rst)) lists the known weaknesses.
 
-No release 3.1 was made. Run R13 looked for a metal-only fix, built from
-the spare cells, of each listed miss that a failing test names, and found
-none that the spares can make without losing a true call: the slot end's
-junction pixels near a swath edge have the same ring bits as the true
-junction of a stem into a bar along the edge rows, the wide bends' third run
-needs widths that the banks do not hold, and the width calls at slanted
-ends and acute corners resisted two gate-level rules. The tree after release
-3.0 changes no RTL, constraint or layout script. `make signoff` now ends with
-each configuration's verdict, `make hold_buffers` counts the closing ECO's
-buffers too, and the `[[retimed]]` entry lists only the ridge window
-registers, with its cause. Run S17, the same release sign-off on a clean
-checkout of 3e03fa9, rebuilt release 3.0's layout byte for byte and gave
-SIGNOFF PASS for both configurations, with every own check passed.
+Run R13 looked for a metal-only fix, built from the spare cells, of each
+listed miss that a failing test names. One qualifies: a ridge pixel of a
+swath's first or last row at least 16 wide takes no part in junctions, which
+removes the false junction pixels of a slot end 12 rows from either edge and
+keeps every true edge junction of the study. `eco/` holds it as patches to
+the specification, model, tests and RTL for release 3.1, which make applies
+to a copy. Release 3.1's ECO layout is not yet signed off. The tree after
+release 3.0 also changes how `make signoff` reports its verdicts, what `make
+hold_buffers` counts and the `[[retimed]]` entry, which now lists only the
+ridge window registers, with its cause. Run S17, the release sign-off on a
+clean checkout of 3e03fa9, rebuilt release 3.0's layout byte for byte and
+gave SIGNOFF PASS for both configurations, with every own check passed.
 
 RTL freeze: release 3.0's RTL was frozen at b065ba2 and its outline at
 8560c76 (die 356.400 x 223.560 um). The RTL of the release commit differs
@@ -75,7 +74,7 @@ those of S14 (f224e19), kept in the release notes.
 | die-area goal | at most 79,677 um2 (release 3.0 outline; 54,332 um2 in release 2.x) | 79,677 um2 | the same layout | S16, b05e7aa |
 | records per class on the workload image | reported (release 3.0) | 318, 418, 168, 502, 50 (1,456); release 2.1 gives 314, 397, 155, 1,939, 12 (2,817) on the same image (model, run R12) | the same function | R12 (model), S16, b05e7aa |
 | closing ECO | last violations fixed on the routed database | 3 cells added, 1 removed, 0 moved, 7 nets rerouted (`flow/close.eco`) | the same layout | S16, b05e7aa |
-| spare cells | groups beside the units, counted by the flow | 234 (208 gates, 26 ties) in 13 groups, all unused and tied; no fix found for them (run R13) | the same layout | S16, b05e7aa; S17, 3e03fa9 |
+| spare cells | groups beside the units, counted by the flow | 234 (208 gates, 26 ties) in 13 groups, all unused and tied | the same layout | S16, b05e7aa; S17, 3e03fa9 |
 | hold buffers | at most 1,000 (`make hold_buffers`) | 587, 1.70% of the 34,440 placed cells and taps: 584 from hold repair, 3 from the closing ECO, no spares | the same layout | S17, 3e03fa9 |
 | SRAM clock lead | 35 to 60 ps before the earliest flop that drives each bank, at FF (`make hold_buffers`) | +44.0 to +59.0 ps | the same layout; bank gate enables keep +86.7 ps at SS | S16, b05e7aa |
 | throughput | one line per 1,024 cycles | 1,024 cycles (`bench_line_cycles`), 1,024 ns a line | 1,024 cycles, 853 ns a line | S16, b05e7aa |
