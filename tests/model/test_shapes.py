@@ -364,7 +364,8 @@ def test_slot_end_near_the_last_row_has_no_junction():
 
 # A stem that meets a bar along the first or last rows is a junction. Its ring
 # bits there match those of the slot end above, so a rule that drops the slot
-# end's junction pixels drops these too (runs/r13_edge_junctions.rst).
+# end's junction pixels from those bits alone drops these too, and one that
+# uses the width loses the tee of wide lines below (runs/r13_edge_junctions.rst).
 
 @pytest.mark.parametrize("edge", ["first", "last"])
 def test_stem_into_a_bar_in_the_edge_rows_is_a_junction(edge):
@@ -380,6 +381,42 @@ def test_stem_into_a_bar_in_the_edge_rows_is_a_junction(edge):
         row = 29
     flags = rule_classes(canvas.image)
     assert np.argwhere(flags[4]).tolist() == [[row, 23], [row, 25]]
+
+
+@pytest.mark.parametrize("edge", ["first", "last"])
+def test_tee_of_wide_lines_at_the_edge_is_a_junction(edge):
+    # a trunk 16 wide through both edges and a branch 14 thick cut by the edge after 7 rows;
+    # drawn whole, 100 rows high, the same tee has its junction pixels at columns 38 and 39
+    canvas = Canvas(40, 128)
+    canvas.vertical(30, 16)
+    canvas.rect(46, 0 if edge == "first" else 33, 82, 7)
+    row = 2 if edge == "first" else 37
+    assert np.argwhere(rule_classes(canvas.image)[4]).tolist() == [[row, 38], [row, 39]]
+
+
+@pytest.mark.parametrize("slope", [1, -1])
+@pytest.mark.parametrize("line_width", range(10, 33))
+def test_diagonal_line_through_both_edges_has_no_junction(line_width, slope):
+    canvas = Canvas(40, 128)
+    canvas.diagonal(20 if slope == 1 else 100, 0, 40, line_width, slope)
+    assert not rule_classes(canvas.image)[4].any()
+
+
+# The case below fails, and is listed in the verification plan under known
+# weaknesses. It is the slot end of review R4-3 turned on its side, at the
+# first or last column of the line.
+
+@pytest.mark.xfail(strict=True, reason="the plane's saturated columns reach the edge column of the line")
+@pytest.mark.parametrize("edge", ["first", "last"])
+def test_slot_end_near_an_edge_column_has_no_junction(edge):
+    # a slot 10 rows high ending 12 columns from the first or last column
+    canvas = Canvas(64, 96)
+    canvas.image[:] = True
+    if edge == "first":
+        canvas.rect(12, 27, 84, 10, False)
+    else:
+        canvas.rect(0, 27, 84, 10, False)
+    assert not rule_classes(canvas.image)[4].any()
 
 
 @pytest.mark.parametrize("edge", ["first", "last"])
