@@ -356,16 +356,18 @@ min_width 6, nominal 10, nick_tol 1 and min_space 6.
        across one 2 to 5 wide, or 4 or 5 wide across one 2 or 3 wide)
        against 31 before the change and none in release 2.1. The same
        slot end 12 rows above the last row gives 2 in the last row. Run
-       R13 found a metal-only fix for both slot ends, release 3.1's rule
-       that a ridge pixel of a swath's first or last row at least 16 wide
-       is not level. The rules that act on the ring bits alone also drop
-       the junction of a stem into a bar along the edge rows, whose ring
-       bits are the same. No such fix was found for the bends.
+       R13 looked for a metal-only fix and found none. The rules that act
+       on the ring bits alone also drop the junction of a stem into a bar
+       along the edge rows, whose ring bits are the same, and the rule that
+       clears edge-row ridges at least 16 wide failed its review (R5-1 to
+       R5-3).
      - ``test_line_wider_than_the_saturated_width_has_no_junction``,
        ``test_parallel_ridges_two_apart_count_once``,
        ``test_bend_gives_one_end_point_and_no_junction``,
        ``test_slot_end_in_the_first_rows_has_no_junction``,
        ``test_stem_into_a_bar_in_the_edge_rows_is_a_junction``,
+       ``test_tee_of_wide_lines_at_the_edge_is_a_junction``,
+       ``test_diagonal_line_through_both_edges_has_no_junction``,
        ``test_line_end_in_the_edge_rows_is_an_end_point``; strict expected
        failures ``test_wide_bend_has_no_junction``,
        ``test_slot_end_near_the_first_row_has_no_junction`` and
@@ -422,3 +424,74 @@ min_width 6, nominal 10, nick_tol 1 and min_space 6.
      - low
      - Rewritten with the new outline.
      - This document set.
+
+Release 3.1 review
+------------------
+
+Release 3.1 was to fix one listed miss in the metal layers, from release
+3.0's spare cells. The candidate rule of run R13 was that a copper ridge
+pixel of a swath's first or last row at least 16 wide is not level, so that
+it takes no part in junctions. One reviewer, who had no part in the rule,
+had the specification's ridge section with the rule written in, the rule and
+the model, and worked through them the hand-checked shapes near the swath
+edges and their own: tees, crossings and forks of lines up to 40 wide near
+either edge, bars of 1 to 16 rows along an edge with stems 3 to 30 wide,
+slots 4 to 20 wide in planes with sides of 8 to 40 ending 0 to 21 rows from
+either edge, lines 2 to 65 wide ending near an edge, 45 degree and other
+slanted lines 10 to 33 wide through both edges, and the same shapes at the
+line's first and last columns, each against the shape drawn whole. The first
+three findings reject the rule, and release 3.1 was not made. Three variants
+that the review tried (keeping wide edge-row pixels that are ridges along
+their row, clearing them only inside a run of the edge row's ridge, and
+clearing them only at the ring positions outside the swath) each gave back
+R5-1, and each added false junctions on slanted lines 17 to 32 wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R5-1
+     - A tee of a trunk 16 wide through both edges and a branch 14 thick,
+       cut by the edge after 7 rows, loses its junction pixels 2 rows inside
+       the edge. The trunk's edge-row ridge is 16 wide, and clearing it takes
+       the trunk out of the ring of radius 2. Drawn whole, the tee has its
+       junction at the same columns, so the call is true. Branches 16 and 20
+       thick, and a trunk and branch 30 wide, lose theirs too.
+     - high
+     - None found. The rule is dropped.
+     - ``test_tee_of_wide_lines_at_the_edge_is_a_junction``, which release
+       3.0 passes and the rule fails.
+   * - R5-2
+     - A 45 degree line 20 wide through both edges gains 4 junction pixels,
+       2 at each edge. Its edge-row ridge holds pixels 16 and 15 wide, and
+       clearing only the 16 splits one branch into two runs.
+     - high
+     - None found. The rule is dropped.
+     - ``test_diagonal_line_through_both_edges_has_no_junction`` (lines 10
+       to 32 wide, both slopes), which release 3.0 passes and the rule fails
+       at width 20.
+   * - R5-3
+     - The rule removed 6 junction pixels from the workload image's last
+       two rows, where the notch of a plane's top edge sends its bisectors
+       into the plateau that the plane reaches in row 20. Drawn 24 rows high,
+       the plane keeps 4 of them, and 26 rows or more, all 6, because rows
+       20 and 21 are then no edge rows. The rule hid them only at one swath
+       height, so the workload's 50 to 46 junction records were no fix.
+     - medium
+     - The plane's test was not kept. The notch's plateau junctions are
+       listed with those of the wide bends of R4-3.
+     - No test, since the rule is dropped. Known weaknesses name the
+       notch's plateau junctions.
+   * - R5-4
+     - The slot end of R4-3 turned on its side, a slot 10 rows high ending
+       12 columns from the line's first or last column, gives 2 junction
+       pixels in that column, in release 3.0 and with the rule alike.
+     - low
+     - None in this release. Listed as a known weakness.
+     - Strict expected failure
+       ``test_slot_end_near_an_edge_column_has_no_junction``.

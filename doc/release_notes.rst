@@ -4,18 +4,22 @@ guimbard-drc release notes
 After release 3.0
 -----------------
 
-Release 3.1 is being made as a metal-only ECO of release 3.0's layout from
-its spare cells. Run R13 looked among the listed misses that a failing test
-names and found one fix that qualifies: a ridge pixel of a swath's first or
-last row at least 16 wide takes no part in junctions. The slot end near a
-swath edge gives the same ring bits as a stem that meets a bar along the
-edge rows, which is a true junction, and only the width tells them apart.
-The bends' third run needs widths that the ridge banks do not hold, and two
-rules for the width calls at slanted ends and acute corners cleared neither
-and lost the calls of review R3-1. Release 3.0 stays as released at b05e7aa.
+No release 3.1 was made. A fix in the metal layers alone, built from
+release 3.0's spare cells, was looked for among the listed misses that a
+failing test names (run R13), and none qualifies. The slot end near a swath
+edge gives the same ring bits as a stem that meets a bar along the edge
+rows, which is a true junction. The one rule that told them apart, that a
+ridge of the first or last row at least 16 wide is not level, lost the
+junction of a tee of wide lines at the edge and added junctions on a 45
+degree line 20 wide (design review, R5-1 and R5-2). The bends' third run
+needs widths that the ridge banks do not hold, and two rules for the width
+calls at slanted ends and acute corners cleared neither and lost the calls
+of review R3-1. A trial layout of the edge rule on the spares also missed
+setup at both grades, because the spare groups stand 35 to 73 um from the
+ridge unit's level logic. Release 3.0 stays as released at b05e7aa, and its
+spare cells stay unused.
 
-Beside the fix in ``eco/``, the tree after release 3.0 changes no RTL,
-constraint or layout script:
+The tree after it changes no RTL, constraint or layout script:
 
 - ``make signoff`` ends with each configuration's verdict as the command
   printed it, and says that everything passed only when both are SIGNOFF
@@ -30,8 +34,10 @@ constraint or layout script:
   name it paired every flop with the wrong pixel. With the narrower entry it
   proves all 5,560 registers.
 - The model's tests hold the junctions and end points at the swath edges
-  that a later fix must keep, and the slot end 12 rows above the last row is
-  a new strict expected failure beside the one near the first row.
+  that a later fix must keep, among them the tee of wide lines and the 45
+  degree lines of the review. The slot end 12 rows above the last row, and
+  the slot ends 12 columns from the line's first and last columns, are new
+  strict expected failures beside the one near the first row.
 
 Run S17, ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a clean
 checkout of 3e03fa9, rebuilt release 3.0's layout and hand-off views byte

@@ -1277,12 +1277,23 @@ which rebuilt the same layout.
   its outer corner. ``test_wide_bend_has_no_junction``,
   ``test_slot_end_near_the_first_row_has_no_junction`` and
   ``test_slot_end_near_the_last_row_has_no_junction`` are strict expected
-  failures in release 3.0. Release 3.1's rule, that a ridge pixel of the
-  first or last row at least 16 wide is not level, fixes both slot ends
-  (run R13). The slot end's ring bits match those of a stem that meets a bar
-  along the edge rows, which is a true junction and has tests of its own,
-  so only the width tells them apart. The bend's third run needs widths that
-  the ridge banks do not hold, and no metal-only fix was found for it. A line 3 pixels wide
+  failures, as is ``test_slot_end_near_an_edge_column_has_no_junction``
+  for the same slot end 12 columns from the line's first or last column
+  (review R5-4). No metal-only fix was found for them (run R13). The slot
+  end's ring bits match those of a stem that meets a bar along the edge
+  rows, which is a true junction, and a bound on the edge row's width loses
+  the junction of a tee of wide lines at the edge and adds junctions on
+  slanted lines whose edge-row widths straddle the bound (review R5-1 and
+  R5-2). The bend's third run needs widths that the ridge banks do not
+  hold. A plane with a notch in its top edge gives 6 junction pixels where
+  the notch's bisectors meet its plateau, 16 and 17 rows below the top
+  (review R5-3); the workload image holds one in its last two rows.
+- The spare groups nearest the ridge unit's level logic stand 35 to 73 um
+  from it. In a trial of run R13, a spare AO22 or OA22 a pixel on the level
+  path missed setup at SS by up to 200.9 ps at 833 ps and 38.7 ps at
+  1,000 ps, where release 3.0 has +83.9 ps and more there. A metal-only fix
+  on a path with less than about 300 ps of slack at 833 ps needs spares
+  nearer than these. A line 3 pixels wide
   through the first row with a branch 3 wide along rows 0 to 2 gives no
   junction, because the branch, repeated above the swath, is a bar 6 rows
   high (review R4-6).

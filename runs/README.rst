@@ -253,7 +253,8 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
    * - `R13 <r13_edge_junctions.rst>`_
      - working tree, before the commit that holds the record
      - model only: candidate rules for a metal-only fix of release 3.0's
-       listed misses; the edge-row width rule for the slot end qualifies
+       listed misses, and a trial layout of one on the spares; none
+       qualifies, so no ECO was made
      -
      -
      -

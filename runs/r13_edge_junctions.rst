@@ -6,18 +6,20 @@ can be fixed in the metal layers alone (specification, Spare cells). Such a
 fix must be combinational, add no flop, memory, pipeline stage, port or
 record field, fit in about 30 gates of the masters that the groups hold, and
 call no true feature less. This run looked for one among the listed misses
-that a failing test names. One qualifies: the junction pixels of a slot end
-near a swath's first or last row go with rule G below, one gate a pixel.
-It is release 3.1's fix (run R14). The other misses need more than the
-spares.
+that a failing test names. None qualifies, so release 3.1 was not made and
+release 3.0 stays as signed off at b05e7aa. The closest candidate, rule G for
+the slot end near a swath edge, passed the study below but failed its review
+(design review, Release 3.1 review), and a trial of its layout on the spares
+missed setup at both grades.
 
 The figures come from ``scripts/edge_junction_study`` at the commit that
 holds this record. It computes the junctions, or the width calls, of each
 candidate rule beside those of the release 3.0 rule, on the hand-checked
-shapes and on 24 random images of 60 rows (``substrate`` with ``blobs``, seeds 0 to 23, the first
-4,096 columns). Each image is cut into swaths of rows 4 to 21, 22 to 39 and
-40 to 55. A junction in the three rows at each swath edge counts as true
-when the whole image, with no edge there, has one within 2 pixels.
+shapes and on 24 random images of 60 rows (``substrate`` with ``blobs``,
+seeds 0 to 23, the first 4,096 columns). Each image is cut into swaths of
+rows 4 to 21, 22 to 39 and 40 to 55. A junction in the three rows at each
+swath edge counts as true when the whole image, with no edge there, has one
+within 2 pixels.
 
 Candidates
 ----------
@@ -38,14 +40,19 @@ Candidates
        pixels beside the crossing plateau edge split it, so three runs are
        seen.
      - Rules A to D and G below, 17 to about 72 gates.
-     - Rules A to D also drop the junction of a stem into a bar along the
-       edge rows. Rule G keeps it, loses and gains no edge junction on the
-       random images, and costs 16 or 17 gates. Chosen.
+     - A to D also drop the junction of a stem into a bar along the edge
+       rows. G drops that of a tee of wide lines at the edge and adds
+       junctions on a 45 degree line 20 wide. Not a fix.
    * - The same slot end 12 rows above the last row: 2 pixels in the last
        row (found in this run)
      - As above, mirrored.
      - As above.
-     - Fixed by rule G too.
+     - Listed as a strict expected failure.
+   * - The same slot end turned on its side, 12 columns from the line's
+       first or last column (review R5-4)
+     - As above, with the column outside the line.
+     - Not studied further.
+     - Listed as a strict expected failure.
    * - Right-angle bends of lines 13 and 16 wide: 4 junction pixels each
        (review R4-3)
      - The plateau edge running to the inner corner is level, so the ring
@@ -77,10 +84,9 @@ row gives the same bits, with the stem in place of the plateau edge and the
 bar's ridge in place of the first row's. The whole image has a junction
 where such a stem meets a plane beyond the edge, so that call is true, while
 the slot end's is not. The level and copper ridge bits that the decision
-reads cannot tell the two apart, and only the widths can: 24 to 30 along
-the plane beside the slot, 2 to 8 along the bar. Rules A to D act on those
-bits alone. Rule G acts where the level bit is made, in ``ridge``, which
-still has the width.
+reads cannot tell the two apart. The widths can in these two shapes, 24 to
+30 along the plane beside the slot and 2 to 8 along the bar, so rule G acts
+where the level bit is made, in ``ridge``, which still has the width.
 
 The rules tried, each in the junction test alone:
 
@@ -120,7 +126,8 @@ The rules tried, each in the junction test alone:
        and one shared gate for the flags, 17 gates.
 
 ``scripts/edge_junction_study``, hand-checked shapes (junction pixels, with
-"wrong" where the count is not the right one):
+"wrong" where they are not the right ones). The last three shapes come from
+the review of rule G:
 
 .. code-block:: text
 
@@ -131,6 +138,9 @@ The rules tried, each in the junction test alone:
    slot end 12 rows above the last row: release 3.0 2 (wrong), A 0, B 0, C 0, C1 2 (wrong), D 0, G 0
    stem into a bar in the first two rows: release 3.0 2, A 0 (wrong), B 0 (wrong), C 0 (wrong), C1 0 (wrong), D 0 (wrong), G 2
    stem into a bar in the last two rows: release 3.0 2, A 0 (wrong), B 0 (wrong), C 0 (wrong), C1 2, D 0 (wrong), G 2
+   tee of a trunk 16 wide and a branch cut by the first row: release 3.0 2, A 0 (wrong), B 2, C 2, C1 2, D 2, G 0 (wrong)
+   tee of a trunk 16 wide and a branch cut by the last row: release 3.0 2, A 0 (wrong), B 2, C 2, C1 2, D 2, G 0 (wrong)
+   45 degree line 20 wide through both edges: release 3.0 0, A 0, B 0, C 0, C1 0, D 0, G 4 (wrong)
 
 Random images, junctions in the three rows at each swath edge, against the
 315 junction pixels that the whole images have in those rows:
@@ -190,48 +200,97 @@ Random images, junctions in the three rows at each swath edge, against the
 Rules A to D lose true calls that release 3.0 makes. C and C1 find more of
 the whole image's junctions than release 3.0 does, because an empty row
 outside lets a branch along the edge count as its own run, but they lose the
-stem into a bar in the first row. Rule G gives release 3.0's calls at every
-edge of the random images, where no ridge along an edge row is 16 wide, and
-drops the slot end's. With rule A in the model, both slot-end expected
-failures pass, both stem tests fail, and the committed cases of four bench
-runs (``framing_gap``, ``overflow``, ``random`` and ``ring``) no longer
-match the generator. With rule G every model test passes, the slot-end
-expected failures among them, and only the ``workload`` case changes: the
-plane with a notch in the checked shapes loses 6 junction pixels in the last
-two rows, where the notch's bisectors meet the plateau that the plane's
-width reaches in row 20 (50 junction records become 46). Those are false
-calls of the kind of review R4-3, since a plane with a notch has no branch
-point. Drawn 26 rows high, the same plane keeps them in rows 20 and 21,
-away from the edge, which the rule does not touch.
+stem into a bar in the first row. With rule A in the model, both slot-end
+expected failures pass, both stem tests fail, and the committed cases of four
+bench runs (``framing_gap``, ``overflow``, ``random`` and ``ring``) no longer
+match the generator.
 
-Width calls at corners
-----------------------
+Rule G and its review
+---------------------
 
-``scripts/edge_junction_study``, width calls of class 0 (copper) or 2
-(space) on the shapes of review R3-1, R3-3 and R4-4:
+Rule G gave release 3.0's calls at every edge of the random images, where no
+ridge along an edge row reaches 16, and dropped both slot ends' pixels while
+keeping the stems'. It was written into the specification and the model as
+a patch, with the RTL's one line, and every model test passed with the two
+slot-end expected failures turned into passing tests. The workload image
+then gave 318, 418, 168, 502 and 46 records of classes 0 to 4 (50 junction
+records before). A bench case with such a slot in the second swath of
+``bands`` passed on the patched RTL, and release 3.0's RTL failed it at the
+first of its two extra junction records (class 4, row 0, beat 833). The bench passed 16 of 16 on the patched RTL with the
+regenerated cases.
 
-.. code-block:: text
+The review found the rule wrong (design review, R5-1 to R5-3). A tee of a
+trunk 16 wide and a branch cut by the edge loses its true junction, because
+clearing the trunk's edge-row ridge takes the trunk out of the ring. A 45
+degree line 20 wide gains four junction pixels, because its edge-row ridge
+holds pixels 16 and 15 wide and clearing only the 16 splits it. The four
+junction records that the workload lost came from a plane's notch whose
+plateau junctions lie in rows 20 and 21 at any height of the swath, so the
+rule hid them only because those rows were the edge rows. Every width bound
+splits the edge-row ridges of slanted lines whose widths straddle it, and a
+bound of 30 still loses the tee of lines 30 wide. The review's three
+variants failed as well. The patch was not kept.
 
-   acute corner, 45 degree line 12 wide: release 3.0 16 (wrong), E 12 (wrong), F 12 (wrong)
-   square end of a trace 10 wide at 30 degrees: release 3.0 9 (wrong), E 2 (wrong), F 4 (wrong)
-   short spur 3 wide and 2 long: release 3.0 2, E 0 (wrong), F 2
-   short notch 4 wide and 2 deep: release 3.0 4, E 2, F 0 (wrong)
+Layout trial
+------------
 
-The model's tests were also run by hand with rules A, E and F patched into
-the model. With rule E ``test_short_spur_is_flagged`` fails, with rule F
-``test_short_notch_is_flagged`` fails, and with either the two corner tests
-still fail as expected.
+While the review ran, a draft of a metal-only layout stage, not kept in the
+tree, applied rule G's netlist change to a copy of release 3.0's final
+database at 8 threads. It rewired 28 spares of five groups (an AO22x1 or
+OA22x2 a pixel, or an AOI22x1 or OAI22x1 with an INVx1, and one INVx1 a
+group for the inverted inside flag), moved no cell, rerouted 66 nets on M1
+to M5, and routed with no violation. It removed the old wire of one level
+net on M6 and M7, so V5 to M7 would have changed too. Setup at SS missed at
+both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - end
+     - 833 ps, release 3.0
+     - 833 ps, trial
+     - 1,000 ps, release 3.0
+     - 1,000 ps, trial
+   * - ``u_ridge_store.written[6][1]``
+     - +92.1
+     - -200.9
+     - +259.1
+     - -38.7
+   * - ``u_ridge_store.written[14][1]``
+     - +83.9
+     - -172.3
+     - +250.9
+     - -6.8
+   * - ``u_ridge_store.written[0][1]``
+     - +114.5
+     - -116.0
+     - +281.5
+     - +65.0
+   * - the other twelve ``written[i][1]``
+     -
+     - -28.0 to -85.9
+     -
+     - +86.8 to +133.1
+
+The groups nearest the level gates stand 35 to 73 um from them, in the state
+and ridge channels, and an x1 gate driving that wire took 100 to 146 ps. Any
+fix that puts a spare gate on the level path would meet the same distance,
+so the spare groups would need to stand among the ridge unit's level logic
+for a fix there at 833 ps. Hold and setup at FF stayed as in release 3.0.
 
 Tests added
 -----------
 
 The model tests now hold the shapes that a fix at the swath edges must keep:
 a slot end at rows 0, 1 and 2 with no junction, a stem into a bar along the
-first and along the last two rows with its two junction pixels, and a line
-end 2 rows high along each edge with its end point. The slot end 12 rows
-above the last row is a strict expected failure beside the one at the first
-row, and release 3.1's patch turns both into passing tests. Rule A makes both
-stem tests fail, and a line 3 rows high makes the end-point test fail.
+first and along the last two rows with its two junction pixels, the tee of a
+trunk 16 wide and a cut branch at either edge with its two junction pixels,
+45 degree lines 10 to 32 wide through both edges with no junction, and a
+line end 2 rows high along each edge with its end point. The slot end 12
+rows above the last row and the slot ends near the first and last columns
+are strict expected failures beside the one at the first row. Rule A makes
+both stem tests fail, rule G makes the two tee tests and the line 20 wide
+fail, and a line 3 rows high makes the end-point test fail.
 
 A line 3 pixels wide through the first row with a branch 3 wide along rows
 0 to 2 gives no junction. Repeated above the swath, the branch is a bar 6
@@ -243,5 +302,5 @@ Not run
 The random images stand in for real substrate content at swath edges, and a
 call counts as true by the whole image's result within 2 pixels, which is
 the model's own rule and not an independent truth. Rules A to F were not
-written into the RTL. Rule G's specification, model, RTL, review and ECO are
-in run R14.
+written into the RTL. No spare-mapped netlist was proved equal to the
+patched RTL, and no ECO layout was signed off.

@@ -95,5 +95,4 @@ Not run
 -------
 
 ``make equivalence_final`` was not run; the netlist is byte for byte that
-of S16. The run was made before release 3.1's patches were in the tree, so
-no ECO layout was built.
+of S16. No ECO layout was built, because run R13 found no fix to make.

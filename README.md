@@ -37,18 +37,21 @@ buildable from their commits. The release notes
 stays open, and the verification guide
 ([doc/verification.rst](doc/verification.rst)) lists the known weaknesses.
 
-Run R13 looked for a metal-only fix, built from the spare cells, of each
-listed miss that a failing test names. One qualifies: a ridge pixel of a
-swath's first or last row at least 16 wide takes no part in junctions, which
-removes the false junction pixels of a slot end 12 rows from either edge and
-keeps every true edge junction of the study. `eco/` holds it as patches to
-the specification, model, tests and RTL for release 3.1, which make applies
-to a copy. Release 3.1's ECO layout is not yet signed off. The tree after
-release 3.0 also changes how `make signoff` reports its verdicts, what `make
-hold_buffers` counts and the `[[retimed]]` entry, which now lists only the
-ridge window registers, with its cause. Run S17, the release sign-off on a
-clean checkout of 3e03fa9, rebuilt release 3.0's layout byte for byte and
-gave SIGNOFF PASS for both configurations, with every own check passed.
+No release 3.1 was made. Run R13 looked for a metal-only fix, built from
+the spare cells, of each listed miss that a failing test names, and found
+none that the spares can make without losing a true call. The slot end's
+junction pixels near a swath edge have the same ring bits as the true
+junction of a stem into a bar along the edge rows, and the rule that bounds
+the edge row's width failed its review (design review, Release 3.1 review).
+The wide bends' third run needs widths that the banks do not hold, and the
+width calls at slanted ends and acute corners resisted two gate-level rules.
+The tree after release 3.0 changes no RTL, constraint or layout script.
+`make signoff` now ends with each configuration's verdict, `make
+hold_buffers` counts the closing ECO's buffers too, and the `[[retimed]]`
+entry lists only the ridge window registers, with its cause. Run S17, the
+release sign-off on a clean checkout of 3e03fa9, rebuilt release 3.0's
+layout byte for byte and gave SIGNOFF PASS for both configurations, with
+every own check passed.
 
 RTL freeze: release 3.0's RTL was frozen at b065ba2 and its outline at
 8560c76 (die 356.400 x 223.560 um). The RTL of the release commit differs
