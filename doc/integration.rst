@@ -241,8 +241,8 @@ leave, and the block's outline.
 - Spare cells. 234 spare cells in 13 groups lie among the units' cells
   (specification, Spare cells). They change no port, draw only leakage,
   and serve later fixes in the metal layers. None is used. The groups
-  nearest the ridge unit's level logic stand 35 to 73 um from it, so a
-  spare gate on that path costs 100 to 300 ps (run R13).
+  nearest the ridge unit's level logic stand 27 to 45 um from it, so a
+  spare gate on that path costs 72 to 180 ps at SS (run R13).
 
 The ports, the record format, the ring fields, the clocks and resets, the
 port budgets and the hand-off views' names are those of release 2.x.

@@ -14,9 +14,9 @@ junction of a tee of wide lines at the edge and added junctions on a 45
 degree line 20 wide (design review, R5-1 and R5-2). The bends' third run
 needs widths that the ridge banks do not hold, and two rules for the width
 calls at slanted ends and acute corners cleared neither and lost the calls
-of review R3-1. A trial layout of the edge rule on the spares also missed
-setup at both grades, because the spare groups stand 35 to 73 um from the
-ridge unit's level logic. Release 3.0 stays as released at b05e7aa, and its
+of review R3-1. A trial layout of the edge rule on the spares met 1.0 GHz
+but missed 833 ps by 94.7 ps, because the spare groups stand 27 to 45 um
+from the ridge unit's level logic. Release 3.0 stays as released at b05e7aa, and its
 spare cells stay unused.
 
 The tree after it changes no RTL, constraint or layout script:

@@ -1288,11 +1288,11 @@ which rebuilt the same layout.
   hold. A plane with a notch in its top edge gives 6 junction pixels where
   the notch's bisectors meet its plateau, 16 and 17 rows below the top
   (review R5-3); the workload image holds one in its last two rows.
-- The spare groups nearest the ridge unit's level logic stand 35 to 73 um
-  from it. In a trial of run R13, a spare AO22 or OA22 a pixel on the level
-  path missed setup at SS by up to 200.9 ps at 833 ps and 38.7 ps at
-  1,000 ps, where release 3.0 has +83.9 ps and more there. A metal-only fix
-  on a path with less than about 300 ps of slack at 833 ps needs spares
+- The spare groups nearest the ridge unit's level logic stand 27 to 45 um
+  from it. In the trials of run R13, a spare gate a pixel on the level path
+  cost 72 to 180 ps at SS, and the best mapping met 1,000 ps with +72.3 ps
+  but missed 833 ps by 94.7 ps, where release 3.0 has 64 to 143 ps of slack
+  at those registers. A metal-only fix on such a path at 833 ps needs spares
   nearer than these. A line 3 pixels wide
   through the first row with a branch 3 wide along rows 0 to 2 gives no
   junction, because the branch, repeated above the swath, is a bar 6 rows

@@ -10,7 +10,7 @@ that a failing test names. None qualifies, so release 3.1 was not made and
 release 3.0 stays as signed off at b05e7aa. The closest candidate, rule G for
 the slot end near a swath edge, passed the study below but failed its review
 (design review, Release 3.1 review), and a trial of its layout on the spares
-missed setup at both grades.
+closed setup at 1.0 GHz but missed it by 94.7 ps at 833 ps.
 
 The figures come from ``scripts/edge_junction_study`` at the commit that
 holds this record. It computes the junctions, or the width calls, of each
@@ -235,48 +235,55 @@ Layout trial
 ------------
 
 While the review ran, a draft of a metal-only layout stage, not kept in the
-tree, applied rule G's netlist change to a copy of release 3.0's final
-database at 8 threads. It rewired 28 spares of five groups (an AO22x1 or
-OA22x2 a pixel, or an AOI22x1 or OAI22x1 with an INVx1, and one INVx1 a
-group for the inverted inside flag), moved no cell, rerouted 66 nets on M1
-to M5, and routed with no violation. It removed the old wire of one level
-net on M6 and M7, so V5 to M7 would have changed too. Setup at SS missed at
-both grades:
+tree, applied rule G's netlist change to copies of release 3.0's final
+database. It moved no cell, used only spares as new drivers, routed new wire
+on M1 to M5 alone with no violation, and kept hold at +5.4 ps at SS and
++8.5 ps at FF. Each pixel whose level net lost all its loads had that net's
+old wire removed, which for pixel 0 took wire off V5 to M7. Three mappings
+were tried, each timed with extracted parasitics at SS:
 
 .. list-table::
    :header-rows: 1
 
-   * - end
-     - 833 ps, release 3.0
-     - 833 ps, trial
-     - 1,000 ps, release 3.0
-     - 1,000 ps, trial
-   * - ``u_ridge_store.written[6][1]``
-     - +92.1
-     - -200.9
-     - +259.1
-     - -38.7
-   * - ``u_ridge_store.written[14][1]``
-     - +83.9
-     - -172.3
-     - +250.9
-     - -6.8
-   * - ``u_ridge_store.written[0][1]``
-     - +114.5
-     - -116.0
-     - +281.5
-     - +65.0
-   * - the other twelve ``written[i][1]``
+   * - mapping
+     - spares
+     - nets rerouted
+     - worst setup, 1,000 ps
+     - worst setup, 833 ps
+   * - release 3.0, no change
      -
-     - -28.0 to -85.9
      -
-     - +86.8 to +133.1
+     - +176.0
+     - +9.0
+   * - the nearest group a pixel, an AO22x1 or OA22x2, or an AOI22x1 or
+       OAI22x1 with an INVx1, after the level gate
+     - 28 in 5 groups
+     - 66
+     - -38.7 (``written[6][1]``)
+     - -200.9 (``written[6][1]``)
+   * - the gate on the level gate's input with the most slack where that
+       input had 14 ps or more to spare, the width bit from its least loaded
+       inverted net, pixel 0 in the ridge-channel group beside its flop and
+       the rest in the three state-channel groups, and an OA22x2 alone for
+       each group's most critical pixel, with BUFx2 repeaters for the rest
+     - 38 in 4 groups
+     - 75
+     - +72.3 (``east_level[4][0]``)
+     - -94.7 (``east_level[4][0]``)
+   * - as the second, with the OA22x2 given to another pixel
+     - 38 in 4 groups
+     - 75
+     - +72.3
+     - -94.7
 
-The groups nearest the level gates stand 35 to 73 um from them, in the state
-and ridge channels, and an x1 gate driving that wire took 100 to 146 ps. Any
-fix that puts a spare gate on the level path would meet the same distance,
-so the spare groups would need to stand among the ridge unit's level logic
-for a fix there at 833 ps. Hold and setup at FF stayed as in release 3.0.
+The groups nearest the level gates stand 27 to 45 um from them and from the
+width nets, and the round trip costs 72 to 180 ps at SS, where release 3.0
+has 64 to 143 ps of slack at the ``written`` data pins at 833 ps. Part of
+the cost falls on the old level logic itself, since the width bit's net
+lies on that path and the spare's input loads it. Only the level gate's own
+inputs can be gated, because every net one level deeper has other loads.
+A fix on this path could close at 1.0 GHz but not at 833 ps without spares
+placed nearer, which a metal-only change cannot move.
 
 Tests added
 -----------

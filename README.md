@@ -42,7 +42,8 @@ the spare cells, of each listed miss that a failing test names, and found
 none that the spares can make without losing a true call. The slot end's
 junction pixels near a swath edge have the same ring bits as the true
 junction of a stem into a bar along the edge rows, and the rule that bounds
-the edge row's width failed its review (design review, Release 3.1 review).
+the edge row's width failed its review (design review, Release 3.1 review)
+and, laid out on the spares, missed setup by 94.7 ps at 833 ps.
 The wide bends' third run needs widths that the banks do not hold, and the
 width calls at slanted ends and acute corners resisted two gate-level rules.
 The tree after release 3.0 changes no RTL, constraint or layout script.
