@@ -285,6 +285,18 @@ inputs can be gated, because every net one level deeper has other loads.
 A fix on this path could close at 1.0 GHz but not at 833 ps without spares
 placed nearer, which a metal-only change cannot move.
 
+A draft spare mode of ``scripts/eco_patch``, also not kept, derived the same
+change from the patched RTL's synthesis and mapped it onto 16 spares, an
+AO22x1 or OA22x2 each from the nearest group with one free, with 58 nets to
+reroute. Its simulation check passed on all 8,944 points, and the
+equivalence check proved the change, applied to release 3.0's final
+netlist, equal to the patched RTL. Chosen by distance alone, some of its
+spares stood 120 to 142 um away, and the layout stage's estimate at 833 ps
+gave -331.7 ps. The closing ECO's stage, ``flow/eco.tcl``, refuses to
+rewire the spares and their tie nets, which the placement marks so that
+repair never touches them; the draft stage cleared the mark for the edit
+and set it again.
+
 Tests added
 -----------
 
@@ -309,5 +321,6 @@ Not run
 The random images stand in for real substrate content at swath edges, and a
 call counts as true by the whole image's result within 2 pixels, which is
 the model's own rule and not an independent truth. Rules A to F were not
-written into the RTL. No spare-mapped netlist was proved equal to the
-patched RTL, and no ECO layout was signed off.
+written into the RTL. No ECO layout was signed off, and the trial layouts
+were timed by the stage's own timer with extracted parasitics, not by the
+sign-off command.
