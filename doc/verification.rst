@@ -1158,7 +1158,11 @@ at SS and FF before and after. ``make eco ECO_CHANGE=FILE`` runs the same
 stage on ``6_final.odb`` into ``build/guimbard_drc/eco``, with the start's
 DEF and netlist kept under ``frozen/`` for a configuration that compares
 them. No such configuration is in the tree, and no change file besides the
-closing one has been run on release 3.0's layout.
+closing one has been run on release 3.0's layout by this stage. It cannot
+rewire a spare cell or its tie net, which the placement marks so that repair
+never touches them, so a metal-only change on the spares needs a stage that
+clears the mark for its edits and routes only the touched nets (run R13 ran
+a draft of one, not kept).
 
 Release 2.1's ECO, its copy of the project, its patches and its two
 configurations stay in f224e19, with this guide's section on them.
