@@ -68,9 +68,10 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # crossings between clk and ring_clk
-# Requests and acknowledges enter two-flop synchronizers, and the rule and counter words are held stable
-# until their acknowledge has passed a synchronizer. A bound of one core period keeps each settled well
-# before it is used, and hold is not checked between the unrelated clocks.
+# Requests and acknowledges enter two-flop synchronizers. The rule and counter words change only when
+# their acknowledge rises, and stay put through either reset until the request has fallen, so they are
+# stable whenever the other side loads them. A bound of one core period keeps each settled well before
+# it is used, and hold is not checked between the unrelated clocks.
 set ring_synchronizers [get_pins {u_ring_regs.u_fetch_req_sync.sync_stage1_q*/D u_ring_regs.u_snap_ack_sync.sync_stage1_q*/D}]
 set core_synchronizers [get_pins {u_rule_fetch.u_fetch_ack_sync.sync_stage1_q*/D u_rec_build.u_snap_req_sync.sync_stage1_q*/D}]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $ring_synchronizers

@@ -282,19 +282,20 @@ module rec_build
     .q   (snap_req_sync)
   );
 
-  assign snap_load = snap_req_sync && !snap_ack;
+  // The ring side loads the snapshot register while it sees the
+  // acknowledge, which reaches it two ring edges late. A core reset
+  // therefore neither reloads the register nor raises the acknowledge; the
+  // acknowledge only falls with the request, so that a core leaving reset
+  // does not answer the request that it has already answered.
+  assign snap_load = snap_req_sync && !snap_ack && !rst;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      snap_ack <= 1'b0;
-    end else begin
-      snap_ack <= snap_req_sync;
-    end
+    snap_ack <= snap_req_sync && (snap_ack || !rst);
   end
 
   clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (snap_load | rst),
+    .enable      (snap_load),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
@@ -303,5 +304,23 @@ module rec_build
     snapshot <= {framing_count_q, overflow_count_q, class_count_q[4], class_count_q[3],
                  class_count_q[2], class_count_q[1], class_count_q[0]};
   end
+
+  // Check the four-phase answer
+  // The ring side loads the snapshot register while its request is up and it
+  // sees the acknowledge. The register must therefore change only in the
+  // cycle in which the acknowledge rises, which happens only outside reset
+  // to a raised request, and the acknowledge must fall only after the
+  // request. The checks skip the first cycle, which has no past, and in
+  // four-state simulation the unknown start that the other side's reset
+  // resolves.
+  assert property (@(posedge clk)
+      ($past(1'b1) && !$isunknown($past({snapshot, snap_ack})) && !$stable(snapshot)) |-> $rose(snap_ack))
+    else $error("rec_build: snapshot register changed without answering a request");
+  assert property (@(posedge clk)
+      ($past(1'b1) && !$isunknown($past({snap_ack, snap_req_sync, rst})) && $rose(snap_ack)) |-> ($past(snap_req_sync) && !$past(rst)))
+    else $error("rec_build: snapshot acknowledge rose without a request or in reset");
+  assert property (@(posedge clk)
+      ($past(1'b1) && !$isunknown($past({snap_ack, snap_req_sync})) && $fell(snap_ack)) |-> !$past(snap_req_sync))
+    else $error("rec_build: snapshot acknowledge fell while the request was up");
 
 endmodule

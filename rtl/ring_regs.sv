@@ -155,32 +155,46 @@ module ring_regs
   end
 
   // Answer the rule fetch from the shadow
+  // The core loads the hold register while it sees the acknowledge, which
+  // reaches it two core edges late. A ring reset therefore neither clears
+  // the hold register nor raises the acknowledge; the acknowledge only
+  // falls with the request. The hold register changes only when it answers
+  // a request outside reset, while the acknowledge is low.
   logic hold_load;
   logic hold_clk;
 
-  assign hold_load = fetch_req_sync && !fetch_ack;
+  assign hold_load = fetch_req_sync && !fetch_ack && !ring_rst;
 
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
-      fetch_ack <= 1'b0;
-    end else begin
-      fetch_ack <= fetch_req_sync;
-    end
+    fetch_ack <= fetch_req_sync && (fetch_ack || !ring_rst);
   end
 
   clock_gate u_hold_gate (
     .clk         (ring_clk),
-    .enable      (hold_load | ring_rst),
+    .enable      (hold_load),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
 
   always_ff @(posedge hold_clk) begin
-    if (ring_rst) begin
-      hold_rules <= '0;
-    end else begin
-      hold_rules <= shadow_q;
-    end
+    hold_rules <= shadow_q;
   end
+
+  // Check the four-phase answer
+  // The core loads the hold register while its request is up and it sees the
+  // acknowledge. The register must therefore change only in the cycle in
+  // which the acknowledge rises, which happens only outside reset to a
+  // raised request, and the acknowledge must fall only after the request.
+  // The checks skip the first cycle, which has no past, and in four-state
+  // simulation the unknown start that the other side's reset resolves.
+  assert property (@(posedge ring_clk)
+      ($past(1'b1) && !$isunknown($past({hold_rules, fetch_ack})) && !$stable(hold_rules)) |-> $rose(fetch_ack))
+    else $error("ring_regs: hold register changed without answering a request");
+  assert property (@(posedge ring_clk)
+      ($past(1'b1) && !$isunknown($past({fetch_ack, fetch_req_sync, ring_rst})) && $rose(fetch_ack)) |-> ($past(fetch_req_sync) && !$past(ring_rst)))
+    else $error("ring_regs: fetch acknowledge rose without a request or in reset");
+  assert property (@(posedge ring_clk)
+      ($past(1'b1) && !$isunknown($past({fetch_ack, fetch_req_sync})) && $fell(fetch_ack)) |-> !$past(fetch_req_sync))
+    else $error("ring_regs: fetch acknowledge fell while the request was up");
 
 endmodule

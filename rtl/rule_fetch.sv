@@ -50,12 +50,21 @@ module rule_fetch
   // that pending never loses a set that is still owed.
   assign fetch_done = fetch_req && fetch_ack_sync && !fetch_start && !window_open;
 
-  assign apply_ready = (window_open && !fetch_start) ? previous_ready_q : current_ready_q;
+  // An apply inside the window belongs to the swath before the start that
+  // opened it, even in the cycle of a later start.
+  assign apply_ready = window_open ? previous_ready_q : current_ready_q;
   assign apply_load = apply && apply_ready;
 
-  // Track the request and its owner. A start that finds the acknowledge of
-  // an abandoned handshake still high waits for it to fall, so that a swath
-  // started just after a core reset still fetches.
+  // Track the request and its owner. Every swath start gets a fetch of its
+  // own. A start that finds a fetch running, or the acknowledge of an
+  // earlier handshake still high, waits until both have ended, so that a
+  // swath started during a running fetch or just after a core reset still
+  // fetches. The running fetch then belongs to no swath. A start inside the
+  // window of an earlier one leaves the apply owed before it alone.
+  logic fetch_idle;
+
+  assign fetch_idle = !fetch_req && !fetch_ack_sync;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_req <= 1'b0;
@@ -65,20 +74,23 @@ module rule_fetch
       previous_ready_q <= 1'b0;
       window_q <= '0;
     end else if (fetch_start) begin
-      if (!fetch_req && !fetch_ack_sync) begin
+      if (fetch_idle) begin
         fetch_req <= 1'b1;
       end
-      if (!fetch_req) begin
-        start_waiting_q <= fetch_ack_sync;
-      end
-      own_fetch_q <= !fetch_req;
+      start_waiting_q <= !fetch_idle;
+      own_fetch_q <= fetch_idle;
       current_ready_q <= 1'b0;
-      previous_ready_q <= current_ready_q && !apply;
+      if (window_open) begin
+        previous_ready_q <= previous_ready_q && !apply;
+      end else begin
+        previous_ready_q <= current_ready_q && !apply;
+      end
       window_q <= WINDOW_BITS'(APPLY_WINDOW);
     end else begin
-      if (start_waiting_q && !fetch_ack_sync) begin
+      if (start_waiting_q && fetch_idle) begin
         fetch_req <= 1'b1;
         start_waiting_q <= 1'b0;
+        own_fetch_q <= 1'b1;
       end
       if (fetch_done) begin
         fetch_req <= 1'b0;

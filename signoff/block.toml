@@ -50,12 +50,12 @@ reason = "scan_out carries a scan chain only in the shift mode, where both clock
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_regs.hold_rules"]
-reason = "the hold register does not change while the fetch request is high; the core loads it on the synchronized acknowledge"
+reason = "the hold register loads only when the ring side raises the acknowledge to a new fetch request outside reset, and a ring reset neither clears it nor raises the acknowledge, which falls only after the request; the core loads it only while its request is up and it sees the synchronized acknowledge, so the word is stable whenever the core can load it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_rec_build.snapshot"]
-reason = "the snapshot register does not change while the snapshot acknowledge is high; the chain loads it on the synchronized acknowledge"
+reason = "the snapshot register loads only when the core raises the acknowledge to a new snapshot request outside reset, and a core reset neither reloads it nor raises the acknowledge, which falls only after the request; the chain loads it only while its request is up and it sees the synchronized acknowledge, so the word is stable whenever the chain can load it"
 
 # lockup latch of the ring chain
 [[allow]]
