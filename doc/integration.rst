@@ -49,7 +49,9 @@ result DMA must keep up with that rate. Time the block with
 
 Either reset may be applied alone. A core reset loses the records in flight
 and the counters but keeps the ring's committed rule set, which the next swath
-fetches. A ring reset returns the ring to R0 and leaves traffic alone.
+fetches. A ring reset returns the committed set to R0 and leaves traffic
+alone. A rule fetch or counter snapshot that the resetting side has already
+answered completes with the word that it held.
 
 Port timing
 -----------
@@ -75,7 +77,9 @@ Using the block
 ---------------
 
 1. Shift the rule fields into the ring (342 bits per engine, most significant
-   first) and pulse ``ring_update``.
+   first) and pulse ``ring_update``. The set applies to every swath whose
+   TUSER beat comes after the pulse. A pulse up to 130 ns after a TUSER beat
+   can give that swath either set, never a mix.
 2. Send swaths of 16 to 65,536 lines. Every line is 1,024 consecutive beats.
    Split a longer scan into swaths, because a line past 65,536 is a framing
    error.

@@ -226,7 +226,7 @@ so the source shifts 1,368 bits for all four.
 Within a rule set, bits 4:0 are min_width, 9:5 nominal, 14:10 nick_tol and
 19:15 min_space. Status fields change only by shifting and by a snapshot load.
 ``ring_update`` copies bits 116:0 into the shadow. A ring reset clears the
-chain, the shadow and the hold register.
+chain and the shadow, and leaves the hold register alone.
 
 Where requests meet
 -------------------
@@ -282,16 +282,23 @@ Where requests meet
        is taken. With ``scan_mode`` high a capture is taken from edge n
    * - TUSER meeting a drain
      - a TUSER before the current swath has 16 lines is a framing error: the
-       new swath is aborted with every drain still running; from 16 lines on it
-       starts a new swath, and the next 18 lines drain the old one's last 18
+       beat is discarded, starts no swath and does not toggle the parity, and
+       the current swath is aborted with every drain still running; from 16
+       lines on it starts a new swath, and the next 18 lines drain the old one's last 18
        rows, which reach into the swath after the new one when the new one has
        16 or 17 lines
    * - TUSER while a rule fetch is still running
-     - no new fetch; the new swath keeps the set in force
+     - the new swath's own fetch starts when the running one has ended; the
+       running fetch applies to no swath
    * - rule fetch finishing after the swath's first checked row
      - discarded; the swath keeps the set in force
    * - ring reset during a rule fetch
-     - the fetch completes after the ring leaves reset, and returns R0
+     - a fetch that the ring side has answered completes with the set that it
+       copied, even while the ring is in reset; one not yet answered is
+       answered at the first ring edge out of reset and returns R0
    * - core reset during either handshake
-     - the core's side drops; the ring side completes its half when it sees the
-       request low, and no data moves
+     - the core drops its fetch request, and the ring side completes its half
+       of the fetch when it sees the request low, with no data moved; a
+       snapshot that the core has answered completes with the counters that
+       it took, and one not yet answered is answered when the core leaves
+       reset

@@ -60,7 +60,7 @@ What it models
      - synthetic substrate images and the thirteen cases
 
 The engine steps through the core edges one at a time. The records of a beat
-sampled at edge n are written at edge n + 11, and they are counted at that
+sampled at edge n are written at edge n + 12, and they are counted at that
 edge whether they are queued or dropped. A pop and a push at the same edge
 follow the queue rule of the specification, so the queue occupancy, the drops
 and the sequence numbers are exact. A reset is in force at an edge when the

@@ -65,6 +65,8 @@ lines lets the drain of the swath before it run into the swath after it. To
 finish the last swath of a scan, you send 18 more lines of any content, for
 example a swath of 18 lines. After a core reset or a framing error there is no
 previous swath, and the first 18 lines of the next swath report nothing.
+These row offsets, and the record latency of 12 cycles (see Records), are the
+same for every legal D from 11 to 15.
 
 Rows and columns outside
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -163,7 +165,9 @@ present neighbors with nw(n) >= w(c), outside ones included, are at most three
 and lie in one run round the ring north, north-east, east, south-east, south,
 south-west, west, north-west. It is an end point when it passes the tip test
 and at most three of its eight neighbors are copper ridge pixels, in one run
-round the ring. An outside neighbor counts as a copper ridge pixel here, so
+round the ring. No neighbors pass both tests, so a copper ridge pixel with no
+continuation neighbor passes the tip test, and an isolated copper ridge pixel
+is an end point. An outside neighbor counts as a copper ridge pixel here, so
 that a line that crosses an edge of the swath or the line ends nowhere there.
 The tip test keeps out the single ridge pixels that the steps of a slanted
 edge leave, and the neighbor test keeps out the pixels along a bisector and
@@ -226,9 +230,11 @@ and the line unless the shape says otherwise.
      - both middle columns are sized ridges, and no end point or junction
    * - end of a line 3 to 20 pixels wide
      - 2 across the last row
-     - one end point at each corner of the last row; for lines of at least
-       min_width no width class (the bisectors fall toward the corners and
-       have plateaus along their rows and columns), and no junction
+     - one end point at each corner of the last row, and no junction. The
+       bisectors fall toward the corners and have plateaus along their rows
+       and columns, so they get no width class. The ridge between them keeps
+       the classes of the line up to the end, so a line 6 to 8 pixels wide,
+       where w + nick_tol < nominal, keeps class 1 there
    * - end of a slot 10 pixels wide in a plane
      - as for the line, in space
      - no class 2
@@ -275,7 +281,11 @@ is queued or dropped, so the DMA sees a gap where records were lost. Each is
 counted in the counter of its class.
 
 The records of the beat sampled at clock edge n are written into the queue at
-edge n + 12. The queue holds 16 records, the one on ``m_rec_tdata`` included.
+edge n + 12, and the class counters, the overflow counter and the sequence
+number step at that edge, whether the records are queued or dropped. The queue
+holds 16 records, the one on ``m_rec_tdata`` included. A record written into
+an empty queue at edge n + 12 is on ``m_rec_tdata``, with ``m_rec_tvalid``
+high, right after that edge.
 At each edge, with m records offered and o records held before the edge, the
 first min(m, 16 - o) records are queued and the rest are dropped whole and
 counted as overflow. A pop at the same edge does not make room for them.
@@ -289,12 +299,25 @@ they are the rule fields. The reset set R0 is all zero, so it enables no class.
 A row is checked with the rule fields in force when its ridge test ran, which
 is two lines before its records are made.
 
-The core fetches the rule fields at every swath start through its own
-handshake (see Clock domains). The fetched fields apply from the first beat of
-the ridge test of the swath's row 0. A swath whose fetch has not finished by then keeps
-the set in force. A fetch applies only to the swath that started it. When a
-swath starts while an earlier fetch is still running, it starts none of its
-own and keeps the set in force.
+Every swath start fetches the committed rule fields through a handshake (see
+Clock domains). The fetched fields apply from the first beat of the ridge test
+of the swath's row 0. A swath whose fetch has not finished by then keeps the
+set in force. A fetch applies only to the swath that started it. When a swath
+starts while an earlier fetch is still running, its own fetch starts as soon
+as that one has ended, and the earlier fetch then applies to no swath.
+
+The core raises its request two core cycles after the TUSER beat, and the
+ring side copies the shadow 2 to 4 ring cycles later. The fourth allows for a
+synchronizer flop that resolves late. The copy is therefore made 22 to 42 ns
+after the TUSER beat when no other fetch runs. A fetch that waits for a
+running one, or for the acknowledge of an earlier handshake to fall, copies
+the shadow at most 12 ring cycles and 10 core cycles after its TUSER beat,
+which is 130 ns at either grade. A copy that falls while the ring is in
+reset is made at the first ring edge out of reset, and returns R0. A set
+committed by a ``ring_update`` before a swath's TUSER beat is the set that
+its fetch returns, unless a ring reset comes between. One committed after
+the copy applies from the next swath, and one committed in between gives
+either the whole old set or the whole new one.
 
 Status
 ~~~~~~
@@ -315,7 +338,10 @@ Status
      - 32
      - framing errors
 
-Counters wrap. A core reset clears them.
+Counters wrap. A core reset clears them. The class and overflow counters step
+at the edge where the records are queued or dropped (see Records), and the
+framing error count at the edge given under Framing errors. A snapshot holds
+the counters as they were before the edge at which the core takes it.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -331,11 +357,16 @@ A framing error is any of these:
   lines
 
 Let beat e be the first missing or faulty beat of the broken line. The faulty
-beat is discarded. The records of beats 0 to e - 3 of the row that the broken
-line decides (row y - 18) are reported as usual, those of beats e - 2 and
-e - 1 are cancelled, because the junction test of beat e - 2 reads widths that
-need beat e, and so are the bank writes still in flight. When e is 0 the line
-before was complete, and only the faulty beat is lost. The error is counted.
+beat is discarded. A faulty TUSER beat (TUSER with TLAST, or TUSER before 16
+complete lines) therefore starts no swath and does not toggle the parity,
+and the current swath is aborted with every drain still running. The records
+of beats 0 to e - 3 of the row that the broken line decides (row y - 18) are
+reported as usual. Those of beats e - 2 and e - 1 are cancelled, because the
+junction test of beat e - 2 reads widths that need beat e, and so are the bank
+writes still in flight. A cancelled record takes no sequence number and is
+counted nowhere. When e is 0 the line before was complete, and only the
+faulty beat is lost. The error is counted at edge n + 2, where n is the edge
+that samples the faulty beat or the first missing one.
 The aborted swath is never drained, and an abort also ends every drain still
 running, of the swath before it and of the one before that. The engine then ignores beats up to the next beat with
 TUSER, which starts a new swath with no previous one.
@@ -384,21 +415,32 @@ leaves reset sees the other side's true level, and a side raises a request
 only while it sees the acknowledge low.
 
 Rule fetch
-  At every accepted TUSER the core raises its request. The ring side copies the
-  shadow into the hold register in one ring cycle and raises the acknowledge.
-  The core copies the hold register into its pending set when it sees the
-  acknowledge, and drops the request. The hold register stays unchanged while
-  the request is high.
+  At every accepted TUSER the core raises its request, or, when the last
+  handshake is still running, once it has ended and the core sees its
+  acknowledge low. The ring side copies the shadow into
+  the hold register at the ring edge at which it sees the request, and raises
+  the acknowledge. The core copies the hold register into its pending set when
+  it sees the acknowledge, once no apply of the swath before is owed, and
+  drops the request. The acknowledge falls when the ring side sees the
+  request low.
 
 Counter snapshot
   ``ring_capture`` clears the fresh bit and, when the snapshot handshake is
   idle, raises the ring side's request. The core copies all seven counters into
-  its snapshot register in the cycle that it sees the request, and raises the
-  acknowledge. When the ring side sees the acknowledge before any
+  its snapshot register in the cycle that it sees the request outside reset,
+  and raises the acknowledge. When the ring side sees the acknowledge before any
   ``ring_shift`` since the capture, it loads the status fields of the chain from
   the snapshot register and sets the fresh bit. After a ``ring_shift`` the
   acknowledge still completes the handshake but loads nothing. You wait at
   least 8 ring cycles between ``ring_capture`` and the first ``ring_shift``.
+
+In both handshakes the side that answers changes its held word (the hold
+register, the snapshot register) only in the cycle in which it raises the
+acknowledge. Its own reset neither changes the word nor raises the
+acknowledge, and the acknowledge falls only after the request has fallen. The
+requesting side loads the word only while its request is up and it sees the
+acknowledge, so the word is stable whenever it can be loaded, and a side that
+leaves reset never answers one request twice.
 
 Bank clock schedule
 ~~~~~~~~~~~~~~~~~~~
@@ -579,15 +621,21 @@ controls follow ``ring_rst_n`` in the same way.
      - the pipeline, the record queue, the counters, the sequence number, the
        swath parity and framing state, the pending set, and the active set
        (to R0); the engine then waits for TUSER
-     - the ring domain; the next swath fetches the committed set as usual
+     - the ring domain, the snapshot register and the snapshot acknowledge;
+       the next swath fetches the committed set as usual
    * - ring (``ring_rst_n``)
-     - the chain, the shadow and the hold register; ``ring_sout`` is low
-     - the core's active set, counters and traffic; the next fetch returns R0
+     - the chain and the shadow; ``ring_sout`` is low
+     - the hold register and the fetch acknowledge, and the core's active set,
+       counters and traffic; a fetch that the ring side answers after the
+       reset returns R0
 
-Both handshakes survive a reset of either side alone, because a falling
-request never transfers data. A capture while the core is in reset is answered
-only when the core leaves reset, so when you shift after the usual 8 ring
-cycles the fresh bit stays clear.
+Both handshakes survive a reset of either side alone. A reset of the
+requesting side drops its request, and a falling request never transfers
+data. A reset of the answering side leaves its acknowledge and held word
+alone, so a handshake that it has answered completes with the word that it
+holds. A capture while the core is in reset is answered only when the core
+leaves reset, so when you shift after the usual 8 ring cycles the fresh bit
+stays clear.
 
 Microarchitecture
 -----------------
