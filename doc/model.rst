@@ -76,26 +76,27 @@ chain is modelled bit by bit at the ring edges, with the same rules for
 Free timing
 ~~~~~~~~~~~
 
-The specification leaves the timing of both handshakes free, and the model
-brackets each instead of choosing one.
+The specification bounds the timing of both handshakes, and the model
+brackets each more widely instead of choosing one moment.
 
 The rule fetch of a swath may copy the shadow at any moment in the 500 ns
-after its TUSER. The engine reads the shadow at both ends of that window. If
-the two differ, or a ring reset falls in it, the engine records a note, and
-the generator refuses the case unless it allows that outcome and the records
-and status are the same either way. For this reason every ``ring_update`` in
-the cases is at least 500 ns away from every TUSER beat, except one in the
-``ring`` case.
+after its TUSER. A swath that starts before the window of the running fetch
+has ended fetches too, and its window runs from its own TUSER to 500 ns after
+the end of the running one's. The engine reads the shadow at both ends of
+the window. If the two differ, or a ring reset falls in it, the engine
+records a note, and the generator refuses the case unless it allows that
+outcome and the records and status are the same either way. For this reason
+every ``ring_update`` in the cases is at least 500 ns away from every TUSER
+beat, except one in the ``ring`` case and one in the ``framing_gap`` case.
 
 When the ring is in reset at the ring edges on both sides of the TUSER, the
-ring side can answer only after it leaves reset. The window then starts at
-the first ring edge out of reset, and the fetch returns R0 unless an update
-falls in it. A TUSER that comes before the window of the running fetch starts
-no fetch, and a fetch whose window ends before the first beat of its swath's
-row 0 applies there. A fetch whose window starts after the records of that
-beat are written is dropped. Where a window overlaps either moment, the engine
-records a note. A core reset ends the core's side of a fetch, so the first
-swath after it fetches again.
+ring side can answer only after it leaves reset. The window then starts at the
+first ring edge out of reset, and the fetch returns R0 unless an update falls
+in it. A fetch whose window ends before the first beat of its swath's row 0
+applies there, also when that beat comes after a later TUSER. A fetch whose
+window starts after the records of that beat are written is dropped. Where a
+window overlaps either moment, the engine records a note. A core reset ends
+the core's side of a fetch, so the first swath after it fetches again.
 
 The snapshot request crosses a two-flop synchronizer, so the core takes the
 snapshot at one of the first four core edges after ring edge j of
@@ -112,7 +113,9 @@ leaves the load alone. A shift from j + 2 to j + 4, and a capture from j + 2
 until the handshake is idle, give a note. Every other read in the cases starts
 10 ring cycles after its capture. A capture while the core is in reset is
 accepted only when the core stays in reset past the first shift, and then it
-loads nothing. Framing errors are counted at the edge where the error is seen,
+loads nothing. A core that is out of reset at all four edges that may take the
+snapshot has answered, and a core reset after them leaves the load and its
+bounds alone. Framing errors are counted at the edge where the error is seen,
 which the brackets also cover.
 
 Choices where the specification is silent
@@ -169,97 +172,104 @@ bound, in the order class 0 to 4, overflow, framing errors.
      - dropped
      - what it checks
    * - workload
-     - 49,613
-     - 4,723
+     - 49,593
+     - 1,456
      - 0
-     - a swath of 25 lines and a flush swath of 16, back to back, every row
-       with a record on the two-pixel line at column 40
+     - a swath of 22 lines with the checked shapes and a flush swath of 18,
+       back to back, every class enabled
    * - full
      - 28,113
-     - 440
+     - 42
      - 0
      - the first 20 lines of the workload as one swath, with a power window
        over the 20 lines
    * - half
      - 48,593
-     - 440
+     - 42
      - 0
      - the lines of ``full``, each followed by 1,024 idle cycles, with a power
        window over the lines and their gaps
    * - idle
-     - 30,153
+     - 30,163
      - 0
      - 0
      - 22,528 cycles without a valid beat, with a power window of 20,480
        cycles inside them
    * - drain
-     - 56,883
-     - 7,811
-     - 169
-     - two swaths of 16 lines back to back, 100 idle cycles, a flush swath, a
-       wide trace through each of the first two swaths, and the ring held in
-       reset from before the second TUSER to after the third
+     - 59,953
+     - 2,316
+     - 0
+     - two swaths of 16 lines back to back, 100 idle cycles, a swath of 19
+       lines, a wide trace through each of the first two swaths, and the ring
+       held in reset from before the second TUSER to after the third, so the
+       third swath's own fetch returns R0
    * - framing_gap
-     - 48,593
-     - 814
-     - 2
+     - 89,683
+     - 162
+     - 0
      - TUSER in line 2 of a draining swath, a one-cycle gap after beat 499,
-       TLAST missing on beat 1,023, each followed by a good swath
+       TLAST missing on beat 1,023, and twice a line with TUSER that breaks
+       after beat 1 followed by a swath that must get the set committed
+       before its TUSER
    * - framing_short
-     - 45,193
-     - 350
-     - 10
+     - 84,113
+     - 981
+     - 0
      - TLAST on beat 1,021 followed by TUSER at once and one cycle later, on
-       beat 1,022 two cycles later and at once, and TUSER on beat 700 of the
-       line that carries row 0
+       beat 1,022 two cycles later and at once, a 16-line swath whose set
+       must survive the aborted line and the swath that start during its
+       apply, and TUSER on beat 700 of the line that carries row 0
    * - core_reset
-     - 44,113
-     - 790
-     - 6
+     - 51,923
+     - 322
+     - 0
      - a 6-cycle core reset in the line of row 0, TUSER beats at n and n + 1
        that are ignored, a swath from n + 2 whose fetch a reset in
        ``scan_mode`` cuts, and a swath from that reset's edge n with a gap
-       after beat 499 in its line 18
+       after beat 0 in its line 18, then a
+       60-cycle reset after the core has taken a snapshot
    * - reset_gap
-     - 43,553
-     - 493
-     - 173
+     - 47,653
+     - 61
+     - 52
      - a full queue with drops, a 10-cycle reset in the gap, counters read as
        zero after it, sequence numbers from 0, then a full queue and a
        10-cycle reset in ``scan_mode``
    * - ring
-     - 56,723
-     - 458
+     - 52,483
+     - 810
      - 0
      - a ring reset mid-shift with shifts at n and n + 1 ignored, a capture in
        traffic, a capture during a core reset (fresh bit clear), a
        ``ring_update`` that meets a fetch, a shift right after a capture, two
        captures in a row, captures at the last edge in a ring reset and at the
-       first edge out of it, and a ring reset in ``scan_mode``
+       first edge out of it, a ring reset in ``scan_mode``, and a
+       4-cycle core reset after the core has taken a snapshot
    * - bands
-     - 44,493
-     - 2,026
+     - 48,593
+     - 3,283
      - 0
      - four different sets over the 16 bands, enables and band map switched
        between swaths
    * - overflow
      - 46,543
-     - 6,977
-     - 57,539
+     - 6,750
+     - 25,398
      - dense blobs with long stretches of ``m_rec_tready`` low, sequence
        numbers that wrap, and two counter reads while records flow, the second
        with two captures in a row
    * - random
      - 47,053
-     - 7,536
-     - 3,286
-     - random image, gaps, ``m_rec_tready`` and rule fields
+     - 3,622
+     - 927
+     - random image, gaps, ``m_rec_tready`` and rule fields, and a ring reset
+       right after the ring side answers a fetch
 
-The ``drain`` case is longer than 50,000 cycles because three swaths of at
-least 16 lines, the ring load and the final read do not fit in fewer. The
-``ring`` case is longer because its three ring resets and status reads come
-after the swath that the earlier reads need. The 50,000-cycle limit of the
-specification binds the power runs only.
+The ``drain``, ``framing_gap``, ``framing_short``, ``core_reset`` and
+``ring`` cases are longer than 50,000 cycles, because their swaths of at
+least 16 lines, the sets committed between them and the reads after them do
+not fit in fewer. The 50,000-cycle limit of the specification binds the power
+runs only.
 
 In the ``ring`` case the ``ring_update`` that meets a fetch changes only
 rule set 3, which neither band map uses, so either outcome gives the same

@@ -48,7 +48,7 @@ each status read that matches. Its last line is ``BENCH PASS``. The first
 failed check prints ``BENCH FAIL`` with the cycle and the reason, raises
 ``$error`` and ends the run. ``tb/run_bench`` keeps each log in
 ``build/tb/logs/`` and closes with a count of passed and failed runs. All
-twelve runs take about 10 s in Verilator.
+twelve runs take about 16 s in Verilator.
 
 Checks
 ~~~~~~
@@ -101,8 +101,10 @@ Every case starts with both resets, loads and commits a rule set over the ring,
 and ends with a counter snapshot that is read back over the ring. The records
 of a row leave 18 lines after the row arrives, so most runs follow a checked
 swath with another that drains it. The test case description (Runs, Sweeps)
-lists what each case holds row by row. The counts below are from
-``tb/run_bench`` on 4878885, and every case is shorter than 50,000 core cycles.
+lists what each case holds row by row. The counts below are those of the
+case files. The power runs are shorter than 50,000 core cycles, and
+``drain``, ``framing_gap``, ``framing_short``, ``core_reset`` and ``ring``
+are longer.
 
 .. list-table::
    :header-rows: 1
@@ -138,38 +140,53 @@ lists what each case holds row by row. The counts below are from
      - 0
      - 1
    * - ``drain``
-     - swaths of 16 and 16 lines, a gap and 9 lines of a third, so that the
+     - swaths of 16 and 16 lines, a gap and 19 lines of a third, so that the
        last rows of each swath are reported during the next one. Wide traces
-       end at the bottom of the drained swaths above space in the next, and
-       the ring is held in reset across the second and third TUSER, so the
-       second swath's fetch ends too late and the third starts none
-     - 49,713
-     - 1,455
+       end at the bottom of the drained swaths above space in the next. The
+       ring is held in reset from before the second TUSER to after the third,
+       so the second swath's fetch ends after its row 0 and the second swath
+       keeps the first set. The third swath's fetch waits for the second's
+       and returns R0, so the third swath's row 0 must give no record
+     - 59,953
+     - 2,316
      - 1
    * - ``framing_gap``
      - TUSER on the third line of a draining swath, a gap after beat 499 and
-       a missing TLAST, each followed by a good swath
-     - 49,683
-     - 205
+       a missing TLAST, each followed by a good TUSER. Twice a line with
+       TUSER then breaks after beat 1 and a swath of 20 lines follows, each
+       time with a new set committed. The first swath starts three cycles
+       after the broken line's TUSER, and its set is committed over 700 ns
+       before that TUSER. The second starts about 60 ns after the broken
+       line's TUSER, and its set is committed 40 to 50 ns after that TUSER.
+       Rows 0 and 1 of each swath must show its own set
+     - 89,683
+     - 162
      - 1
    * - ``framing_short``
      - TLAST on beats 1,021 and 1,022, followed by TUSER at once or one or
-       two cycles later, and TUSER on beat 700 of the line that carries row
-       0. The last swath starts right after a line with TUSER on beats 0 and
-       1 while the ring is in reset, so its fetch belongs to the aborted line
-       and its apply must keep the set in force
-     - 49,293
-     - 135
+       two cycles later. A swath of 18 lines with the first set is followed
+       by one of exactly 16 lines with a second set, whose row 0 is tested
+       at the start of a line with TUSER that breaks after beat 1. The next
+       swath starts three cycles after that TUSER, and its row 0 must show
+       the second set. TLAST comes on beat 1,022 of the line that carries
+       that row 0. The last swath starts right after a line with TUSER on
+       beats 0 and 1 while the ring is in reset, so its own fetch waits for
+       the aborted line's and returns R0. TUSER comes on beat 700 of the
+       line that carries its row 0
+     - 84,113
+     - 981
      - 1
    * - ``core_reset``
      - a six-cycle core reset in the line that carries row 0, and TUSER
        beats at the two edges before the core leaves reset and at the edge
        where it does. A second reset in ``scan_mode`` then cuts that swath's
        rule fetch, TUSER comes at the first edge with ``rst_n`` high, and the
-       checked swath ends with a gap after beat 0
-     - 48,213
+       checked swath ends with a gap after beat 0. A 60-cycle reset then
+       comes during a counter snapshot, after the core has taken it and
+       before the ring side sees the acknowledge
+     - 51,923
      - 322
-     - 1
+     - 2
    * - ``reset_gap``
      - a ten-cycle core reset in a gap while the queue is full and TREADY is
        low, with counter reads before and after. A second reset comes in
@@ -182,10 +199,11 @@ lists what each case holds row by row. The counts below are from
        reset, one of them followed by a paused shift, ``ring_update`` meeting
        a rule fetch, a read right after its capture, two captures in a row,
        and three ring resets while the core takes lines, the last in
-       ``scan_mode``
-     - 48,773
+       ``scan_mode``. A 4-cycle core reset comes during the last snapshot,
+       at the same place as in ``core_reset``
+     - 52,483
      - 810
-     - 8
+     - 9
    * - ``bands``
      - four rule sets over the bands, a second set committed while the first
        swath runs, the model's shapes, the checked shapes and the two sweeps
@@ -201,7 +219,11 @@ lists what each case holds row by row. The counts below are from
      - 6,750 (25,398 dropped)
      - 3
    * - ``random``
-     - random rule fields, random gaps between lines and random TREADY
+     - random rule fields, random gaps between lines and random TREADY. A
+       ring reset acts at the ring edge after the one that answers the
+       second swath's rule fetch, while the core still holds its load back.
+       That swath never tests its row 0, so either outcome of the fetch
+       gives the same records
      - 47,053
      - 3,622 (927 dropped)
      - 1
@@ -224,7 +246,10 @@ under Checks, that a design with the wrong behaviour fails first.
    * - ``rst_n``
      - ``reset_gap``: the counter read after the reset gives cleared counters
        and the committed rule fields (status reads), and the next swath is
-       checked with that set (record content)
+       checked with that set (record content). ``core_reset`` and ``ring``:
+       a 60-cycle and a 4-cycle reset during a snapshot that the core has
+       taken, where the read must give that snapshot with the fresh bit set
+       (status reads)
      - ``core_reset``: in the line that carries row 0. ``reset_gap``: with
        the queue full, where the record at edge n + 2 must leave and none
        after it (record content, no extra record, record port in reset)
@@ -241,8 +266,11 @@ under Checks, that a design with the wrong behaviour fails first.
      - ``ring``: the reset in the middle of a shift and two more come while
        the core takes a swath, whose records keep the fetched set.
        ``drain`` and ``framing_short``: the ring held in reset across two
-       TUSER beats, so that a fetch ends late or belongs to no swath (record
-       content)
+       TUSER beats, so that a fetch ends late or belongs to no swath, and
+       the next swath's own fetch returns R0 (record content). ``random``:
+       the reset acts right after the ring side answers a fetch (the
+       handshake assertions in ``ring_regs``, because the ports show either
+       outcome alike)
      - ``ring``: a reset in the middle of a shift, and shifts at n and n + 1
        that must not reach the chain (status reads, rule fields)
      - ``ring``: a capture at n + 1 loads nothing and one at n + 2 loads the
@@ -1260,9 +1288,28 @@ which rebuilt the same layout.
   ``apply`` about 7 cycles after the start of the next swath when a swath has
   exactly 16 lines. A change of the pipeline depth by more than 24 cycles
   would break it. The ``drain`` run covers 16-line swaths.
-- The snapshot register in ``rec_build`` has no reset of its own. It is loaded
-  from the cleared counters while its clock gate is forced open during reset,
-  which takes two cycles of the four that a reset must last.
+- The snapshot register in ``rec_build`` and the hold register in
+  ``ring_regs`` have no reset, and neither has the acknowledge beside each.
+  Each register loads only when its side raises the acknowledge, so a reset
+  of that side leaves it alone, and after power-up it holds no defined word
+  until the first handshake. Four-state simulation resolves the
+  acknowledges only once the other side's reset has reached the request.
+- The handshake rules are checked by assertions in ``ring_regs`` and
+  ``rec_build``, which run in every RTL simulation but not at gate level.
+  On the RTL before the mend they fire at any reset of the answering side
+  with a word held, not only at the races that the ``core_reset``, ``ring``
+  and ``random`` cases aim at. The ring reset right after a fetch is
+  answered (``random``) shows only through them, because the ports give
+  either set alike. The ``ring_update`` 40 to 50 ns after an aborted TUSER
+  in ``framing_gap`` passes on the RTL before the mend too, which had
+  dropped the aborted swath's request by then, so it guards the waiting
+  fetch only.
+- The span from a TUSER to the shadow copy in the specification comes from
+  the RTL's cycle counts. A zero-delay simulation of the design, swept over
+  the ring clock's phase and the gap between two TUSER beats, gave 22.05 to
+  31.95 ns and at most 93.95 ns for a waiting fetch. A synchronizer flop
+  that resolves late, which simulation does not show, accounts for the rest
+  of the bounds.
 - The SRAMs are abstract in the GDS and black boxes in LVS: the platform has no
   layout for ``fakeram7_256x256``. Their timing view is typical only, so every
   path through them is an estimate with a 10% derate.

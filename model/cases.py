@@ -40,7 +40,6 @@ POWER_LINES = 20
 # rows of the swaths, where the records of a row leave 18 lines after it
 DELAY = params.RECORD_ROW_DELAY
 WORKLOAD_ROWS = 22
-DRAIN_TAIL = 9
 
 # The first bands swath is 18 rows, the height of the tip shapes.
 BANDS_ROWS = 18
@@ -76,6 +75,24 @@ RING_THIRD = RuleFields(
     enables=RING_SECOND.enables,
     band_map=RING_SECOND.band_map,
 )
+
+# Sets that the framing cases commit between swaths. Each differs from WORKLOAD_FIELDS
+# in its enables and band map, so a swath checked with the set before shows in its records.
+SHORT_SECOND = RuleFields(
+    sets=(RuleSet(6, 10, 2, 5), RuleSet(3, 8, 2, 4), RuleSet(5, 9, 3, 6), RuleSet(4, 7, 1, 3)),
+    enables=0b10110,
+    band_map=(3, 2, 1, 0) * 4,
+)
+GAP_SECOND = RuleFields(
+    sets=(RuleSet(5, 9, 2, 5), RuleSet(6, 11, 3, 4), RuleSet(4, 8, 2, 6), RuleSet(3, 6, 1, 3)),
+    enables=0b01011,
+    band_map=(1, 3, 0, 2) * 4,
+)
+GAP_THIRD = RuleFields(
+    sets=(RuleSet(4, 7, 1, 4), RuleSet(5, 10, 3, 5), RuleSet(6, 9, 2, 3), RuleSet(3, 8, 2, 6)),
+    enables=0b10101,
+    band_map=(2, 0, 3, 1) * 4,
+)
 RING_MARKS = (
     (0x0a5a0001, 0x0a5a0002, 0x0a5a0003, 0x0a5a0004, 0x0a5a0005, 0x0a5a0006, 0x0a5a0007),
     (0x0b6b0001, 0x0b6b0002, 0x0b6b0003, 0x0b6b0004, 0x0b6b0005, 0x0b6b0006, 0x0b6b0007),
@@ -99,6 +116,7 @@ class Scenario:
         self.ring = Ring()
         self.updates = []
         self.free_updates = []
+        self.free_fetches = False
         self.no_overflow = False
         self.claims = []
 
@@ -138,6 +156,27 @@ class Scenario:
         """Capture and read the chain back at once, before the snapshot can load."""
         self.ring.capture_now()
         self.ring.shift_in(vector, read=True)
+
+    def reset_during_snapshot(self, vector, reset_cycles):
+        """Capture at ring edge j, reset the core from between ring edges j + 1 and j + 2, read from j + 12.
+
+        The core has taken the snapshot by then, and the ring side has not yet seen the
+        acknowledge, so the reset must leave both alone.
+        """
+        self.ring.idle_until_after_core(self.core.now + 200)
+        capture = self.ring.now
+        self.ring.capture_now()
+        self.core.idle_until(10 * capture + 16)
+        self.core.reset(reset_cycles)
+        self.ring.idle(11)
+        self.ring.shift_in(vector, read=True)
+
+    def aborted_tuser(self, row):
+        """Send beats 0 and 1 of a line with TUSER, then drop TVALID for one cycle."""
+        start = self.core.now
+        self.core.line(row, tuser=True, last_beat=1, tlast_beat=None)
+        self.core.idle(1)
+        return start
 
     def finish(self):
         settle = self.core.now + params.RECORD_LATENCY + 20
@@ -326,7 +365,7 @@ def simulate(scenario):
     result = run(core, ring)
     fetch_notes = [text for kind, text in result.notes if kind == "fetch"]
     other_notes = [text for kind, text in result.notes if kind != "fetch"]
-    if other_notes or (fetch_notes and not scenario.free_updates):
+    if other_notes or (fetch_notes and not (scenario.free_updates or scenario.free_fetches)):
         raise RuntimeError(f"{scenario.name}: outcome depends on free timing: {result.notes}")
     if fetch_notes:
         late = run(core, ring, fetch="late")
@@ -415,7 +454,7 @@ def wide_trace(swaths, swath, column, width=WIDE_TRACE):
 
 def case_drain():
     s = Scenario("drain", WORKLOAD_FIELDS, 104)
-    swaths = [substrate(16, s.rng, narrow_column=1000, margin=2, crossings=6) for _ in range(3)]
+    swaths = [substrate(rows, s.rng, narrow_column=1000, margin=2, crossings=6) for rows in (16, 16, DELAY + 1)]
     for column, width in ((5802, 25), (5901, 25), (6000, WIDE_TRACE), (6100, WIDE_TRACE)):
         wide_trace(swaths, 0, column, width)
     wide_trace(swaths, 1, 9000)
@@ -433,12 +472,14 @@ def case_drain():
     s.core.idle(100)
     third = s.core.now
 
-    # The first two lines of the third swath carry the last two rows of the first.
-    s.swath(words[32:32 + DRAIN_TAIL])
+    # The first two lines of the third swath carry the last two rows of the first, and
+    # its last line carries its own row 0.
+    s.swath(words[32:])
 
     # Hold the ring in reset from before the second TUSER to after the third. The second
-    # swath's fetch then ends after its row 0 and is dropped, and the third starts none,
-    # so both keep the first swath's set.
+    # swath's fetch then ends after its row 0 and is dropped, so the second swath keeps
+    # the first swath's set. The third swath's fetch waits for the second's and returns
+    # R0, so its row 0 gives no record.
     s.ring.idle_until_after_core(second - 300)
     if core_time(first) + FETCH_CLEARANCE > ring_time(s.ring.now):
         raise RuntimeError("drain: the ring reset meets the first fetch")
@@ -456,7 +497,7 @@ def framed_words(rows, rng, narrow_column, beats):
 
 def case_framing_gap():
     s = Scenario("framing_gap", WORKLOAD_FIELDS, 105)
-    words = framed_words(42, s.rng, 3000, range(GAP_BEAT - 4, GAP_BEAT + 4))
+    words = framed_words(83, s.rng, 3000, range(GAP_BEAT - 4, GAP_BEAT + 4))
     s.clear_fetch()
 
     # TUSER on the third line of a draining swath ends the drain
@@ -469,16 +510,41 @@ def case_framing_gap():
     s.swath(words[19:19 + DELAY])
     s.swath(words[37:39], gap_after=GAP_BEAT)
 
-    # TLAST missing on beat 1023, then a good swath
+    # TLAST missing on beat 1023, then a good TUSER. Commit the second set during the
+    # broken swath, at least 700 ns before the good TUSER.
+    missing = s.core.now
     s.swath(words[39:41], tlast_beat=None)
-    s.swath(words[41:42])
+    s.ring.idle_until_after_core(missing - 3000)
+    s.ring.shift_in(chain_vector(GAP_SECOND))
+    s.ring.idle_until_after_core(missing + 1000)
+    s.commit()
+    if ring_time(s.updates[-1]) + 7000 > core_time(s.core.now):
+        raise RuntimeError("framing_gap: the second set comes late")
+
+    # The good TUSER's line breaks after beat 1, and the next TUSER comes three edges
+    # after it, while the aborted swath's fetch still runs. That swath must still fetch
+    # the second set.
+    s.aborted_tuser(words[41])
+    s.swath(words[42:62])
+
+    # Commit the third set 40 to 50 ns after another aborted TUSER, and start the next
+    # swath 20 to 30 ns after the update. It must fetch the third set.
+    s.ring.idle_until_after_core(s.core.now - 10000)
+    s.ring.shift_in(chain_vector(GAP_THIRD))
+    aborted = s.aborted_tuser(words[62])
+    s.ring.idle_until_after_core(aborted + 40)
+    s.commit()
+    s.free_updates.append(s.updates[-1])
+    s.core.idle_until((ring_time(s.updates[-1]) + 200 - 5) // 10 + 1)
+    s.swath(words[63:83])
+    s.fields = GAP_THIRD
     return s
 
 
 def case_framing_short():
     s = Scenario("framing_short", WORKLOAD_FIELDS, 106)
     beats = list(range(SHORT_TLAST_BEAT - 5, BEATS)) + list(range(TUSER_BEAT - 5, TUSER_BEAT + 3))
-    words = framed_words(39, s.rng, 5000, beats)
+    words = framed_words(74, s.rng, 5000, beats)
     s.clear_fetch()
 
     # TLAST on beat 1021 and on beat 1022, each followed at once by TUSER
@@ -491,19 +557,33 @@ def case_framing_short():
     s.swath(words[:1], tlast_beat=SHORT_TLAST_BEAT, last_beat=SHORT_TLAST_BEAT)
     s.core.idle(2)
 
-    # TLAST on beat 1022 of the line that carries row 0, whose beats 1020 and 1021 are cancelled
-    s.swath(words[1:DELAY + 2], tlast_beat=SHORT_TLAST_BEAT, last_beat=SHORT_TLAST_BEAT)
+    # A swath of 18 lines with the first set, and one of 16 lines with the second, which
+    # it applies in the first cycles of the next line
+    first = s.core.now
+    s.swath(words[1:19])
+    s.ring.idle_until_after_core(first + 1000)
+    s.ring.shift_in(chain_vector(SHORT_SECOND))
+    s.commit()
+    if ring_time(s.updates[-1]) + 7000 > core_time(s.core.now):
+        raise RuntimeError("framing_short: the second set comes late")
+    s.swath(words[19:35])
 
-    # TUSER on beats 0 and 1 starts a fetch and aborts, with the ring held in reset, and the
-    # next swath starts in that fetch. The fetch ends with the cleared set after the ring
-    # leaves reset, owned by no swath, so the swath's own apply must keep the first set.
+    # That line breaks after beat 1, and the next swath starts three edges after its
+    # TUSER. Its own fetch and the apply owed before both give the second set. TLAST on
+    # beat 1022 of the line that carries its row 0 cancels beats 1020 and 1021.
+    s.aborted_tuser(words[35])
+    s.swath(words[36:55], tlast_beat=SHORT_TLAST_BEAT, last_beat=SHORT_TLAST_BEAT)
+
+    # TUSER on beats 0 and 1 starts a fetch and aborts, with the ring held in reset, and
+    # the next swath starts in that fetch. The next swath's own fetch waits for the
+    # first, after the ring leaves reset, and returns R0.
     s.ring.idle_until_after_core(s.core.now - 300)
     tuser = s.core.now
-    s.core.line(words[DELAY + 2], tuser=True, tuser_beat=1, last_beat=1)
+    s.core.line(words[55], tuser=True, tuser_beat=1, last_beat=1)
     s.ring.reset_until_after_core(tuser + 2000)
 
     # TUSER on beat 700 of the line that carries row 0
-    s.swath(words[DELAY + 2:2 * DELAY + 3], tuser_beat=TUSER_BEAT, last_beat=TUSER_BEAT)
+    s.swath(words[55:74], tuser_beat=TUSER_BEAT, last_beat=TUSER_BEAT)
     return s
 
 
@@ -538,6 +618,9 @@ def case_core_reset():
     # cancel of two beats must spare beat 1023 of row 1.
     s.swath(words[DELAY + 1:2 * DELAY + 4], gap_after=0)
     s.core.scan_mode(False)
+
+    # A 60-cycle reset after the core has taken a snapshot must not reload it
+    s.reset_during_snapshot(chain_vector(WORKLOAD_FIELDS), 60)
     return s
 
 
@@ -672,6 +755,10 @@ def case_ring():
     s.status_read(chain_vector(RING_THIRD))
     s.core.idle_until(core_edge_after_ring(s.ring.now) + 50)
     s.core.scan_mode(False)
+
+    # A 4-cycle core reset after the core has taken a snapshot ends before the ring side
+    # sees the acknowledge. The core must not answer the same request again.
+    s.reset_during_snapshot(chain_vector(RING_THIRD), 4)
     return s
 
 
@@ -748,7 +835,17 @@ def case_random():
     first = s.core.now
     gaps = s.rng.integers(0, 256, 34)
     s.swath(words[:18], gaps=gaps[:18])
+    second = s.core.now
     s.swath(words[18:34], gaps=gaps[18:34])
+
+    # The ring side answers the second swath's fetch at the third ring edge after the
+    # request rises, one edge after the TUSER. Reset the ring from the edge after that
+    # answer, while the core still holds its load back. The swath gets the whole set or
+    # the whole R0, and never applies it, because its row 0 is never tested.
+    answer = first_ring_edge_after(core_time(second + 1)) + 2
+    s.ring.idle(answer - 1 - s.ring.now)
+    s.ring.reset(4)
+    s.free_fetches = True
 
     # random TREADY in runs
     edge = first

@@ -14,12 +14,13 @@ from .rules import RESET_FIELDS, RuleFields
 # 100j + 37, so the two never coincide.
 RULE_MASK = (1 << params.RULE_BITS) - 1
 
-# A rule fetch may copy the shadow at any time up to 500 ns after its request. The
-# snapshot request of a capture at ring edge j crosses a two-flop synchronizer, so the
-# core takes the snapshot at one of the first four core edges after ring edge j. The
-# acknowledge takes two or three ring edges back, so the chain is loaded at ring edge
-# j + 2 to j + 4, and the handshake is idle again by ring edge j + 8. The values below
-# bound the handshakes rather than time them.
+# A rule fetch may copy the shadow at any time up to 500 ns after its request. A fetch
+# that waits for a running one may copy it from its own TUSER until 500 ns after the
+# running one's window. The snapshot request of a capture at ring edge j crosses a
+# two-flop synchronizer, so the core takes the snapshot at one of the first four core
+# edges after ring edge j. The acknowledge takes two or three ring edges back, so the
+# chain is loaded at ring edge j + 2 to j + 4, and the handshake is idle again by ring
+# edge j + 8. The values below bound the handshakes rather than time them.
 FETCH_WINDOW = 5000
 SNAPSHOT_TAKE_EDGES = 4
 SNAPSHOT_LOAD_FIRST = 2
@@ -223,24 +224,31 @@ class Engine:
             release += 1
         return release
 
-    def fetch_copy(self, edge, time):
-        """Shadow copied by the fetch requested at a time, and when the fetch may end."""
+    def fetch_copy(self, edge, time, running_end=None):
+        """Shadow copied by the fetch of the TUSER at a time, and when the fetch may end.
+
+        A fetch that meets a running one, whose window ends at running_end, starts
+        when that one has ended.
+        """
+        stop = time if running_end is None else max(time, running_end)
+
         # The ring side answers only once it leaves reset.
         release = self.ring_held_across(time)
         if release is None:
             start = time
-            meets_reset = self.ring_reset_between(time - 100, time + FETCH_WINDOW)
+            meets_reset = self.ring_reset_between(time - 100, stop + FETCH_WINDOW)
         else:
             start = ring_time(release)
-            meets_reset = self.ring_reset_between(start + 1, start + FETCH_WINDOW)
+            stop = max(stop, start)
+            meets_reset = self.ring_reset_between(start + 1, stop + FETCH_WINDOW)
         if meets_reset:
             self.note("fetch", f"ring reset meets the rule fetch of core edge {edge}")
         early = self.shadow_at(start)
-        late = self.shadow_at(start + FETCH_WINDOW)
+        late = self.shadow_at(stop + FETCH_WINDOW)
         if early != late:
             self.note("fetch", f"ring_update meets the rule fetch of core edge {edge}")
         fetched = RuleFields.from_bits(early if self.fetch == "early" else late)
-        return fetched, (start, start + FETCH_WINDOW)
+        return fetched, (start, stop + FETCH_WINDOW)
 
     # framing, swaths and reports
 
@@ -260,17 +268,16 @@ class Engine:
         running_fetch = None
         was_reset = False
 
+        # Every swath fetches. One that starts while a fetch may still run waits
+        # for it, and the running fetch then belongs to no swath.
         def start_swath(edge, previous):
             nonlocal parity_count, running_fetch
             time = core_time(edge)
-            fetched = None
-            done = (0, 0)
+            running_end = None
             if running_fetch is not None and time < running_fetch[1]:
-                if time >= running_fetch[0]:
-                    self.note("fetch", f"TUSER at core edge {edge} meets the end of a rule fetch")
-            else:
-                fetched, done = self.fetch_copy(edge, time)
-                running_fetch = done
+                running_end = running_fetch[1]
+            fetched, done = self.fetch_copy(edge, time, running_end)
+            running_fetch = done
             new = Swath(len(self.swaths), parity_count & 1, edge, previous, fetched, done)
             parity_count += 1
             self.swaths.append(new)
@@ -553,8 +560,11 @@ class Engine:
 
     def start_snapshot(self, edge):
         time = ring_time(edge)
-        if not self.core_reset_during(time, ring_time(edge + SNAPSHOT_IDLE)):
-            first = last_core_edge_before(time) + 1
+
+        # A core out of reset at every edge that may take the snapshot has answered, and a
+        # core reset after that leaves the snapshot and the acknowledge alone.
+        first = last_core_edge_before(time) + 1
+        if not self.core_reset_during(time, core_time(first + SNAPSHOT_TAKE_EDGES - 1)):
             low = self.counters_after(first - 1)
             high = self.counters_after(first + SNAPSHOT_TAKE_EDGES - 2)
             load = (edge + SNAPSHOT_LOAD_FIRST, edge + SNAPSHOT_LOAD_LAST)

@@ -4,7 +4,7 @@ import numpy as np
 import pytest
 
 from model import params
-from model.engine import CoreStream, Engine, reset_edges, ring_time
+from model.engine import FETCH_WINDOW, CoreStream, Engine, core_time, reset_edges, ring_time
 from model.rules import RuleFields, RuleSet
 from model.stimulus import Core, Ring
 
@@ -232,10 +232,22 @@ def test_beats_while_waiting_are_not_errors():
 
 FIRST = RuleFields((RuleSet(3, 4, 5, 6),) * 4, 0b00101, (1,) * 16)
 SECOND = RuleFields((RuleSet(7, 8, 9, 10),) * 4, 0b11010, (2,) * 16)
+THIRD = RuleFields((RuleSet(11, 12, 13, 14),) * 4, 0b01011, (3,) * 16)
+RESET = RuleFields.from_bits(0)
 
 
 def chain(fields):
     return fields.to_bits()
+
+
+def report_fields(engine):
+    return {(report.swath.number, report.row): report.fields for report in engine.reports}
+
+
+def aborted_tuser(core):
+    """TUSER on beat 0, beat 1 and TVALID low after it."""
+    core.line(BLANK, tuser=True, last_beat=1, tlast_beat=None)
+    core.idle(1)
 
 
 def test_rule_fields_apply_from_row_zero():
@@ -253,7 +265,7 @@ def test_rule_fields_apply_from_row_zero():
     ring.update_now()
     send(core, 19)
     engine = framed(core, ring=ring.stream(ring.now))
-    fields = {(report.swath.number, report.row): report.fields for report in engine.reports}
+    fields = report_fields(engine)
     assert all(fields[(0, row)] == FIRST for row in range(16))
     assert fields[(1, 0)] == SECOND
     assert engine.notes == []
@@ -322,18 +334,108 @@ def test_ring_reset_holds_the_fetch_until_release():
     second = core.now
     send(core, 16)
     third = core.now
-    send(core, 16)
+    send(core, 19)
     ring.idle_until_after_core(second - 300)
     ring.reset_until_after_core(third + 2000)
     release = ring.now
     engine = framed(core, ring=ring.stream(ring.now + 10))
     assert engine.notes == []
     first_swath, second_swath, third_swath = engine.swaths
-    assert second_swath.fetched == RuleFields.from_bits(0)
+    assert second_swath.fetched == RESET
     assert second_swath.fetch_done[0] == ring_time(release + 2)
-    assert third_swath.fetched is None
-    fields = {(report.swath.number, report.row): report.fields for report in engine.reports}
+
+    # the third swath waits for the second's fetch, and gets its own after it
+    assert third_swath.fetched == RESET
+    assert third_swath.fetch_done == (second_swath.fetch_done[0], second_swath.fetch_done[1] + FETCH_WINDOW)
+    fields = report_fields(engine)
     assert fields[(1, 0)] == FIRST
+    assert fields[(2, 0)] == RESET
+
+
+def test_swath_after_an_aborted_one_fetches_its_own_set():
+    ring = committed_ring()
+    core = Core()
+    start(core)
+    core.idle_until((ring_time(ring.now) + 5000) // 10)
+    send(core, 17)
+    ring.idle_until_after_core(core.now - 8000)
+    ring.shift_in(chain(SECOND))
+    ring.update_now()
+    aborted = core.now
+    aborted_tuser(core)
+    send(core, 19)
+    engine = framed(core, ring=ring.stream(ring.now))
+    assert engine.notes == []
+    assert engine.framing_edges == [aborted + 2]
+    queued = engine.swaths[2]
+    assert queued.start == aborted + 3
+    assert queued.fetched == SECOND
+    assert queued.fetch_done == (core_time(aborted + 3), core_time(aborted) + 2 * FETCH_WINDOW)
+    assert report_fields(engine)[(2, 0)] == SECOND
+
+
+def test_owed_apply_of_a_swath_of_16_lines_is_kept():
+    ring = committed_ring()
+    core = Core()
+    start(core)
+    core.idle_until((ring_time(ring.now) + 5000) // 10)
+    send(core, 18)
+    ring.idle_until_after_core(core.now - 8000)
+    ring.shift_in(chain(SECOND))
+    ring.update_now()
+    send(core, 16)
+    aborted = core.now
+    aborted_tuser(core)
+    send(core, 19)
+    ring.idle_until_after_core(core.now - 4000)
+    ring.shift_in(chain(THIRD))
+    ring.update_now()
+    engine = framed(core, ring=ring.stream(ring.now))
+    assert engine.notes == []
+    assert [swath.fetched for swath in engine.swaths] == [FIRST, SECOND, SECOND, SECOND]
+
+    # row 0 of the 16-line swath is tested at the aborted TUSER and applies there
+    assert engine.swaths[2].start == aborted
+    assert report_fields(engine)[(3, 0)] == SECOND
+
+
+def test_update_between_an_aborted_fetch_and_the_next_tuser():
+    ring = committed_ring()
+    core = Core()
+    start(core)
+    core.idle_until((ring_time(ring.now) + 5000) // 10)
+    send(core, 17)
+    ring.idle_until_after_core(core.now - 8000)
+    ring.shift_in(chain(SECOND))
+    aborted = core.now
+    aborted_tuser(core)
+    ring.idle_until_after_core(aborted + 40)
+    ring.update_now()
+    core.idle_until((ring_time(ring.now) + 100) // 10)
+    send(core, 19)
+    engine = framed(core, ring=ring.stream(ring.now))
+
+    # only the aborted swath's fetch meets the update, and it never applies
+    assert [text for _, text in engine.notes] == [f"ring_update meets the rule fetch of core edge {aborted}"]
+    assert engine.swaths[2].fetched == SECOND
+    assert report_fields(engine)[(2, 0)] == SECOND
+
+
+def test_ring_reset_after_the_tuser_is_noted():
+    ring = committed_ring()
+    core = Core()
+    start(core)
+    core.idle_until((ring_time(ring.now) + 5000) // 10)
+    tuser = core.now
+    send(core, 16)
+    ring.idle_until_after_core(tuser + 20)
+    ring.reset(4)
+    engine = framed(core, ring=ring.stream(ring.now + 10))
+    assert f"ring reset meets the rule fetch of core edge {tuser}" in [text for _, text in engine.notes]
+    late = Engine(core.stream(core.now + 40), ring.stream(ring.now + 10), fetch="late")
+    late.shadow_timeline()
+    late.frame()
+    assert (engine.swaths[0].fetched, late.swaths[0].fetched) == (FIRST, RESET)
 
 
 def test_record_on_the_port_leaves_at_the_reset_edge():

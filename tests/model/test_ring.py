@@ -180,3 +180,40 @@ def test_capture_in_scan_mode_is_taken_at_the_edge_that_sees_the_release(capture
     assert status.fresh == fresh
     assert status.rules == 0
     assert result.notes == []
+
+
+@pytest.mark.parametrize("cycles", [4, 60])
+def test_core_reset_after_the_snapshot_keeps_it(cycles):
+    ring = loaded_ring()
+    capture = ring.now
+    ring.capture_now()
+    ring.idle(11)
+    ring.shift_in(0, read=True)
+
+    # in reset from a core edge between ring edges capture + 1 and capture + 2
+    in_reset_from = last_core_edge_before(ring_time(capture + 1)) + 4
+    core = idle_core(reset_from=in_reset_from - 2, reset_cycles=cycles)
+    engine = Engine(core.stream(10 * ring.now + 20), ring.stream(ring.now))
+    engine.counter_history = np.repeat(np.arange(len(engine.core))[:, None], params.COUNTERS, axis=1)
+    handshake = engine.start_snapshot(capture)
+    first = last_core_edge_before(ring_time(capture)) + 1
+    assert handshake.load == (capture + 2, capture + 4)
+    assert handshake.bounds == [(first - 1, first + 2)] * params.COUNTERS
+
+    result = simulate(core, ring, 10 * ring.now + 20)
+    (status,) = result.status
+    assert status.fresh == 1
+    assert status.bounds == [(0, 0)] * params.COUNTERS
+    assert result.notes == []
+
+
+def test_core_reset_at_the_snapshot_edges_is_noted():
+    ring = loaded_ring()
+    capture = ring.now
+    ring.capture_now()
+    ring.idle(11)
+    ring.shift_in(0, read=True)
+    first = last_core_edge_before(ring_time(capture)) + 1
+    core = idle_core(reset_from=first, reset_cycles=60)
+    result = simulate(core, ring, 10 * ring.now + 20)
+    assert [kind for kind, _ in result.notes] == ["snapshot"]
