@@ -1305,11 +1305,12 @@ which rebuilt the same layout.
   dropped the aborted swath's request by then, so it guards the waiting
   fetch only.
 - The span from a TUSER to the shadow copy in the specification comes from
-  the RTL's cycle counts. A zero-delay simulation of the design, swept over
-  the ring clock's phase and the gap between two TUSER beats, gave 22.05 to
-  31.95 ns and at most 93.95 ns for a waiting fetch. A synchronizer flop
-  that resolves late, which simulation does not show, accounts for the rest
-  of the bounds.
+  the RTL's cycle counts. ``scripts/fetch_span`` simulates the design without
+  delays, swept over the ring clock's phase and the gap between two TUSER
+  beats, and gave 22.05 to 31.95 ns for a fetch alone and at most 93.95 ns
+  for a waiting one at 1.0 GHz, and 21.73 to 31.63 ns and at most 89.13 ns at
+  1.2 GHz (run R14). A synchronizer flop that resolves late, which
+  simulation does not show, accounts for the rest of the bounds.
 - The SRAMs are abstract in the GDS and black boxes in LVS: the platform has no
   layout for ``fakeram7_256x256``. Their timing view is typical only, so every
   path through them is an estimate with a 10% derate.
