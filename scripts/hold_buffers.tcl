@@ -235,9 +235,10 @@ if {$::env(HOLD_BUFFERS_CLASSIFY)} {
 
   # the change files' buffers
   # Every cell line of a change file whose master is a buffer in the
-  # libraries is taken as a hold buffer of the ECO. The DEF must hold each
-  # and lack every cell that the files remove, or it is not the layout after
-  # the change.
+  # libraries is taken as a hold buffer of the ECO, unless it drives a clock
+  # net, where it is a clock tree buffer. The DEF must hold each and lack
+  # every cell that the files remove, or it is not the layout after the
+  # change.
   foreach cell $::env(HOLD_BUFFERS_ECO_CELLS) {
     lassign $cell name master where
     if {[$block findInst $name] eq "NULL"} {
@@ -247,7 +248,13 @@ if {$::env(HOLD_BUFFERS_CLASSIFY)} {
     if {$lib_cell eq ""} {
       error "$where: $master is in no library"
     }
-    if {[$lib_cell is_buffer]} {
+    if {![$lib_cell is_buffer]} {
+      continue
+    }
+    set output_net [[[$block findInst $name] findITerm Y] getNet]
+    if {$output_net ne "NULL" && [$output_net getSigType] eq "CLOCK"} {
+      puts $rows [join [list CLOCKBUF $name $master] \t]
+    } else {
       dict set sources $name eco
     }
   }
