@@ -40,7 +40,7 @@ Clocks and resets
 
 One layout serves both speed grades. It was built at the fast grade's
 833 ps and judged by sign-off at 833 ps and at 1,000 ps (release 2.x signed
-off at both, as is release 3.0, run S16), so you can run it at either clock
+off at both, as are releases 3.0 and 3.2, runs S16 and S19), so you can run it at either clock
 or anywhere between, with the same port budgets. At 1.2 GHz a line of 1,024
 beats takes 853 ns instead of 1,024 ns, and the binarizer and the
 result DMA must keep up with that rate. Time the block with
@@ -148,12 +148,12 @@ space between them. M8 is covered by the obstructions of the LEF and is given
 for your model of the grid only.
 
 The specification allows a static IR drop of 3% per rail, shared between the
-levels of the hierarchy. The block's own drop in release 3.0 is 0.31% of the
-supply on the worse rail (2.18 mV, ``VDD``) with the workload at 1.0 GHz, and
-0.37% (2.60 mV) at 1.2 GHz, with the specified 2.0 mW added to each SRAM
-(run S16, b05e7aa; 0.33% and 0.37% in release 2.1). Your grid may therefore
-drop at most 2.63% of the supply up to the block's M9 pins at the fast
-grade, and 2.69% at 1.0 GHz.
+levels of the hierarchy. The block's own drop in release 3.2 is 0.44% of the
+supply on the worse rail (3.08 mV, ``VDD``) with the workload at 1.0 GHz, and
+0.52% (3.61 mV) at 1.2 GHz, with the specified 2.0 mW added to each SRAM
+(run S18; 0.31% and 0.37% in release 3.0, run S16). Your grid may therefore
+drop at most 2.48% of the supply up to the block's M9 pins at the fast
+grade, and 2.56% at 1.0 GHz.
 
 Note that sign-off feeds each rail with an ideal supply over all of its M9 pin
 shapes, that is over the whole length of each strap (verification guide,
@@ -161,6 +161,74 @@ Known weaknesses). The drop along the M9 straps, from your vias to the block's
 M8 straps, is not in the block's figure and comes out of the chip's share. Connect
 every M9 strap of both nets at several points along its length to keep that
 drop small.
+
+Release 3.2
+-----------
+
+Release 3.2 keeps release 3.0's ports, record format, ring fields, outline,
+port budgets and hand-off views' names. What you see at the ports changes
+only where a rule fetch or a handshake meets an abort or a reset.
+
+- Rule sets. Every swath fetches the committed set. A swath that starts
+  while an earlier fetch runs, or right after a line that breaks just after
+  its TUSER, is checked with the set committed before its TUSER, where
+  release 3.0 could keep an older one. The fetch copies the shadow 22 to
+  42 ns after the TUSER beat, at most 130 ns when it waits for another
+  (specification, Rule sets), so keep each ``ring_update`` out of that span
+  after a TUSER when you need to know which set a swath gets.
+- Resets during a handshake. A ring reset no longer clears a rule set that
+  the ring side has already handed to the core, and a core reset no longer
+  reloads the counter snapshot that the ring side is about to load, so a
+  read after either gets a whole snapshot or none (interface, Where
+  requests meet).
+- Layout. The layout was built again from the changed RTL, so the pins
+  moved along their edges (table below), the die and the straps stay, and
+  the hand-off views replace release 3.0's. At full load the standard cells
+  draw 12.43 mW at 1.0 GHz and 14.92 mW at 1.2 GHz, and the macros 19.90 mW
+  and 23.58 mW by their Liberty power (estimates, run S18).
+
+  .. list-table::
+     :header-rows: 1
+
+     * - pins
+       - edge
+       - release 3.2
+       - release 3.0
+     * - ``s_pix_*`` (19)
+       - west
+       - y = 124.428 to 130.476 um
+       - y = 96.108 to 102.156 um
+     * - ``m_rec_*`` (66)
+       - east
+       - y = 102.732 to 128.172 um
+       - y = 95.628 to 122.412 um
+     * - ``ring_*`` (7)
+       - north
+       - x = 301.548 to 302.124 um
+       - x = 301.548 to 302.124 um
+     * - ``clk``
+       - south
+       - x = 155.820 um
+       - x = 155.820 um
+     * - ``rst_n``
+       - south
+       - x = 163.020 um
+       - x = 163.020 um
+     * - ``scan_mode``, ``scan_en``, ``scan_in[4:0]``, ``scan_out[7:0]``
+       - south
+       - x = 301.452 to 318.732 um
+       - x = 301.452 to 303.372 um
+     * - ``scan_in[7:5]``
+       - south
+       - x = 355.020 to 355.212 um
+       - x = 355.020 to 355.212 um
+
+``make handoff`` wrote release 3.2's views at both grades from the final
+layout of the release run (run S19): the GDS, the abstract LEF, the netlist,
+the SPEF, the SDC of ``func``, ``func_fast`` and ``shift``, the SS and FF
+timing models, each written in a session of its own from constraints
+without driving cells, and the activity files of ``idle``, ``half``,
+``full`` and ``full_fast`` with their power reports.
 
 Release 3.0
 -----------
@@ -251,7 +319,7 @@ leave, and the block's outline.
 The ports, the record format, the ring fields, the clocks and resets, the
 port budgets and the hand-off views' names are those of release 2.x.
 ``make handoff`` wrote release 3.0's views at both grades from the final
-layout of the release run (run S16): the GDS, the abstract LEF, the netlist,
+layout of its release run (run S16): the GDS, the abstract LEF, the netlist,
 the SPEF, the SDC of ``func``, ``func_fast`` and ``shift``, the SS and FF
 timing models, each written in a session of its own from constraints
 without driving cells, and the activity files of ``idle``, ``half``,

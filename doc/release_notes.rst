@@ -1,25 +1,144 @@
 guimbard-drc release notes
 ==========================
 
-After release 3.0
------------------
+Release 3.2
+-----------
 
-No release 3.1 was made. A fix in the metal layers alone, built from
-release 3.0's spare cells, was looked for among the listed misses that a
-failing test names (run R13), and none qualifies. The slot end near a swath
-edge gives the same ring bits as a stem that meets a bar along the edge
-rows, which is a true junction. The one rule that told them apart, that a
-ridge of the first or last row at least 16 wide is not level, lost the
-junction of a tee of wide lines at the edge and added junctions on a 45
-degree line 20 wide (design review, R5-1 and R5-2). The bends' third run
-needs widths that the ridge banks do not hold, and two rules for the width
-calls at slanted ends and acute corners cleared neither and lost the calls
-of review R3-1. A trial layout of the edge rule on the spares met 1.0 GHz
-but missed 833 ps by 94.7 ps, because the spare groups stand 27 to 45 um
-from the ridge unit's level logic. Release 3.0 stays as released at b05e7aa, and its
-spare cells stay unused.
+Release 3.2 of ``guimbard_drc`` is commit 80871b6. It mends the rule fetch
+and the two handshakes of release 3.0, whose faults the bench now shows (run
+R14). ``make signoff THREADS=8 SIGNOFF_ARGS=--release``, run from a clean
+checkout of 80871b6 with an empty build folder, an empty home folder and the
+lock present, rebuilt the layout from the RTL and gave SIGNOFF PASS for both
+configurations, with every own check passed (run S19). Release 3.0 stays
+buildable from b05e7aa.
 
-The tree after it changes no RTL, constraint or layout script:
+What changed
+~~~~~~~~~~~~
+
+- Rule fetch. Every swath gets a fetch of its own. A swath that starts
+  while an earlier fetch runs, or while the acknowledge of an earlier
+  handshake is still high, fetches once they have ended, so it gets the set
+  committed before its TUSER. Before, it kept the set in force, which could
+  be older than the committed one. A swath of exactly 16 lines followed by
+  a line that breaks at beat 2 and a new TUSER within 6 cycles no longer
+  loses its set (specification, Rule sets; interface, Where requests meet).
+- Fetch span. The specification now bounds the copy of the shadow: 22 to
+  42 ns after the TUSER beat for a fetch alone, at most 130 ns for one that
+  waits, and at the first ring edge out of reset when the ring is in reset.
+  A set committed before a swath's TUSER beat applies to that swath.
+- Handshakes. The answering side's acknowledge keeps its level through its
+  own reset and falls only with the request, and the hold register and the
+  snapshot register change only when it rises outside reset. A ring reset
+  no longer clears the hold register, and a core reset no longer reloads
+  the snapshot register or answers one snapshot request twice
+  (specification, Clock domains and Resets). Assertions in ``ring_regs``
+  and ``rec_build`` check these rules in every RTL simulation, and the two
+  crossing reasons in ``signoff/block.toml`` say what the design does.
+- Bench. ``framing_short``, ``framing_gap``, ``drain``, ``core_reset``,
+  ``ring`` and ``random`` carry the four faults' cases. Five of them fail
+  on release 3.0's RTL at the ports. The model gives every swath its own
+  fetch, and ``scripts/fetch_span`` sweeps the fetch span in simulation.
+- Layout. Synthesis, placement, the clock tree and routing ran again on the
+  new RTL with the same flow. The closing ECO (``flow/close.eco``) now
+  gives nine clock leaf buffers another size, which brings the register
+  skew at FF from 22.6 to 18.6 ps. ``make hold_buffers`` reports a change
+  file's buffer on a clock net as a clock tree buffer.
+- Documents. Nine places in the specification, the interface description
+  and the model description that left a reader guessing now give the
+  answer: a faulty TUSER beat, an isolated ridge pixel, cancelled records,
+  the edges at which records and framing errors are counted, the offsets
+  for every D, a record written into an empty queue, line ends 6 to 8 wide
+  and the model's record edge.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 from S16, release 3.2 from S19.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0
+     - release 3.2
+   * - setup WNS at SS, 1,000 ps and 833 ps
+     - +176.0 ps, +9.0 ps
+     - +181.8 ps, +14.8 ps
+   * - hold WNS, SS and FF
+     - +7.5 ps, +5.1 ps
+     - +15.7 ps, +5.4 ps
+   * - synthesized and placed cells
+     - 22,384, 26,081 (234 spare)
+     - 22,414, 25,727 (234 spare)
+   * - SLVT share, routed
+     - 6.9%
+     - 6.5%
+   * - hold buffers
+     - 584, and 3 of the closing ECO
+     - 385, none of the closing ECO
+   * - closing ECO
+     - 3 hold buffers added, 1 removed
+     - 9 clock leaf buffers for 9 removed
+   * - clock skew at the registers, SS and FF
+     - 22.7 ps, 19.9 ps
+     - 24.3 ps, 18.6 ps
+   * - bank lead at FF
+     - +44.0 to +59.0 ps
+     - +42.4 to +55.0 ps
+   * - full-load standard-cell power, 1.0 GHz and 1.2 GHz
+     - 12.767 mW, 15.319 mW
+     - 12.433 mW, 14.919 mW
+   * - half load and idle, of full load
+     - 54.3%, 7.9%
+     - 54.0%, 7.3%
+   * - static IR drop, 1.0 GHz and 1.2 GHz workload
+     - 0.31%, 0.37%
+     - 0.44%, 0.52%
+   * - wire length
+     - 546,499 um
+     - 546,797 um
+   * - coverage, lines and branches
+     - 742 and 173, all reached
+     - 736 and 167, all reached
+   * - records of classes 0 to 4 on the workload image (model)
+     - 318, 418, 168, 502, 50 (1,456)
+     - the same
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+Those of release 3.0 stay, and the verification guide lists them all. New
+with this release:
+
+- The handshake assertions run in RTL simulation only. Two of the bench's
+  new cases, the ring reset right after a fetch is answered and the set
+  committed 40 to 50 ns after an aborted TUSER, do not fail at the ports on
+  release 3.0's RTL.
+- The fetch span's bounds come from the RTL's cycle counts; simulation
+  without delays confirms the cases in which no synchronizer flop resolves
+  late.
+- The register skew at FF keeps 1.4 ps to its limit after the closing ECO,
+  and the clock slew at TT 0.6 ps.
+
+No release 3.1 was made
+-----------------------
+
+A fix in the metal layers alone, built from release 3.0's spare cells, was
+looked for among the listed misses that a failing test names (run R13), and
+none qualifies. The slot end near a swath edge gives the same ring bits as a
+stem that meets a bar along the edge rows, which is a true junction. The one
+rule that told them apart, that a ridge of the first or last row at least 16
+wide is not level, lost the junction of a tee of wide lines at the edge and
+added junctions on a 45 degree line 20 wide (design review, R5-1 and R5-2).
+The bends' third run needs widths that the ridge banks do not hold, and two
+rules for the width calls at slanted ends and acute corners cleared neither
+and lost the calls of review R3-1. A trial layout of the edge rule on the
+spares met 1.0 GHz but missed 833 ps by 94.7 ps, because the spare groups
+stand 27 to 45 um from the ridge unit's level logic. Release 3.0 stays as
+released at b05e7aa, and its spare cells stay unused.
+
+Until release 3.2, the tree after release 3.0 changed no RTL, constraint or
+layout script:
 
 - ``make signoff`` ends with each configuration's verdict as the command
   printed it, and says that everything passed only when both are SIGNOFF

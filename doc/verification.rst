@@ -415,7 +415,10 @@ the cases. The table gives the draws that ``signoff run
 signoff/guimbard_drc.toml --only design,bench,mutants,coverage`` made on the
 cases of 4878885, without a seed and with ``--seed 2`` and ``--seed 3``. In
 each of them the twelve runs reached all 742 lines and 173 branches that the
-coverage check counts.
+coverage check counts. On the mended rule fetch and its cases (``make bench``
+on 4d143a0), the draw without a seed caught the same 28 of 30 and 16 of 20,
+with the same six survivors, and the runs reached all 736 lines and 167
+branches.
 
 .. list-table::
    :header-rows: 1
@@ -642,6 +645,8 @@ once at FF and once at SS, with ``scan_en`` free as in the layout stages. It
 counts every buffer added for hold: the instances that the hold repair names
 ``hold<N>``, the buffers that the change files of the closing ECO add
 (``-eco``, ``flow/close.eco`` from make), less any that a change removes,
+other than those whose output is a clock net, which it lists apart as
+clock tree buffers,
 and every spare ``BUFx2``, or pair of spare ``INVx1``, whose output now
 drives registers, SRAMs or ports. The report gives the count of each source
 and the total, and sorts every buffer by what it protects: SRAM input pins,
@@ -665,9 +670,12 @@ change file that is missing, empty or holds a line that does not parse fails
 it, and so does a DEF that lacks a cell that a change file adds or keeps one
 that it removes, because that DEF is not the layout after the ECO. Each
 failure is printed on a line of its own that begins with ``hold_buffers
-FAIL:``, and the report ends with the limits and the verdict. S17 gave 587
-hold buffers (584 from repair, 3 from the closing ECO and no spares) and
-leads of +44.0 to +59.0 ps at FF on release 3.0's layout,
+FAIL:``, and the report ends with the limits and the verdict. S18 gave 385
+hold buffers, all from repair, with the closing ECO's nine leaf buffers
+listed as clock tree buffers, and leads of +42.4 to +55.0 ps at FF on
+release 3.2's layout. S17 gave 587 hold buffers (584 from repair, 3 from
+the closing ECO and no spares) and leads of +44.0 to +59.0 ps at FF on
+release 3.0's layout,
 and S11 gave 178 and +42.2 to +46.6 ps on release 1.2's (run R9 has the table by
 class against release 1.1, and R8 that of 1.1 against 1.0). The fault entries ``hold_buffers_over_limit``
 and ``hold_buffers_bank_lead`` take the layout past each limit (Own checks
@@ -1166,18 +1174,20 @@ every check of the layout start, so sign-off, the own checks and ``make
 equivalence_final`` judge the layout after the ECO. The stage stops on any
 instance, net or pin of the change file that the routed database does not
 hold. Names that the flow generated (a letter prefix and a number, such as
-``net2570``, ``_17744_`` or ``hold3676``) mean the intended objects only on
+``_08654_`` or ``clkbuf_leaf_5__08654_``) mean the intended objects only on
 the database that the file was written for, so the file ties each one by
 expect lines: ``expect net NET INST PIN`` (the net is on that pin),
 ``expect cell INST MASTER``, ``expect link INST PIN INST2 PIN2`` (both pins
 on one net) and ``expect fanin NET PORT CELLS`` (the input port reaches the
 net through at most that many combinational cells). The stage checks them
 all on the start database before any edit, and stops on one that fails or on
-a generated name that no expect line ties. ``flow/close.eco`` ties its five
-such names with ten lines; the stage was run by hand on copies of it with a
-name pointing at the wrong net, with a wrong input port and with the lines
-of ``hold3676`` left out, and stopped on each (run S16). No committed test
-of the stage exists. ``scripts/eco_patch`` writes an ``expect net`` line for
+a generated name that no expect line ties. Release 3.2's
+``flow/close.eco`` ties the two gated clock nets, the leaf nets and the
+leaf buffers that it changes with 38 expect lines. Release 3.0's version
+was run by hand on copies of it with a name pointing at the wrong net, with
+a wrong input port and with some expect lines left out, and the stage
+stopped on each (run S16); no such copy of release 3.2's file was run. No
+committed test of the stage exists. ``scripts/eco_patch`` writes an ``expect net`` line for
 each generated old net that it connects and an ``expect cell`` line for each
 generated cell that it removes; that change was not run, since no functional
 ECO is made on release 3.0's layout. Its report (``reports/eco.rpt``) gives the cells added, removed and
@@ -1199,62 +1209,65 @@ Known weaknesses
 ----------------
 
 These were found while the block was built and checked. None fails a check
-today. Each is a place where a later change could fail one. The figures
-named from run S15 are equal in the release run S16 and in run S17 (3e03fa9),
-which rebuilt the same layout.
+today. Each is a place where a later change could fail one. The figures of
+release 3.2's layout come from run S18 (the layout of run R14), those of
+release 3.0's from run S15, which S16 and S17 repeated.
 
 - The power ratios rest on 20 lines of one image with one rule set (half load
-  54.3% and idle 7.9% of full load in S15). Half load lies 0.3 points above
+  54.0% and idle 7.3% of full load in S18). Half load lies 0.3 points above
   the mean of full load and idle. A clock
   enable that stayed high in the gaps would show as an excess in
   ``groups.rpt``, but no limit is set on that excess.
-- Hold slack at FF is +6.2 ps in the functional mode and +5.1 ps in scan
-  shift at sign-off (S15), on ``scan_in[6]`` into
-  ``u_rec_build.gen_slot[11].entry_q[55]`` and on ``rst_n`` into the first
-  stage of the core reset synchronizer. Hold repair brings each end to the
-  flow's 10 ps margin on its estimate at global route and pads none that
-  meet it. On release 3.0's layout that estimate was up to 13.0 ps more
-  optimistic than sign-off at FF (``make hold_estimate`` before the last
-  closing change, run S15), more than the margin, and three scan inputs of functional
-  registers came out at -2.3 to +0.8 ps, which the closing ECO buffers
-  (``flow/close.eco``, runs R12 and S15). A flow change that moves the
-  estimate further from sign-off can turn hold at FF negative again, and
-  the change file names instances of the routed database at 8 threads; its
-  expect lines stop the stage if those names come to mean other objects.
-- The layout holds 587 hold buffers, 1.70% of the 34,440 placed cells and
-  taps (``make hold_buffers``, run S17; 119 in release 2.0): 584 from
-  hold repair and 3 from the closing ECO, 442 between flops and 145 at
-  ports. No spare cell is used. The count must stay at 1,000 or less.
+- Hold slack at FF is +5.4 ps in both modes at sign-off (S18), on
+  ``scan_in[5]`` into the scan input of
+  ``u_rec_build.gen_slot[13].entry_q[43]``. Hold repair brings each end to
+  the flow's 10 ps margin on its estimate at global route and pads none
+  that meet it. On release 3.2's layout that estimate was at least 8.9 ps
+  more optimistic than sign-off at that end (``make hold_estimate``, S18),
+  and on release 3.0's up to 13.0 ps, more than the margin, where three scan
+  inputs of functional registers came out at -2.3 to +0.8 ps and needed
+  buffers from that release's closing ECO (runs R12 and S15). A flow change
+  that moves the estimate further from sign-off can turn hold at FF
+  negative again. The closing change file names instances of the routed
+  database at 8 threads, and its expect lines stop the stage if those names
+  come to mean other objects.
+- The layout holds 385 hold buffers, 1.13% of the 34,086 placed cells and
+  taps (``make hold_buffers``, run S18; 587 in release 3.0 and 119 in
+  release 2.0), all from hold repair, 293 between flops and 92 at ports. No
+  spare cell is used. The count must stay at 1,000 or less.
 - The bank branch hangs on copies of the register tree's trunk buffers, the
   loads of the root buffer, and delay stages under each trunk buffer give
-  the lead (specification, The bank branch). The registers see the clock at
-  481.4 ps at SS on the mean, and the bank leads at SS are +99.0 to
-  +158.7 ps, about twice the FF leads (S15). At 833 ps the bank gates'
-  enables keep +86.7 ps of setup slack at SS at the least, less than the
-  +93.6 ps of release 2.0 on which the specification derived the upper
-  bound of the lead (60 ps at FF). The flow stops when the clock
+  the lead (specification, The bank branch). The bank leads at SS are about
+  twice the FF leads. At 833 ps the bank gates' enables keep +51.4 ps of
+  setup slack at SS at the least (S18; +86.7 ps in release 3.0, S15), less
+  than the +93.6 ps of release 2.0 on which the specification derived the
+  upper bound of the lead (60 ps at FF). The flow stops when the clock
   port drives more than the root buffer or the root drives anything but
   buffers. Between registers under different trunk buffers, the delay
   stages lie outside the common clock path, where the derates cost a setup
   or hold path about 6 ps at SS (run R9).
-- Clock skew at the registers is 22.7 ps at SS and 19.9 ps at FF (S15),
-  against limits of 30 and 20 ps (``make clock_skew``), so the FF figure has
-  0.1 ps to spare. The tree builder
-  leaves ungated leaves early, and the flow trims them; without the trim the
-  skew was 34.3 and 26.5 ps at the clock tree stage (run R9).
+- Clock skew at the registers is 24.3 ps at SS and 18.6 ps at FF (S18),
+  against limits of 30 and 20 ps (``make clock_skew``). The routed tree of
+  release 3.2 gave 22.6 ps at FF, and the closing ECO gives nine leaf
+  buffers another size to bring it within the limit (run R14). The tree
+  builder leaves ungated leaves early, and the flow trims them at the clock
+  tree stage; without the trim the skew was 34.3 and 26.5 ps there (run
+  R9). Routing moves the leaves again, and a buffer in front of a leaf
+  costs about twice as much at SS as at FF, so a routed leaf that is early
+  at FF alone takes a weaker leaf buffer. The clock slew at TT then keeps
+  0.6 ps to its limit of 60 ps (S18).
 - The lead of the bank clock pins (35 to 60 ps nominal at FF, specification,
   Bank clock schedule) is checked by the flow before hold repair and by
-  ``make hold_buffers`` on the routed layout (+44.0 to +59.0 ps at FF in
-  S15; the four line banks +54.9 to +59.0 ps, 1.0 ps inside the upper
-  bound). The sign-off command itself does not check it, nor the register
-  skew.
-- At the fast grade's 833 ps the least setup slack at SS is +9.0 ps, on
-  ``m_rec_tready`` into the queue pointers ``stored_q``, which the pop of
-  the output stage needs in the same cycle (S15; +8.5 ps in release 2.0,
-  run R10). The output flops follow at +17.9 ps. On release 3.0's first
-  routed layout this path missed by 16.9 ps through a hold buffer, which
-  the closing ECO takes out (run R12). A longer TREADY wire at the top, or a
-  larger budget outside, would miss first there.
+  ``make hold_buffers`` on the routed layout (+42.4 to +55.0 ps at FF in
+  S18; +44.0 to +59.0 ps in release 3.0, S15). The sign-off command itself
+  does not check it, nor the register skew.
+- At the fast grade's 833 ps the least setup slack at SS is +14.8 ps, on
+  ``m_rec_tready`` into the queue pointer ``stored_q[1]``, which the pop of
+  the output stage needs in the same cycle (S18; +9.0 ps in release 3.0 and
+  +8.5 ps in release 2.0, runs S15 and R10). On release 3.0's first routed
+  layout this path missed by 16.9 ps through a hold buffer, which that
+  release's closing ECO took out (run R12). A longer TREADY wire at the
+  top, or a larger budget outside, would miss first there.
 - The register check of sign-off reads each row of the unpacked
   ``window_polarity [ROWS][P]`` of ``u_ridge`` as one word whose bit k is
   pixel 15 - k, while synthesis names each flop by its element. Paired by

@@ -262,6 +262,18 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
      -
      -
      -
+   * - `R14 <r14_rule_fetch_mend.rst>`_
+     - a9b1f0b to ee43539
+     - the rule fetch and handshake mend: bench cases that fail before it,
+       the layout rebuilt from synthesis and a closing ECO of nine clock
+       leaf buffers for the register skew at FF
+     - +14.8 at 833 ps, +181.8 at 1,000 ps (sign-off)
+     - 0
+     - +5.4 (sign-off, FF)
+     - 11
+     - 0 violations
+     - 25,727 placed
+     - 4,040, die 79,677
    * - `S8 <s08_release_signoff.rst>`_
      - a962743
      - make signoff with the release bars from a clean checkout, before the
@@ -376,3 +388,27 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
      - 0 violations
      - 26,081 placed
      - 4,096, die 79,677
+   * - `S18 <s18_record_signoff.rst>`_
+     - working build of ee43539
+     - make signoff with --record on the layout of R14, both grades, every
+       own check: SIGNOFF PASS for both, figures written to signoff.csv
+       (80871b6)
+     - +14.8 at 833 ps, +181.8 at 1,000 ps
+     - 0
+     - +5.4
+     - 11, the layout of R14
+     - 0 violations
+     - 25,727 placed
+     - 4,040, die 79,677
+   * - `S19 <s19_release_signoff.rst>`_
+     - 80871b6
+     - make signoff with the release bars from a clean checkout (release
+       3.2), both grades, every own check: SIGNOFF PASS for both, the
+       layout and views of S18 byte for byte
+     - +14.8 at 833 ps, +181.8 at 1,000 ps
+     - 0
+     - +5.4
+     - 11, the layout of R14
+     - 0 violations
+     - 25,727 placed
+     - 4,040, die 79,677

@@ -10,96 +10,85 @@ violation class to the result DMA. It is hardened flat on ASAP7 as one level,
 
 ![Routed layout](doc/layout.png)
 
-Release 3.0 is signed off at commit b05e7aa. `make signoff THREADS=8
-SIGNOFF_ARGS=--release`, run from a clean checkout of b05e7aa with an empty
-build folder and an empty home folder (run S16), gave **SIGNOFF PASS** for
+Release 3.2 is signed off at commit 80871b6. `make signoff THREADS=8
+SIGNOFF_ARGS=--release`, run from a clean checkout of 80871b6 with an empty
+build folder and an empty home folder (run S19), gave **SIGNOFF PASS** for
 both configurations, `signoff/guimbard_drc.toml` (1.0 GHz) and
 `signoff/guimbard_drc_fast.toml` (1.2 GHz), with the release bars, and every
-own check and the hold estimate report passed. The run rebuilt the layout of
-run S15 byte for byte, and every sign-off figure equals S15's. The die-area
-goal is the locked 79,677 um2 of release 3.0's outline (specification, Size
-and outline), and the pending list is empty.
+own check and the hold estimate report passed. The die-area goal is the
+locked 79,677 um2 of release 3.0's outline (specification, Size and
+outline), and the pending list is empty.
 
-Release 3.0 moves the slope test of release 2.1 into the RTL, keeps the width
-calls of a short spur or notch (review R3-1), and decides end points and
-junctions from which neighbors are ridge pixels, from five rows of ridge
-results kept in the new banks (specification, Ridge and rule check). Records
-now come from input row y - 18, so a scan is flushed with 18 lines. The
-layout carries 234 spare cells in 13 groups for later fixes in the metal
-layers (specification, Spare cells), and a scripted ECO on the routed
-database closes the two timing misses of the first routed layout and
-buffers two scan inputs that had under 1 ps of hold (runs R12 and S15). Releases 2.1 and 2.0
-stay buildable from f224e19, release 2.1 as the ECO that `make eco` in that
-commit's tree applies to release 2.0's layout. Release 1.2 (e81e18d, run
-S11), release 1.1 (797a7ab, run S10) and release 1.0 (8d7f569, run S7) stay
-buildable from their commits. The release notes
-([doc/release_notes.rst](doc/release_notes.rst)) list what changed and what
-stays open, and the verification guide
+Release 3.2 mends the rule fetch and the two clock-domain handshakes of
+release 3.0 (run R14). Every swath now gets a fetch of its own, so a swath
+that starts during an earlier fetch, or after a line that breaks just after
+its TUSER, is checked with the set committed before its TUSER. The side that
+answers a handshake keeps its acknowledge and its held word through its own
+reset, so the other side never loads a rule or counter word that is
+changing. Six bench runs carry the four faults' cases, and assertions in the
+RTL check the handshake rules in every simulation. The RTL change rebuilt the
+layout from synthesis with the same flow, and the closing ECO gives nine
+clock leaf buffers another size to bring the register skew at FF within
+its limit. The release notes ([doc/release_notes.rst](doc/release_notes.rst))
+list what changed and what stays open, and the verification guide
 ([doc/verification.rst](doc/verification.rst)) lists the known weaknesses.
 
-No release 3.1 was made. Run R13 looked for a metal-only fix, built from
-the spare cells, of each listed miss that a failing test names, and found
-none that the spares can make without losing a true call. The slot end's
-junction pixels near a swath edge have the same ring bits as the true
-junction of a stem into a bar along the edge rows, and the rule that bounds
-the edge row's width failed its review (design review, Release 3.1 review)
-and, laid out on the spares, missed setup by 94.7 ps at 833 ps.
-The wide bends' third run needs widths that the banks do not hold, and the
-width calls at slanted ends and acute corners resisted two gate-level rules.
-The tree after release 3.0 changes no RTL, constraint or layout script.
-`make signoff` now ends with each configuration's verdict, `make
-hold_buffers` counts the closing ECO's buffers too, and the `[[retimed]]`
-entry lists only the ridge window registers, with its cause. Run S17, the
-release sign-off on a clean checkout of 3e03fa9, rebuilt release 3.0's
-layout byte for byte and gave SIGNOFF PASS for both configurations, with
-every own check passed.
+Release 3.0 (b05e7aa, run S16) moved the slope test of release 2.1 into the
+RTL, kept the width calls of a short spur or notch, decided end points and
+junctions from five rows of ridge results in a third bank group, and added
+234 spare cells in 13 groups. No release 3.1 was made: run R13 found no
+metal-only fix, built from the spare cells, of any listed miss that a
+failing test names without losing a true call (design review, Release 3.1
+review). Releases 2.1 and 2.0 stay buildable from f224e19, release 2.1 as
+the ECO that `make eco` in that commit's tree applies to release 2.0's
+layout. Release 1.2 (e81e18d, run S11), release 1.1 (797a7ab, run S10) and
+release 1.0 (8d7f569, run S7) stay buildable from their commits.
 
 RTL freeze: release 3.0's RTL was frozen at b065ba2 and its outline at
-8560c76 (die 356.400 x 223.560 um). The RTL of the release commit differs
-from b065ba2 by one comment alone, above the three line registers in
-`rtl/ridge_decide.sv` (051c2be, design review R4-5); the synthesized netlist
-is byte for byte the same. A later RTL change needs a reason from a report,
-a review or a failing test, named in its commit.
+8560c76 (die 356.400 x 223.560 um). Release 3.2 changes `rtl/rule_fetch.sv`,
+`rtl/ring_regs.sv` and `rtl/rec_build.sv` (a9b1f0b), for the faults that the
+bench cases of run R14 show, and keeps the outline. A later RTL change needs
+a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-The figures are those of release 3.0, from the release run S16 on a clean
-checkout of b05e7aa (`make signoff THREADS=8 SIGNOFF_ARGS=--release`). They
-equal those of run S15 on the build of 3bfd1f3, and those of run S17 on a
-clean checkout of 3e03fa9, which also gives the hold buffer count by source. Release 2.1's figures are
-those of S14 (f224e19), kept in the release notes.
+The figures are those of release 3.2, from the release run S19 on a clean
+checkout of 80871b6 (`make signoff THREADS=8 SIGNOFF_ARGS=--release`), which
+rebuilt the layout of run S18 (the build of ee43539) byte for byte. Release
+3.0's figures are those of S16 (b05e7aa), kept in the release notes.
 
 | target | specification | 1.0 GHz grade | 1.2 GHz grade | run, commit |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz; 1.2 GHz in the fast grade; slack >= 0 | +176.0 ps (SS), +236.6 ps (TT), +272.3 ps (FF) | +9.0 ps (SS), +69.6 ps (TT), +105.3 ps (FF) | S16, b05e7aa |
-| hold | >= 0 at SS and FF | +7.5 ps (SS), +6.2 ps (FF) | +7.5 ps (SS), +6.2 ps (FF) | S16, b05e7aa |
-| scan shift mode | 100 MHz | setup +4.26 ns, hold +5.1 ps (FF) | the same mode | S16, b05e7aa |
-| sign-off verdict | SIGNOFF PASS at the release bars | PASS: 30 checks passed, 12 of 12 faults caught | PASS: 30 checks passed, 12 of 12 faults caught | S16, b05e7aa; S17, 3e03fa9 |
-| die-area goal | at most 79,677 um2 (release 3.0 outline; 54,332 um2 in release 2.x) | 79,677 um2 | the same layout | S16, b05e7aa |
-| records per class on the workload image | reported (release 3.0) | 318, 418, 168, 502, 50 (1,456); release 2.1 gives 314, 397, 155, 1,939, 12 (2,817) on the same image (model, run R12) | the same function | R12 (model), S16, b05e7aa |
-| closing ECO | last violations fixed on the routed database | 3 cells added, 1 removed, 0 moved, 7 nets rerouted (`flow/close.eco`) | the same layout | S16, b05e7aa |
-| spare cells | groups beside the units, counted by the flow | 234 (208 gates, 26 ties) in 13 groups, all unused and tied | the same layout | S16, b05e7aa; S17, 3e03fa9 |
-| hold buffers | at most 1,000 (`make hold_buffers`) | 587, 1.70% of the 34,440 placed cells and taps: 584 from hold repair, 3 from the closing ECO, no spares | the same layout | S17, 3e03fa9 |
-| SRAM clock lead | 35 to 60 ps before the earliest flop that drives each bank, at FF (`make hold_buffers`) | +44.0 to +59.0 ps | the same layout; bank gate enables keep +86.7 ps at SS | S16, b05e7aa |
-| throughput | one line per 1,024 cycles | 1,024 cycles (`bench_line_cycles`), 1,024 ns a line | 1,024 cycles, 853 ns a line | S16, b05e7aa |
-| bench | all runs pass on RTL and netlists | 12 of 12, gate simulation 24 of 24 | the same runs | S16, b05e7aa |
-| swaths of 65,536 lines | line numbers never wrap | `make long_swath`: both scenarios pass | not clock-dependent | CI, b05e7aa |
-| coverage | 90% of lines and branches | 100%, 100% | the same bench | S16, b05e7aa |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 80% | the same bench | S16, b05e7aa |
-| own checks on bad inputs | each seen failing | 12 of 12 planted faults caught | 12 of 12 | S16, b05e7aa |
-| cells | planned 20,000, at most 1.5 times the locked 100,000 | 22,384 synthesized, 26,081 placed | the same layout | S16, b05e7aa |
-| utilization | 48% | 48.27% routed | the same layout | S16, b05e7aa |
-| outline | width 1.6 x height | core 354.240 x 221.400 um, die 356.400 x 223.560 um | the same layout | S16, b05e7aa |
-| SLVT share | at most 32% of cells | 5.2% synthesized, 6.9% routed | the same layout | S16, b05e7aa |
-| flops behind clock gates | at least 90% | 98.2% (5,446 of 5,548) | the same layout | S16, b05e7aa |
-| static IR drop | 3% per rail, 2.0 mW added per SRAM | 0.31% (workload at 1.0 GHz) | 0.37% (workload at 1.2 GHz) | S16, b05e7aa |
-| full-load power | reported | 32.51 mW: 12.77 mW standard cells (clock network 2.73), 19.75 mW SRAMs (estimate) | 38.71 mW: 15.32 mW standard cells (clock network 3.28), 23.39 mW SRAMs (estimate) | S16, b05e7aa |
-| half-load power | at most 60% of full load (standard cells), 1.0 GHz activity | 54.3% (6.93 mW; 17.58 mW with SRAMs, estimate) | judged at 1.0 GHz | S16, b05e7aa |
-| idle power | at most 15% of full load (standard cells), 1.0 GHz activity | 7.9% (1.00 mW; 2.55 mW with SRAMs, estimate) | judged at 1.0 GHz | S16, b05e7aa |
-| scan | 8 chains within 10% | 8 chains of 693 to 694 flops, ordered by clock leaf, each shifts in exactly its length | the same layout | S16, b05e7aa |
-| clock skew | clk at the registers at most 30 ps at SS and 20 ps at FF (`make clock_skew`) | clk 22.7 ps (SS) and 19.9 ps (FF), ring_clk 4.4 ps (SS) | the same layout | S16, b05e7aa |
-| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | the same layout | S16, b05e7aa |
-| hand-off views | GDS, abstract LEF, netlist, SPEF, SDC by mode, SS and FF models, activity files and power reports | written by `make handoff` and read back: LEF supply pins match the M9 straps, 112 pins in both LEF and Liberty | `guimbard_drc_func_fast.sdc` and `full_fast` activity | S16, b05e7aa |
+| core clock, setup at SS with 5% OCV and 30 ps | 1.0 GHz; 1.2 GHz in the fast grade; slack >= 0 | +181.8 ps (SS), +244.6 ps (TT), +280.7 ps (FF) | +14.8 ps (SS), +77.6 ps (TT), +113.7 ps (FF) | S19, 80871b6 |
+| hold | >= 0 at SS and FF | +15.7 ps (SS), +5.4 ps (FF) | +15.7 ps (SS), +5.4 ps (FF) | S19, 80871b6 |
+| scan shift mode | 100 MHz | setup +4.24 ns, hold +5.4 ps (FF) | the same mode | S19, 80871b6 |
+| sign-off verdict | SIGNOFF PASS at the release bars | PASS: 30 checks passed, 12 of 12 faults caught | PASS: 30 checks passed, 12 of 12 faults caught | S19, 80871b6 |
+| die-area goal | at most 79,677 um2 (release 3.0 outline; 54,332 um2 in release 2.x) | 79,677 um2 | the same layout | S19, 80871b6 |
+| records per class on the workload image | reported (release 3.0) | 318, 418, 168, 502, 50 (1,456), as release 3.0; release 2.1 gives 314, 397, 155, 1,939, 12 (2,817) on the same image (model, run R12) | the same function | R12 (model), S19, 80871b6 |
+| rule fetch and handshakes | a fetch for every swath, whole words through a reset of either side | every case of run R14 passes, and five of them fail on release 3.0's RTL; the fetch copies the shadow 22.05 to 31.95 ns after its TUSER alone and within 93.95 ns behind another in simulation (bound 130 ns) | 21.73 to 31.63 ns and within 89.13 ns | R14, 4d143a0 and 456b562 |
+| closing ECO | last violations fixed on the routed database | 9 clock leaf buffers of other sizes for 9 removed, 12 nets touched, 0 other cells moved (`flow/close.eco`) | the same layout | R14, S19, 80871b6 |
+| spare cells | groups beside the units, counted by the flow | 234 (208 gates, 26 ties) in 13 groups, all unused and tied | the same layout | S19, 80871b6 |
+| hold buffers | at most 1,000 (`make hold_buffers`) | 385, 1.13% of the 34,086 placed cells and taps, all from hold repair, no spares | the same layout | S19, 80871b6 |
+| SRAM clock lead | 35 to 60 ps before the earliest flop that drives each bank, at FF (`make hold_buffers`) | +42.4 to +55.0 ps | the same layout; bank gate enables keep +51.4 ps at SS | S19, 80871b6 |
+| throughput | one line per 1,024 cycles | 1,024 cycles (`bench_line_cycles`), 1,024 ns a line | 1,024 cycles, 853 ns a line | S19, 80871b6 |
+| bench | all runs pass on RTL and netlists | 12 of 12, gate simulation 24 of 24 | the same runs | S19, 80871b6 |
+| swaths of 65,536 lines | line numbers never wrap | `make long_swath`: both scenarios pass | not clock-dependent | CI, 80871b6 |
+| coverage | 90% of lines and branches | 100%, 100% | the same bench | S19, 80871b6 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 80% | the same bench | S19, 80871b6 |
+| own checks on bad inputs | each seen failing | 12 of 12 planted faults caught | 12 of 12 | S19, 80871b6 |
+| cells | planned 20,000, at most 1.5 times the locked 100,000 | 22,414 synthesized, 25,727 placed | the same layout | S19, 80871b6 |
+| utilization | 48% | 48.20% routed | the same layout | S19, 80871b6 |
+| outline | width 1.6 x height | core 354.240 x 221.400 um, die 356.400 x 223.560 um | the same layout | S19, 80871b6 |
+| SLVT share | at most 32% of cells | 5.1% synthesized, 6.5% routed | the same layout | S19, 80871b6 |
+| flops behind clock gates | at least 90% | 98.2% (5,446 of 5,548) | the same layout | S19, 80871b6 |
+| static IR drop | 3% per rail, 2.0 mW added per SRAM | 0.44% (workload at 1.0 GHz) | 0.52% (workload at 1.2 GHz) | S19, 80871b6 |
+| full-load power | reported | 32.33 mW: 12.43 mW standard cells (clock network 2.42), 19.90 mW SRAMs (estimate) | 38.50 mW: 14.92 mW standard cells (clock network 2.91), 23.58 mW SRAMs (estimate) | S19, 80871b6 |
+| half-load power | at most 60% of full load (standard cells), 1.0 GHz activity | 54.0% (6.71 mW; 17.43 mW with SRAMs, estimate) | judged at 1.0 GHz | S19, 80871b6 |
+| idle power | at most 15% of full load (standard cells), 1.0 GHz activity | 7.3% (0.90 mW; 2.45 mW with SRAMs, estimate) | judged at 1.0 GHz | S19, 80871b6 |
+| scan | 8 chains within 10% | 8 chains of 693 to 694 flops, ordered by clock leaf, each shifts in exactly its length | the same layout | S19, 80871b6 |
+| clock skew | clk at the registers at most 30 ps at SS and 20 ps at FF (`make clock_skew`) | clk 24.3 ps (SS) and 18.6 ps (FF) after the closing ECO (22.6 ps at FF before it, run R14), ring_clk 5.3 ps (SS) | the same layout | S19, 80871b6 |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | the same layout | S19, 80871b6 |
+| hand-off views | GDS, abstract LEF, netlist, SPEF, SDC by mode, SS and FF models, activity files and power reports | written by `make handoff` and read back: LEF supply pins match the M9 straps, 112 pins in both LEF and Liberty | `guimbard_drc_func_fast.sdc` and `full_fast` activity | S19, 80871b6 |
 
 Power is at TT with the extracted parasitics, over a window of each run: the
 20 lines of `full`, the same lines with a gap after each in `half`, and 20,480
