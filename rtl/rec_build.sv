@@ -310,17 +310,19 @@ module rec_build
   // sees the acknowledge. The register must therefore change only in the
   // cycle in which the acknowledge rises, which happens only outside reset
   // to a raised request, and the acknowledge must fall only after the
-  // request. The checks skip the first cycle, which has no past, and in
-  // four-state simulation the unknown start that the other side's reset
-  // resolves.
+  // request. Each check judges the change made at the edge before. It skips
+  // the first cycle, which has no past, a change made at an edge with scan_en
+  // high, where the gate's test enable clocks the register whatever the
+  // handshake, and in four-state simulation the unknown start that the other
+  // side's reset resolves.
   assert property (@(posedge clk)
-      ($past(1'b1) && !$isunknown($past({snapshot, snap_ack})) && !$stable(snapshot)) |-> $rose(snap_ack))
+      ($past(1'b1) && !$past(scan_en) && !$isunknown($past({snapshot, snap_ack})) && !$stable(snapshot)) |-> $rose(snap_ack))
     else $error("rec_build: snapshot register changed without answering a request");
   assert property (@(posedge clk)
-      ($past(1'b1) && !$isunknown($past({snap_ack, snap_req_sync, rst})) && $rose(snap_ack)) |-> ($past(snap_req_sync) && !$past(rst)))
+      ($past(1'b1) && !$past(scan_en) && !$isunknown($past({snap_ack, snap_req_sync, rst})) && $rose(snap_ack)) |-> ($past(snap_req_sync) && !$past(rst)))
     else $error("rec_build: snapshot acknowledge rose without a request or in reset");
   assert property (@(posedge clk)
-      ($past(1'b1) && !$isunknown($past({snap_ack, snap_req_sync})) && $fell(snap_ack)) |-> !$past(snap_req_sync))
+      ($past(1'b1) && !$past(scan_en) && !$isunknown($past({snap_ack, snap_req_sync})) && $fell(snap_ack)) |-> !$past(snap_req_sync))
     else $error("rec_build: snapshot acknowledge fell while the request was up");
 
 endmodule

@@ -185,16 +185,19 @@ module ring_regs
   // acknowledge. The register must therefore change only in the cycle in
   // which the acknowledge rises, which happens only outside reset to a
   // raised request, and the acknowledge must fall only after the request.
-  // The checks skip the first cycle, which has no past, and in four-state
-  // simulation the unknown start that the other side's reset resolves.
+  // Each check judges the change made at the edge before. It skips the first
+  // cycle, which has no past, a change made at an edge with scan_en high,
+  // where the gate's test enable clocks the register whatever the handshake,
+  // and in four-state simulation the unknown start that the other side's
+  // reset resolves.
   assert property (@(posedge ring_clk)
-      ($past(1'b1) && !$isunknown($past({hold_rules, fetch_ack})) && !$stable(hold_rules)) |-> $rose(fetch_ack))
+      ($past(1'b1) && !$past(scan_en) && !$isunknown($past({hold_rules, fetch_ack})) && !$stable(hold_rules)) |-> $rose(fetch_ack))
     else $error("ring_regs: hold register changed without answering a request");
   assert property (@(posedge ring_clk)
-      ($past(1'b1) && !$isunknown($past({fetch_ack, fetch_req_sync, ring_rst})) && $rose(fetch_ack)) |-> ($past(fetch_req_sync) && !$past(ring_rst)))
+      ($past(1'b1) && !$past(scan_en) && !$isunknown($past({fetch_ack, fetch_req_sync, ring_rst})) && $rose(fetch_ack)) |-> ($past(fetch_req_sync) && !$past(ring_rst)))
     else $error("ring_regs: fetch acknowledge rose without a request or in reset");
   assert property (@(posedge ring_clk)
-      ($past(1'b1) && !$isunknown($past({fetch_ack, fetch_req_sync})) && $fell(fetch_ack)) |-> !$past(fetch_req_sync))
+      ($past(1'b1) && !$past(scan_en) && !$isunknown($past({fetch_ack, fetch_req_sync})) && $fell(fetch_ack)) |-> !$past(fetch_req_sync))
     else $error("ring_regs: fetch acknowledge fell while the request was up");
 
 endmodule
