@@ -34,6 +34,10 @@ SHORT_TLAST_BEAT = 1022
 SHAPES_COLUMN = 1100
 PAUSED_SHIFT_REST = 192
 PAUSED_RESET = 1700
+SCAN_SETTLE = 4
+SCAN_SHIFT = 64
+SCAN_RESET = 10
+SCAN_RING_RESET = 3
 RESET_SHIFT_BITS = 40
 POWER_LINES = 20
 
@@ -171,6 +175,44 @@ class Scenario:
         self.ring.idle(11)
         self.ring.shift_in(vector, read=True)
 
+    def scan_shift(self, cycles):
+        """Shift for a number of core edges in scan_mode with random inputs, then reset both sides.
+
+        Every port that the shift leaves free takes random values: TDATA, TVALID and
+        TREADY, ring_shift and ring_sin, and scan_in. A shift edge leaves the state of
+        its side arbitrary, so both resets follow at once, in scan_mode, where each acts
+        at the first edge that sees it low, and the rule fields are loaded again.
+        """
+        self.core.scan_mode(True)
+        self.core.idle(SCAN_SETTLE)
+        start = self.core.now
+        first_ring = -(-(start - 4) // 10)
+        if self.ring.now > first_ring:
+            raise RuntimeError(f"{self.name}: the ring runs past the scan shift at core edge {start}")
+        self.ring.idle(first_ring - self.ring.now)
+
+        for _ in range(cycles):
+            self.core.cycle(self.rng.integers(1 << 16), valid=self.rng.random() < 0.5, scan_en=True,
+                            scan_in=self.rng.integers(1 << 8))
+            if self.rng.random() < 0.5:
+                self.core.tready_low(self.core.now - 1, self.core.now)
+        end = self.core.now
+        for _ in range(-(-(end - 4) // 10) - first_ring):
+            self.ring.cycle(sin=self.rng.integers(2), shift=self.rng.random() < 0.5)
+
+        # both resets at the first edge after the shift, then scan_mode falls once both
+        # have been high for two edges of their clocks
+        self.core.reset(SCAN_RESET)
+        self.ring.reset(SCAN_RING_RESET)
+        self.ring.idle(2)
+        self.core.idle_until(max(self.core.now + 2, core_edge_after_ring(self.ring.now)))
+        self.core.scan_mode(False)
+        self.core.idle(2)
+        self.ring.idle_until_after_core(self.core.now)
+        self.ring.shift_in(chain_vector(self.fields))
+        self.commit()
+        return start, end
+
     def aborted_tuser(self, row):
         """Send beats 0 and 1 of a line with TUSER, then drop TVALID for one cycle."""
         start = self.core.now
@@ -199,14 +241,27 @@ def check_spacing(scenario, core):
 
 
 def check_scan_mode(scenario, core):
-    """Change scan_mode only where both resets have settled."""
+    """Change scan_mode only where both resets have settled, and shift only in scan_mode.
+
+    A shift must be followed at once by both resets, so that no edge of either side
+    acts on the state that the shift leaves.
+    """
     changes = np.flatnonzero(core.scan_mode[1:] != core.scan_mode[:-1]) + 1
     for edge in changes:
-        if not core.rst_n[max(0, edge - 2):edge + 1].all():
-            raise RuntimeError(f"{scenario.name}: scan_mode changes at core edge {edge} near a core reset")
+        if not core.rst_n[max(0, edge - 2):edge + 1].all() or core.scan_en[max(0, edge - 2):edge + 1].any():
+            raise RuntimeError(f"{scenario.name}: scan_mode changes at core edge {edge} near a core reset or shift")
         ring_edge = first_ring_edge_after(core_time(edge))
         if not all(scenario.ring.rst_n[max(0, ring_edge - 3):ring_edge + 1]):
             raise RuntimeError(f"{scenario.name}: scan_mode changes at core edge {edge} near a ring reset")
+    if (core.scan_en & ~core.scan_mode).any():
+        raise RuntimeError(f"{scenario.name}: scan_en is high outside scan_mode")
+    ends = np.flatnonzero(core.scan_en[:-1] & ~core.scan_en[1:]) + 1
+    for edge in ends:
+        ring_edge = -(-(edge - 4) // 10)
+        if core.rst_n[edge] or ring_edge >= len(scenario.ring.rst_n) or scenario.ring.rst_n[ring_edge]:
+            raise RuntimeError(f"{scenario.name}: the shift that ends at core edge {edge} is not followed by both resets")
+    if len(core.scan_en) and core.scan_en[-1]:
+        raise RuntimeError(f"{scenario.name}: the case ends in a shift")
 
 
 # shapes that a case claims to hold
@@ -644,6 +699,13 @@ def case_reset_gap():
     s.core.tready_low(ready_low, reset_start + 1)
     s.core.idle(200)
 
+    # Shift in scan_mode once the read has ended, with the counters cleared by the
+    # reset and the snapshot still holding the read's counts, then reset both sides
+    # and load the rule fields again
+    s.core.idle_until(core_edge_after_ring(s.ring.now))
+    s.scan_shift(SCAN_SHIFT)
+    s.clear_fetch()
+
     # the next swath reports nothing for 18 lines, so its counters read zero
     second_start = s.core.now
     s.swath(words[DELAY + 1:])
@@ -884,7 +946,8 @@ def core_words(core):
     return (core.data.astype(np.uint32) | core.valid.astype(np.uint32) << 16
             | core.tuser.astype(np.uint32) << 17 | core.tlast.astype(np.uint32) << 18
             | core.tready.astype(np.uint32) << 19 | core.rst_n.astype(np.uint32) << 20
-            | core.scan_mode.astype(np.uint32) << 21)
+            | core.scan_mode.astype(np.uint32) << 21 | core.scan_en.astype(np.uint32) << 22
+            | core.scan_in.astype(np.uint32) << 23)
 
 
 def ring_words(ring):

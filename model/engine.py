@@ -66,10 +66,16 @@ class CoreStream:
     tready: np.ndarray
     rst_n: np.ndarray
     scan_mode: np.ndarray = None
+    scan_en: np.ndarray = None
+    scan_in: np.ndarray = None
 
     def __post_init__(self):
         if self.scan_mode is None:
             self.scan_mode = np.zeros(len(self.data), dtype=bool)
+        if self.scan_en is None:
+            self.scan_en = np.zeros(len(self.data), dtype=bool)
+        if self.scan_in is None:
+            self.scan_in = np.zeros(len(self.data), dtype=np.uint8)
 
     def __len__(self):
         return len(self.data)
@@ -170,10 +176,16 @@ class Engine:
         self.max_swath_lines = max_swath_lines
         self.fetch = fetch
         self.notes = []
-        self.core_reset = reset_edges(core.rst_n, core.scan_mode)
+        # A scan shift edge leaves the state of its side arbitrary. The model takes it
+        # as a reset of that side, which loses all that the side holds, and the bench
+        # checks the side again once a reset has acted after the shift.
+        shift = np.asarray(core.scan_en, dtype=bool)
+        self.core_reset = reset_edges(core.rst_n, core.scan_mode) | shift
         lines = np.minimum(core_line_at_ring_edge(np.arange(len(ring))), len(core) - 1)
         ring_scan = np.asarray(core.scan_mode, dtype=bool)[lines] if len(core) else None
         self.ring_reset = reset_edges(ring.rst_n, ring_scan)
+        if len(core):
+            self.ring_reset |= shift[lines]
 
     def note(self, kind, text):
         self.notes.append((kind, text))

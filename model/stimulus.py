@@ -17,6 +17,8 @@ class Core:
         self.rst_n = []
         self.scan = []
         self.scan_level = False
+        self.scan_en = []
+        self.scan_in = []
         self.ready_low = []
 
     @property
@@ -24,13 +26,15 @@ class Core:
         """Index of the next edge to be driven."""
         return len(self.data)
 
-    def cycle(self, data=0, valid=False, tuser=False, tlast=False, rst_n=True):
+    def cycle(self, data=0, valid=False, tuser=False, tlast=False, rst_n=True, scan_en=False, scan_in=0):
         self.data.append(int(data) & 0xFFFF)
         self.valid.append(bool(valid))
         self.tuser.append(bool(tuser))
         self.tlast.append(bool(tlast))
         self.rst_n.append(bool(rst_n))
         self.scan.append(self.scan_level)
+        self.scan_en.append(bool(scan_en))
+        self.scan_in.append(int(scan_in) & 0xFF)
 
     def scan_mode(self, level):
         """Drive scan_mode at this level from the next edge on."""
@@ -77,6 +81,8 @@ class Core:
             tready=tready,
             rst_n=np.array(self.rst_n + [True] * pad),
             scan_mode=np.array(self.scan + [self.scan_level] * pad, dtype=bool),
+            scan_en=np.array(self.scan_en + [False] * pad, dtype=bool),
+            scan_in=np.array(self.scan_in + [0] * pad, dtype=np.uint8),
         )
 
 

@@ -74,7 +74,7 @@ module guimbard_drc_tb;
   // after it are preset to all ones before loading, so a short file leaves
   // spare bits set and a long one overwrites the line after.
   logic [35:0] count_memory [0:3];
-  logic [23:0] core_memory [0:MAX_CORE_CYCLES-1];
+  logic [31:0] core_memory [0:MAX_CORE_CYCLES-1];
   logic [7:0] ring_memory [0:MAX_RING_CYCLES-1];
   logic [67:0] record_memory [0:MAX_RECORDS-1];
   logic [119:0] status_memory [0:MAX_STATUS_READS*STATUS_LINES-1];
@@ -111,6 +111,7 @@ module guimbard_drc_tb;
   bit ring_reset_seen = 1'b0;
   logic [2:0] ring_rst_n_history = 3'b111;
   logic ring_scan_mode_last = 1'b0;
+  bit ring_shifted = 1'b0;
   logic [CHAIN_BITS-1:0] chain_bits = '0;
   int chain_bits_read = 0;
   int status_checked = 0;
@@ -192,7 +193,7 @@ module guimbard_drc_tb;
     core_memory[core_cycles-1] = '1;
     if (core_cycles < MAX_CORE_CYCLES) core_memory[core_cycles] = '1;
     $readmemh(path, core_memory, 0, core_cycles - 1);
-    if (core_memory[core_cycles-1][23:22] != 2'b00 || (core_cycles < MAX_CORE_CYCLES && core_memory[core_cycles] != '1)) begin
+    if (core_memory[core_cycles-1][31] != 1'b0 || (core_cycles < MAX_CORE_CYCLES && core_memory[core_cycles] != '1)) begin
       fail($sformatf("%s does not hold exactly %0d lines", path, core_cycles));
       return;
     end
@@ -284,8 +285,10 @@ module guimbard_drc_tb;
     logic [63:0] expected;
     bit reset_before;
     bit reset_now;
+    logic shift;
 
     valid = m_rec_tvalid;
+    shift = scan_en;
     ready = m_rec_tready;
     data = m_rec_tdata;
 
@@ -296,7 +299,7 @@ module guimbard_drc_tb;
     reset_now = reset_acts(rst_n_history, scan_mode_last);
 
     // Outputs are judged only once a reset has acted, because the design
-    // starts from arbitrary state.
+    // starts from arbitrary state, and a scan shift leaves it so again.
     if (core_reset_seen) begin
       if ($isunknown(valid)) begin
         fail($sformatf("m_rec_tvalid is unknown at cycle %0d", cycle));
@@ -343,8 +346,12 @@ module guimbard_drc_tb;
     end
 
     // The synchronizer flops start unknown, so with rst_n low from time 0 the
-    // reset is known to act first at the third edge.
-    if (!core_reset_seen && reset_now) begin
+    // reset is known to act first at the third edge. A shift edge leaves the
+    // state arbitrary, and a reset counts only at an edge that does not shift.
+    if (shift !== 1'b0) begin
+      if (core_reset_seen) $display("scan shift at cycle %0d, record port unchecked until a reset acts", cycle);
+      core_reset_seen = 1'b0;
+    end else if (!core_reset_seen && reset_now) begin
       core_reset_seen = 1'b1;
       $display("core reset acts at cycle %0d, record port checked from here", cycle);
     end
@@ -356,7 +363,7 @@ module guimbard_drc_tb;
 
   // Drive the core inputs and check every core edge
   task automatic run_core();
-    logic [23:0] line;
+    logic [31:0] line;
     for (int cycle = 0; cycle < core_cycles; cycle++) begin
       wait_until((cycle - 0.5 + CORE_DRIVE) * period_ns);
       line = core_memory[cycle];
@@ -368,6 +375,8 @@ module guimbard_drc_tb;
       rst_n = line[20];
       if (line[21] !== scan_mode) $display("scan_mode goes %b at cycle %0d", line[21], cycle);
       scan_mode = line[21];
+      scan_en = line[22];
+      scan_in = line[30:23];
 
       wait_until((cycle + 0.5 - CORE_SAMPLE) * period_ns);
       check_core_edge(cycle);
@@ -420,10 +429,23 @@ module guimbard_drc_tb;
     status_checked++;
   endtask
 
+  // Note a ring edge that shifts, which leaves the ring side's state arbitrary
+  always @(posedge ring_clk) begin
+    if (scan_en !== 1'b0) ring_shifted = 1'b1;
+  end
+
   // Check ring_sout just before ring edge j
   task automatic check_ring_edge(input int ring_cycle, input bit read);
     logic out;
     out = ring_sout;
+
+    // After a ring edge that shifted, ring_sout is judged again only once a
+    // ring reset has acted
+    if (ring_shifted) begin
+      if (ring_reset_seen) $display("scan shift before ring cycle %0d, ring_sout unchecked until a ring reset acts", ring_cycle);
+      ring_reset_seen = 1'b0;
+      ring_shifted = 1'b0;
+    end
 
     if (ring_reset_seen) begin
       if ($isunknown(out)) begin

@@ -18,7 +18,7 @@ def quiet_ring(cycles=16):
     return ring.stream(cycles)
 
 
-def queue_engine(tready, writes, rst_n=None, scan_mode=None):
+def queue_engine(tready, writes, rst_n=None, scan_mode=None, scan_en=None):
     cycles = len(tready)
     core = CoreStream(
         data=np.zeros(cycles, dtype=np.uint16),
@@ -28,6 +28,7 @@ def queue_engine(tready, writes, rst_n=None, scan_mode=None):
         tready=np.array(tready, dtype=bool),
         rst_n=np.ones(cycles, dtype=bool) if rst_n is None else np.array(rst_n, dtype=bool),
         scan_mode=None if scan_mode is None else np.array(scan_mode, dtype=bool),
+        scan_en=None if scan_en is None else np.array(scan_en, dtype=bool),
     )
     engine = Engine(core, quiet_ring())
     engine.writes = {edge: [(number, number << 42 | edge) for number in classes]
@@ -453,3 +454,33 @@ def test_record_on_the_port_leaves_at_the_scan_mode_reset_edge():
     assert sequences(engine.records) == [0, 1]
     assert engine.last_pop_edge == 10
     assert engine.queue_left == 0
+
+
+def test_shift_edge_acts_as_a_reset():
+    # the record on the port leaves at the first shift edge, the rest are lost
+    scan_en = [False] * 10 + [True] * 6 + [False] * 14
+    tready = [False] * 9 + [True] * 21
+    engine = queue_engine(tready, {5: range(5)}, scan_mode=[True] * 30, scan_en=scan_en)
+    assert sequences(engine.records) == [0, 1]
+    assert engine.last_pop_edge == 10
+    assert engine.queue_left == 0
+    assert engine.core_reset[10:16].all() and not engine.core_reset[16:].any()
+
+
+def test_shift_at_a_ring_edge_acts_as_a_ring_reset():
+    cycles = 400
+    scan_en = np.zeros(cycles, dtype=bool)
+    scan_en[200:230] = True
+    core = CoreStream(
+        data=np.zeros(cycles, dtype=np.uint16),
+        valid=np.zeros(cycles, dtype=bool),
+        tuser=np.zeros(cycles, dtype=bool),
+        tlast=np.zeros(cycles, dtype=bool),
+        tready=np.ones(cycles, dtype=bool),
+        rst_n=np.ones(cycles, dtype=bool),
+        scan_mode=np.ones(cycles, dtype=bool),
+        scan_en=scan_en,
+    )
+    engine = Engine(core, quiet_ring(40))
+    # ring edge j sees core.hex line 10 j + 4
+    assert list(np.flatnonzero(engine.ring_reset[8:]) + 8) == [20, 21, 22]
