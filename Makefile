@@ -59,12 +59,12 @@ endef
 .PHONY: all ci test bench synth floorplan place check_floorplan early equivalence equivalence_synth clean FORCE
 .PHONY: stitch cts route gds check_layout equivalence_final
 .PHONY: signoff design_ratios_synth equivalence_stitch check_floorplan_final scan_shift xprop clock_skew design_ratios power_ratios
-.PHONY: reset_paths_synth reset_paths long_swath hold_buffers hold_estimate
+.PHONY: reset_paths_synth reset_paths long_swath bank_proof hold_buffers hold_estimate
 .PHONY: eco
 
 all: place
 
-ci: test bench long_swath synth reset_paths_synth floorplan place stitch check_floorplan early \
+ci: test bench bank_proof long_swath synth reset_paths_synth floorplan place stitch check_floorplan early \
   equivalence_stitch design_ratios_synth
 
 # closing ECO of the routed layout, set before the stage rules that read it
@@ -119,6 +119,13 @@ bench:
 long_swath:
 	@echo "long_swath: swaths of 65,536 and 65,537 lines"
 	tb/run_long_swath
+
+# the bank schedule check of every SRAM bank, proved with scan_en free, then
+# seen to fail on a pipeline without its framing error guard
+bank_proof:
+	@echo "bank_proof: bank schedule check in every mode and across scan shift"
+	BUILD_DIR=$(BUILD_DIR) scripts/bank_schedule_proof
+	BUILD_DIR=$(BUILD_DIR) scripts/bank_schedule_proof -fault abort_guard
 
 # floorplan and scan targets on the placed and stitched design
 check_floorplan: $(STITCH_DEF)
