@@ -44,7 +44,9 @@ the synthesized netlist and on the final netlist (sign-off run S4).
        still in flight.
      - ``framing_short``: TLAST on beats 1,021 and 1,022, each followed at once
        by TUSER; the assertion in ``sram_256x256`` fails on a read and a write
-       in one bank in one cycle.
+       in one bank in one cycle. ``make bank_proof`` proves that assertion
+       for every input sequence after a reset, scan shift included, and
+       fails when the abort no longer cancels the line bank write.
    * - DR-4
      - The ring commits rule set R, the core copies it, then a core reset alone
        clears the copy, and every later swath runs with the reset set.

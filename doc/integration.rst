@@ -162,6 +162,14 @@ M8 straps, is not in the block's figure and comes out of the chip's share. Conne
 every M9 strap of both nets at several points along its length to keep that
 drop small.
 
+Release 3.3
+-----------
+
+Release 3.3 changes only assertions in the RTL, which synthesis leaves out.
+Its netlist, layout and hand-off views are release 3.2's, byte for byte
+(runs S20 and S21), and so is everything below. If you simulate the block's RTL in
+scan shift, the handshake assertions no longer stop the simulation there.
+
 Release 3.2
 -----------
 

@@ -71,7 +71,11 @@ bypassed, and an edge is in reset when it sees ``rst_n`` low itself. A swath
 ends in a framing error at a line past 65,536 (``max_swath_lines`` of the
 engine, lower in the model tests). The ring
 chain is modelled bit by bit at the ring edges, with the same rules for
-``ring_rst_n`` and the ``scan_mode`` level in force at each ring edge.
+``ring_rst_n`` and the ``scan_mode`` level in force at each ring edge. An edge
+that sees ``scan_en`` high leaves the design's state arbitrary, so the engine
+takes it as a reset of its side, at a ring edge from the ``scan_en`` level in
+force there. A case follows each shift at once with both resets, and the
+bench judges a side again only once one has acted.
 
 Free timing
 ~~~~~~~~~~~
@@ -229,12 +233,13 @@ bound, in the order class 0 to 4, overflow, framing errors.
        after beat 0 in its line 18, then a
        60-cycle reset after the core has taken a snapshot
    * - reset_gap
-     - 47,653
+     - 54,613
      - 61
      - 52
-     - a full queue with drops, a 10-cycle reset in the gap, counters read as
-       zero after it, sequence numbers from 0, then a full queue and a
-       10-cycle reset in ``scan_mode``
+     - a full queue with drops, a 10-cycle reset in the gap, 64 edges of scan
+       shift with random inputs followed by both resets and the rule fields
+       loaded again, counters read as zero after it, sequence numbers from 0,
+       then a full queue and a 10-cycle reset in ``scan_mode``
    * - ring
      - 52,483
      - 810

@@ -1,6 +1,59 @@
 guimbard-drc release notes
 ==========================
 
+Release 3.3
+-----------
+
+Release 3.3 of ``guimbard_drc`` is commit 38fc6a1. It changes release 3.2's
+handshake assertions so that a simulation of the RTL in scan shift runs
+through (408b9ba, run R15), and adds a proof of the one other assertion.
+``make signoff THREADS=8 SIGNOFF_ARGS=--release``, run from a clean checkout
+of 38fc6a1 with an empty build folder, an empty home folder and the lock
+present, rebuilt the layout from the RTL and gave SIGNOFF PASS for both
+configurations, with every own check passed (run S21); run S20 gave the same
+on 408b9ba. Release 3.2 stays buildable from 80871b6.
+
+What changed
+~~~~~~~~~~~~
+
+- Assertions. The six handshake assertions in ``ring_regs`` and
+  ``rec_build`` leave out a change that the hold or snapshot register makes
+  at an edge with ``scan_en`` high, where the clock gate's test enable
+  clocks it whatever the handshake. In release 3.2 a simulation of the RTL
+  in scan shift stopped at the second shift edge. The changes at the edges
+  after a shift are judged as before.
+- Netlist and layout. The assertions are not synthesized. Synthesis gives a
+  netlist byte for byte equal to release 3.2's, and the release runs rebuilt
+  release 3.2's layout and hand-off views byte for byte (S20 against a
+  rebuild of 80871b6, and S21), so no ECO was made and release 3.2's figures
+  stand.
+- Bench. ``core.hex`` drives ``scan_en`` and ``scan_in``. ``reset_gap``
+  shifts for 64 core edges in ``scan_mode`` with random inputs while both
+  held registers hold a word, then resets both sides and loads the rule
+  fields again. It fails on release 3.2's RTL and passes on this one. The
+  bench judges a side's outputs again after a shift only once a reset has
+  acted, and the model takes a shift edge as a reset.
+- Proof. The bank schedule check of ``sram_256x256``, the other assertion
+  in the RTL, judges shift edges too, as before. ``make bank_proof``, which
+  CI runs, proves that it holds at every edge after the first reset with
+  ``scan_en`` and every other input free (verification guide, Bank schedule
+  proof). With the framing error guard of the line bank write taken out,
+  the proof fails, as it should.
+
+Figures
+~~~~~~~
+
+Every figure of the layout, timing, power and hand-off views is release
+3.2's (run S19; runs S20 and S21 repeated them). The bench's ``reset_gap`` has 54,613
+core cycles in place of 47,653. Coverage (736 lines, 167 branches, all
+reached) and the mutant draw (28 of 30 and 16 of 20, the same six survivors)
+are those of release 3.2.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+Those of release 3.2 stay.
+
 Release 3.2
 -----------
 

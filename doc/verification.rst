@@ -43,7 +43,7 @@ Run every command from the project root.
      - the four-state reset check described below
 
 A run prints the case sizes, the cycle at which each reset has acted, each
-change of ``scan_mode``, the number of records checked every 5,000 cycles and
+change of ``scan_mode``, the first edge of each scan shift, the number of records checked every 5,000 cycles and
 each status read that matches. Its last line is ``BENCH PASS``. The first
 failed check prints ``BENCH FAIL`` with the cycle and the reason, raises
 ``$error`` and ends the run. ``tb/run_bench`` keeps each log in
@@ -60,7 +60,11 @@ acts at the third edge. With ``scan_mode`` high at the edge the synchronizer is
 bypassed, and the reset acts at every edge that sees ``rst_n`` low. A record on
 the port with ``m_rec_tready`` high at the edge where the reset acts is taken
 and checked like any other, because TVALID falls only after that edge. The ring
-is treated in the same way with ``ring_rst_n``.
+is treated in the same way with ``ring_rst_n``. An edge that sees ``scan_en``
+high leaves the state of its side arbitrary: the bench judges that side's
+outputs up to that edge, and again only once a reset has acted at an edge
+with ``scan_en`` low. A record taken at the first shift edge is checked like
+one taken at the edge where a reset acts.
 
 .. list-table::
    :header-rows: 1
@@ -189,9 +193,11 @@ are longer.
      - 2
    * - ``reset_gap``
      - a ten-cycle core reset in a gap while the queue is full and TREADY is
-       low, with counter reads before and after. A second reset comes in
+       low, with counter reads before and after. After that reset, 64 core
+       edges of scan shift in ``scan_mode`` with random inputs, then both
+       resets and the rule fields loaded again. A second core reset comes in
        ``scan_mode`` with the queue full again
-     - 47,653
+     - 54,613
      - 61 (52 dropped)
      - 3
    * - ``ring``
@@ -341,6 +347,35 @@ core or the ring in reset, because the check would then see nothing.
 ``-case NAME`` selects another case, and ``-files LIST`` replaces the source list
 that ``design.json`` gives, for example with a modified copy of the design.
 
+Bank schedule proof
+~~~~~~~~~~~~~~~~~~~
+
+Each SRAM bank wrapper (``sram_256x256``) checks in RTL simulation that its
+bank is never read and written in one cycle, at every edge out of reset. In
+scan shift every clock gate is open, so the pipeline registers that make the
+bank enables load at every edge. ``scripts/bank_schedule_proof`` (``make
+bank_proof``, part of ``make ci``) proves that the twelve checks hold at
+every edge after the first reset, with ``scan_en`` free:
+
+- It takes ``pix_in``, which makes every bank's read and write enables, and
+  the three bank groups ``line_store``, ``state_store`` and ``ridge_store``,
+  joined by port name. Every other input of these units, ``rst`` and
+  ``scan_en`` included, is free at every step, and so is each macro's read
+  word (``tests/formal/fakeram7_256x256_free.sv``). The only constraint is a
+  reset at the first rising edge.
+- The clock gates take the bench's model of the kit's clock gate, so a
+  gated register loads at the edges that its gate lets through, and at every
+  edge while ``scan_en`` is high.
+- The proof is unbounded (a PDR engine) and takes about a second. The
+  script fails unless all twelve checks reach the prover and it proves them.
+- ``-fault abort_guard`` runs the same proof with the framing error guard
+  (``!abort_q``) taken out of the line bank write. The script then passes
+  only if the proof fails on a bank check, and it fails at step 9. ``make
+  bank_proof`` runs both.
+
+The proof holds for the RTL, not for the netlist, where a shift edge moves
+the scan chains and no bank check exists.
+
 What the bench does not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -349,9 +384,10 @@ What the bench does not check
   for the snapshot window.
 - ``ring_sout`` is compared only during status reads and while the ring is in
   reset.
-- ``scan_en`` and ``scan_in`` stay low, ``scan_mode`` is high only around
-  resets in ``core_reset``, ``reset_gap`` and ``ring``, and ``scan_out`` is
-  not read.
+- ``scan_en`` and ``scan_in`` are low but in the one stretch of scan shift
+  in ``reset_gap``, across which the bench judges no output, ``scan_mode`` is
+  high only around that stretch and around resets in ``core_reset``,
+  ``reset_gap`` and ``ring``, and ``scan_out`` is not read.
 - The cases are generated for a 1.0 ns core clock, and ``workload`` also for
   0.833 ns. Another ``+period_ns`` moves the ring edges against the core
   edges, and the expected records and counter bounds may no longer hold.
@@ -1308,14 +1344,19 @@ release 3.0's from run S15, which S16 and S17 repeated.
   until the first handshake. Four-state simulation resolves the
   acknowledges only once the other side's reset has reached the request.
 - The handshake rules are checked by assertions in ``ring_regs`` and
-  ``rec_build``, which run in every RTL simulation but not at gate level.
-  On the RTL before the mend they fire at any reset of the answering side
-  with a word held, not only at the races that the ``core_reset``, ``ring``
-  and ``random`` cases aim at. The ring reset right after a fetch is
-  answered (``random``) shows only through them, because the ports give
-  either set alike. The ``ring_update`` 40 to 50 ns after an aborted TUSER
-  in ``framing_gap`` passes on the RTL before the mend too, which had
-  dropped the aborted swath's request by then, so it guards the waiting
+  ``rec_build``, which run in every RTL simulation, in the functional mode
+  and in scan shift, but not at gate level. A change that a register makes
+  at an edge with ``scan_en`` high is not judged, because the clock gate's
+  test enable clocks it there whatever the handshake. The changes at the
+  edges after a shift are judged, and ``reset_gap`` runs them through a
+  shift with a word held on each side, in both simulators.
+  Pasted into release 3.0's RTL, the assertions fire at any reset of the
+  answering side with a word held, not only at the races that the
+  ``core_reset``, ``ring`` and ``random`` cases aim at. The ring reset right
+  after a fetch is answered (``random``) shows only through them, because
+  the ports give either set alike. The ``ring_update`` 40 to 50 ns after an
+  aborted TUSER in ``framing_gap`` passes on release 3.0's RTL too, which
+  had dropped the aborted swath's request by then, so it guards the waiting
   fetch only.
 - The span from a TUSER to the shadow copy in the specification comes from
   the RTL's cycle counts. ``scripts/fetch_span`` simulates the design without

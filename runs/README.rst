@@ -274,6 +274,19 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
      - 0 violations
      - 25,727 placed
      - 4,040, die 79,677
+   * - `R15 <r15_scan_shift_assertions.rst>`_
+     - 8d36aa3 and 408b9ba
+     - the handshake assertions leave out changes at scan shift edges:
+       a probe in shift, ``reset_gap`` with a stretch of shift that fails
+       before the change, synthesis byte for byte release 3.2's netlist, no
+       layout run
+     - as R14
+     -
+     -
+     -
+     -
+     - 22,426 instances with the macros, as release 3.2
+     -
    * - `S8 <s08_release_signoff.rst>`_
      - a962743
      - make signoff with the release bars from a clean checkout, before the
@@ -405,6 +418,30 @@ stage says otherwise. Hold before the clock tree is with ideal clocks.
      - make signoff with the release bars from a clean checkout (release
        3.2), both grades, every own check: SIGNOFF PASS for both, the
        layout and views of S18 byte for byte
+     - +14.8 at 833 ps, +181.8 at 1,000 ps
+     - 0
+     - +5.4
+     - 11, the layout of R14
+     - 0 violations
+     - 25,727 placed
+     - 4,040, die 79,677
+   * - `S20 <s20_release_signoff.rst>`_
+     - 408b9ba
+     - make signoff with the release bars from a clean checkout after run
+       R15, both grades, every own check: SIGNOFF PASS for both; every stage
+       and view byte for byte a rebuild of release 3.2 (80871b6)
+     - +14.8 at 833 ps, +181.8 at 1,000 ps
+     - 0
+     - +5.4
+     - 11, the layout of R14
+     - 0 violations
+     - 25,727 placed
+     - 4,040, die 79,677
+   * - `S21 <s21_release_signoff.rst>`_
+     - 38fc6a1
+     - make signoff with the release bars from a clean checkout (release
+       3.3), both grades, every own check: SIGNOFF PASS for both, the
+       layout and views of S20 byte for byte
      - +14.8 at 833 ps, +181.8 at 1,000 ps
      - 0
      - +5.4
